@@ -300,7 +300,8 @@ Writeback data channel
      - One beat
 
 The channel carries the line of a ``DIRTY`` snoop and the line of a writeback. A line is two transfers, beat 0 then
-beat 1, with the same HTID and status, and no beat of another line between them. A line for a read follows the
+beat 1, with the same HTID and status. Idle cycles may separate them, but no beat of another line may come between
+them. A line for a read follows the
 snoop of that read and may come before or after the ``DIRTY`` message, and its status is always ``DATA``. A line for
 a writeback follows the ``WB_GRANT`` of that writeback. Its status is ``STALE`` when a snoop has taken the line from
 the cache since the cache sent the writeback request, and ``DATA`` otherwise. A ``STALE`` line still has two beats,
@@ -460,8 +461,9 @@ Memory-controller read data
      - One beat
 
 The memory controller answers every ``READ`` exactly once, at any time after accepting it and in any order
-against other ``READ`` requests. An answer is either two beats with status ``OK``, beat 0 then beat 1 as consecutive
-transfers with no beat of another tag between them, or one beat with status ``ERROR``, whose data is ignored.
+against other ``READ`` requests. An answer is either two beats with status ``OK``, beat 0 then beat 1, or one beat with
+status ``ERROR``, whose data is ignored. Idle cycles may separate the two beats of an answer, but no beat of another
+tag may come between them.
 ``CANCELLED`` answers a ``CANCEL`` from revision B0 on. Revision A0 sends no ``CANCEL`` and treats a ``CANCELLED``
 answer as ``ERROR``.
 
@@ -818,7 +820,9 @@ taken while their ``READ`` requests wait for tags.
 ``spec_read_core_cycles`` is measured on reads issued one at a time, each to an empty bucket in an idle block, with
 the environment ready. The crossing write cannot be seen at the ports. The testbench measures instead the time d
 from the core edge that accepts the request to the ``mc_clk`` edge at which ``mcreq_valid`` rises for its ``READ``.
-That edge is the K-th ``mc_clk`` edge after the crossing write.
+That edge is the K-th ``mc_clk`` edge after the crossing write, counting the first
+``mc_clk`` edge strictly after the core edge of the write as 1. Because the two clocks are asynchronous, an
+``mc_clk`` edge that coincides with that core edge may count either way.
 
 *Placeholder: the value of K is set with the top's RTL and will be given here.*
 
