@@ -1,0 +1,163 @@
+======================
+Eider-HA design review
+======================
+
+The architecture was reviewed before any design work by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the
+design's own hazards. Findings R1 to R15 came from that review and were fixed in the architecture. The protocol
+refinements of Eider-HA interface and Eider-HA plan, section Departures from the architecture, were reviewed the same
+way, and gave findings P1 to P5.
+
+Each finding names the test of the testbench or the run that covers it. ``model`` stands for the two protocol
+models, of the messages and of the slice's bucket pipeline.
+
+Review of the architecture
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Entry A is alone in a bucket. Request R reads the bucket, sees tail A and appends a cycle later, while A
+       completes, finds ``next[A]`` empty and clears the bucket. R never issues and a later request overtakes it.
+     - serious
+     - Completions run through the bucket pipeline with the same registered compare and bypass. The chain end is
+       decided from the bypassed tail, and ``next[]`` is bypassed from an append to a completion of the old tail.
+     - ``model``, ``chains``, slice placement timing
+   * - R2
+     - Reads in tags 5 and 9 are outstanding and the memory controller answers 9 first. A Gray pointer only counts,
+       so the core side releases tag 5 with stale data.
+     - serious
+     - The memory controller answers every tag exactly once, and a record of tag and status crosses through its own
+       Gray-pointer FIFO and marks that tag's answer arrived.
+     - ``out_of_order``
+   * - R3
+     - A head blocked on the request arbiter or on tags stalls its slice, and the top's single input register stalls
+       all four. 200 reads spread evenly take about 1.85 core cycles each.
+     - serious
+     - Heads wait in the tracker with a ready-to-issue flop, and a picker per slice issues them when credits and a
+       tag are free.
+     - ``workload`` (``core_cycles_per_request``)
+   * - R4
+     - The top sees a slice's ready two cycles late. With one free entry and three requests in consecutive cycles,
+       two arrive at a full slice and are lost. The same happens after a reset if the slice leaves it later.
+     - serious
+     - Credits on every top-slice channel, a 4-entry ingress FIFO, and no credit returned before the slice is out
+       of reset.
+     - ``full_slice``, ``core_reset``, ``mc_reset``
+   * - R5
+     - A line is forwarded from a freed entry. Under ``rsp_`` backpressure a new request takes the entry, its dirty
+       line lands in the same word, and the waiting read returns it as its own. A forwarded line may also be older
+       than a copy another core has since written.
+     - serious
+     - A line is forwarded only to the immediate successor for the same line, which still snoops and uses the line
+       only on ``CLEAN``. The predecessor stays allocated until the successor has taken or dropped the line.
+     - ``forward``
+   * - R6
+     - After a core-domain reset alone, the memory controller returns tag 12 of an old read into a new read holding
+       tag 12, and a write line is cut between its beats. After a memory-controller reset alone, the crossing's
+       pointers disagree and five old requests go out again.
+     - serious
+     - Each reset also holds the other side of the crossings. The memory-controller side drains after a core reset
+       and ``req_ready`` stays low until it has. A memory-controller reset flushes both sides through a handshake and
+       answers lost reads with ``ERROR``.
+     - ``model``, ``core_reset``, ``mc_reset``
+   * - R7
+     - B0's cancel cannot end with A0's pins. A dropped read never frees its tag, a tag freed at cancel receives
+       late data, and a cancel still queued can hit a new read of the same tag.
+     - serious
+     - A0 carries the answer status. Every tag is answered once, and a tag frees only after its answer and any
+       ``CANCEL`` for it have passed.
+     - ``model`` with cancel and the testbench's B0 runs (revision B0)
+   * - R8
+     - A 40 um strip cannot carry the buses past the upright crossing buffers. About 700 usable tracks meet about
+       1,030 wires at the read-data buffer.
+     - serious
+     - The strip height comes from a cut count at 60% track use, and the die grows to suit.
+     - cut count, top global route
+   * - R9
+     - Folding the slice number after the input register and crossing to slice 3 takes about 620 ps against half a
+       period.
+     - serious
+     - The fold is computed between the ``req_`` pins and the input register and registered with the request.
+     - top global route (slow corner timing)
+   * - R10
+     - Configuration reads ordered with data responses would stall the block, which cannot tell which of its
+       transactions belong to a requester.
+     - minor
+     - Configuration responses are matched by transaction ID and not ordered against data.
+     - ``config``
+   * - R11
+     - A single-port line buffer read twice per dirty line takes ``wb_`` at two thirds of its rate.
+     - minor
+     - One read feeds both the response and the write-data staging.
+     - ``snoop_orders``, ``workload``
+   * - R12
+     - Gated flops miss the synchronous reset when their enable is low during reset.
+     - minor
+     - Clock-gate enables are forced on during their domain's reset.
+     - reset simulation, ``core_reset``, ``mc_reset``
+   * - R13
+     - Three chains cannot hold the top's core flops at 1,000 a chain.
+     - minor
+     - Six core chains first, and the counts set from each domain's flops at the first synthesis.
+     - scan shift
+   * - R14
+     - A slice closed at 0 ps hold fails flat timing, where hold inside it reads 4 to 6 ps worse.
+     - minor
+     - The slice is closed with 6 ps more hold margin, and its views are written without a driving cell.
+     - flat timing
+   * - R15
+     - An even IR split leaves the top too little, since its drop depends on the source model.
+     - minor
+     - 2.5% for the top and 0.5% for the slice, with the source model written in the integration notes.
+     - sign-off IR drop at both levels
+
+Review of the protocol refinements
+==================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A read accepted before a writeback takes the line by a dirty snoop. The writeback is served next and writes
+       the cache's old data over the newer line in DRAM.
+     - serious
+     - The cache answers the grant with ``STALE`` and nothing is written.
+     - ``model``, ``snoop_orders``
+   * - P2
+     - The chain moves on when the response leaves, and the next request's snoop reaches the previous requester
+       before its data does.
+     - serious
+     - The requester returns ``COMP_ACK`` on the snoop response channel, and the chain waits for it.
+     - ``model``, ``chains``
+   * - P3
+     - DRAM writes have no answer and no order against later reads of the same line.
+     - serious
+     - Writes carry no tag and get no answer, complete when passed on, and the memory controller orders same-line
+       accesses by acceptance.
+     - ``model``, ``snoop_orders``, ``forward``
+   * - P4
+     - A core-only reset drops a ``WRITE`` whose line is already on ``mcwd_``, or the reverse, and the memory
+       controller pairs later lines with the wrong writes.
+     - serious
+     - A ``WRITE`` is sent only when its line is buffered, and the memory-controller side sends the lines it owes
+       before the crossings realign.
+     - ``model``, ``core_reset``
+   * - P5
+     - The speculative read needs 8 core cycles, because the budget left out the tracker read at issue.
+     - serious
+     - The fields are carried through the pipeline, and an uncontended new head goes straight to the egress flops.
+     - ``latency``
