@@ -1,0 +1,126 @@
+==========================
+Eider-HA integration notes
+==========================
+
+Eider-HA is delivered as a hard block for the SoC, which places one instance per DDR5-6400 subchannel. Each instance
+sits between one interconnect stop and one memory controller. Its ports, protocols and reset behaviour are specified
+in Eider-HA interface, and its construction in Eider-HA plan. These notes give what the SoC must provide around the
+block, and the assumptions that the block's sign-off makes about it.
+
+
+Neighbours
+==========
+
+Interconnect stop
+-----------------
+
+The stop drives the request, snoop response and writeback data channels, and takes snoop requests and responses. The
+block relies on these rules:
+
+- The stop is reset with ``core_rst_n``, so that no message of a transaction from before a core-domain reset
+  reaches the block afterwards.
+- It returns exactly one ``CLEAN`` or ``DIRTY`` for every snoop, and after ``DIRTY`` the line on ``wb_`` with status
+  ``DATA``.
+- The requester of every read returns ``COMP_ACK`` once it holds the response, also after ``ERROR``. Requests to the
+  same bucket wait for it.
+- A cache whose line was taken by a snoop after it sent a writeback answers the ``WB_GRANT`` with a ``STALE`` line.
+- ``snp_req_ready`` and ``rsp_ready`` must rise within a bounded time whatever the block does on ``req_`` and
+  ``wb_``. The block frees its resources only through these channels, so a stop that holds them for its own request
+  to be accepted can deadlock.
+
+Memory controller
+-----------------
+
+The memory controller takes requests and write data and returns read data. The block relies on these rules:
+
+- The memory controller is reset with ``mc_rst_n``, so that no answer to a ``READ`` from before a memory-controller
+  reset arrives afterwards.
+- It answers every ``READ`` exactly once, with two ``OK`` beats or one ``ERROR`` beat, in any order among reads, and
+  answers ``CANCELLED`` only to a ``CANCEL``.
+- It performs accesses to one line in their order of acceptance on ``mcreq_``, so a ``READ`` accepted after a
+  ``WRITE`` of the same line returns the written data. The block completes a dirty line when its ``WRITE`` is passed
+  on and relies on this order for every later read of the line.
+- It pairs the lines on ``mcwd_`` with the ``WRITE`` requests in their order. It may stop accepting requests while it
+  waits for the line of an accepted ``WRITE``, but it must accept a ``WRITE`` without its line, which is offered only
+  after the ``WRITE``.
+- ``mcreq_ready`` and ``mcwd_ready`` must rise within a bounded time whatever happens on ``mcrd_``.
+
+When the memory controller loses writes in its own reset, the block cannot know. ``LOST_WRITES`` counts only the
+lines that the block itself could not deliver.
+
+
+Clocks and resets
+=================
+
+``core_clk`` is the stop's clock and ``mc_clk`` the memory controller's. The block assumes no phase or frequency
+relation between them. Both pins are on the south edge, and each feeds its own clock tree inside the block. The port
+budgets of Eider-HA interface, section Ports, assume that the clock at each pin is aligned with the clock of the
+neighbour's flops on that channel.
+
+Both resets are active low and may be asserted at any time without regard to either clock. Both clocks must run
+while either reset is asserted, for the length that Eider-HA interface, section Resets, requires. The two resets may
+be released in either order. The SoC must reset each neighbour with the block's reset of its domain:
+
+.. list-table:: Resets of the neighbours
+   :header-rows: 1
+
+   * - Block reset
+     - Must also reset
+     - Because
+   * - ``core_rst_n``
+     - the interconnect stop's side of this block's channels
+     - the block forgets every transaction, and a late snoop response, ``wb_`` line or ``COMP_ACK`` would land in a
+       new transaction
+   * - ``mc_rst_n``
+     - the memory controller
+     - the block reuses every tag after the reset, and a late answer would land in a new read
+
+A core-domain reset alone may leave the memory controller working on reads and writes of the block. The block takes
+those answers and sends the owed lines itself before it accepts new requests, so the memory controller needs no
+reset then.
+
+
+Scan
+====
+
+The block has full scan with 27 chains, each of one clock domain and at most 1,000 flops. ``scan_en`` at 1 selects
+shift, in which both clocks run from their own pins at the shift period of Eider-HA plan, section Timing budgets. ``scan_en`` also opens every clock gate. The reset
+synchronizers are not on the chains, so the test controller must hold both resets inactive during shift.
+
+.. list-table:: Scan chains by pin
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+     - Clock
+   * - 0 to 19
+     - five per slice, slice s on bits 5s to 5s+4
+     - ``core_clk``
+   * - 20 to 25
+     - top
+     - ``core_clk``
+   * - 26
+     - top
+     - ``mc_clk``
+
+``scan_out`` has no function outside shift mode.
+
+
+Power
+=====
+
+The block has one supply, VDD and VSS, and no power domains. The top carries its power on M8 and M9 straps, which drop
+to the slices' grids. The SoC feeds the block through points on the M9 straps, and the block's IR-drop analysis models
+the SoC as ideal sources at those points. The 3% static drop allowed per rail is the block's own, from the M9 points
+to the cells, shared as 2.5% in the top and 0.5% in each slice. The drop of the SoC's grid above M9 is outside it.
+
+The block routes signals on M1 to M7 and uses M8 and M9 for power over its whole area, so the SoC must route no
+signal over it.
+
+
+Hand-off
+========
+
+The Makefile builds the views that the SoC needs: GDS, LEF, Liberty for each sign-off corner, the netlist, SPEF and
+the SDC of the functional and shift modes. Figures that rest on the typical-only timing of the SRAM macros are
+estimates, and the sign-off reports say where they enter.
