@@ -5,7 +5,7 @@ Eider-HA interface
 Eider-HA is the memory-side home agent of one DDR5-6400 subchannel. It takes coherent requests from the
 interconnect stop, snoops the caches, reads DRAM speculatively and returns each line on the response channel.
 Up to 256 transactions are tracked at once, 64 in each of four slices. The stop's side runs on ``core_clk``
-(900 MHz) and the memory controller's side on ``mc_clk`` (800 MHz), and the two clocks are asynchronous.
+and the memory controller's side on ``mc_clk``, and the two clocks are asynchronous.
 
 We specify here what is seen at the ports of ``eider_ha``. A testbench written from this note alone must be able
 to check every transfer. How the block is built is described in Eider-HA plan.
@@ -20,8 +20,8 @@ Ports
 =====
 
 Every wide port sits on the north edge in the order of the stop's groups, west to east. Each group has a delay
-budget that the stop or the memory controller uses outside the block. It holds for every port of the group in
-both directions, so a ready output has the same budget as the valid input of its channel.
+budget, the part of the cycle that the stop or the memory controller takes outside the block. It holds for every
+port of the group in both directions, so a ready output has the same budget as the valid input of its channel.
 
 .. list-table:: Port groups
    :header-rows: 1
