@@ -1,0 +1,127 @@
+// Read-data slots owned by a slice and the entry that holds each.
+module ha_slice_slots
+  import ha_pkg::*;
+#(
+  parameter int ENTRIES = TRACKER_ENTRIES
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // allocation at issue
+  input  logic                       alloc,
+  input  logic [$clog2(ENTRIES)-1:0] alloc_index,
+  output logic                       next_valid,
+  output logic [SLICE_SLOT_W-1:0]    next_slot,
+
+  // answers from the top
+  input  logic                       answer_in_valid,
+  input  logic [SLICE_SLOT_W-1:0]    answer_in_slot,
+  input  logic [1:0]                 answer_in_status,
+  input  logic [ENTRIES-1:0]         snoop_dirty,
+  output logic                       answer_valid,
+  output logic [$clog2(ENTRIES)-1:0] answer_index,
+  output logic                       answer_ok,
+
+  // snoop responses and MC state
+  input  logic                       srsp_valid,
+  input  logic [$clog2(ENTRIES)-1:0] srsp_index,
+  input  logic [1:0]                 srsp_opcode,
+  input  logic                       mc_down,
+
+  // slot of an answered read
+  input  logic [$clog2(ENTRIES)-1:0] query_index,
+  output logic [SLICE_SLOT_W-1:0]    query_slot
+);
+
+  localparam int ENTRY_W = $clog2(ENTRIES);
+
+  logic [SLICE_SLOTS-1:0] busy;
+  logic [SLICE_SLOTS-1:0] answered;
+  logic [ENTRY_W-1:0]     owner [SLICE_SLOTS];
+
+  // ANSWER
+  logic srsp_dirty;
+  logic srsp_frees;
+  logic answer_drop;
+
+  assign srsp_dirty = srsp_valid && srsp_opcode == SRSP_DIRTY;
+  assign srsp_frees = srsp_dirty || (srsp_valid && srsp_opcode == SRSP_COMP_ACK);
+  assign answer_valid = answer_in_valid && !mc_down && busy[answer_in_slot];
+  assign answer_index = owner[answer_in_slot];
+  assign answer_ok = answer_in_status == MC_OK;
+
+  // Data that a dirty snoop replaced is dropped, also when the snoop response arrives in the same cycle.
+  assign answer_drop = !answer_ok || snoop_dirty[answer_index] || (srsp_dirty && srsp_index == answer_index);
+
+  // SLOT STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+      answered <= '0;
+    end else begin
+      for (int s = 0; s < SLICE_SLOTS; s++) begin
+        if (mc_down) begin
+          busy[s] <= 1'b0;
+          answered[s] <= 1'b0;
+        end else if (alloc && next_slot == SLICE_SLOT_W'(s)) begin
+          busy[s] <= 1'b1;
+          answered[s] <= 1'b0;
+        end else begin
+          if (answer_valid && answer_in_slot == SLICE_SLOT_W'(s)) begin
+            busy[s] <= !answer_drop;
+            answered[s] <= !answer_drop;
+          end
+          if (srsp_frees && answered[s] && owner[s] == srsp_index) begin
+            busy[s] <= 1'b0;
+            answered[s] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      owner[next_slot] <= alloc_index;
+    end
+  end
+
+  // NEXT FREE SLOT
+  logic [SLICE_SLOTS-1:0] free_candidates;
+  logic                   free_found;
+  logic [SLICE_SLOT_W-1:0] free_next;
+
+  always_comb begin
+    free_candidates = ~busy;
+    if (alloc) begin
+      free_candidates[next_slot] = 1'b0;
+    end
+  end
+
+  ha_slice_first_set #(.WIDTH(SLICE_SLOTS)) u_free (
+    .bits (free_candidates),
+    .found(free_found),
+    .index(free_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b1;
+      next_slot <= '0;
+    end else begin
+      next_valid <= free_found;
+      next_slot <= free_next;
+    end
+  end
+
+  // SLOT OF AN ANSWERED READ
+  always_comb begin
+    query_slot = '0;
+    for (int s = 0; s < SLICE_SLOTS; s++) begin
+      if (answered[s] && owner[s] == query_index) begin
+        query_slot = query_slot | SLICE_SLOT_W'(s);
+      end
+    end
+  end
+
+endmodule
