@@ -1,0 +1,168 @@
+source $::env(FLOW_DIR)/setup.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# NETLIST AND CONSTRAINTS
+read_verilog $::env(NETLIST)
+link_design eider_ha
+read_sdc_strictly $::env(SDC_FILE)
+
+# DIE
+# Four slices in a row along the south edge with plain channels between them, a channel for clock,
+# reset and scan wires under them, and the top's strip along the north edge. The die is a 2:1
+# rectangle: the slices set its width unless the strip's height asks for more. Slice origins sit on
+# a 0.432 um grid, common to the M3 and M5 tracks and the placement sites, so that slice pins land
+# on the top's tracks.
+set slice [[ord::get_db] findMaster ha_slice]
+set slice_width [microns [$slice getWidth]]
+set slice_height [microns [$slice getHeight]]
+set channel 6.0
+set margin 3.0
+set south 5.4
+set strip_least $::env(STRIP_HEIGHT)
+set column 0.432
+set row 0.27
+
+set slice_pitch [expr {ceil(($slice_width + $channel) / $column - 1e-6) * $column}]
+set row_width [expr {3 * $slice_pitch + $slice_width}]
+set width_least [expr {$row_width + 2 * $margin}]
+set height [expr {max($south + $slice_height + $strip_least, $width_least / 2)}]
+set height [expr {ceil($height / $row - 1e-6) * $row}]
+set width [expr {2 * $height}]
+set strip [expr {$height - $south - $slice_height}]
+set row_start [snap [expr {($width - $row_width) / 2}] $column]
+
+set core_space 0.54
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list $core_space $core_space [expr {$width - $core_space}] [expr {$height - $core_space}]] \
+    -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# SLICES
+set slices [instances_of ha_slice]
+if {[lmap inst $slices { $inst getName }] ne {u_slice0 u_slice1 u_slice2 u_slice3}} {
+    error "expected the slices u_slice0 to u_slice3, found [lmap inst $slices { $inst getName }]"
+}
+set index 0
+foreach inst $slices {
+    place_macro_fixed $inst [expr {$row_start + $index * $slice_pitch}] $south R0
+    incr index
+}
+
+# NORTH PINS
+# The stop's groups west to east. Each group takes a share of the edge in proportion to its pins.
+set groups {
+    request  {req_*}
+    snoop    {snp_req_* snp_rsp_*}
+    wb       {wb_*}
+    response {rsp_*}
+    mcreq    {mcreq_*}
+    mcrd     {mcrd_*}
+    mcwd     {mcwd_*}
+}
+set edge_begin [expr {$core_space + 2.0}]
+set edge_end [expr {$width - $core_space - 2.0}]
+set total 0
+foreach {group patterns} $groups {
+    set ports($group) [ports_matching $patterns]
+    incr total [llength $ports($group)]
+}
+set begin $edge_begin
+foreach {group patterns} $groups {
+    set end [expr {$begin + ($edge_end - $edge_begin) * [llength $ports($group)] / $total}]
+    set span($group) [list $begin $end]
+    set begin $end
+}
+
+# CROSSING BUFFERS
+# The read-data buffer stands under the mcrd_ pins and the write-data buffer under the mcwd_ pins,
+# each macro upright against the north edge of the core with its pins facing west into a channel of
+# its own. The MC request crossing falls between the two buffers.
+proc place_buffer_row {masters span top} {
+    set macros [concat {*}[lmap master $masters { instances_of $master }]]
+    lassign $span begin end
+    set pitch [expr {($end - $begin) / [llength $macros]}]
+    set index 0
+    foreach inst $macros {
+        set master [$inst getMaster]
+        set x [expr {$begin + ($index + 1) * $pitch - [microns [$master getWidth]]}]
+        set y [snap [expr {$top - [microns [$master getHeight]]}] 0.048]
+        place_macro_fixed $inst [snap $x $::column] $y R0
+        incr index
+    }
+    return [llength $macros]
+}
+set core_top [expr {$height - $core_space}]
+if {[place_buffer_row fakeregfile_128x64 $span(mcrd) $core_top] != 4} {
+    error "the read-data buffer needs four fakeregfile_128x64"
+}
+if {[place_buffer_row fakeregfile_64x64 $span(mcwd) $core_top] != 4} {
+    error "the write-data buffer needs four fakeregfile_64x64"
+}
+
+foreach {group patterns} $groups {
+    place_pins_in_order north $ports($group) M5 {*}$span($group)
+}
+
+# SOUTH PINS
+# Each slice's scan ports sit under the slice's own scan pins. The core clock, reset and scan enable
+# enter under the middle channel, the MC clock and reset under the channel next to the MC side, and
+# the top's own chains under the two middle channels.
+proc pin_under {port inst term} {
+    set box [[$inst findITerm $term] getBBox]
+    place_pin -pin_name $port -layer M5 -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] 0] \
+        -force_to_die_boundary
+}
+set chains_per_slice 5
+set index 0
+foreach inst $slices {
+    for {set chain 0} {$chain < $chains_per_slice} {incr chain} {
+        set bit [expr {$index * $chains_per_slice + $chain}]
+        pin_under "scan_in\[$bit\]" $inst "scan_in\[$chain\]"
+        pin_under "scan_out\[$bit\]" $inst "scan_out\[$chain\]"
+    }
+    incr index
+}
+proc channel_middle {west east} {
+    expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+lassign $slices slice0 slice1 slice2 slice3
+set middle [channel_middle $slice1 $slice2]
+place_pins_in_order south {core_clk core_rst_n scan_en} M5 [expr {$middle - 2.0}] [expr {$middle + 2.0}]
+set east [channel_middle $slice2 $slice3]
+place_pins_in_order south {mc_clk mc_rst_n "scan_in[26]" "scan_out[26]"} M5 [expr {$east - 2.0}] [expr {$east + 2.0}]
+proc chain_ports {chains} {
+    concat [lmap chain $chains { string cat "scan_in\[" $chain "\]" }] [lmap chain $chains { string cat "scan_out\[" $chain "\]" }]
+}
+set west [channel_middle $slice0 $slice1]
+place_pins_in_order south [chain_ports {20 21 22}] M5 [expr {$west - 2.0}] [expr {$west + 2.0}]
+place_pins_in_order south [chain_ports {23 24 25}] M5 [expr {$middle + 2.5}] [expr {$middle + 5.5}]
+
+# ROWS AND TAPS
+# The halo clears the rows out of the 6 um channels between slices, which stay plain, and keeps a
+# micron between the slices and the rows of the strip and of the south channel.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 3.0 -halo_width_y 1.0
+
+# POWER GRID
+source $::env(FLOW_DIR)/grid.tcl
+
+# CHECKS AND REPORT
+check_supplies {VDD VSS} $reports
+check_constraints $reports/floorplan_constraints.rpt
+
+set file [open $reports/floorplan.txt w]
+puts $file [format "die %.3f x %.3f um, strip %.3f um, slices %.3f x %.3f um, channels %.3f um" \
+    $width $height $strip $slice_width $slice_height [expr {$slice_pitch - $slice_width}]]
+foreach {group patterns} $groups {
+    puts $file [format "%-9s %4d pins  x %.2f to %.2f" $group [llength $ports($group)] {*}$span($group)]
+}
+foreach inst [concat $slices [instances_of fakeregfile_128x64] [instances_of fakeregfile_64x64]] {
+    set box [$inst getBBox]
+    puts $file [format "%-32s %-20s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+close $file
+
+save_stage $results/floorplan
+write_def $results/floorplan.def

@@ -1,0 +1,37 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails on M1 and M2, straps on M5 and M6 where the top has rows, and M7 to M9 over the whole die.
+# The block is fed on its M9 straps.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+# M6 straps are twice the stock pitch apart, because the strip's east-west buses need the M6 tracks.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Via arrays above M6 at the default pitch break the cut spacing rules of V6 and V8.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SLICES
+# Each slice brings its own grid up to M6 straps, which the top's M7 straps join from above.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells ha_slice
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# REGISTER FILES
+# Their supply pins are M4 bars across the macro, joined by the M5 straps that pass over them.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -halo 1.0
+add_pdn_connect -grid register_files -layers {M4 M5}
+
+pdngen

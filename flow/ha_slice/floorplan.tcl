@@ -1,0 +1,111 @@
+source [file dirname [info script]]/setup.tcl
+
+read_verilog $build_dir/1_synth/$design.v
+link_design $design
+read_sdc_strictly $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+
+# OUTLINE
+# The width keeps four slices and their channels within the die. The height gives B0's cell area
+# 54% of the core less the macros.
+set die_width 90.0
+set die_height 132.0
+set margin_x 1.08
+set margin_y 1.35
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core [[ord::get_db_block] getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+
+# MACROS
+# Macro rows lie on multiples of 2.16 um, where rows and M4 tracks meet, so that every macro pin
+# sits on a track. The pins of all four macros are on one edge, turned towards the datapath.
+set row_pitch 2.16
+set gap 2.7
+
+# tracker and bucket tables in the west column, under the request pins
+set tracker [instances_of fakeregfile_64x64]
+set bucket [instances_of fakeregfile_128x64]
+set tracker_y [snap [expr {$core_top - $gap - 28.0}] $row_pitch]
+set bucket_y [snap [expr {$tracker_y - $gap - 33.6}] $row_pitch]
+place_macro_fixed $tracker $core_left $tracker_y MY
+place_macro_fixed $bucket $core_left $bucket_y MY
+
+# line buffer halves against the west and east edges, level with each other
+lassign [instances_of fakeram7_64x256] line_west line_east
+set line_y [snap [expr {$bucket_y - $gap - 46.8}] $row_pitch]
+place_macro_fixed $line_west $core_left $line_y MY
+place_macro_fixed $line_east [snap [expr {$core_right - 33.25}] 0.054] $line_y R0
+
+# TAPS
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $macro_halo \
+    -halo_width_y $macro_halo
+
+# SCAN FLOPS
+scan_swap_flops [asap7_scan_twins]
+
+# POWER GRID
+# Rails on M1 and M2, straps on M5 and M6. The M6 straps are the block's supply pins, which the
+# top joins from M7. Straps run over the macros and join their M4 supply pins.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+    -cells {fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64} \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+pdngen
+
+# PINS
+# Functional pins on the north edge in the top's group order, west to east, with a gap between
+# groups. Clock, reset and scan pins on the south edge: each chain's pins under its stripe, the
+# clock, reset and enable in the middle.
+set groups {
+    {in_req_valid in_req_opcode* in_req_addr* in_req_src* in_req_txn* in_req_credit}
+    {out_snp_valid out_snp_index* out_snp_addr* out_snp_type out_snp_src* out_snp_credit}
+    {in_srsp_valid in_srsp_index* in_srsp_opcode*}
+    {in_wb_valid in_wb_index* in_wb_status in_wb_data* in_wb_credit}
+    {out_rsp_valid out_rsp_kind* out_rsp_opcode* out_rsp_dst* out_rsp_txn* out_rsp_index* out_rsp_slot* out_rsp_last out_rsp_data* out_rsp_credit}
+    {out_mcreq_valid out_mcreq_opcode* out_mcreq_addr* out_mcreq_slot* out_mcreq_credit}
+    {in_mcans_valid in_mcans_slot* in_mcans_status* in_mc_down}
+    {out_wd_valid out_wd_last out_wd_data* out_wd_credit}
+}
+set north {}
+foreach group $groups {
+    if {[llength $north]} {
+        lappend north {*}[lrepeat 8 ""]
+    }
+    lappend north {*}[ports_matching $group]
+}
+place_pins_in_order north $north {M3 M5} 1.0 [expr {$die_width - 1.0}]
+
+set middle [expr {$die_width / 2}]
+place_pins_in_order south {core_rst_n core_clk scan_en} {M5} [expr {$middle - 1.5}] [expr {$middle + 1.5}]
+set stripe [expr {$die_width / $scan_chains}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set x [expr {($chain + 0.5) * $stripe + 4.0}]
+    place_pins_in_order south [list scan_in\[$chain\] scan_out\[$chain\]] {M5} [expr {$x - 1.0}] [expr {$x + 1.0}]
+}
+
+check_supplies $supply_nets $build_dir 1
+save_stage $build_dir/2_floorplan

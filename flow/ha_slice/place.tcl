@@ -1,0 +1,53 @@
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/2_floorplan.odb
+read_sdc_strictly $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# FIRST PLACEMENT
+# Only to give the scan flops their places for the chain order.
+set density 0.62
+global_placement -density $density
+
+# SCAN CHAINS
+set scan_ins [lmap chain [lsearch -all [lrepeat $scan_chains x] x] { string cat scan_in\[$chain\] }]
+set scan_outs [lmap chain [lsearch -all [lrepeat $scan_chains x] x] { string cat scan_out\[$chain\] }]
+set chains [scan_stitch core_clk $scan_ins $scan_outs scan_en $scan_max_length]
+set file [open $report_dir/scan_chains.txt w]
+foreach chain $chains scan_in $scan_ins {
+    puts $file "$scan_in [llength $chain] [join $chain { }]"
+}
+close $file
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -density $density
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+# TIMING AT THE SLOW CORNER
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 200 -format end > $report_dir/3_place_ends.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} > $report_dir/3_place_paths.rpt
+set file [open $report_dir/3_place_timing.txt w]
+puts $file "wns_ps [worst_slack -max]"
+puts $file "tns_ps [total_negative_slack -max]"
+close $file
+report_wns
+report_tns
+
+# CHECKS
+check_constraints $report_dir/3_place_constraints.rpt
+check_macro_placement $report_dir/3_place_placement.rpt
+check_supplies $supply_nets $report_dir
+
+save_stage $build_dir/3_place
+write_def $build_dir/3_place.def

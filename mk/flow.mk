@@ -1,0 +1,122 @@
+# Implementation flow of the slice, stage by stage. Each stage keeps its database under
+# build/ha_slice and is redone when the content of its inputs changes, whatever their dates.
+
+# PLATFORM
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+FLOW_VTS := RVT LVT
+MACRO_NAMES := fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64
+
+# Liberty of one corner (SS, TT or FF) for every threshold voltage in use, then the macros, whose
+# typical views stand for every corner.
+corner_libs = $(foreach vt,$(FLOW_VTS), \
+	$(PLATFORM_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(PLATFORM_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(PLATFORM_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(PLATFORM_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(PLATFORM_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_LIB_DIR)/$(macro).lib)
+
+vt_tag = $(patsubst %VT,%,$(1))
+FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
+	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+FLOW_LIBS_slow := $(call corner_libs,SS)
+FLOW_LIBS_typical := $(call corner_libs,TT)
+FLOW_LIBS_fast := $(call corner_libs,FF)
+SYNTH_LIBS := $(FLOW_LIBS_slow)
+
+# The platform's bars (weak cells that crowd pins), flops without a scan twin, latches and flops
+# with asynchronous controls.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*
+FLOW_DONT_USE := $(filter-out SDF*,$(DONT_USE_CELLS))
+
+FLOW_THREADS := 8
+EQUIVALENCE_BUDGET_S := 3600
+export FLOW_LEFS FLOW_LIBS_slow FLOW_LIBS_typical FLOW_LIBS_fast FLOW_DONT_USE FLOW_THREADS
+
+# CONTENT STAMPS
+# $(call stamp,file,inputs,settings): rewrites the stamp only when the inputs' content or the
+# settings differ from the last run, so that a stage behind it runs only then.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; for input in $(sort $(2)); do echo "$$input"; sha256sum < "$$input"; done; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SLICE
+SLICE := ha_slice
+SLICE_BUILD := $(BUILD)/$(SLICE)
+SLICE_RTL := rtl/ha_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+SLICE_FUNC_SDC := constraints/$(SLICE).func.sdc
+SLICE_FLOW := flow/$(SLICE)/setup.tcl $(wildcard flow/lib/*.tcl) $(wildcard flow/scan/*.tcl)
+SLICE_LOGS := $(SLICE_BUILD)/logs
+
+# run a layout stage, show the end of its log if it fails
+define slice_layout
+	@mkdir -p $(SLICE_LOGS)
+	@echo "$(SLICE): $(1)"
+	@start=$$(date +%s); FLOW_CORNERS="$(2)" FLOW_BUILD_DIR=$(abspath $(SLICE_BUILD)) $(call layout,flow/$(SLICE)/$(1).tcl,$(SLICE_LOGS)/$(1).log) \
+		|| { tail -n 30 $(SLICE_LOGS)/$(1).log; exit 1; }; \
+		echo "$(SLICE): $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: slice-synth slice-floorplan slice-place slice-eqcheck slice-early-def
+
+# synthesis
+slice-synth: $(SLICE_BUILD)/1_synth/$(SLICE).v
+
+$(SLICE_BUILD)/synth.stamp: FORCE
+	$(call stamp,$@,$(SLICE_RTL) $(SLICE_FUNC_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(FLOW_LEFS) $(DONT_USE_CELLS))
+
+$(SLICE_BUILD)/1_synth/$(SLICE).v: $(SLICE_BUILD)/synth.stamp
+	@echo "$(SLICE): synthesis"
+	@rm -rf $(SLICE_BUILD)/1_synth.new && mkdir -p $(SLICE_BUILD)/1_synth.new $(SLICE_LOGS)
+	@printf '%s\n' $(SLICE_RTL) > $(SLICE_BUILD)/1_synth.new/files.f
+	@start=$$(date +%s); $(call synthesize,$(SLICE),$(SLICE_BUILD)/1_synth.new,$(SLICE_FUNC_SDC),$(SLICE_BUILD)/1_synth.new/files.f) \
+		> $(SLICE_LOGS)/synth.log 2>&1 || { tail -n 30 $(SLICE_LOGS)/synth.log; exit 1; }; \
+		echo "$(SLICE): synthesis took $$(( $$(date +%s) - start )) s"
+	@rm -rf $(SLICE_BUILD)/1_synth && mv $(SLICE_BUILD)/1_synth.new $(SLICE_BUILD)/1_synth
+
+# floorplan: outline, macros, taps, grid, pins, scan flops
+slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
+
+$(SLICE_BUILD)/floorplan.stamp: $(SLICE_BUILD)/1_synth/$(SLICE).v FORCE
+	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/floorplan.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_DONT_USE))
+
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/floorplan.stamp
+	@rm -f $@
+	$(call slice_layout,floorplan,slow)
+
+# global placement with scan chains, checked for CI
+slice-place: $(SLICE_BUILD)/3_place.odb
+
+$(SLICE_BUILD)/place.stamp: $(SLICE_BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/place.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_DONT_USE))
+
+$(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/place.stamp
+	@rm -f $@
+	$(call slice_layout,place,slow)
+
+# equivalence of the placed netlist with the RTL, in functional mode
+slice-eqcheck: $(SLICE_BUILD)/eqcheck/passed
+
+$(SLICE_BUILD)/eqcheck.stamp: $(SLICE_BUILD)/3_place.odb FORCE
+	$(call stamp,$@,$(SLICE_BUILD)/3_place.v $(SLICE_BUILD)/1_synth/$(SLICE).v $(SLICE_RTL) tools/eqcheck/job.yaml.in tools/eqcheck/setup.sh,$(SYNTH_LIBS) $(EQUIVALENCE_BUDGET_S))
+
+$(SLICE_BUILD)/eqcheck/passed: $(SLICE_BUILD)/eqcheck.stamp
+	@echo "$(SLICE): equivalence of the placed netlist"
+	@rm -f $@
+	@$(call equivalence_setup,$(SLICE_BUILD)/eqcheck,$(SLICE),$(SLICE_BUILD)/1_synth/files.f,$(SLICE_BUILD)/3_place.v,$(SLICE_BUILD)/1_synth/stages,core_clk,scan_en: 0,scan_out)
+	@start=$$(date +%s); $(call equivalence,$(SLICE_BUILD)/eqcheck) || { tail -n 5 $(SLICE_BUILD)/eqcheck/check.log; exit 1; }; \
+		echo "$(SLICE): equivalence took $$(( $$(date +%s) - start )) s"
+	@tail -n 1 $(SLICE_BUILD)/eqcheck/check.log > $@
+
+# placed design for the early sign-off run
+slice-early-def: $(SLICE_BUILD)/3_place.def
+
+$(SLICE_BUILD)/3_place.def: $(SLICE_BUILD)/3_place.odb
+	@test -f $@
