@@ -247,6 +247,8 @@ module ha_slice
   logic [ENTRY_W-1:0]                      issue_index;
   logic                                    issue_read;
   logic                                    issue_lost;
+  logic                                    unforward;
+  logic [ENTRY_W-1:0]                      unforward_index;
   logic                                    wb_valid;
   logic [ENTRY_W-1:0]                      wb_index;
   logic                                    wb_status;
@@ -290,6 +292,8 @@ module ha_slice
     .issue_index     (issue_index),
     .issue_read      (issue_read),
     .issue_lost      (issue_lost),
+    .unforward       (unforward),
+    .unforward_index (unforward_index),
     .srsp_valid      (srsp_valid),
     .srsp_index      (srsp_index),
     .srsp_opcode     (srsp_opcode),
@@ -373,6 +377,9 @@ module ha_slice
     .fast_accept     (fast_accept),
     .ready           (ready),
     .forward_valid   (forward_valid),
+    .forward_from    (forward_from),
+    .unforward       (unforward),
+    .unforward_index (unforward_index),
     .slow_pick       (slow_pick),
     .slow_pick_index (slow_pick_index),
     .fetch_request   (issue_fetch),
@@ -437,6 +444,7 @@ module ha_slice
     .launch_valid   (launch_valid),
     .launch_response(launch_response),
     .launch_write   (launch_write),
+    .mc_down        (mc_down),
     .mcreq_spare    (mcreq_spare),
     .write_waiting  (write_waiting),
     .write_go       (write_go),

@@ -43,6 +43,7 @@ module ha_slice_data
   output logic                                    launch_write,
 
   // MC request channel
+  input  logic                                    mc_down,
   input  logic                                    mcreq_spare,
   output logic                                    write_waiting,
   output logic                                    write_go,
@@ -125,7 +126,8 @@ module ha_slice_data
   logic [ENTRY_W-1:0] lower_index;
 
   always_comb begin
-    want = ((want_grant | want_error | want_slot) & {ENTRIES{rsp_one}})
+    want = ((want_grant | want_error) & {ENTRIES{rsp_one}})
+         | (want_slot & {ENTRIES{rsp_one && !mc_down}})
          | (want_forward & {ENTRIES{rsp_two}})
          | (want_dirty & {ENTRIES{rsp_two && write_room}})
          | (want_write & {ENTRIES{write_room}});
@@ -177,7 +179,8 @@ module ha_slice_data
   assign job_line = job_forward || job_dirty;
   assign job_write = job_dirty || job_write_only;
   assign job_ram = job_line || job_write_only;
-  assign job_ok = (job_single && rsp_one)
+  assign job_ok = ((job_grant || job_error) && rsp_one)
+               || (job_slot_kind && rsp_one && !mc_down)
                || (job_forward && rsp_two)
                || (job_dirty && rsp_two && write_room)
                || (job_write_only && write_room);

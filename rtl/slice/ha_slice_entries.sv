@@ -31,6 +31,8 @@ module ha_slice_entries
   input  logic [$clog2(ENTRIES)-1:0]            issue_index,
   input  logic                                  issue_read,         // speculative READ sent
   input  logic                                  issue_lost,         // no READ because the MC side is down
+  input  logic                                  unforward,          // successor of another address
+  input  logic [$clog2(ENTRIES)-1:0]            unforward_index,
 
   // snoop responses and writeback beats
   input  logic                                  srsp_valid,
@@ -132,6 +134,7 @@ module ha_slice_entries
   logic srsp_ack;
   logic drop_by_snoop;
   logic drop_by_launch;
+  logic [ENTRY_W-1:0] drop_check_from;
   logic [ENTRY_W-1:0] drop_snoop_from;
   logic [ENTRY_W-1:0] drop_launch_from;
 
@@ -142,6 +145,7 @@ module ha_slice_entries
   assign drop_by_launch = launch_valid && forward_valid[launch_index];
   assign drop_snoop_from = forward_from[srsp_index];
   assign drop_launch_from = forward_from[launch_index];
+  assign drop_check_from = forward_from[unforward_index];
   assign wb_second = wb_half[wb_index];
 
   // PER-ENTRY UPDATE
@@ -203,11 +207,13 @@ module ha_slice_entries
             forward_hold[i] <= done_hold;
           end
           if ((drop_by_snoop && drop_snoop_from == ENTRY_W'(i))
-              || (drop_by_launch && drop_launch_from == ENTRY_W'(i))) begin
+              || (drop_by_launch && drop_launch_from == ENTRY_W'(i))
+              || (unforward && drop_check_from == ENTRY_W'(i))) begin
             forward_hold[i] <= 1'b0;
           end
           if ((drop_by_snoop && srsp_index == ENTRY_W'(i))
-              || (drop_by_launch && launch_index == ENTRY_W'(i))) begin
+              || (drop_by_launch && launch_index == ENTRY_W'(i))
+              || (unforward && unforward_index == ENTRY_W'(i))) begin
             forward_valid[i] <= 1'b0;
           end
 

@@ -16,6 +16,9 @@ module ha_slice_issue
   output logic                       fast_accept,
   input  logic [ENTRIES-1:0]         ready,
   input  logic [ENTRIES-1:0]         forward_valid,
+  input  logic [ENTRIES-1:0][$clog2(ENTRIES)-1:0] forward_from,
+  output logic                       unforward,          // predecessor's line is another address
+  output logic [$clog2(ENTRIES)-1:0] unforward_index,
   output logic                       slow_pick,
   output logic [$clog2(ENTRIES)-1:0] slow_pick_index,
 
@@ -67,8 +70,11 @@ module ha_slice_issue
   logic               pick_valid;
   logic [ENTRY_W-1:0] pick_index;
   logic               fetch_valid;
+  logic               fetch_check;
+  logic               check_request;
   logic [ENTRY_W-1:0] fetch_landing;
   logic               slow_valid;
+  logic               slow_checking;
   logic [ENTRY_W-1:0] slow_index;
   logic [ADDR_W-1:0]  slow_addr;
   logic [SRC_W-1:0]   slow_src;
@@ -83,8 +89,12 @@ module ha_slice_issue
 
   assign slow_pick = pick_found && !pick_valid;
   assign slow_pick_index = pick_next;
-  assign fetch_request = pick_valid && !fetch_valid && !slow_valid;
-  assign fetch_index = pick_index;
+  // A forwarded line may belong to another address of the same bucket, so the predecessor's address is read and compared.
+  assign check_request = slow_valid && slow_checking;
+  assign fetch_request = !fetch_valid && (check_request || (pick_valid && !slow_valid));
+  assign fetch_index = check_request ? forward_from[slow_index] : pick_index;
+  assign unforward = fetch_valid && fetch_check && tracker_addr != slow_addr;
+  assign unforward_index = slow_index;
 
   // FAST HEAD
   logic               fast_held;
@@ -108,7 +118,7 @@ module ha_slice_issue
   assign can_snoop = snp_credits != '0;
   assign can_read = mcreq_credits != '0 && slot_valid && !write_go && !write_waiting;
   assign slow_needs_read = !slow_forward && !mc_down;
-  assign slow_fire = slow_valid && can_snoop && (!slow_needs_read || can_read);
+  assign slow_fire = slow_valid && !slow_checking && can_snoop && (!slow_needs_read || can_read);
   assign fast_fire = !slow_fire && fast_held && can_snoop && (mc_down || can_read);
   assign fire = slow_fire || fast_fire;
   assign fire_read = slow_fire ? slow_needs_read : (fast_fire && !mc_down);
@@ -124,19 +134,27 @@ module ha_slice_issue
     if (!rst_n) begin
       pick_valid <= 1'b0;
       fetch_valid <= 1'b0;
+      fetch_check <= 1'b0;
       slow_valid <= 1'b0;
+      slow_checking <= 1'b0;
       fast_held <= 1'b0;
     end else begin
       if (!pick_valid) begin
         pick_valid <= pick_found;
-      end else if (fetch_grant) begin
+      end else if (fetch_grant && !check_request) begin
         pick_valid <= 1'b0;
       end
       fetch_valid <= fetch_grant;
-      if (fetch_valid) begin
+      if (fetch_valid && !fetch_check) begin
         slow_valid <= 1'b1;
       end else if (slow_fire) begin
         slow_valid <= 1'b0;
+      end
+      if (fetch_grant) begin
+        fetch_check <= check_request;
+      end
+      if (fetch_valid) begin
+        slow_checking <= !fetch_check && forward_valid[fetch_landing];
       end
       if (fast_accept) begin
         fast_held <= 1'b1;
@@ -150,15 +168,18 @@ module ha_slice_issue
     if (!pick_valid) begin
       pick_index <= pick_next;
     end
-    if (fetch_grant) begin
+    if (fetch_grant && !check_request) begin
       fetch_landing <= pick_index;
     end
-    if (fetch_valid) begin
+    if (fetch_valid && !fetch_check) begin
       slow_index <= fetch_landing;
       slow_addr <= tracker_addr;
       slow_src <= tracker_src;
       slow_unique <= tracker_opcode == REQ_RD_UNIQUE[1:0];
       slow_forward <= forward_valid[fetch_landing];
+    end
+    if (fetch_valid && fetch_check) begin
+      slow_forward <= !unforward;
     end
     if (fast_accept) begin
       fast_held_index <= fast_index;
