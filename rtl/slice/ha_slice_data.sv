@@ -186,6 +186,7 @@ module ha_slice_data
                || (job_write_only && write_room);
 
   // A line job holds the response and write-data egress for two cycles, so nothing launches right after it.
+  // The RAMs are read only in a cycle without a writeback beat, which has priority.
   assign launch_valid = job_valid && !block && job_ok && !(job_ram && wb_valid);
   assign launch_response = job_single || job_line;
   assign launch_write = job_write;
@@ -316,6 +317,22 @@ module ha_slice_data
 
   assign write_go = write_ready;
 
+  // HIGH HALF STAGING
+  // A write to the high RAM changes its read data, so the second beat is kept here for both egresses.
+  logic              stage_gated_clk;
+  logic [DATA_W-1:0] high_stage;
+
+  ha_clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     (first_line || first_write || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (stage_gated_clk)
+  );
+
+  always_ff @(posedge stage_gated_clk) begin
+    high_stage <= high_data;
+  end
+
   // RESPONSE EGRESS
   logic rsp_load;
   logic rsp_gated_clk;
@@ -362,7 +379,7 @@ module ha_slice_data
   );
 
   always_ff @(posedge rsp_gated_clk) begin
-    out_rsp_data <= second_line ? high_data : low_data;
+    out_rsp_data <= second_line ? high_stage : low_data;
   end
 
   // WRITE DATA EGRESS
@@ -389,7 +406,7 @@ module ha_slice_data
   );
 
   always_ff @(posedge wd_gated_clk) begin
-    out_wd_data <= second_write ? high_data : low_data;
+    out_wd_data <= second_write ? high_stage : low_data;
   end
 
 endmodule
