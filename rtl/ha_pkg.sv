@@ -20,6 +20,7 @@ package ha_pkg;
   localparam int SLICE_SLOT_W = SLOT_W - SLICE_W;
   localparam int WDB_LINES = 32;                            // write-data buffer lines
   localparam int SLICE_WDB_LINES = WDB_LINES / SLICES;      // write-data credits of each slice
+  localparam int WD_WINDOW = 8;                             // a slice sends at most two out_wd beats in any WD_WINDOW cycles
 
   // CREDITS OF THE TOP-SLICE CHANNELS (queue depth on the receiving side)
   localparam int REQ_CREDITS = 4;                           // slice ingress FIFO, held by the top
