@@ -123,6 +123,7 @@ module ha_slice
   logic [ADDR_W-1:0] head_addr;
   logic [SRC_W-1:0]  head_src;
   logic [TXN_W-1:0]  head_txn;
+  logic [BUCKET_W-1:0] head_bucket;
   logic              req_take;
 
   ha_slice_ingress u_ingress (
@@ -140,6 +141,7 @@ module ha_slice
     .head_addr  (head_addr),
     .head_src   (head_src),
     .head_txn   (head_txn),
+    .head_bucket(head_bucket),
     .credit     (in_req_credit)
   );
 
@@ -223,6 +225,7 @@ module ha_slice
     .req_index   (free_index),
     .req_opcode  (head_opcode),
     .req_addr    (head_addr),
+    .req_bucket  (head_bucket),
     .req_src     (head_src),
     .req_take    (req_take),
     .head_valid  (head_set),

@@ -19,6 +19,7 @@ module ha_slice_bucket
   input  logic [$clog2(ENTRIES)-1:0] req_index,
   input  logic [1:0]                 req_opcode,
   input  logic [ADDR_W-1:0]          req_addr,
+  input  logic [BUCKET_W-1:0]        req_bucket,
   input  logic [SRC_W-1:0]           req_src,
   output logic                       req_take,
 
@@ -66,7 +67,7 @@ module ha_slice_bucket
   logic [63:0]         table_write_mask;
 
   assign s0_completion = comp_valid;
-  assign s0_bucket = s0_completion ? comp_bucket : bucket_of(req_addr);
+  assign s0_bucket = s0_completion ? comp_bucket : req_bucket;
   assign s0_same_bucket = s1_valid && s0_bucket == s1_bucket;
   assign s0_same_word = s1_valid && s0_bucket[BUCKET_W-1:2] == s1_bucket[BUCKET_W-1:2];
 

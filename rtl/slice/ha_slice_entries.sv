@@ -283,30 +283,40 @@ module ha_slice_entries
   end
 
   // FREE LIST
-  logic [ENTRIES-1:0] free_candidates;
-  logic               free_found;
-  logic [ENTRY_W-1:0] free_next;
+  // Both candidates are found from registers, and the allocation only selects one, to keep it off the encoder.
+  logic [ENTRIES-1:0] free_others;
+  logic               first_found;
+  logic [ENTRY_W-1:0] first_index;
+  logic               other_found;
+  logic [ENTRY_W-1:0] other_index;
 
   always_comb begin
-    free_candidates = ~busy;
-    if (alloc) begin
-      free_candidates[free_index] = 1'b0;
-    end
+    free_others = ~busy;
+    free_others[free_index] = 1'b0;
   end
 
-  ha_slice_first_set #(.WIDTH(ENTRIES)) u_free (
-    .bits (free_candidates),
-    .found(free_found),
-    .index(free_next)
+  ha_slice_first_set #(.WIDTH(ENTRIES)) u_free_first (
+    .bits (~busy),
+    .found(first_found),
+    .index(first_index)
+  );
+
+  ha_slice_first_set #(.WIDTH(ENTRIES)) u_free_other (
+    .bits (free_others),
+    .found(other_found),
+    .index(other_index)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_valid <= 1'b1;
       free_index <= '0;
+    end else if (alloc) begin
+      free_valid <= other_found;
+      free_index <= other_index;
     end else begin
-      free_valid <= free_found;
-      free_index <= free_next;
+      free_valid <= first_found;
+      free_index <= first_index;
     end
   end
 

@@ -87,30 +87,39 @@ module ha_slice_slots
   end
 
   // NEXT FREE SLOT
-  logic [SLICE_SLOTS-1:0] free_candidates;
-  logic                   free_found;
-  logic [SLICE_SLOT_W-1:0] free_next;
+  logic [SLICE_SLOTS-1:0]  free_others;
+  logic                    first_found;
+  logic [SLICE_SLOT_W-1:0] first_slot;
+  logic                    other_found;
+  logic [SLICE_SLOT_W-1:0] other_slot;
 
   always_comb begin
-    free_candidates = ~busy;
-    if (alloc) begin
-      free_candidates[next_slot] = 1'b0;
-    end
+    free_others = ~busy;
+    free_others[next_slot] = 1'b0;
   end
 
-  ha_slice_first_set #(.WIDTH(SLICE_SLOTS)) u_free (
-    .bits (free_candidates),
-    .found(free_found),
-    .index(free_next)
+  ha_slice_first_set #(.WIDTH(SLICE_SLOTS)) u_free_first (
+    .bits (~busy),
+    .found(first_found),
+    .index(first_slot)
+  );
+
+  ha_slice_first_set #(.WIDTH(SLICE_SLOTS)) u_free_other (
+    .bits (free_others),
+    .found(other_found),
+    .index(other_slot)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_valid <= 1'b1;
       next_slot <= '0;
+    end else if (alloc) begin
+      next_valid <= other_found;
+      next_slot <= other_slot;
     end else begin
-      next_valid <= free_found;
-      next_slot <= free_next;
+      next_valid <= first_found;
+      next_slot <= first_slot;
     end
   end
 
