@@ -25,8 +25,8 @@ foreach macro {fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64} {
 }
 
 # PORT ENVIRONMENT
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
 
 # BOUNDARY BUDGETS
 # Both sides of the slice boundary are registered. The top's wire and the slice's own first or
