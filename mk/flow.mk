@@ -64,27 +64,27 @@ define slice_layout
 		echo "$(SLICE): $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-eqcheck slice-early-def
+.PHONY: slice-synth slice-floorplan slice-place slice-check-floorplan slice-eqcheck slice-early-def
 
 # synthesis
-slice-synth: $(SLICE_BUILD)/1_synth/$(SLICE).v
+slice-synth: $(SLICE_BUILD)/synth/$(SLICE).v
 
 $(SLICE_BUILD)/synth.stamp: FORCE
 	$(call stamp,$@,$(SLICE_RTL) $(SLICE_FUNC_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(FLOW_LEFS) $(DONT_USE_CELLS))
 
-$(SLICE_BUILD)/1_synth/$(SLICE).v: $(SLICE_BUILD)/synth.stamp
+$(SLICE_BUILD)/synth/$(SLICE).v: $(SLICE_BUILD)/synth.stamp
 	@echo "$(SLICE): synthesis"
-	@rm -rf $(SLICE_BUILD)/1_synth.new && mkdir -p $(SLICE_BUILD)/1_synth.new $(SLICE_LOGS)
-	@printf '%s\n' $(SLICE_RTL) > $(SLICE_BUILD)/1_synth.new/files.f
-	@start=$$(date +%s); $(call synthesize,$(SLICE),$(SLICE_BUILD)/1_synth.new,$(SLICE_FUNC_SDC),$(SLICE_BUILD)/1_synth.new/files.f) \
+	@rm -rf $(SLICE_BUILD)/synth.new && mkdir -p $(SLICE_BUILD)/synth.new $(SLICE_LOGS)
+	@printf '%s\n' $(SLICE_RTL) > $(SLICE_BUILD)/synth.new/files.f
+	@start=$$(date +%s); $(call synthesize,$(SLICE),$(SLICE_BUILD)/synth.new,$(SLICE_FUNC_SDC),$(SLICE_BUILD)/synth.new/files.f) \
 		> $(SLICE_LOGS)/synth.log 2>&1 || { tail -n 30 $(SLICE_LOGS)/synth.log; exit 1; }; \
 		echo "$(SLICE): synthesis took $$(( $$(date +%s) - start )) s"
-	@rm -rf $(SLICE_BUILD)/1_synth && mv $(SLICE_BUILD)/1_synth.new $(SLICE_BUILD)/1_synth
+	@rm -rf $(SLICE_BUILD)/synth && mv $(SLICE_BUILD)/synth.new $(SLICE_BUILD)/synth
 
 # floorplan: outline, macros, taps, grid, pins, scan flops
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 
-$(SLICE_BUILD)/floorplan.stamp: $(SLICE_BUILD)/1_synth/$(SLICE).v FORCE
+$(SLICE_BUILD)/floorplan.stamp: $(SLICE_BUILD)/synth/$(SLICE).v FORCE
 	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/floorplan.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_DONT_USE))
 
 $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/floorplan.stamp
@@ -101,16 +101,23 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/place.stamp
 	@rm -f $@
 	$(call slice_layout,place,slow)
 
+# placed slice and flow settings against the floorplan and scan targets
+slice-check-floorplan: $(SLICE_BUILD)/3_place.odb
+	@FLOW_CORNERS=slow FLOW_BUILD_DIR=$(abspath $(SLICE_BUILD)) CHECK_DB=$(SLICE_BUILD)/3_place.odb \
+		CHECK_FIGURES=$(SLICE_BUILD)/reports/2_floorplan_area.txt \
+		$(call layout,scripts/check_floorplan.tcl,$(SLICE_LOGS)/check_floorplan.log); \
+		status=$$?; sed -n '/^FLOORPLAN CHECK/,$$p' $(SLICE_LOGS)/check_floorplan.log; exit $$status
+
 # equivalence of the placed netlist with the RTL, in functional mode
 slice-eqcheck: $(SLICE_BUILD)/eqcheck/passed
 
 $(SLICE_BUILD)/eqcheck.stamp: $(SLICE_BUILD)/3_place.odb FORCE
-	$(call stamp,$@,$(SLICE_BUILD)/3_place.v $(SLICE_BUILD)/1_synth/$(SLICE).v $(SLICE_RTL) tools/eqcheck/job.yaml.in tools/eqcheck/setup.sh,$(SYNTH_LIBS) $(EQUIVALENCE_BUDGET_S))
+	$(call stamp,$@,$(SLICE_BUILD)/3_place.v $(SLICE_BUILD)/synth/$(SLICE).v $(SLICE_RTL) tools/eqcheck/job.yaml.in tools/eqcheck/setup.sh,$(SYNTH_LIBS) $(EQUIVALENCE_BUDGET_S))
 
 $(SLICE_BUILD)/eqcheck/passed: $(SLICE_BUILD)/eqcheck.stamp
 	@echo "$(SLICE): equivalence of the placed netlist"
 	@rm -f $@
-	@$(call equivalence_setup,$(SLICE_BUILD)/eqcheck,$(SLICE),$(SLICE_BUILD)/1_synth/files.f,$(SLICE_BUILD)/3_place.v,$(SLICE_BUILD)/1_synth/stages,core_clk,scan_en: 0,scan_out)
+	@$(call equivalence_setup,$(SLICE_BUILD)/eqcheck,$(SLICE),$(SLICE_BUILD)/synth/files.f,$(SLICE_BUILD)/3_place.v,$(SLICE_BUILD)/synth/stages,core_clk,scan_en: 0,scan_out)
 	@start=$$(date +%s); $(call equivalence,$(SLICE_BUILD)/eqcheck) || { tail -n 5 $(SLICE_BUILD)/eqcheck/check.log; exit 1; }; \
 		echo "$(SLICE): equivalence took $$(( $$(date +%s) - start )) s"
 	@tail -n 1 $(SLICE_BUILD)/eqcheck/check.log > $@

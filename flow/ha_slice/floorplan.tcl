@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-read_verilog $build_dir/1_synth/$design.v
+read_verilog $build_dir/synth/$design.v
 link_design $design
 read_sdc_strictly $func_sdc
 source $platform_dir/setRC.tcl
@@ -10,9 +10,10 @@ set_dont_use $::env(FLOW_DONT_USE)
 # The width keeps four slices and their channels within the die. The height gives B0's cell area
 # 54% of the core less the macros.
 set die_width 90.0
-set die_height 132.0
+set core_rows 409
 set margin_x 1.08
-set margin_y 1.35
+set margin_y 2.16
+set die_height [expr {$core_rows * 0.27 + 2 * $margin_y}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
@@ -22,26 +23,28 @@ set core [[ord::get_db_block] getCoreArea]
 set core_left [microns [$core xMin]]
 set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
+set core_bottom [microns [$core yMin]]
 
 # MACROS
 # Macro rows lie on multiples of 2.16 um, where rows and M4 tracks meet, so that every macro pin
-# sits on a track. The pins of all four macros are on one edge, turned towards the datapath.
+# sits on a track. The pins of all four macros are on one edge, turned towards their logic.
 set row_pitch 2.16
-set gap 2.7
+set site_width 0.054
 
-# tracker and bucket tables in the west column, under the request pins
+# line buffer halves in the south corners, facing the data path between them
+lassign [instances_of fakeram7_64x256] line_west line_east
+place_macro_fixed $line_west $core_left $core_bottom MY
+place_macro_fixed $line_east [snap [expr {$core_right - 33.25}] $site_width] $core_bottom R0
+
+# tracker and bucket tables back to back under the north edge: the tracker faces the request
+# ingress in the west, the bucket its pipeline in the east. The rows west of them stay over 14 um
+# long, so that they get taps.
+set tables_x [snap [expr {$core_left + 16.2}] $site_width]
+set tables_top [expr {$core_top - 2.7}]
 set tracker [instances_of fakeregfile_64x64]
 set bucket [instances_of fakeregfile_128x64]
-set tracker_y [snap [expr {$core_top - $gap - 28.0}] $row_pitch]
-set bucket_y [snap [expr {$tracker_y - $gap - 33.6}] $row_pitch]
-place_macro_fixed $tracker $core_left $tracker_y MY
-place_macro_fixed $bucket $core_left $bucket_y MY
-
-# line buffer halves against the west and east edges, level with each other
-lassign [instances_of fakeram7_64x256] line_west line_east
-set line_y [snap [expr {$bucket_y - $gap - 46.8}] $row_pitch]
-place_macro_fixed $line_west $core_left $line_y MY
-place_macro_fixed $line_east [snap [expr {$core_right - 33.25}] 0.054] $line_y R0
+place_macro_fixed $tracker $tables_x [snap [expr {$tables_top - 28.0}] $row_pitch] R0
+place_macro_fixed $bucket [expr {$tables_x + 8.36}] [snap [expr {$tables_top - 33.6}] $row_pitch] MY
 
 # TAPS
 tapcell -distance 25 \
@@ -107,5 +110,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     place_pins_in_order south [list scan_in\[$chain\] scan_out\[$chain\]] {M5} [expr {$x - 1.0}] [expr {$x + 1.0}]
 }
 
-check_supplies $supply_nets $build_dir 1
+file mkdir $build_dir/reports
+write_figures $build_dir/reports/2_floorplan_area.txt [area_figures]
+check_supplies $supply_nets $build_dir/reports 1
 save_stage $build_dir/2_floorplan

@@ -60,3 +60,37 @@ proc dbu {microns} {
 proc snap {value pitch} {
     expr {floor($value / $pitch + 1e-6) * $pitch}
 }
+
+# Areas in square microns: standard cells without taps, taps, macros, the core, and the
+# utilization of the core less the macros by the standard cells.
+proc area_figures {} {
+    set block [ord::get_db_block]
+    set cells 0
+    set taps 0
+    set macros 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight]}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+            set taps [expr {$taps + $area}]
+        } else {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+    dict create cell_area [expr {$cells / $square}] tap_area [expr {$taps / $square}] \
+        macro_area [expr {$macros / $square}] core_area [expr {$core_area / $square}] \
+        utilization [expr {$cells / ($core_area - $macros)}]
+}
+
+proc write_figures {file figures} {
+    set channel [open $file w]
+    dict for {name value} $figures {
+        puts $channel "$name $value"
+    }
+    close $channel
+}
