@@ -67,27 +67,31 @@ module ha_mc_request_arbiter
   );
 
   // QUEUES
-  // Every entry that sits in a queue while the crossings are held is lost. The barrier
-  // follows the write pointer while held; entries ahead of it are dropped, not sent.
+  // Every entry that sits in a queue while the crossings are held is lost: while held,
+  // the lost count follows the queue's fill, and lost entries at the head are dropped.
   for (genvar s = 0; s < SLICES; s++) begin : g_queue
     logic [POINTER_W-1:0] write_pointer;
     logic [POINTER_W-1:0] read_pointer;
-    logic [POINTER_W-1:0] barrier;
     logic [POINTER_W-1:0] write_next;
+    logic [POINTER_W-1:0] read_next;
+    logic [POINTER_W-1:0] lost_count;
     logic [ENTRY_W-1:0]   entry [DEPTH];
 
     assign write_next = write_pointer + POINTER_W'(slice_valid[s]);
+    assign read_next = read_pointer + POINTER_W'(drop[s] || forward[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_pointer <= '0;
         read_pointer <= '0;
-        barrier <= '0;
+        lost_count <= '0;
       end else begin
         write_pointer <= write_next;
-        read_pointer <= read_pointer + POINTER_W'(drop[s] || forward[s]);
+        read_pointer <= read_next;
         if (!run) begin
-          barrier <= write_next;
+          lost_count <= write_next - read_next;
+        end else begin
+          lost_count <= lost_count - POINTER_W'(drop[s]);
         end
       end
     end
@@ -99,7 +103,7 @@ module ha_mc_request_arbiter
     end
 
     assign head_valid[s] = write_pointer != read_pointer;
-    assign head_lost[s] = !run || read_pointer != barrier;
+    assign head_lost[s] = !run || lost_count != '0;
     assign head_data[s] = entry[read_pointer[POINTER_W-2:0]];
     assign head_write[s] = head_data[s][ENTRY_W-1 -: 2] == MC_WRITE;
 
