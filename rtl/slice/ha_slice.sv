@@ -216,6 +216,7 @@ module ha_slice
   ha_slice_bucket #(.ENTRIES(ENTRIES)) u_bucket (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .comp_valid  (comp_valid),
     .comp_index  (comp_index),
     .comp_bucket (comp_bucket),
@@ -276,6 +277,7 @@ module ha_slice
   ha_slice_entries #(.ENTRIES(ENTRIES)) u_entries (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .alloc           (req_take),
     .alloc_writeback (head_opcode == REQ_WRITEBACK[1:0]),
     .free_valid      (free_valid),

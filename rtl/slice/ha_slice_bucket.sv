@@ -6,6 +6,7 @@ module ha_slice_bucket
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // completion offer
   input  logic                       comp_valid,
@@ -167,10 +168,26 @@ module ha_slice_bucket
   end
 
   // NEXT POINTERS
-  always_ff @(posedge clk) begin
-    if (s1_valid && !s1_completion && s1_occupied) begin
-      next_entry[s1_tail_old] <= s1_index;
+  logic s1_append;
+
+  assign s1_append = s1_valid && !s1_completion && s1_occupied;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_next
+    logic               gated_clk;
+    logic [ENTRY_W-1:0] pointer;
+
+    ha_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((s1_append && s1_tail_old == ENTRY_W'(e)) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      pointer <= s1_index;
     end
+
+    assign next_entry[e] = pointer;
   end
 
   // RESULTS

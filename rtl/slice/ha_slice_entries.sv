@@ -6,6 +6,7 @@ module ha_slice_entries
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   // allocation
   input  logic                                  alloc,
@@ -276,10 +277,23 @@ module ha_slice_entries
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_valid) begin
-      forward_from[head_index] <= head_from;
+  // FORWARD LINKS
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_link
+    logic               gated_clk;
+    logic [ENTRY_W-1:0] link;
+
+    ha_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((head_valid && head_index == ENTRY_W'(e)) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      link <= head_from;
     end
+
+    assign forward_from[e] = link;
   end
 
   // FREE LIST

@@ -84,9 +84,19 @@ module ha_slice_ingress
   end
 
   // HEAD
+  logic [FIELDS_W-1:0] queue_front;
   logic                head_load;
   logic                head_gated_clk;
   logic [FIELDS_W-1:0] head_fields;
+
+  always_comb begin
+    queue_front = store[0];
+    for (int e = 1; e < QUEUE; e++) begin
+      if (read_ptr == PTR_W'(e)) begin
+        queue_front = store[e];
+      end
+    end
+  end
 
   assign head_load = (head_free && (count != '0 || push)) || !rst_n;
 
@@ -98,7 +108,7 @@ module ha_slice_ingress
   );
 
   always_ff @(posedge head_gated_clk) begin
-    head_fields <= (count != '0) ? store[read_ptr] : incoming;
+    head_fields <= (count != '0) ? queue_front : incoming;
   end
 
   always_ff @(posedge clk) begin
