@@ -301,11 +301,11 @@ Writeback data channel
 
 The channel carries the line of a ``DIRTY`` snoop and the line of a writeback. A line is two transfers, beat 0 then
 beat 1, with the same HTID and status. Idle cycles may separate them, but no beat of another line may come between
-them. A line for a read follows the
-snoop of that read and may come before or after the ``DIRTY`` message, and its status is always ``DATA``. A line for
-a writeback follows the ``WB_GRANT`` of that writeback. Its status is ``STALE`` when a snoop has taken the line from
+them. A line for a read follows the snoop of that read and may come before or after the ``DIRTY`` message, and its
+status is always ``DATA``. A line for a writeback follows the ``WB_GRANT`` of that writeback. Its status is ``STALE`` when a snoop has taken the line from
 the cache since the cache sent the writeback request, and ``DATA`` otherwise. A ``STALE`` line still has two beats,
-and its data is ignored.
+and its data is ignored. A ``STALE`` status on the line of a read is outside the protocol, and the block takes the
+line as ``DATA``.
 
 ``wb_ready`` is low only while the slice of the beat waiting at the input has no room for it, or during a reset.
 Beats are taken in order, so a beat for a slice without room holds back the beats behind it.
@@ -465,7 +465,7 @@ against other ``READ`` requests. An answer is either two beats with status ``OK`
 status ``ERROR``, whose data is ignored. Idle cycles may separate the two beats of an answer, but no beat of another
 tag may come between them.
 ``CANCELLED`` answers a ``CANCEL`` from revision B0 on. Revision A0 sends no ``CANCEL`` and treats a ``CANCELLED``
-answer as ``ERROR``.
+answer as ``ERROR``, and so it treats the reserved status 3.
 
 Memory-controller write data
 ----------------------------
@@ -496,7 +496,7 @@ Memory-controller write data
 
 Lines go out on ``mcwd_`` in the order of their ``WRITE`` requests on ``mcreq_``, so the memory controller pairs
 the n-th line with the n-th ``WRITE``. A ``WRITE`` is sent only when its whole line is held in the block, and a
-line is offered on ``mcwd_`` no earlier than the cycle in which its ``WRITE`` transfers. The memory controller may
+line is offered on ``mcwd_`` only in a cycle after its ``WRITE`` has transferred. The memory controller may
 therefore wait for the line of an accepted ``WRITE`` before it accepts the next request.
 
 
@@ -575,7 +575,7 @@ and changes nothing.
      - ``MC_ERRORS``
      - read, any write clears
      - 0
-     - Memory-controller answers with status ``ERROR`` or ``CANCELLED``, saturating at ``32'hFFFF_FFFF``
+     - Memory-controller answers with a status other than ``OK``, saturating at ``32'hFFFF_FFFF``
    * - 3
      - ``LOST_WRITES``
      - read, any write clears
@@ -592,10 +592,11 @@ and changes nothing.
      -
      -
 
-``REQUESTS`` counts reads and writebacks in their order of acceptance, and a configuration request acts at its own
-place in that order. A ``CFG_RD`` of ``REQUESTS`` therefore returns exactly the number of reads and writebacks
-accepted after the last clearing write and before the ``CFG_RD``. Configuration requests and reserved opcodes are
-not counted. ``MC_ERRORS`` and ``LOST_WRITES`` count events that are not ordered with the request channel. When a
+``REQUESTS`` counts a read or writeback when it leaves the request input for its slice. A configuration request
+acts when the configuration unit takes it, which may be some cycles after it left the input. A ``CFG_RD`` of
+``REQUESTS`` therefore counts every read and writeback accepted before it, and may also count those accepted after
+it up to the cycle of its ``CFG_DATA``. When no request is accepted in that interval, the count is exact. A clearing
+write clears the count at the same point. Configuration requests and reserved opcodes are not counted. ``MC_ERRORS`` and ``LOST_WRITES`` count events that are not ordered with the request channel. When a
 clearing write and an increment of the same register fall in the same cycle, the write wins and the increment is
 lost.
 
@@ -820,11 +821,9 @@ taken while their ``READ`` requests wait for tags.
 ``spec_read_core_cycles`` is measured on reads issued one at a time, each to an empty bucket in an idle block, with
 the environment ready. The crossing write cannot be seen at the ports. The testbench measures instead the time d
 from the core edge that accepts the request to the ``mc_clk`` edge at which ``mcreq_valid`` rises for its ``READ``.
-That edge is the K-th ``mc_clk`` edge after the crossing write, counting the first
-``mc_clk`` edge strictly after the core edge of the write as 1. Because the two clocks are asynchronous, an
-``mc_clk`` edge that coincides with that core edge may count either way.
-
-*Placeholder: the value of K is set with the top's RTL and will be given here.*
+That edge is the K-th ``mc_clk`` edge after the crossing write, with K = 3 (two synchronizer stages, then the
+``mcreq_`` flops), counting the first ``mc_clk`` edge strictly after the core edge of the write as 1. Because the two
+clocks are asynchronous, an ``mc_clk`` edge that coincides with that core edge may count either way.
 
 The figure is then ``1 + floor((d_min - (K - 1) * 1250 ps) / 1111 ps)``, where d_min is the smallest d over at least
 16 such reads whose acceptance edges are spread over the phase of ``mc_clk``. The result is never below the true
