@@ -9,8 +9,9 @@ clock-crossing buffers. It places one hardened partition, the tracker slice ``ha
 and every rule that verification needs are given in Eider-HA interface. This note covers how the block is built,
 pipelined, clocked, reset, scanned and laid out.
 
-The first estimates of size are 24,000 cells in each slice and 16,000 in the top, about 112,000 placed cells in all.
-They will be replaced by the figures of the first synthesis.
+The statement of work estimates 24,000 cells in each slice and 16,000 in the top, about 112,000 placed cells in all.
+The first synthesis of the slice gives 20,463 cells, 4,359 of them flops. Figures marked as first estimates below
+follow the first synthesis and are updated as the design settles.
 
 
 Top level
@@ -18,33 +19,45 @@ Top level
 
 The top contains these units, listed in the order of their pins on the north edge:
 
-- **Request input.** The slice number is folded from ``req_addr`` ahead of the input register and registered with
-  the request. A two-entry skid buffer follows. Reads and writebacks go to their slice against the top's
-  request credits, and configuration requests and reserved opcodes go to the configuration unit. Requests leave the
-  skid buffer in order, and ``req_ready`` is a flip-flop that falls only when the skid buffer fills.
-- **Configuration unit.** The registers of Eider-HA interface, section Configuration, and a response queue of its own.
-- **Snoop merge.** One snoop queue per slice, filled under the slice's snoop credits, and a round-robin arbiter in
-  front of the ``snp_req_`` output flops. The slice number is prepended to the tracker index to form the HTID.
-- **Snoop response steering.** The registered ``snp_rsp_`` message goes to the slice named by bits 7 and 6 of its
-  HTID. The channel has no ready and a slice takes one message a cycle, so it needs no credit.
-- **Writeback data steering.** An input register and a two-entry skid buffer, like the request input, send each
-  beat to the slice named by its HTID against the top's writeback-beat credits. ``wb_ready`` is a flip-flop.
-- **Response mux.** One response queue per slice, filled under the slice's response credits, and the configuration
-  unit's queue. A response arbiter keeps the two beats of a data response together. A slot transfer from a slice
-  makes the mux read both beats of that slot from the read-data buffer.
-- **Memory-controller request path.** One request queue per slice, an arbiter that merges them, and the request
-  crossing, an asynchronous FIFO in flops with Gray-coded pointers. The memory-controller side sends each request
-  on ``mcreq_`` and, for a ``WRITE``, starts its line on ``mcwd_``.
-- **Read-data buffer.** 64 lines, written from ``mcrd_`` on ``mc_clk`` at word {tag, beat} and read on ``core_clk``.
-  When an answer is complete (two ``OK`` beats or one ``ERROR`` beat), a record of tag and status crosses to the
-  core side through a small Gray-pointer FIFO and goes to the slice that owns the tag.
-- **Write-data buffer.** 32 lines, eight per slice, written on ``core_clk`` from the slices' write-data transfers and
-  read on ``mc_clk`` towards ``mcwd_``. A line credit returns to its slice when the line has left on ``mcwd_``.
-- **Reset control.** One reset synchronizer per domain, the drain counter of the memory-controller side and the
-  handshake that realigns the crossings after a reset (see `Resets`_).
+- **Request input** (``ha_request_input``). The slice number is folded from ``req_addr`` ahead of the input
+  register and registered with the request. A two-entry skid buffer follows. Reads and writebacks go to their slice
+  against the top's request credits, and configuration requests and reserved opcodes go to the configuration unit
+  against four credits of its own. Requests leave the skid buffer in order, and ``req_ready`` is a flop that falls
+  only when the skid buffer fills.
+- **Configuration unit** (``ha_config``). The registers of Eider-HA interface, section Configuration, and a
+  four-entry response queue.
+- **Snoop merge** (``ha_snoop_merge``). One snoop queue per slice, filled under the slice's snoop credits, and a
+  round-robin arbiter in front of the ``snp_req_`` flops. The slice number is prepended to the tracker index to
+  form the HTID.
+- **Snoop response steering** (``ha_snoop_response_steer``). The registered ``snp_rsp_`` message goes to the slice
+  named by bits 7 and 6 of its HTID. The channel has no ready and a slice takes one message a cycle, so it needs no
+  credit.
+- **Writeback data steering** (``ha_writeback_steer``). An input register and a two-entry skid buffer, like the
+  request input, send each beat to the slice named by its HTID against the top's writeback-beat credits.
+  ``wb_ready`` is a flop.
+- **Response mux** (``ha_response_mux``). One response queue per slice, filled under the slice's response credits,
+  and the configuration unit's queue. A round-robin arbiter over the five sources keeps a source until its last
+  transfer, so the two beats of a data response leave back to back. A slot transfer makes the mux read words
+  {tag, 0} and {tag, 1} of the read-data buffer in consecutive cycles.
+- **Memory-controller request path** (``ha_mc_request_arbiter``, ``ha_mc_request_sender``). One request queue per
+  slice, an arbiter that merges them, and the request crossing, an asynchronous FIFO in flops with Gray-coded
+  pointers. A ``WRITE`` leaves its queue only once its whole line is in the write-data buffer. The
+  memory-controller side drives ``mcreq_`` and, for a ``WRITE``, starts its line on ``mcwd_`` in a later cycle.
+- **Read-data buffer** (``ha_read_data_receiver``, ``ha_read_data_buffer``, ``ha_answer_steer``). 64 lines,
+  written from ``mcrd_`` on ``mc_clk`` at word {tag, beat} and read on ``core_clk``. ``ERROR`` and ``CANCELLED``
+  beats are not written. When an answer is complete, a record of tag and status crosses to the core side through a
+  small Gray-pointer FIFO and goes to the slice that owns the tag.
+- **Write-data buffer** (``ha_write_data_intake``, ``ha_write_data_buffer``, ``ha_write_data_sender``). 32 lines,
+  eight per slice, written on ``core_clk`` and read on ``mc_clk`` towards ``mcwd_``. The intake serves each slice
+  in a fixed turn every fourth cycle from a two-beat queue per slice. The beats of slices 0 and 1 wait one cycle in
+  a bus register half way, because those slices are far from the buffer. A line credit returns to its slice when
+  the line has left on ``mcwd_``.
+- **Reset link** (``ha_core_link``, ``ha_mc_link``). One reset synchronizer per domain and the handshake that
+  realigns the crossings after a reset (see `Resets`_).
 
 The top never allocates tags or lines. Each slice owns 16 tags of the read-data buffer and eight lines of the
-write-data buffer, and keeps their free lists itself.
+write-data buffer, and keeps their free lists itself. The top pairs the n-th ``WRITE`` of a slice with the n-th line
+of that slice.
 
 
 Slice
@@ -52,36 +65,31 @@ Slice
 
 A slice tracks up to 64 transactions, one per tracker entry. It contains these units:
 
-- **Ingress.** A 4-entry FIFO behind the boundary register of the request channel. A credit returns to the top
-  each time an entry leaves. The FIFO is flow-through when empty.
-- **Free list.** 64 flops, one per entry, with a find-first encoder that offers the next free index every cycle.
+- **Ingress** (``ha_slice_ingress``). A 4-entry FIFO whose head sits in a register of its own. The bucket hash is
+  taken on the way in, so the bucket pipeline starts from a register. A credit returns to the top each time the head
+  leaves.
+- **Entries** (``ha_slice_entries``). The free list, the per-entry state flops (ready to issue, snoop result, beats
+  received, answer arrived, response sent, ``COMP_ACK`` seen, write launched, forwarding) and the completion flags.
 - **Tracker table.** One ``fakeregfile_64x64`` indexed by tracker entry. Each word holds the line address (34 bits),
-  requester (6), transaction (8) and opcode (2), 50 of its 64 bits. It is written when a request is allocated and read
-  when a waiting entry issues.
-- **Bucket pipeline.** Two stages, S0 and S1, one operation a cycle, shared by new requests and completions (see
-  `Bucket pipeline`_). It holds the bucket table, one ``fakeregfile_128x64`` with four 16-bit buckets a word, the 512
-  bucket valid flops and the 64 six-bit next pointers in flops.
-- **Entry state.** Flops per entry that record the progress of its transaction (ready to issue, snoop result, beats
-  received, answer arrived, response sent, ``COMP_ACK`` seen, write passed on, forwarding), grouped behind clock gates.
-- **Issue.** A round-robin picker over the entries that are ready to issue. It sends one entry a cycle once the
-  slice holds the credits it needs (snoop and memory-controller request for a read, response for a writeback) and,
-  for a read that is not forwarded, a free tag. A new head that finds the picker idle and the credits present goes
-  straight to the egress flops (see `Speculative read latency`_).
-- **Slot table.** The free list of the slice's 16 tags and, for each, the entry that owns it.
-- **Writeback buffer.** Four beats in flops, filled from the boundary register under the top's credits and emptied
-  into the line buffer.
-- **Line buffer.** Two ``fakeram7_64x256``, beat 0 in one and beat 1 in the other, one line per tracker entry. One
-  read of a line feeds both the response staging and the write-data staging.
-- **Completion queue.** Entries whose part is done wait here for their completion operation in the bucket pipeline.
-- **Egress.** The boundary flops of the snoop, memory-controller request, write-data and response channels.
+  requester (6), transaction (8) and opcode (2), 50 of its 64 bits. It is written when a request is allocated and
+  read when a waiting entry issues.
+- **Bucket pipeline** (``ha_slice_bucket``). Two stages, S0 and S1, one operation a cycle, shared by new requests
+  and completions (see `Bucket pipeline`_). It holds the bucket table, one ``fakeregfile_128x64`` with four 16-bit
+  buckets a word, the 512 bucket valid flops and the 64 six-bit next pointers in flops.
+- **Issue** (``ha_slice_issue``). A round-robin picker over the entries that are ready to issue, and the snoop and
+  memory-controller request egress.
+- **Slots** (``ha_slice_slots``). The free list of the slice's 16 tags and, for each, the entry that owns it.
+- **Data** (``ha_slice_data``). The line buffer, two ``fakeram7_64x256`` with beat 0 in one and beat 1 in the
+  other, one line per tracker entry. It also holds the writeback intake and the response and write-data egress.
 
 Every read sends its snoop and, unless it is forwarded, its ``READ`` in the same issue. The entry waits for the
 snoop result and for whichever of the ``wb_`` line and the memory-controller answer it needs. It then sends its
 response to the top as a slot transfer (DRAM data, which never enters the slice), two line transfers (line buffer
 data) or a header transfer (``ERROR`` or ``WB_GRANT``). A dirty line is written into the slice's part of the
-write-data buffer first, and its ``WRITE`` follows on the memory-controller request channel. The entry goes into
-the completion queue when its part is done as Eider-HA interface, section Same line and same bucket, defines it, and
-returns to the free list once its transaction has ended as section Tracker entries and slots defines it.
+write-data buffer first, and its ``WRITE`` follows one cycle after the second beat. The entry asks for its
+completion operation when its part is done, as Eider-HA interface, section Same line and same bucket, defines it, and
+returns to the free list once its completion has passed the bucket pipeline, its answer has arrived and its line is
+no longer held for a successor.
 
 The slice frees a tag when its answer is dropped, at an ``ERROR`` answer, while the memory-controller side is down,
 or at the ``COMP_ACK`` of the read that used its data, by which time the top has sent both beats.
@@ -93,13 +101,14 @@ Pipelines
 Bucket pipeline
 ---------------
 
-**S0 (select).** A completion from the completion queue is taken first, otherwise the head of the ingress FIFO when a
-free entry exists. The bucket hash is computed and the bucket table is read at word ``bucket[8:2]``. For a request,
+**S0 (select).** A completion is taken first, from the entries that ask for one, lowest index first. Otherwise the
+ingress head is taken when a free entry exists. The bucket table is read at word ``bucket[8:2]``. For a request,
 the request fields are written into the tracker table at the index from the free list. The bucket of this operation
 is compared with the bucket of the operation now in S1, and the result is registered as ``hit``.
 
-**S1 (resolve).** The 16-bit bucket field (head in bits 5 to 0, tail in bits 11 to 6) comes from the macro, or from the
-result of the previous operation when ``hit`` is set. The valid bit comes from the flops, bypassed in the same way.
+**S1 (resolve).** The 16-bit bucket field (head in bits 5 to 0, tail in bits 11 to 6) comes from the macro, or from
+the result of the previous operation when ``hit`` is set. The valid bit comes from the flops, bypassed in the same
+way.
 
 - A request to an empty bucket sets head and tail to itself and the valid bit, and its entry becomes ready to issue.
 - A request to a busy bucket is appended. The tail takes its index, ``next[old tail]`` takes its index, and it waits.
@@ -109,15 +118,32 @@ result of the previous operation when ``hit`` is set. The valid bit comes from t
 The one changed field is written back at the end of S1 by a masked write. The bucket update of operation N and the
 lookup of operation N+1 meet in the next cycle whatever kind each is. Because ``hit`` is registered a stage early,
 the path in S1 holds only the bypass mux, the head or tail select and the write-mask decode. A ``next[]`` written by
-an append is seen by a completion of the old tail in the next cycle through a bypass. The macros' result for a read
-and a write of one word in one edge is never used, since every such case is bypassed.
+an append is seen by a completion of the old tail in the next cycle through a bypass.
+
+S0 waits one cycle when its bucket is another bucket of the same macro word as the operation in S1, because its read
+would meet S1's masked write to that word. The macros' result for a read and a write of one word in one edge is
+therefore never used. The bubble costs about one cycle in 128 for random buckets. Only one completion of a chain can
+be pending at a time, so taking completions by index keeps the order within every chain.
 
 Issue
 -----
 
-Heads never wait in the bucket pipeline. A head that cannot issue (no credit or no free tag) sets its ready-to-issue
-flop and waits in the tracker, so ingress goes on at one request a cycle. When the picker sends a waiting entry, it
-reads the entry's fields from the tracker table.
+Heads never wait in the bucket pipeline. A head that cannot issue sets its ready-to-issue flop and waits in the
+tracker, so ingress goes on at one request a cycle. The picker sends one entry a cycle when the slice holds what the
+entry needs: a snoop credit and a memory-controller request credit for a read, a free tag unless the read is
+forwarded, and a response credit for a writeback. A waiting entry's fields are read from the tracker table.
+
+A successor whose predecessor holds a line reads the predecessor's address from the tracker table before it issues,
+and takes the line only if the addresses are equal. Otherwise it sends its own ``READ`` and the line is released at
+once. A forwarded read therefore issues a few cycles later than one that is not forwarded.
+
+Writes go ahead of speculative reads on the memory-controller request channel. While a complete line waits for its
+``WRITE`` and a write-data credit is free, no ``READ`` is issued, although the snoops of forwarded reads still go.
+A write launch reserves one request credit and needs two free, so a ``READ`` issued in the same cycle always has
+its credit.
+
+While ``in_mc_down`` is 1, a read issues its snoop but no ``READ`` and takes no tag, and it counts as answered
+``ERROR``.
 
 Speculative read latency
 ------------------------
@@ -135,11 +161,11 @@ Edge 1 is the edge that accepts the request at the ``req_`` pins.
      - Top input register
      - Slice fold of ``req_addr``
    * - 2
-     - Slice ingress register
-     - Wire from the top (the ingress FIFO flows through)
+     - Slice ingress head
+     - Wire from the top, bucket hash
    * - 3
      - Bucket table and tracker table
-     - Free index, bucket hash, macro addresses (S0)
+     - Free index, macro addresses (S0)
    * - 4
      - Bucket state, ready to issue
      - Bypass, head or tail select (S1)
@@ -147,22 +173,32 @@ Edge 1 is the edge that accepts the request at the ``req_`` pins.
      - Slice egress flops
      - The new head's fields, carried through S0 and S1, go straight to the snoop and request flops
    * - 6
-     - Top request queue input
+     - Top request queue of the slice
      - Wire to the top
    * - 7
      - Request crossing
      - Arbiter of the four slices, crossing write
 
 Reading the fields from the tracker table at issue would add an edge, for 8 in all. The fields are therefore
-carried through the pipeline for the uncontended case, and only heads that had to wait are read from the macro. The queues and FIFOs on this path are flow-through when empty.
+carried through the pipeline for the uncontended case, and only heads that had to wait are read from the macro. The
+queues and FIFOs on this path are flow-through when empty.
 
 Data paths
 ----------
 
-A ``wb_`` beat enters the slice's writeback buffer and is written into the line buffer at its entry's word. One
-read of a line buffer word gives a beat to the response staging, the write-data staging or both, so a dirty line
-costs one read per beat. The line buffer macros are single-port, and writes from the writeback buffer take priority
-over reads to avoid holding back ``wb_``.
+A ``wb_`` beat is written into the line buffer in the cycle after it arrives, ahead of any line read, so the slice
+holds at most one beat and returns each credit a cycle later. The beat number comes from the entry's own count. A
+long unbroken ``wb_`` stream therefore delays line reads until it pauses.
+
+One read of a line feeds the response staging, the write-data staging or both, so a dirty line costs one read per
+beat and needs two response credits, one line credit and two request credits at once. The high half of the line is
+held in a staging register shared by both, because a write to the high RAM changes its read data before the second
+beat leaves.
+
+A slice sends at most two write-data beats in any 8 consecutive core cycles (``WD_WINDOW``), which is one line per 8
+cycles. The four macros of the write-data buffer take one 256-bit write a cycle in all, the intake gives each slice
+one turn in four, and the slice-to-top channel has no per-beat flow control, so the pace keeps the two-beat queues
+from overflowing.
 
 DRAM data stays in the top. When a clean read's answer has arrived, the slice sends a slot transfer and the response
 mux reads the two beats from the read-data buffer at one beat a core cycle. The response channel thus moves 1.125
@@ -209,7 +245,8 @@ Memories
 The read-data buffer stores one 256-bit beat per word across its four macros (128 words, 64 lines). The write-data
 buffer does the same with 64 words, 32 lines. Every macro sits behind a wrapper (``ha_ram_64x256``,
 ``ha_regfile_64x64``, ``ha_regfile_128x64`` and the dual-clock forms), so the RTL names no macro directly. The macros
-take 3,627 um2 in each slice and 2,060 um2 in the top.
+take 3,627 um2 in each slice and 2,060 um2 in the top. The kit's abstracts have every signal pin on M4 along one long
+edge and block M1 to M4 over the whole macro.
 
 The kit provides only a typical timing view of these macros, so every figure that depends on their timing is an
 estimate, and their arcs carry a 10% derate.
@@ -237,7 +274,7 @@ port. A slice returns no credit before it is out of reset.
    * - Writeback beats
      - top
      - 4
-     - slice writeback buffer
+     - slice writeback intake
    * - Snoop request
      - slice
      - 4
@@ -256,7 +293,7 @@ port. A slice returns no credit before it is out of reset.
      - the slice's lines of the write-data buffer
 
 Snoop responses, ``COMP_ACK`` messages and answer records need no credit, because the slice takes one of each every
-cycle.
+cycle. Write-data beats are paced as `Data paths`_ describes.
 
 .. list-table:: Ports of ``ha_slice`` (all on ``core_clk``)
    :header-rows: 1
@@ -320,7 +357,7 @@ cycle.
    * - ``in_wb_credit``
      - out
      - 1
-     - A beat left the writeback buffer
+     - A beat left the writeback intake
    * - ``in_mcans_valid``
      - in
      - 1
@@ -336,7 +373,7 @@ cycle.
    * - ``in_mc_down``
      - in
      - 1
-     - Level, the memory-controller side is in reset or not yet realigned
+     - Level, the crossings are not in use (memory-controller side in reset or not yet realigned)
    * - ``out_snp_valid``
      - out
      - 1
@@ -400,7 +437,7 @@ cycle.
    * - ``out_rsp_slot``
      - out
      - 4
-     - Tag within the slice, for a slot transfer
+     - Tag within the slice for a slot transfer, 0 otherwise
    * - ``out_rsp_last``
      - out
      - 1
@@ -408,71 +445,89 @@ cycle.
    * - ``out_rsp_data``
      - out
      - 256
-     - Line beat
+     - Line beat, not defined for other kinds (the top drives 0 at the pins)
    * - ``out_rsp_credit``
      - in
      - 1
      -
 
-While ``in_mc_down`` is 1, every ``READ`` of the slice that is outstanding or issued counts as answered ``ERROR``,
-and every ``WRITE`` passed on is lost. The top counts the lost writes.
+While ``in_mc_down`` is 1, the slice ignores answer records and launches no slot transfer. A ``READ`` or slot
+transfer launched just before ``in_mc_down`` rose can still reach the top up to three cycles later. The top counts
+such a ``READ`` as lost and still sends the beats of such a slot transfer, whose data was in the buffer when its
+record arrived. ``WRITE`` requests and their lines keep flowing while ``in_mc_down`` is 1, and the top counts them as
+lost.
 
 
 Clocks and crossings
 ====================
 
-``core_clk`` clocks the slices and most of the top. ``mc_clk`` clocks the memory-controller
-side of the top, from the request crossing's read side to the ``mcreq_``, ``mcrd_`` and ``mcwd_`` flops. The two
-are asynchronous, and no clock is divided or generated in the block. The slices get ``core_clk`` at their own pin.
+``core_clk`` clocks the slices and most of the top. ``mc_clk`` clocks the memory-controller side of the top, from
+the request crossing's read side to the ``mcreq_``, ``mcrd_`` and ``mcwd_`` flops. The two are asynchronous, and no
+clock is divided or generated in the block. The slices get ``core_clk`` at their own pin.
 
 Three structures cross between the domains:
 
 - the request crossing, a FIFO in flops written on ``core_clk`` and read on ``mc_clk``;
 - the read-data buffer with its answer-record FIFO, written on ``mc_clk`` and read on ``core_clk``;
-- the write-data buffer, written on ``core_clk`` and read on ``mc_clk``, with Gray-coded line pointers.
+- the write-data buffer, written on ``core_clk`` and read on ``mc_clk``, whose freed lines return to the core side
+  as Gray-coded counts.
 
-Pointers cross in Gray code through ``ha_sync``, two flops. Data in flops or macros is read only after the pointer
-that covers it has crossed, so no data bit is sampled while it changes. Paths between the domains end only at
-synchronizers or at data qualified this way. They are constrained to a maximum delay of one period of the receiving
-clock without clock skew, so that the bits of a Gray pointer arrive within one cycle of each other. No such path is
-declared false.
+Pointers cross in Gray code through ``ha_sync``, two flops without reset. Data in flops or macros is read only after
+the pointer that covers it has crossed, so no data bit is sampled while it changes. Paths between the domains end
+only at synchronizers or at data qualified this way. They are constrained to a maximum delay of one period of the
+receiving clock without clock skew, so that the bits of a Gray pointer arrive within one cycle of each other. No
+such path is declared false.
 
 Clock gates (``ha_clock_gate``, an integrated clock gate with its test enable on ``scan_en``) gate the 256-bit
-staging registers and the groups of per-entry state. Their enables are forced on while their domain is in reset, so
-that the gated flops take the synchronous reset.
+staging registers, the queue storage and the groups of per-entry state. The gated registers hold data only. Their
+enables are forced on while their domain is in reset, so that no gated flop keeps a stale value through a reset.
 
 
 Resets
 ======
 
 Each domain's reset is asserted asynchronously and released through ``ha_reset_sync``, whose flops clear
-asynchronously and are not on a scan chain. Every other flop takes its domain's synchronized reset synchronously,
-because ASAP7 has no scan flop with an asynchronous reset. The slices take the top's synchronized core reset.
+asynchronously and are not on a scan chain. Every control flop takes its domain's synchronized reset synchronously,
+because ASAP7 has no scan flop with an asynchronous reset. Flops that hold only data (queue storage, staging
+registers, next pointers, slot owners) take no reset, because a reset valid flag guards every read of them. The
+slices take the top's synchronized core reset.
+
+Reset link
+----------
+
+The two sides of the crossings are joined by a handshake whose state each side reads from the other through
+synchronizers. The memory-controller side's state is its own two-bit code {ack, ready}: RESET (00) after its reset,
+IDLE (01), RUN (11) and DRAIN (10) after the core side went down. The core side moves through IDLE, REQUEST, RUN and
+FLUSH. Because the two bits can cross a cycle apart, the core side takes the idle code only after three equal samples
+in a row. The writers' pointers take no reset. They are cleared by the handshake after the reader has stopped, so a
+reader never sees its pointer jump. ``in_mc_down`` is 1 whenever the core side is not in RUN, from a core reset until
+the first realignment included.
 
 Core-domain reset alone
 -----------------------
 
 The whole core domain clears, slices included, and every transaction is forgotten. The memory-controller side sees
-the reset through a synchronizer and then drains:
+the reset through a synchronizer and drains:
 
-- it drops the requests still queued in the request crossing, but keeps a request already offered on ``mcreq_``
-  until it is accepted;
+- it keeps a request already offered on ``mcreq_`` until it is accepted, including one it read from the crossing
+  before it saw the reset, and drops the rest of the crossing;
 - it sends the line of every ``WRITE`` accepted on ``mcreq_``;
 - it counts the ``READ`` requests accepted and not yet answered, in a counter that only ``mc_rst_n`` clears, and
   discards their answers as they arrive.
 
-When the count is zero and no line is owed, the memory-controller side reports that it has drained. The core side
-holds ``req_ready`` and ``wb_ready`` at 0 until then, and both sides reset the crossing pointers together before the
-first request is taken.
+When the count is zero and no line is owed, the memory-controller side goes IDLE. ``req_ready`` and ``wb_ready``
+stay at 0 until the core side has reached RUN for the first time since its reset.
 
 Memory-controller reset alone
 -----------------------------
 
-The memory-controller side resets. The core side sees a synchronized copy, raises ``in_mc_down`` to the slices,
-flushes its side of the three crossings and holds them. The two sides leave this state by a four-phase handshake, so
-that neither leaves before the other has seen the reset. Reads whose memory access was lost get ``ERROR`` unless their
-snoop was dirty, and lost dirty lines count in ``LOST_WRITES``, as Eider-HA interface, section Memory-controller
-reset alone, specifies. Entries are still freed only after their own snoop response, ``wb_`` line and ``COMP_ACK``.
+The memory-controller side resets. The core side sees it go down, leaves RUN, raises ``in_mc_down`` to the slices and
+flushes its side of the crossings. Every entry of the top's request queues present while the core side is not in RUN
+is dropped, ``READ`` or ``WRITE``. A dropped ``WRITE`` counts in ``LOST_WRITES`` and frees its line at once. On
+leaving FLUSH, every line handed to the crossing and not reported sent on ``mcwd_`` counts in ``LOST_WRITES`` and is
+freed. FLUSH first waits until the freed-line counts, which the memory-controller reset does not clear, have been
+read, so that a line that left ``mcwd_`` before the reset is not counted. The outcome at the ports is given in
+Eider-HA interface, section Memory-controller reset alone.
 
 Integration
 -----------
@@ -485,34 +540,37 @@ Scan
 ====
 
 Every flop except the reset synchronizers is a scan flop. In shift mode both clocks run at the shift period of
-`Timing budgets`_ from their own pins, with ``scan_en`` at 1. Chains do not mix clock domains, do not
-end on the first stage of a synchronizer, and hold at most 1,000 flops.
+`Timing budgets`_ from their own pins, with ``scan_en`` at 1. Chains do not mix clock domains, do not end on the
+first stage of a synchronizer, and hold at most 1,000 flops.
 
-.. list-table:: Scan chains (first estimate)
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - Domain
      - Chains
-   * - Each slice
+     - ``scan_in`` and ``scan_out`` bits
+   * - Slice s
      - 5
+     - 5s to 5s+4
    * - Top, ``core_clk``
      - 6
+     - 20 to 25
    * - Top, ``mc_clk``
      - 1
-   * - Total (``scan_in`` and ``scan_out`` bits)
-     - 27
+     - 26
 
 The number of chains of a domain is ``ceil(1.08 * F / 1000)``, where F is the domain's flop count in A0's netlist and
-1.08 leaves room for B0. The counts are set from the first synthesis, before A0's pins are fixed, and stay the same in
-B0. Chains are stitched by location after a first global placement.
+1.08 leaves room for B0. The slice's 4,359 flops need five chains. The top's counts are first estimates until its
+first synthesis, and every count stays the same in B0. Chains are stitched by location after a first global
+placement.
 
 
 Floorplan
 =========
 
 The die is a 2:1 rectangle with its long edge north. Four slices stand in a row along the south edge, and a strip
-along the north edge holds the top's logic and its eight macros. All numbers in this section are first estimates,
-derived below, and will be reset from the first synthesis.
+along the north edge holds the top's logic and its eight macros. The sizes follow from the slice's synthesis by the
+formulas below, and the figures in this section are first estimates from the first synthesis.
 
 .. list-table:: Floorplan (first estimate)
    :header-rows: 1
@@ -520,35 +578,48 @@ derived below, and will be reset from the first synthesis.
    * - Item
      - Size (um)
    * - Die
-     - 384 x 192
+     - 385.0 x 192.5
    * - Slice outline
-     - 90 x 132
+     - 90.0 x 115.3
    * - Channels between slices
-     - 6
-   * - Strip
-     - 378 x 54
-   * - Margin to the die edge
-     - 3
+     - 6.3
+   * - South channel under the slices
+     - 5.4
+   * - Strip above the slices (core height)
+     - 71.3
 
 Slice outline
 -------------
 
 Utilization is standard-cell area over core area less macro area. The slice outline is set so that B0 reaches 54%,
 and B0's standard-cell area is taken as A0's scan netlist plus 8%. With A_m the macro area and A_0 the standard-cell
-area of A0, the slice area is::
+area of A0, the slice needs a core area of::
 
-  A_slice = A_m + 1.08 * A_0 / 0.54
+  A_core = A_m + 1.08 * A_0 / 0.54
 
-and A0 then starts at 50%. For the first estimate we take 24,000 cells of 0.172 um2 on average, an A_0 of
-4,127 um2, which with A_m of 3,627 um2 gives 11,880 um2.
+and A0 then starts at 50%. The slice is 90 um wide with a 1.08 um core margin on each side, and its core height is
+A_core over the 87.84 um core width, rounded up to whole 0.27 um rows, plus a 2.16 um margin at top and bottom. The
+first synthesis gives A_0 = 3,056 um2, so A_core = 9,739 um2, 411 rows and a height of 115.3 um.
 
-The 2:1 ratio then fixes the slice's shape. With width w, channel c, edge margin m and strip height h_s, the die is
-``4w + 3c + 2m`` wide and ``A_slice / w + h_s + 2m`` tall, and the first must be twice the second. For c = 6, m = 3
-and h_s = 54 this gives w = 90 and a slice height of 132. The width leaves 23.5 um between the two line-buffer
-macros for the datapath.
+The slice's 972 functional pins sit on its north edge on M3 and M5, with eight empty places between groups. At one
+pin per two tracks the edge offers 2,187 places, so they use 44% of it.
 
-The 972 functional pins of a slice sit on its north edge on M3 and M5. At one pin per two tracks the edge offers
-2,187 places, so they use 44% of it.
+Die and channels
+----------------
+
+The slices stand on a pitch of w + c rounded up to 0.432 um, where the M3 and M5 tracks and the placement sites
+meet, so that slice pins land on the top's tracks. The die is then::
+
+  width  = 2 * height
+  height = max(s + h_slice + h_strip, (3 * pitch + w + 2 * m) / 2)
+
+with the channel c = 6 um between slices, the south channel s = 5.4 um, the side margin m = 3 um and h_strip the
+least strip height from the cut count below. The height is rounded up to whole rows. With w = 90 um, the row of
+slices sets the width at 385.0 um, so the die is 385.0 x 192.5 um and the strip gets 71.3 um of core height.
+
+The channels between slices are plain. They carry the clock, reset and scan wires of the top (about 25) on metal only,
+and the top's rows keep 3 um away from the slices on each side. The south channel holds a row area for the top's
+clock, reset and scan buffers under the slices, with 1 um kept clear of the slices.
 
 Strip height
 ------------
@@ -556,77 +627,58 @@ Strip height
 The top's horizontal wires can run only in the strip, because the slices own M1 to M6 below M7. The strip's height
 comes from a cut count: at every north-south cut, the horizontal tracks on M2, M4 and M6 beside any macro, taken at
 60% use, must exceed the wires that cross the cut. M2 offers 25.9 tracks per um (seven per 0.27 um row), M4 20.8 and
-M6 15.6. A ``fakeregfile_128x64`` stands 33.6 um tall and blocks M1 to M4, so beside it only the rest of the height
-carries M2 and M4, while M6 passes over it.
+M6 15.6, less the 7.4% that the top's M6 straps take. A ``fakeregfile_128x64`` stands 33.6 um tall and blocks M1 to
+M4, so beside it only the rest of the height carries M2 and M4, while M6 passes over it. A strip of height h
+therefore offers, at a cut through that macro::
 
-The worst cut runs through the read-data buffer, with slice 3 to its east and the response mux to its west.
+  T(h) = 0.6 * ((h - 33.6) * 46.7 + 14.45 * h)
 
-.. list-table:: Wires across the read-data buffer
+We count the wires from the RTL's structure, with each pin group spread over its share of the edge, each slice's
+response and write-data buses running to the central response mux and write-data intake, and the request crossing
+between the two buffers. The worst cut runs through the west macro of the read-data buffer.
+
+.. list-table:: Wires across the west macro of the read-data buffer
    :header-rows: 1
 
    * - Wires
      - Count
-   * - ``wb_`` beats to slice 3 (data, index, status, valid)
+   * - Responses of slices 2 and 3 and the read-data buffer toward the response mux
+     - 832
+   * - Write-data beats of slices 0 and 1 toward the write-data intake
+     - 518
+   * - ``wb_`` beats to slices 2 and 3, with their controls
      - 264
-   * - Responses toward the response mux (data of slice 3 or the read-data buffer, header)
-     - 287
-   * - Write-data beats toward the write-data buffer
-     - 263
-   * - Requests to slice 3, with credit
-     - 52
-   * - Snoop requests of slice 3, with credit
-     - 49
-   * - Memory-controller requests of slice 3, with credit
-     - 42
-   * - Snoop responses to slice 3
-     - 9
+   * - Memory-controller requests of slices 0 and 1, and ``mcreq_`` back to its pins
+     - 128
+   * - Snoop requests of slice 3, and snoop responses to slices 2 and 3
+     - 59
+   * - Requests to slices 2 and 3, with their controls
+     - 53
    * - Answer records and ``in_mc_down``
-     - 8
-   * - Other credits of slice 3
-     - 3
-   * - Write-data buffer control from the request crossing
      - 10
    * - Total
-     - 987
+     - 1,864
 
-For a strip of height h the cut offers ``0.6 * ((h - 33.6) * 46.7 + 15.6 * h)`` tracks, which exceeds 987 from
-h = 51.6 um. We take 54 um, 200 rows, which offers 1,077 tracks and leaves 9% in hand. The top's cells fill only about
-15% of the strip, so its height is set by wires, not by cells. If the strip overflows at global route, it is made
-taller before anything else is changed.
-
-Channels and margins
---------------------
-
-Each channel carries the top's clock, reset and scan wires, about 25 of them, from the south pins to the strip, with
-the buffers of the clock tree. Six um leaves a 1 um keep-out beside each slice and 4 um of rows, within the 12 um
-that plain channels may take. The 3 um margin along the die edge carries the clock, reset and ``scan_en`` wires from
-the south pins to the slices' south edges.
+T(h) reaches 1,864 at h = 76.5 um, so the 71.3 um strip falls short by 5 um at 60% use and needs 67% there. The
+write-data bus register that slices 0 and 1 share removes one of their two buses from this cut when it is placed
+west of the read-data buffer. The count is then 1,605, which needs 69.4 um, and the strip holds it. That register
+must therefore be placed west of the read-data buffer. If the strip overflows at global route, it is made taller
+before anything else is changed.
 
 Placement in the strip
 ----------------------
 
-Every unit sits under its pins. From west to east, the request input and configuration unit sit under the ``req_``
-pins, the snoop merge and response steering under the snoop pins, the writeback steering under the ``wb_`` pins and
-the response mux under the ``rsp_`` pins. The request arbiter and crossing sit under the ``mcreq_`` pins, the
-read-data buffer under the ``mcrd_`` pins and the write-data buffer under the ``mcwd_`` pins.
-
-The crossing buffers stand upright, four macros side by side. The kit's macros have their pins on the west edge, so
-each buffer is placed as two pairs, the pair's west macro mirrored and the east one not, and the pins of the middle
-two face each other across a routing gap. Every macro has a 1 um placement keep-out.
-
-256-bit data moves in the strip on three buses at most on any cut. ``wb_`` beats run from the ``wb_`` pins to the
-slices, responses run from the slices and the read-data buffer toward the response mux, and write data runs from the
-slices east to the write-data buffer. Each bus is registered where it leaves a slice or a buffer, and again where a
-run exceeds about 180 um.
+Every unit sits under its pins, as listed in `Top level`_. Each pin group takes a share of the north edge in
+proportion to its pin count. The read-data buffer stands under the ``mcrd_`` pins and the write-data buffer under
+the ``mcwd_`` pins, each macro upright against the north edge of the core, spread evenly over the group's span, with
+its pins facing west into a routing channel of its own. The request crossing falls between the two buffers. Every
+register file has a 1 um placement keep-out.
 
 Pins
 ----
 
-The north edge carries the eight groups of Eider-HA interface, section Ports, in the stop's order from west to east.
-Each group is spread over the span of the units below it. The south edge carries ``core_clk``, ``mc_clk``, the two
-resets, ``scan_en`` and the 54 scan pins. ``core_clk`` and ``core_rst_n`` enter at the middle channel, ``mc_clk``
-and ``mc_rst_n`` at the channel between slices 2 and 3 below the memory-controller side, each slice's scan pins below
-that slice, and the top's scan pins at the channels.
+The north edge carries the eight groups of Eider-HA interface, section Ports, in the stop's order from west to east,
+on M5.
 
 .. list-table:: North-edge pins by group
    :header-rows: 1
@@ -650,21 +702,30 @@ that slice, and the top's scan pins at the channels.
    * - ``mcwd_``
      - 259
 
+The south edge carries ``core_clk``, ``mc_clk``, the two resets, ``scan_en`` and the 54 scan pins. ``core_clk``,
+``core_rst_n`` and ``scan_en`` enter under the middle channel. ``mc_clk``, ``mc_rst_n`` and the top's
+``mc_clk`` chain enter under the channel between slices 2 and 3, next to the memory-controller side. Each slice's
+scan pins sit under the slice's own scan pins, and the top's core chains enter under the two middle channels.
+
 Slice layout
 ------------
 
 In the slice, all functional pins are on the north edge in the same west-to-east order as the top's groups, so no top
-wire crosses another group on its way down. The clock, reset and scan pins are on the south edge. The two line-buffer
-macros stand against the west and east edges with their pins facing the datapath, so the west one is mirrored. The
-bucket and tracker macros sit beside the request pipeline near the north edge.
+wire crosses another group on its way down. The clock, reset and enable pins sit in the middle of the south edge,
+and each chain's pins under its own stripe of the slice. The two line-buffer macros stand in the south corners with
+their pins facing the datapath between them, so the west one is mirrored. The tracker and bucket tables stand back
+to back under the north edge, the tracker facing the ingress to the west and the bucket table facing its pipeline to
+the east. Macros sit on rows at multiples of 2.16 um, where rows and M4 tracks meet, so that every macro pin is on a
+track, and each has a 2 um keep-out.
 
 Layers and power
 ----------------
 
-The slice routes on M1 to M6 and has its grid straps on M5 and M6. The top routes signals on M1 to M7, with M7 over the
-slices. M8 and M9 carry the top's power straps, which drop to the slices' M6 straps. The strip's rows take their
-supply from M5 and M6 straps joined to the M8 straps. The macros' supply pins are on M4 and are reached from the M5
-straps. The 40% of tracks left out of the cut count cover the straps and their vias.
+The slice routes on M1 to M6. Its grid has rails on M1 and M2 and straps on M5 and M6 at a 5.4 um pitch, and its M6
+straps are its supply pins. The top routes signals on M1 to M7. Its grid has rails on M1 and M2 and straps on M5 and M6
+at a 10.8 um pitch where it has rows, twice the slice's pitch because the strip's buses need the M6 tracks. Straps on
+M7, M8 and M9 at a 21.6 um pitch cover the whole die, and the M7 straps join the slices' M6 straps from above. The
+register files' supply pins are M4 bars across the macro, joined by the M5 straps that pass over them.
 
 The static IR drop allowed per rail is shared out between the levels, because their drops add. The top takes 2.5% and
 the slice 0.5%. For the analysis, the macros draw 4 mW per ``fakeram7_64x256``, 2.5 mW per ``fakeregfile_128x64`` and
@@ -697,14 +758,14 @@ Timing budgets
 Setup is closed at SS, 0.63 V and 100 C, and hold also at FF. Cells and nets carry a 5% derate for on-chip variation,
 and the macros 10%, because their only timing view is typical. At most 25% of the cells may be SLVT.
 
-The port budgets of the top are those of Eider-HA interface, section Ports. The ``req_`` budget of 500 ps leaves
-576 ps for the slice fold between the pins and the input register, after uncertainty.
+The port budgets of the top are those of Eider-HA interface, section Ports. The ``req_`` budget leaves 576 ps for the
+slice fold between the pins and the input register, after uncertainty.
 
-Slice ports are registered on both sides of the boundary, so each port gives half the core period to each side. The
-slice is constrained with an input and output delay of 555 ps on every functional port, which covers the top's
-register and wire. The top times the slice from the slice's own timing views, written without a driving cell on the
-clock port, one corner at a time. The slice is closed with 6 ps more hold margin than the top, because hold inside a
-hardened block reads up to 6 ps worse in flat timing.
+Slice ports are registered on both sides of the boundary, so each port gives half the core period to each side,
+counted from the mean clock arrival at the registers. The half on the outside covers the top's register and wire. The
+top times the slice from the slice's own timing views, written without a driving cell on the clock port, one corner
+at a time. The slice is closed with 6 ps more hold margin than the top, because hold inside a hardened block reads
+up to 6 ps worse in flat timing.
 
 
 Revision B0
@@ -739,7 +800,6 @@ The project refines Eider-HA architecture in these points:
   therefore not separate a write from its data.
 - **Fields carried for the speculative read.** The uncontended new head goes to the egress flops without a tracker
   read, which keeps the path at seven edges.
-- **Request crossing under the ``mcreq_`` pins.** The architecture puts it between the two crossing buffers, but the
-  ``mcreq_`` pins lie west of the read-data buffer, and that place would send the 44 request wires back across the
-  worst cut. Only the write-data buffer's control crosses it instead.
-- **Die of exactly 2:1.** The derivation above gives 384 x 192 um for the architecture's 385 x 192.
+- **Central response mux and write-data intake.** The architecture moves 256-bit data on at most three buses across
+  any cut. The RTL instead runs each slice's response and write-data bus to a central mux and intake, and the strip
+  pays for it in the wires counted under `Strip height`_.
