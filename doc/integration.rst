@@ -109,13 +109,13 @@ synchronizers are not on the chains, so the test controller must hold both reset
 Power
 =====
 
-The block has one supply, VDD and VSS, and no power domains. The top carries its power on M8 and M9 straps, which drop
-to the slices' grids. The SoC feeds the block through points on the M9 straps, and the block's IR-drop analysis models
+The block has one supply, VDD and VSS, and no power domains. The top carries its power on straps on M7, M8 and M9
+over the whole die, and its M7 straps join the slices' grids. The SoC feeds the block through points on the M9 straps, and the block's IR-drop analysis models
 the SoC as ideal sources at those points. The 3% static drop allowed per rail is the block's own, from the M9 points
 to the cells, shared as 2.5% in the top and 0.5% in each slice. The drop of the SoC's grid above M9 is outside it.
 
-The block routes signals on M1 to M7 and uses M8 and M9 for power over its whole area, so the SoC must route no
-signal over it.
+The block routes signals on M1 to M7 and uses M8 and M9 for power only, over its whole area, so the SoC must route
+no signal over it.
 
 
 Hand-off
