@@ -125,6 +125,11 @@ would meet S1's masked write to that word. The macros' result for a read and a w
 therefore never used. The bubble costs about one cycle in 128 for random buckets. Only one completion of a chain can
 be pending at a time, so taking completions by index keeps the order within every chain.
 
+A completion reads its entry's address from the tracker table before it enters S0, so completions enter at most one
+in three cycles. The tracker table's read port is shared with waiting heads and with the response and write jobs of
+`Data paths`_, which hold it while they run. During a long unbroken ``wb_`` stream, completions and waiting heads
+therefore get the port only between jobs.
+
 Issue
 -----
 
