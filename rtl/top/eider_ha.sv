@@ -389,6 +389,7 @@ module eider_ha
   ha_mc_request_sender u_mc_request_sender (
     .clk            (mc_clk),
     .rst_n          (mc_rst_sync_n),
+    .test_enable    (scan_en),
     .run            (mc_run),
     .crossing_valid (request_valid),
     .crossing_data  (request_read_data),

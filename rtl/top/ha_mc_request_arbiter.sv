@@ -169,7 +169,13 @@ module ha_mc_request_arbiter
     end
   end
 
-  assign lost_writes = lost_sum + (flush_done ? flush_sum : 6'd0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_writes <= '0;
+    end else begin
+      lost_writes <= lost_sum + (flush_done ? flush_sum : 6'd0);
+    end
+  end
   assign settled = freed == '0;
 
   // ARBITER

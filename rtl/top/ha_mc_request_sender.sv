@@ -4,6 +4,7 @@ module ha_mc_request_sender
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic                 run,                         // the crossing may be read
 
   // REQUEST CROSSING
@@ -44,14 +45,22 @@ module ha_mc_request_sender
     end
   end
 
-  // A WRITE goes out with tag 0; its line is kept for the write-data side.
-  always_ff @(posedge clk) begin
-    if (crossing_read) begin
-      mcreq_opcode <= opcode;
-      mcreq_addr <= addr;
-      mcreq_tag <= opcode == MC_WRITE ? '0 : tag;
-      write_line <= tag[SLOT_W-2:0];
-    end
+  // A WRITE goes out with tag 0; its line is kept for the write-data side. A gate instead
+  // of a load mux keeps mcreq_ready off the enables of the payload flops.
+  logic out_gated_clk;
+
+  ha_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (crossing_read || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (out_gated_clk)
+  );
+
+  always_ff @(posedge out_gated_clk) begin
+    mcreq_opcode <= opcode;
+    mcreq_addr <= addr;
+    mcreq_tag <= opcode == MC_WRITE ? '0 : tag;
+    write_line <= tag[SLOT_W-2:0];
   end
 
   assign read_accepted = accepted && mcreq_opcode == MC_READ;

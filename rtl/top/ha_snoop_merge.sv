@@ -89,11 +89,19 @@ module ha_snoop_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      snp_req_htid <= {grant_slice, grant_data[ENTRY_W-1 -: INDEX_W]};
-      {snp_req_addr, snp_req_type, snp_req_src} <= grant_data[ENTRY_W-INDEX_W-1:0];
-    end
+  // A gate instead of a load mux keeps snp_req_ready off the enables of 49 flops.
+  logic out_gated_clk;
+
+  ha_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (take || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (out_gated_clk)
+  );
+
+  always_ff @(posedge out_gated_clk) begin
+    snp_req_htid <= {grant_slice, grant_data[ENTRY_W-1 -: INDEX_W]};
+    {snp_req_addr, snp_req_type, snp_req_src} <= grant_data[ENTRY_W-INDEX_W-1:0];
   end
 
 endmodule

@@ -25,32 +25,47 @@ module ha_steer_skid #(
   logic [TARGETS-1:0] entry_target [2];
   logic [WIDTH-1:0]   entry_payload [2];
   logic               waiting;
+  logic [TARGETS-1:0] head_target;
+  logic               head_send;
+  logic               in_send;
   logic               candidate_valid;
-  logic [TARGETS-1:0] candidate_target;
   logic [WIDTH-1:0]   candidate_payload;
   logic [TARGETS-1:0] credit_available;
-  logic               send;
   logic               pop;
-  logic               push;
-  logic [1:0]         count_next;
   logic               tail_index;
+  logic [TARGETS-1:0] spend;
 
   assign accept = in_valid && ready;
   assign waiting = count != 2'd0;
 
   // CANDIDATE
-  // The oldest waiting entry goes first, so requests leave in order.
+  // The oldest waiting entry goes first, so requests leave in order. Only an empty buffer
+  // lets the input's own target decide, which keeps that late signal off the count and ready.
+  assign head_target = entry_target[head_index];
+  assign head_send = (head_target & credit_available) != '0;
+  assign in_send = (in_target & credit_available) != '0;
   assign candidate_valid = waiting || accept;
-  assign candidate_target = waiting ? entry_target[head_index] : in_target;
   assign candidate_payload = waiting ? entry_payload[head_index] : in_payload;
-  assign send = candidate_valid && (candidate_target & credit_available) != '0;
 
-  assign pop = waiting && send;
-  assign push = accept && (waiting || !send);
-  assign count_next = count + 2'(push) - 2'(pop);
+  assign pop = waiting && head_send;
+  assign spend = waiting ? head_target & {TARGETS{head_send}} : in_target & credit_available & {TARGETS{accept}};
   assign tail_index = head_index ^ (count == 2'd1);
 
   // SKID BUFFER
+  // ready falls only when both entries are taken: a full buffer whose head stays, or one
+  // entry whose head stays while another arrives.
+  logic [1:0] count_next;
+  logic       fills;
+
+  always_comb begin
+    case (count)
+      2'd0:    count_next = {1'b0, accept && !in_send};
+      2'd1:    count_next = head_send ? {1'b0, accept} : {accept, !accept};
+      default: count_next = head_send ? 2'd1 : 2'd2;
+    endcase
+  end
+  assign fills = (count == 2'd2 && !head_send) || (count == 2'd1 && accept && !head_send);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 2'd0;
@@ -59,7 +74,7 @@ module ha_steer_skid #(
     end else begin
       count <= count_next;
       head_index <= head_index ^ pop;
-      ready <= open && count_next != 2'd2;
+      ready <= open && !fills;
     end
   end
 
@@ -97,10 +112,8 @@ module ha_steer_skid #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= '0;
-    end else if (send) begin
-      out_valid <= candidate_target;
     end else begin
-      out_valid <= '0;
+      out_valid <= spend;
     end
   end
 
@@ -127,14 +140,23 @@ module ha_steer_skid #(
     end
   end
 
+  // The spend decision comes late from the input's target, so it only selects between two
+  // counts made from flops.
   for (genvar t = 0; t < TARGETS; t++) begin : g_credit
     logic [CREDIT_W-1:0] credits;
+    logic [CREDIT_W-1:0] kept;
+    logic [CREDIT_W-1:0] spent;
+
+    assign kept = credits + CREDIT_W'(credit_returned[t]);
+    assign spent = kept - CREDIT_W'(1);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credits <= CREDIT_W'(CREDITS);
+      end else if (spend[t]) begin
+        credits <= spent;
       end else begin
-        credits <= credits - CREDIT_W'(send && candidate_target[t]) + CREDIT_W'(credit_returned[t]);
+        credits <= kept;
       end
     end
 
