@@ -357,8 +357,10 @@ module eider_ha
   );
 
   // REQUEST CROSSING
-  // The crossing write is at core edge 7 of an uncontended read. mcreq_valid rises at the
-  // third mc_clk edge after that core edge: two synchronizer stages, then the mcreq_ flops.
+  // The crossing write is at core edge 7 of an uncontended read. With the crossing empty and
+  // the mcreq_ flops free, mcreq_valid rises at the third mc_clk edge after that core edge,
+  // counting the first mc_clk edge strictly after it as 1: two synchronizer stages, then the
+  // mcreq_ flops.
   logic                 request_valid;
   logic [REQUEST_W-1:0] request_read_data;
   logic                 request_read;

@@ -179,6 +179,8 @@ module ha_mc_request_arbiter
   assign settled = freed == '0;
 
   // ARBITER
+  // A queue entry is written from the slice's port at core edge 6 of an uncontended read; the
+  // arbiter takes it in the next cycle and writes the crossing at edge 7.
   assign drop = head_valid & head_lost & (~head_write | line_ready);
   assign candidate = head_valid & ~head_lost & (~head_write | line_ready) & {SLICES{!crossing_full}};
   assign forward = grant & candidate;
