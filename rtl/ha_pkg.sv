@@ -36,8 +36,8 @@ package ha_pkg;
 
   // SCAN CHAINS
   localparam int SLICE_CHAINS = 5;
-  localparam int TOP_CORE_CHAINS = 6;
-  localparam int TOP_MC_CHAINS = 1;
+  localparam int TOP_CORE_CHAINS = 13;                      // 11,017 flops at the first synthesis, 8% more for B0
+  localparam int TOP_MC_CHAINS = 1;                         // 896 flops at the first synthesis
   localparam int CHAINS = SLICES * SLICE_CHAINS + TOP_CORE_CHAINS + TOP_MC_CHAINS;
 
   // REQUEST OPCODES (req_opcode)
