@@ -106,7 +106,8 @@ Review of the architecture
    * - R13
      - Three chains cannot hold the top's core flops at 1,000 a chain.
      - minor
-     - Six core chains first, and the counts set from each domain's flops at the first synthesis.
+     - The counts are set from each domain's flops at the first synthesis, which gave the top's core domain 13
+       chains.
      - scan shift
    * - R14
      - A slice closed at 0 ps hold fails flat timing, where hold inside it reads 4 to 6 ps worse.

@@ -83,7 +83,7 @@ reset then.
 Scan
 ====
 
-The block has full scan with 27 chains, each of one clock domain and at most 1,000 flops. ``scan_en`` at 1 selects
+The block has full scan with 34 chains, each of one clock domain and at most 1,000 flops. ``scan_en`` at 1 selects
 shift, in which both clocks run from their own pins at the shift period of Eider-HA plan, section Timing budgets. ``scan_en`` also opens every clock gate. The reset
 synchronizers are not on the chains, so the test controller must hold both resets inactive during shift.
 
@@ -96,10 +96,10 @@ synchronizers are not on the chains, so the test controller must hold both reset
    * - 0 to 19
      - five per slice, slice s on bits 5s to 5s+4
      - ``core_clk``
-   * - 20 to 25
+   * - 20 to 32
      - top
      - ``core_clk``
-   * - 26
+   * - 33
      - top
      - ``mc_clk``
 

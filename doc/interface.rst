@@ -103,11 +103,11 @@ Clocks, resets and scan pins are on the south edge.
      - Scan shift enable, 0 in functional mode
    * - ``scan_in``
      - in
-     - 27
+     - 34
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 27
+     - 34
      - Scan chain outputs, with no meaning in functional mode (the RTL drives 0)
 
 Handshake

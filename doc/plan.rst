@@ -10,7 +10,9 @@ and every rule that verification needs are given in Eider-HA interface. This not
 pipelined, clocked, reset, scanned and laid out.
 
 The statement of work estimates 24,000 cells in each slice and 16,000 in the top, about 112,000 placed cells in all.
-The first synthesis of the slice gives 20,463 cells, 4,359 of them flops. Figures marked as first estimates below
+The first synthesis gives 20,463 cells in each slice, 4,359 of them flops, and 26,634 in the top, 11,913 of them
+flops, which makes about 108,500 in all. About 5,500 of the top's cells are inverters on flops that have only an
+inverted output. Figures marked as first estimates below
 follow the first synthesis and are updated as the design settles.
 
 
@@ -558,15 +560,16 @@ first stage of a synchronizer, and hold at most 1,000 flops.
      - 5
      - 5s to 5s+4
    * - Top, ``core_clk``
-     - 6
-     - 20 to 25
+     - 13
+     - 20 to 32
    * - Top, ``mc_clk``
      - 1
-     - 26
+     - 33
 
-The number of chains of a domain is ``ceil(1.08 * F / 1000)``, where F is the domain's flop count in A0's netlist and
-1.08 leaves room for B0. The slice's 4,359 flops need five chains. The top's counts are first estimates until its
-first synthesis, and every count stays the same in B0. Chains are stitched by location after a first global
+A domain needs at least ``ceil(1.08 * F / 1000)`` chains, where F is its flop count in A0's netlist and 1.08 leaves
+room for B0. At the first synthesis the slice has 4,359 flops and needs five chains, the top's core domain has 11,017
+and needs twelve, and its memory-controller domain has 896 and needs one. The top's core domain is given 13. Every
+count stays the same in B0. Chains are stitched by location after a first global
 placement.
 
 
@@ -707,7 +710,7 @@ on M5.
    * - ``mcwd_``
      - 259
 
-The south edge carries ``core_clk``, ``mc_clk``, the two resets, ``scan_en`` and the 54 scan pins. ``core_clk``,
+The south edge carries ``core_clk``, ``mc_clk``, the two resets, ``scan_en`` and the 68 scan pins. ``core_clk``,
 ``core_rst_n`` and ``scan_en`` enter under the middle channel. ``mc_clk``, ``mc_rst_n`` and the top's
 ``mc_clk`` chain enter under the channel between slices 2 and 3, next to the memory-controller side. Each slice's
 scan pins sit under the slice's own scan pins, and the top's core chains enter under the two middle channels.
