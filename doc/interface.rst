@@ -596,9 +596,9 @@ and changes nothing.
 acts when the configuration unit takes it, which may be some cycles after it left the input. A ``CFG_RD`` of
 ``REQUESTS`` therefore counts every read and writeback accepted before it, and may also count those accepted after
 it up to the cycle of its ``CFG_DATA``. When no request is accepted in that interval, the count is exact. A clearing
-write clears the count at the same point. Configuration requests and reserved opcodes are not counted. ``MC_ERRORS`` and ``LOST_WRITES`` count events that are not ordered with the request channel. When a
-clearing write and an increment of the same register fall in the same cycle, the write wins and the increment is
-lost.
+write clears the count at the same point. Configuration requests and reserved opcodes are not counted.
+``MC_ERRORS`` and ``LOST_WRITES`` count events that are not ordered with the request channel. When a clearing write
+and an increment of the same register fall in the same cycle, the write wins and the increment is lost.
 
 
 Where requests meet
@@ -626,9 +626,9 @@ An HTID is used for a new request only after the transaction that held it has en
 response, its ``wb_`` line (after ``DIRTY``), its ``READ``'s answer (when one was sent) and its ``COMP_ACK`` have all
 arrived, its response has been sent, and its ``WRITE`` has been passed on. A writeback ends once its line has
 arrived and its ``WRITE`` has been passed on. A transaction whose line is forwarded ends only when the read that
-receives it has taken or dropped the line. So a
-snoop response, a ``wb_`` line, a ``COMP_ACK`` or a memory-controller answer that belongs to an HTID always belongs
-to the transaction that holds it, and a late answer never lands in a new transaction.
+receives it has taken or dropped the line. So a snoop response, a ``wb_`` line, a ``COMP_ACK`` or a
+memory-controller answer that belongs to an HTID always belongs to the transaction that holds it, and a late answer
+never lands in a new transaction.
 
 A tag follows the same rule at the memory controller. It is used for a new ``READ`` only after the previous
 ``READ`` with that tag has been answered and the block no longer needs its data, which is after the ``COMP_ACK`` of
@@ -674,8 +674,9 @@ read of the same line was accepted before the writeback. The read's snoop finds 
 which answers ``DIRTY`` and sends the line on ``wb_``. The block returns it to the reader and writes it to DRAM.
 When the writeback is then served, the cache no longer holds valid data and answers ``WB_GRANT`` with a ``STALE``
 line. Nothing is written, so DRAM keeps the newer line, which the reader may even have modified and written back by
-then. A writeback accepted before the read is served first, its ``DATA`` line goes to DRAM, and the read finds the
-cache clean and receives the written line by forwarding.
+then. A writeback accepted before the read is served first and its ``DATA`` line goes to DRAM. The read then finds
+the cache clean and receives the written line, by forwarding when it is the next request of the bucket and from DRAM
+otherwise.
 
 Writes and later reads at the memory controller
 -----------------------------------------------
