@@ -793,22 +793,26 @@ The testbench measures three figures. Each is printed as a ``FIGURE`` line by th
    :header-rows: 1
 
    * - Figure
+     - Run
      - Goal
      - Definition
    * - ``mc_cycles_per_read``
+     - ``workload``
      - at most 2.0
      - The ``mc_clk`` cycles from the last beat of the first line to the last beat of the last line of 1,025
        consecutive lines answered at ``mcrd_``, divided by 1,024
    * - ``core_cycles_per_request``
+     - ``workload``
      - at most 1.0
      - The ``core_clk`` cycles from the first to the last transfer of a burst of 200 read requests on ``req_``,
        both included, divided by 200
    * - ``spec_read_core_cycles``
+     - ``latency``
      - at most 7
      - The core edge at which the ``READ`` of an uncontended read is written into the memory-controller request
        crossing, counted from the edge that accepts the request on ``req_`` as edge 1
 
-``mc_cycles_per_read`` is measured in the workload run. The workload keeps reads of distinct lines in all four
+In the workload run, the testbench keeps reads of distinct lines in all four
 slices offered on ``req_``, answers every snoop ``CLEAN``, returns ``COMP_ACK`` within a few cycles of each response,
 holds ``rsp_ready``, ``mcreq_ready`` and ``mcwd_ready`` at 1, and its memory controller answers in order of
 acceptance with one beat per ``mc_clk`` cycle. One line per two ``mc_clk`` cycles is the full rate of the
