@@ -12,8 +12,8 @@ pipelined, clocked, reset, scanned and laid out.
 The statement of work estimates 24,000 cells in each slice and 16,000 in the top, about 112,000 placed cells in all.
 The first synthesis gives 20,463 cells in each slice, 4,359 of them flops, and 26,634 in the top, 11,913 of them
 flops, which makes about 108,500 in all. About 5,500 of the top's cells are inverters on flops that have only an
-inverted output. Figures marked as first estimates below
-follow the first synthesis and are updated as the design settles.
+inverted output. Figures marked as first estimates below follow the first synthesis and are updated as the design
+settles.
 
 
 Top level
@@ -124,7 +124,7 @@ an append is seen by a completion of the old tail in the next cycle through a by
 
 S0 waits one cycle when its bucket is another bucket of the same macro word as the operation in S1, because its read
 would meet S1's masked write to that word. The macros' result for a read and a write of one word in one edge is
-therefore never used. The bubble costs about one cycle in 128 for random buckets. Only one completion of a chain can
+therefore never used. For random buckets the bubble costs fewer than one cycle in 128. Only one completion of a chain can
 be pending at a time, so taking completions by index keeps the order within every chain.
 
 A completion reads its entry's address from the tracker table before it enters S0, so completions enter at most one
