@@ -17,4 +17,4 @@ equivalence_setup = SYNTH_LIBS="$(SYNTH_LIBS)" EQUIVALENCE_THREADS=$(FLOW_THREAD
 	$(1) $(2) $(3) $(4) $(5) "$(6)" "$(7)" "$(8)"
 
 # $(call equivalence,job folder); only a proof passes (exit 0)
-equivalence = cd $$(realpath $(1)) && eqcheck --config job.yaml > check.log 2>&1
+equivalence = (cd $$(realpath $(1)) && eqcheck --config job.yaml > check.log 2>&1)

@@ -34,6 +34,13 @@ gatesyn ref --top "$top" "${lib_args[@]}" "${remove_args[@]}" \
 python3 "$tools/drop_outputs.py" "$netlist" "$job/in/netlist.v" "$top" $removed
 cp -r "$stages" "$job/in/stages"
 
+# An x that the reference holds (a read past the end of an array, say) may take any value in the
+# netlist, as the reference writer's findings advise; otherwise the netlist must agree for all.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$job/in/findings.txt"; then
+    golden_x=dont_care
+fi
+
 # job
 libs=$(cd "$job" && ls in/lib/* | sed "s/.*/'&'/" | paste -sd, - | sed 's/,/, /g')
 clock_list=$(for clock in $clocks; do printf "'%s'\n" "$clock"; done | paste -sd, - | sed 's/,/, /g')
@@ -41,6 +48,7 @@ sed -e "s|@TOP@|$top|" \
     -e "s|@LIBS@|$libs|" \
     -e "s|@CLOCKS@|$clock_list|" \
     -e "s|@CONSTANTS@|$constants|" \
+    -e "s|@GOLDEN_X@|$golden_x|" \
     -e "s|@THREADS@|$EQUIVALENCE_THREADS|" \
     -e "s|@BUDGET@|$EQUIVALENCE_BUDGET_S|" \
     "$tools/eqcheck/job.yaml.in" > "$job/job.yaml"
