@@ -47,7 +47,7 @@ foreach {name value} [read $channel] {
 }
 close $channel
 set b0 [expr {[dict get $figures utilization] * $b0_growth}]
-if {$b0 > $b0_utilization + 0.005} {
+if {$b0 > $b0_utilization + 0.0005} {
     fault [format "B0 utilization %.3f is over %.2f" $b0 $b0_utilization]
 }
 set placed [dict get [area_figures] utilization]

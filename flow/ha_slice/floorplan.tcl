@@ -10,7 +10,7 @@ set_dont_use $::env(FLOW_DONT_USE)
 # The width keeps four slices and their channels within the die. The height gives B0's cell area
 # 54% of the core less the macros.
 set die_width 90.0
-set core_rows 409
+set core_rows 411
 set margin_x 1.08
 set margin_y 2.16
 set die_height [expr {$core_rows * 0.27 + 2 * $margin_y}]
