@@ -1,11 +1,9 @@
-source $::env(FLOW_DIR)/setup.tcl
-set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
+source [file dirname [info script]]/setup.tcl
 
-# NETLIST AND CONSTRAINTS
-read_verilog $::env(NETLIST)
-link_design eider_ha
-read_sdc_strictly $::env(SDC_FILE)
+read_verilog $build_dir/synth/$design.v
+link_design $design
+source $platform_dir/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
 
 # DIE
 # Four slices in a row along the south edge with plain channels between them, a channel for clock,
@@ -16,36 +14,32 @@ read_sdc_strictly $::env(SDC_FILE)
 set slice [[ord::get_db] findMaster ha_slice]
 set slice_width [microns [$slice getWidth]]
 set slice_height [microns [$slice getHeight]]
-set channel 6.0
-set margin 3.0
-set south 5.4
-set strip_least $::env(STRIP_HEIGHT)
 set column 0.432
 set row 0.27
 
 set slice_pitch [expr {ceil(($slice_width + $channel) / $column - 1e-6) * $column}]
 set row_width [expr {3 * $slice_pitch + $slice_width}]
-set width_least [expr {$row_width + 2 * $margin}]
-set height [expr {max($south + $slice_height + $strip_least, $width_least / 2)}]
+set width_least [expr {$row_width + 2 * $side_margin}]
+set height [expr {max($south_channel + $slice_height + $strip_least, $width_least / 2)}]
 set height [expr {ceil($height / $row - 1e-6) * $row}]
 set width [expr {2 * $height}]
-set strip [expr {$height - $south - $slice_height}]
+set strip [expr {$height - $south_channel - $slice_height}]
 set row_start [snap [expr {($width - $row_width) / 2}] $column]
 
 set core_space 0.54
 initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list $core_space $core_space [expr {$width - $core_space}] [expr {$height - $core_space}]] \
     -site asap7sc7p5t
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+source $platform_dir/openRoad/make_tracks.tcl
 
 # SLICES
 set slices [instances_of ha_slice]
-if {[lmap inst $slices { $inst getName }] ne {u_slice0 u_slice1 u_slice2 u_slice3}} {
-    error "expected the slices u_slice0 to u_slice3, found [lmap inst $slices { $inst getName }]"
+if {[lmap inst $slices { $inst getName }] ne $slice_names} {
+    error "expected the slices $slice_names, found [lmap inst $slices { $inst getName }]"
 }
 set index 0
 foreach inst $slices {
-    place_macro_fixed $inst [expr {$row_start + $index * $slice_pitch}] $south R0
+    place_macro_fixed $inst [expr {$row_start + $index * $slice_pitch}] $south_channel R0
     incr index
 }
 
@@ -77,7 +71,8 @@ foreach {group patterns} $groups {
 # CROSSING BUFFERS
 # The read-data buffer stands under the mcrd_ pins and the write-data buffer under the mcwd_ pins,
 # each macro upright against the north edge of the core with its pins facing west into a channel of
-# its own. The MC request crossing falls between the two buffers.
+# its own. The request crossing is left to the placer, which keeps it under the mcreq_ pins, so that
+# its outputs do not cross the read-data buffer.
 proc place_buffer_row {masters span top} {
     set macros [concat {*}[lmap master $masters { instances_of $master }]]
     lassign $span begin end
@@ -87,7 +82,7 @@ proc place_buffer_row {masters span top} {
         set master [$inst getMaster]
         set x [expr {$begin + ($index + 1) * $pitch - [microns [$master getWidth]]}]
         set y [snap [expr {$top - [microns [$master getHeight]]}] 0.048]
-        place_macro_fixed $inst [snap $x $::column] $y R0
+        place_macro_fixed $inst [snap $x 0.432] $y R0
         incr index
     }
     return [llength $macros]
@@ -128,15 +123,20 @@ proc channel_middle {west east} {
 }
 lassign $slices slice0 slice1 slice2 slice3
 set middle [channel_middle $slice1 $slice2]
-place_pins_in_order south {core_clk core_rst_n scan_en} M5 [expr {$middle - 2.0}] [expr {$middle + 2.0}]
+place_pins_in_order south {core_clk core_rst_n scan_en} M5 [expr {$middle - 3.0}] [expr {$middle + 0.5}]
 set east [channel_middle $slice2 $slice3]
-place_pins_in_order south {mc_clk mc_rst_n "scan_in[26]" "scan_out[26]"} M5 [expr {$east - 2.0}] [expr {$east + 2.0}]
-proc chain_ports {chains} {
-    concat [lmap chain $chains { string cat "scan_in\[" $chain "\]" }] [lmap chain $chains { string cat "scan_out\[" $chain "\]" }]
-}
+set core_chains [dict get [top_chains] core]
+set mc_chain [dict get [top_chains] mc]
+place_pins_in_order south [concat {mc_clk mc_rst_n} [chain_ports in $mc_chain] [chain_ports out $mc_chain]] M5 \
+    [expr {$east - 2.0}] [expr {$east + 2.0}]
+set half [expr {[llength $core_chains] / 2}]
+set west_chains [lrange $core_chains 0 [expr {$half - 1}]]
+set middle_chains [lrange $core_chains $half end]
 set west [channel_middle $slice0 $slice1]
-place_pins_in_order south [chain_ports {20 21 22}] M5 [expr {$west - 2.0}] [expr {$west + 2.0}]
-place_pins_in_order south [chain_ports {23 24 25}] M5 [expr {$middle + 2.5}] [expr {$middle + 5.5}]
+place_pins_in_order south [concat [chain_ports in $west_chains] [chain_ports out $west_chains]] M5 \
+    [expr {$west - 2.5}] [expr {$west + 2.5}]
+place_pins_in_order south [concat [chain_ports in $middle_chains] [chain_ports out $middle_chains]] M5 \
+    [expr {$middle + 1.0}] [expr {$middle + 3.0}]
 
 # ROWS AND TAPS
 # The halo clears the rows out of the 6 um channels between slices, which stay plain, and keeps a
@@ -144,14 +144,19 @@ place_pins_in_order south [chain_ports {23 24 25}] M5 [expr {$middle + 2.5}] [ex
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 3.0 -halo_width_y 1.0
 
+# SCAN FLOPS
+# The swap makes new instances under the old names, so the constraints, whose exceptions name
+# registers, are read after it.
+scan_swap_flops [asap7_scan_twins]
+read_sdc_strictly $func_sdc
+
 # POWER GRID
-source $::env(FLOW_DIR)/grid.tcl
+source [file dirname [info script]]/grid.tcl
 
 # CHECKS AND REPORT
-check_supplies {VDD VSS} $reports
-check_constraints $reports/floorplan_constraints.rpt
+check_supplies $supply_nets $report_dir
 
-set file [open $reports/floorplan.txt w]
+set file [open $report_dir/2_floorplan.txt w]
 puts $file [format "die %.3f x %.3f um, strip %.3f um, slices %.3f x %.3f um, channels %.3f um" \
     $width $height $strip $slice_width $slice_height [expr {$slice_pitch - $slice_width}]]
 foreach {group patterns} $groups {
@@ -164,5 +169,4 @@ foreach inst [concat $slices [instances_of fakeregfile_128x64] [instances_of fak
 }
 close $file
 
-save_stage $results/floorplan
-write_def $results/floorplan.def
+save_stage $build_dir/2_floorplan

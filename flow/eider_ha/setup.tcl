@@ -1,13 +1,67 @@
-# LIBRARY PROCS
-foreach file [glob $::env(FLOW_LIB)/*.tcl] {
-    source $file
-}
-set_thread_count $::env(THREADS)
+set design eider_ha
+set flow_dir [file normalize [file dirname [info script]]/..]
+set root_dir [file dirname $flow_dir]
+set build_dir [expr {[info exists ::env(FLOW_BUILD_DIR)] ? $::env(FLOW_BUILD_DIR) : "$root_dir/build/$design"}]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set func_sdc $root_dir/constraints/$design.func.sdc
+set report_dir $build_dir/reports
+file mkdir $report_dir
 
-# VIEWS
-# The slices come in as hardened blocks (LEF and one Liberty view per corner) next to the register files.
+foreach script {lib/design lib/floorplan lib/checks scan/swap scan/stitch} {
+    source $flow_dir/$script.tcl
+}
+
+# LIBRARIES
+# The slices come in as hardened blocks, a LEF and a Liberty view per corner from the slice's
+# abstract, next to the register files.
+set_thread_count $::env(FLOW_THREADS)
 read_platform_views
 
-# WIRE MODEL
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
+# STAGE SETTINGS
+set supply_nets {VDD VSS}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set slice_names {u_slice0 u_slice1 u_slice2 u_slice3}
+set strip_least 82.0             ;# strip height from the cut count, before the 2:1 outline
+set channel 6.0                  ;# plain channel between slices
+set south_channel 5.4            ;# clock, reset and scan rows under the slices
+set side_margin 3.0
+set place_density 0.55
+set scan_max_length 1000
+# first synchronizer stages, which the chains pass straight into their second stage
+set scan_first_stages {*_sync.stage*}
+# Insertion delay of the slice's clock tree, which the top's tree must match (ps). The slice's
+# views carry it in their clock-to-output and setup arcs; a view written before the slice's tree
+# has none.
+set slice_insertion [expr {[info exists ::env(SLICE_INSERTION)] ? $::env(SLICE_INSERTION) : 0}]
+
+# The chains by scan port number: the slices' twenty first, then the top's core chains, and its MC
+# chain last.
+proc top_chains {} {
+    set names [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }]
+    set count [llength [lsearch -all $names {scan_in\[*}]]
+    set core {}
+    for {set chain 20} {$chain < $count - 1} {incr chain} {
+        lappend core $chain
+    }
+    dict create core $core mc [expr {$count - 1}]
+}
+
+# Scan ports of the given chains, as scan_in[N] or scan_out[N].
+proc chain_ports {direction chains} {
+    lmap chain $chains { string cat scan_ $direction "\[" $chain "\]" }
+}
+
+# Constraint check of the top. The scan enable, held at 0 by case analysis, reaches the slices' pins, and
+# the timer warns that the slices' views cannot show what the constant holds inside them. The views
+# come from the slice's functional mode, where the enable is free, so only that warning is let pass.
+proc check_top_constraints {report} {
+    with_output_to_variable text { check_setup -verbose }
+    set file [open $report w]
+    puts -nonewline $file $text
+    close $file
+    set other [lsearch -all -inline -not -regexp [split [string trim $text] "\n"] {STA-3793 .*u_slice[0-3]/scan_en}]
+    if {[llength $other]} {
+        error "constraints are incomplete, see $report"
+    }
+}

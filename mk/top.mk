@@ -1,0 +1,91 @@
+# Implementation flow of the top level, stage by stage. The slices enter as hardened blocks from the
+# slice's abstract (a LEF and a Liberty view per corner). Each stage keeps its database under
+# build/eider_ha and is redone when the content of its inputs changes, whatever their dates.
+
+TOP := eider_ha
+TOP_BUILD := $(BUILD)/$(TOP)
+TOP_RTL := rtl/ha_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_FUNC_SDC := constraints/$(TOP).func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
+TOP_FLOW := flow/$(TOP)/setup.tcl $(wildcard flow/lib/*.tcl) $(wildcard flow/scan/*.tcl)
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_THREADS := 6
+
+# SLICE ABSTRACT
+# The slice's views, one Liberty file per corner. SLICE_INSERTION is the slice's clock insertion
+# delay in ps, which the views' arcs already contain and the top's tree is balanced against.
+SLICE_ABSTRACT ?= $(BUILD)/ha_slice/abstract
+SLICE_LEF := $(SLICE_ABSTRACT)/ha_slice.lef
+SLICE_LIB_slow := $(SLICE_ABSTRACT)/ha_slice_slow.lib
+SLICE_LIB_typical := $(SLICE_ABSTRACT)/ha_slice_typical.lib
+SLICE_LIB_fast := $(SLICE_ABSTRACT)/ha_slice_fast.lib
+SLICE_INSERTION ?= $(shell cat $(SLICE_ABSTRACT)/insertion_ps.txt 2>/dev/null || echo 0)
+
+# The top's views add the slice after the platform's cells and macros.
+TOP_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
+TOP_LIBS_slow := $(FLOW_LIBS_slow) $(SLICE_LIB_slow)
+TOP_LIBS_typical := $(FLOW_LIBS_typical) $(SLICE_LIB_typical)
+TOP_LIBS_fast := $(FLOW_LIBS_fast) $(SLICE_LIB_fast)
+
+# run a layout stage of the top, show the end of its log if it fails
+define top_layout
+	@mkdir -p $(TOP_LOGS)
+	@echo "$(TOP): $(1)"
+	@start=$$(date +%s); FLOW_CORNERS="$(2)" FLOW_BUILD_DIR=$(abspath $(TOP_BUILD)) FLOW_LEFS="$(TOP_LEFS)" \
+		FLOW_LIBS_slow="$(TOP_LIBS_slow)" FLOW_LIBS_typical="$(TOP_LIBS_typical)" FLOW_LIBS_fast="$(TOP_LIBS_fast)" \
+		SLICE_INSERTION=$(SLICE_INSERTION) $(call layout,flow/$(TOP)/$(1).tcl,$(TOP_LOGS)/$(1).log) \
+		|| { tail -n 30 $(TOP_LOGS)/$(1).log; exit 1; }; \
+		echo "$(TOP): $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: top-synth top-floorplan top-place top-cut-count
+
+$(TOP_BUILD)/%: FLOW_THREADS := $(TOP_THREADS)
+
+# The reset synchronizers are the top's only flops with an asynchronous clear.
+TOP_DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
+
+# synthesis, the slices as black boxes with their slow view
+top-synth: $(TOP_BUILD)/synth/$(TOP).v
+
+$(TOP_BUILD)/synth.stamp: $(SLICE_LIB_slow) FORCE
+	$(call stamp,$@,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(SLICE_LIB_slow),$(TOP_LIBS_slow) $(TOP_LEFS) $(TOP_DONT_USE))
+
+$(TOP_BUILD)/synth/$(TOP).v: SYNTH_LIBS = $(TOP_LIBS_slow)
+$(TOP_BUILD)/synth/$(TOP).v: FLOW_LEFS := $(TOP_LEFS)
+$(TOP_BUILD)/synth/$(TOP).v: DONT_USE_CELLS := $(TOP_DONT_USE)
+$(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth.stamp
+	@echo "$(TOP): synthesis"
+	@rm -rf $(TOP_BUILD)/synth.new && mkdir -p $(TOP_BUILD)/synth.new $(TOP_LOGS)
+	@printf '%s\n' $(TOP_RTL) > $(TOP_BUILD)/synth.new/files.f
+	@start=$$(date +%s); $(call synthesize,$(TOP),$(TOP_BUILD)/synth.new,$(TOP_FUNC_SDC),$(TOP_BUILD)/synth.new/files.f) \
+		> $(TOP_LOGS)/synth.log 2>&1 || { tail -n 30 $(TOP_LOGS)/synth.log; exit 1; }; \
+		echo "$(TOP): synthesis took $$(( $$(date +%s) - start )) s"
+	@rm -rf $(TOP_BUILD)/synth && mv $(TOP_BUILD)/synth.new $(TOP_BUILD)/synth
+
+# floorplan: outline from the slices and the strip, slices and register files, pins, taps, grid, scan flops
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth/$(TOP).v $(SLICE_LEF) FORCE
+	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/floorplan.tcl flow/$(TOP)/grid.tcl $(SLICE_LEF) $(SLICE_LIB_slow),$(TOP_LEFS) $(TOP_LIBS_slow) $(FLOW_DONT_USE))
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
+	@rm -f $@
+	$(call top_layout,floorplan,slow)
+
+# global placement with the top's scan chains, electrical and setup repair, a first global route
+top-place: $(TOP_BUILD)/3_place.odb
+
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/place.tcl $(SLICE_LIB_slow),$(TOP_LEFS) $(TOP_LIBS_slow) $(FLOW_DONT_USE) $(SLICE_INSERTION))
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
+	@rm -f $@
+	$(call top_layout,place,slow)
+
+# cut count of the strip, from the global route's guides of the placed top
+top-cut-count: $(TOP_BUILD)/3_place.odb
+	@CUT_LEFS="$(TOP_LEFS)" CUT_DEF=$(TOP_BUILD)/3_place.def CUT_GUIDES=$(TOP_BUILD)/3_place.guide \
+		CUT_REPORT=$(TOP_BUILD)/reports/3_place_cut_count.txt \
+		$(call layout,scripts/cut_count.tcl,$(TOP_LOGS)/cut_count.log); \
+		status=$$?; tail -n 1 $(TOP_BUILD)/reports/3_place_cut_count.txt; exit $$status
