@@ -102,6 +102,14 @@ module ha_slice_data
     wb_status <= in_wb_status;
   end
 
+  // WRITE PACING
+  // The top takes a slice's write-data beats one in four cycles from a two-beat queue, so a line
+  // launches at most once in WD_WINDOW cycles. The window is closed for WD_WINDOW - 1 cycles after a launch.
+  localparam int PACE_W = $clog2(WD_WINDOW);
+
+  logic [PACE_W-1:0] pace_count;
+  logic              pace_open;
+
   // CREDITS
   logic [RSP_CREDIT_W-1:0] rsp_credits;
   logic [WD_CREDIT_W-1:0]  wd_credits;
@@ -111,7 +119,7 @@ module ha_slice_data
 
   assign rsp_one = rsp_credits != '0;
   assign rsp_two = rsp_credits > RSP_CREDIT_W'(1);
-  assign write_room = wd_credits != '0 && mcreq_spare;
+  assign write_room = wd_credits != '0 && mcreq_spare && pace_open;
 
   // JOB PICK
   logic [ENTRIES-1:0] want;
@@ -215,8 +223,22 @@ module ha_slice_data
     end
   end
 
-  // Lines waiting for an MC request credit hold back speculative reads.
-  assign write_waiting = |(want_write | (want_dirty & {ENTRIES{rsp_two}})) && wd_credits != '0;
+  // Lines waiting for an MC request credit hold back speculative reads, once their pace window is open.
+  assign write_waiting = |(want_write | (want_dirty & {ENTRIES{rsp_two}})) && wd_credits != '0 && pace_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pace_count <= '0;
+      pace_open <= 1'b1;
+    end else if (launch_valid && job_write) begin
+      pace_count <= PACE_W'(WD_WINDOW - 2);
+      pace_open <= 1'b0;
+    end else if (pace_count != '0) begin
+      pace_count <= pace_count - PACE_W'(1);
+    end else begin
+      pace_open <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
