@@ -8,7 +8,7 @@ module eider_ha
   input  logic                mc_rst_n,
   input  logic                scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [CHAINS-1:0]   scan_in,                      // top chains are stitched after synthesis
+  input  logic [CHAINS-1:0]   scan_in,                      // top chains are stitched after placement
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [CHAINS-1:0]   scan_out,
 
@@ -740,7 +740,8 @@ module eider_ha
   );
 
   // SCAN
-  // The top's own chains are stitched after synthesis and read 0 until then.
-  assign scan_out = {{(CHAINS - SLICES * SLICE_CHAINS){1'b0}}, slice_scan_out};
+  // Slice chains first, then the top's core chains and its MC chain. The top's own chains are
+  // stitched after placement and read 0 until then.
+  assign scan_out = {{TOP_MC_CHAINS{1'b0}}, {TOP_CORE_CHAINS{1'b0}}, slice_scan_out};
 
 endmodule
