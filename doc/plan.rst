@@ -10,8 +10,8 @@ and every rule that verification needs are given in Eider-HA interface. This not
 pipelined, clocked, reset, scanned and laid out.
 
 The statement of work estimates 24,000 cells in each slice and 16,000 in the top, about 112,000 placed cells in all.
-The first synthesis gives 20,463 cells in each slice, 4,359 of them flops, and 26,634 in the top, 11,913 of them
-flops, which makes about 108,500 in all. About 5,500 of the top's cells are inverters on flops that have only an
+The first synthesis gives 20,463 cells in each slice, 4,359 of them flops, and 26,859 in the top, 11,913 of them
+flops, which makes about 108,700 in all. About 5,500 of the top's cells are inverters on flops that have only an
 inverted output. Figures marked as first estimates below follow the first synthesis and are updated as the design
 settles.
 
@@ -145,7 +145,8 @@ and takes the line only if the addresses are equal. Otherwise it sends its own `
 once. A forwarded read therefore issues a few cycles later than one that is not forwarded.
 
 Writes go ahead of speculative reads on the memory-controller request channel. While a complete line waits for its
-``WRITE`` and a write-data credit is free, no ``READ`` is issued, although the snoops of forwarded reads still go.
+``WRITE``, a write-data credit is free and the slice's write pace allows a launch, no ``READ`` is issued, although
+the snoops of forwarded reads still go. While the pace holds writes back, reads may issue.
 A write launch reserves one request credit and needs two free, so a ``READ`` issued in the same cycle always has
 its credit.
 
@@ -202,8 +203,8 @@ beat and needs two response credits, one line credit and two request credits at 
 held in a staging register shared by both, because a write to the high RAM changes its read data before the second
 beat leaves.
 
-A slice sends at most two write-data beats in any 8 consecutive core cycles (``WD_WINDOW``), which is one line per 8
-cycles. The four macros of the write-data buffer take one 256-bit write a cycle in all, the intake gives each slice
+A slice launches a line write at most once in 8 core cycles (``WD_WINDOW``), so it sends at most two write-data
+beats in any 8 consecutive cycles. The four macros of the write-data buffer take one 256-bit write a cycle in all, the intake gives each slice
 one turn in four, and the slice-to-top channel has no per-beat flow control, so the pace keeps the two-beat queues
 from overflowing.
 
@@ -479,11 +480,21 @@ Three structures cross between the domains:
 - the write-data buffer, written on ``core_clk`` and read on ``mc_clk``, whose freed lines return to the core side
   as Gray-coded counts.
 
-Pointers cross in Gray code through ``ha_sync``, two flops without reset. Data in flops or macros is read only after
-the pointer that covers it has crossed, so no data bit is sampled while it changes. Paths between the domains end
-only at synchronizers or at data qualified this way. They are constrained to a maximum delay of one period of the
-receiving clock without clock skew, so that the bits of a Gray pointer arrive within one cycle of each other. No
-such path is declared false.
+Pointers and the levels of the reset link cross in Gray code or as single bits through ``ha_sync``, two flops
+without reset. Data in flops or macros is read only after the pointer that covers it has crossed, so no data bit is
+sampled while it changes. Paths between the domains end only at synchronizers or at data qualified this way, and
+each has a maximum delay that ignores clock latency:
+
+- 1,000 ps into the first stage of a synchronizer, one core period less the skew that the bound ignores, so that the
+  bits of a Gray pointer arrive within one cycle of each other;
+- one period of the reading clock on the words of the two crossing FIFOs, 1,250 ps for the request crossing and
+  1,111 ps for the record crossing.
+
+Hold is not checked between the two clocks, because they are asynchronous. No setup path between them is declared
+false.
+
+The reset pins keep their domain's budget. A maximum delay of one period from the pin, without hold, stands in for
+the recovery and removal checks, because the pins reach only the asynchronous clear of ``ha_reset_sync``.
 
 Clock gates (``ha_clock_gate``, an integrated clock gate with its test enable on ``scan_en``) gate the 256-bit
 staging registers, the queue storage and the groups of per-entry state. The gated registers hold data only. Their
@@ -569,16 +580,18 @@ first stage of a synchronizer, and hold at most 1,000 flops.
 A domain needs at least ``ceil(1.08 * F / 1000)`` chains, where F is its flop count in A0's netlist and 1.08 leaves
 room for B0. At the first synthesis the slice has 4,359 flops and needs five chains, the top's core domain has 11,017
 and needs twelve, and its memory-controller domain has 896 and needs one. The top's core domain is given 13. Every
-count stays the same in B0. Chains are stitched by location after a first global
-placement.
+count stays the same in B0. Chains are stitched by location after a first global placement. The top's core chains
+hold 847 or 848 flops and its ``mc_clk`` chain 894, and a synchronizer's first stage is always followed on its chain
+by its second.
 
 
 Floorplan
 =========
 
 The die is a 2:1 rectangle with its long edge north. Four slices stand in a row along the south edge, and a strip
-along the north edge holds the top's logic and its eight macros. The sizes follow from the slice's synthesis by the
-formulas below, and the figures in this section are first estimates from the first synthesis.
+along the north edge holds the top's logic and its eight macros. The sizes follow from the slice's synthesis and the
+strip's cut count by the formulas below. The figures in this section are first estimates, taken on an abstract of the
+slice written from its placement.
 
 .. list-table:: Floorplan (first estimate)
    :header-rows: 1
@@ -586,15 +599,17 @@ formulas below, and the figures in this section are first estimates from the fir
    * - Item
      - Size (um)
    * - Die
-     - 385.0 x 192.5
+     - 405.5 x 202.8
    * - Slice outline
      - 90.0 x 115.3
    * - Channels between slices
-     - 6.3
+     - 6.34
    * - South channel under the slices
      - 5.4
-   * - Strip above the slices (core height)
-     - 71.3
+   * - Strip, from the slices' north edge to the die's
+     - 82.1
+   * - Side margin, from the die edge to the row of slices
+     - 12.96
 
 Slice outline
 -------------
@@ -621,31 +636,35 @@ meet, so that slice pins land on the top's tracks. The die is then::
   width  = 2 * height
   height = max(s + h_slice + h_strip, (3 * pitch + w + 2 * m) / 2)
 
-with the channel c = 6 um between slices, the south channel s = 5.4 um, the side margin m = 3 um and h_strip the
-least strip height from the cut count below. The height is rounded up to whole rows. With w = 90 um, the row of
-slices sets the width at 385.0 um, so the die is 385.0 x 192.5 um and the strip gets 71.3 um of core height.
+with the channel c = 6 um between slices, the south channel s = 5.4 um, the least side margin m = 3 um and h_strip
+the least strip height from the cut count below. The height is rounded up to whole rows. The row of slices is
+centred, and whatever the strip asks beyond the slices' own width goes into the side margins, so the channels stay
+at 6.34 um. The core is the die less 0.54 um on every side.
 
-The channels between slices are plain. They carry the clock, reset and scan wires of the top (about 25) on metal only,
-and the top's rows keep 3 um away from the slices on each side. The south channel holds a row area for the top's
+With w = 90 um, the row of slices alone would give a die of 385.0 x 192.5 um and a strip of 71.8 um. The cut count
+asks for 82 um, so the strip sets the height at 202.8 um and the die is 405.5 x 202.8 um.
+
+The channels between slices are plain. They carry the clock, reset and scan wires of the top (about 30) on metal
+only, and the top's rows keep 3 um away from the slices on each side. The south channel holds 14 rows for the top's
 clock, reset and scan buffers under the slices, with 1 um kept clear of the slices.
 
 Strip height
 ------------
 
 The top's horizontal wires can run only in the strip, because the slices own M1 to M6 below M7. The strip's height
-comes from a cut count: at every north-south cut, the horizontal tracks on M2, M4 and M6 beside any macro, taken at
-60% use, must exceed the wires that cross the cut. M2 offers 25.9 tracks per um (seven per 0.27 um row), M4 20.8 and
-M6 15.6, less the 7.4% that the top's M6 straps take. A ``fakeregfile_128x64`` stands 33.6 um tall and blocks M1 to
-M4, so beside it only the rest of the height carries M2 and M4, while M6 passes over it. A strip of height h
-therefore offers, at a cut through that macro::
+comes from a cut count. At every north-south cut, the horizontal tracks on M2, M4 and M6 that no macro or supply
+strap covers, taken at 60% use, must exceed the signal nets that cross the cut. M2 offers 22.3 tracks per um (six of
+the seven tracks of a 0.27 um row, the seventh being the rail), M4 20.8 and M6 14.7 (after the top's M6 straps). A
+``fakeregfile_128x64`` stands 33.6 um tall and blocks M1 to M4, so beside it only the rest of the height carries M2
+and M4, while M6 passes over it. A strip of height h therefore offers, at a cut through that macro, about::
 
-  T(h) = 0.6 * ((h - 33.6) * 46.7 + 14.45 * h)
+  T(h) = 0.6 * (43.1 * (h - 33.5) + 14.7 * h)
 
-We count the wires from the RTL's structure, with each pin group spread over its share of the edge, each slice's
-response and write-data buses running to the central response mux and write-data intake, and the request crossing
-between the two buffers. The worst cut runs through the west macro of the read-data buffer.
+The worst cut runs through the west macro of the read-data buffer. The table estimates its wires from the RTL's
+structure, with each pin group spread over its share of the edge and each slice's response and write-data buses
+running to the central response mux and write-data intake.
 
-.. list-table:: Wires across the west macro of the read-data buffer
+.. list-table:: Wires across the west macro of the read-data buffer (estimate)
    :header-rows: 1
 
    * - Wires
@@ -667,11 +686,47 @@ between the two buffers. The worst cut runs through the west macro of the read-d
    * - Total
      - 1,864
 
-T(h) reaches 1,864 at h = 76.5 um, so the 71.3 um strip falls short by 5 um at 60% use and needs 67% there. The
-write-data bus register that slices 0 and 1 share removes one of their two buses from this cut when it is placed
-west of the read-data buffer. The count is then 1,605, which needs 69.4 um, and the strip holds it. That register
-must therefore be placed west of the read-data buffer. If the strip overflows at global route, it is made taller
-before anything else is changed.
+The cut count of the placed top agrees. It counts each net once where its pins in the strip span the cut, and from
+the global route it counts each net once for every layer on which its guides cross the cut.
+
+.. list-table:: Cut count at the worst cut of the placed top
+   :header-rows: 1
+
+   * - Strip (um)
+     - Die (um)
+     - Wires, by pins and by guides
+     - T(h)
+     - Use, by pins and by guides
+     - Global route overflow
+   * - 71.8
+     - 385.0 x 192.5
+     - 1,837 and 2,196
+     - 1,625
+     - 113% and 135%
+     - 0
+   * - 78.0
+     - 397.4 x 198.7
+     - 1,861 and 2,010
+     - 1,836
+     - 101% and 109%
+     - 0
+   * - 82.1
+     - 405.5 x 202.8
+     - 1,853 and 2,005
+     - 1,978
+     - 94% and 101%
+     - 0
+
+We set the least strip height to 82 um, where the count passes by pins. The top's placed cells then fill 21.7% of
+the strip less its macros, so the strip's height is set by wires and not by cells. The guides, which also count detours and
+layer changes at the cut, stand at 101%. The global route has no overflow at any of the three heights, and its
+tightest cells, at the west edge of a read-data buffer macro, reach 119% to 121% of what detailed routing can fill.
+
+The write-data bus register that slices 0 and 1 share is held in a region 40 to 10 um west of the read-data buffer.
+This took only 36 wires off the cut, because the three response buses dominate it. Merging slice 3 and the
+read-data buffer near the buffer's east end, and slice 2 next, each through a registered stage, would carry the
+responses across the cut as one bus, as Eider-HA architecture intends. That would take about 512 wires off the cut
+and let the strip return to 71.8 um, but it is a change of the RTL.
 
 Placement in the strip
 ----------------------
@@ -679,14 +734,15 @@ Placement in the strip
 Every unit sits under its pins, as listed in `Top level`_. Each pin group takes a share of the north edge in
 proportion to its pin count. The read-data buffer stands under the ``mcrd_`` pins and the write-data buffer under
 the ``mcwd_`` pins, each macro upright against the north edge of the core, spread evenly over the group's span, with
-its pins facing west into a routing channel of its own. The request crossing falls between the two buffers. Every
-register file has a 1 um placement keep-out.
+its pins facing west into a routing channel of about 12 um. Every register file has a 1 um placement keep-out. The
+request crossing is placed freely and settles under the ``mcreq_`` pins, just west of the read-data buffer, so its
+outputs stay off the buffer's cut.
 
 Pins
 ----
 
 The north edge carries the eight groups of Eider-HA interface, section Ports, in the stop's order from west to east,
-on M5.
+on every second M5 track.
 
 .. list-table:: North-edge pins by group
    :header-rows: 1
@@ -711,9 +767,10 @@ on M5.
      - 259
 
 The south edge carries ``core_clk``, ``mc_clk``, the two resets, ``scan_en`` and the 68 scan pins. ``core_clk``,
-``core_rst_n`` and ``scan_en`` enter under the middle channel. ``mc_clk``, ``mc_rst_n`` and the top's
-``mc_clk`` chain enter under the channel between slices 2 and 3, next to the memory-controller side. Each slice's
-scan pins sit under the slice's own scan pins, and the top's core chains enter under the two middle channels.
+``core_rst_n`` and ``scan_en`` enter under the channel between slices 1 and 2. ``mc_clk``, ``mc_rst_n`` and the
+top's ``mc_clk`` chain enter under the channel between slices 2 and 3, next to the memory-controller side. Each
+slice's scan pins sit under the slice's own scan pins, and the top's core chains are split between the channels west
+and east of slice 1.
 
 Slice layout
 ------------
@@ -732,7 +789,8 @@ Layers and power
 The slice routes on M1 to M6. Its grid has rails on M1 and M2 and straps on M5 and M6 at a 5.4 um pitch, and its M6
 straps are its supply pins. The top routes signals on M1 to M7. Its grid has rails on M1 and M2 and straps on M5 and M6
 at a 10.8 um pitch where it has rows, twice the slice's pitch because the strip's buses need the M6 tracks. Straps on
-M7, M8 and M9 at a 21.6 um pitch cover the whole die, and the M7 straps join the slices' M6 straps from above. The
+M7, M8 and M9 at a 21.6 um pitch cover the whole die, the M7 straps join the slices' M6 straps from above, and the M9
+straps are the block's supply pins. The
 register files' supply pins are M4 bars across the macro, joined by the M5 straps that pass over them.
 
 The static IR drop allowed per rail is shared out between the levels, because their drops add. The top takes 2.5% and
@@ -809,5 +867,6 @@ The project refines Eider-HA architecture in these points:
 - **Fields carried for the speculative read.** The uncontended new head goes to the egress flops without a tracker
   read, which keeps the path at seven edges.
 - **Central response mux and write-data intake.** The architecture moves 256-bit data on at most three buses across
-  any cut. The RTL instead runs each slice's response and write-data bus to a central mux and intake, and the strip
-  pays for it in the wires counted under `Strip height`_.
+  any cut. The RTL instead runs each slice's response and write-data bus to a central mux and intake. The strip pays
+  for it with 10 um of height, as `Strip height`_ shows, and the die grows from 385.0 x 192.5 um to
+  405.5 x 202.8 um.
