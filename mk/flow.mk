@@ -21,6 +21,7 @@ vt_tag = $(patsubst %VT,%,$(1))
 FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
 	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+FLOW_GDS := $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 FLOW_LIBS_slow := $(call corner_libs,SS)
 FLOW_LIBS_typical := $(call corner_libs,TT)
 FLOW_LIBS_fast := $(call corner_libs,FF)
@@ -33,7 +34,7 @@ FLOW_DONT_USE := $(filter-out SDF*,$(DONT_USE_CELLS))
 
 FLOW_THREADS := 8
 EQUIVALENCE_BUDGET_S := 3600
-export FLOW_LEFS FLOW_LIBS_slow FLOW_LIBS_typical FLOW_LIBS_fast FLOW_DONT_USE FLOW_THREADS
+export FLOW_LEFS FLOW_GDS FLOW_LIBS_slow FLOW_LIBS_typical FLOW_LIBS_fast FLOW_DONT_USE FLOW_THREADS
 
 # CONTENT STAMPS
 # $(call stamp,file,inputs,settings): rewrites the stamp only when the inputs' content or the
@@ -55,16 +56,16 @@ SLICE_FUNC_SDC := constraints/$(SLICE).func.sdc
 SLICE_FLOW := flow/$(SLICE)/setup.tcl $(wildcard flow/lib/*.tcl) $(wildcard flow/scan/*.tcl)
 SLICE_LOGS := $(SLICE_BUILD)/logs
 
-# run a layout stage, show the end of its log if it fails
+# $(call slice_layout,stage,corners[,log name]): runs a layout stage, shows the end of its log if it fails
 define slice_layout
 	@mkdir -p $(SLICE_LOGS)
-	@echo "$(SLICE): $(1)"
-	@start=$$(date +%s); FLOW_CORNERS="$(2)" FLOW_BUILD_DIR=$(abspath $(SLICE_BUILD)) $(call layout,flow/$(SLICE)/$(1).tcl,$(SLICE_LOGS)/$(1).log) \
-		|| { tail -n 30 $(SLICE_LOGS)/$(1).log; exit 1; }; \
-		echo "$(SLICE): $(1) took $$(( $$(date +%s) - start )) s"
+	@echo "$(SLICE): $(1) $(3)"
+	@start=$$(date +%s); FLOW_CORNERS="$(2)" FLOW_BUILD_DIR=$(abspath $(SLICE_BUILD)) $(call layout,flow/$(SLICE)/$(1).tcl,$(SLICE_LOGS)/$(1)$(if $(3),_$(3)).log) \
+		|| { tail -n 30 $(SLICE_LOGS)/$(1)$(if $(3),_$(3)).log; exit 1; }; \
+		echo "$(SLICE): $(1) $(3) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check-floorplan slice-eqcheck slice-early-def
+.PHONY: slice-synth slice-floorplan slice-place slice-check-floorplan slice-eqcheck slice-early-def slice-cts slice-route slice-final slice-abstract
 
 # synthesis
 slice-synth: $(SLICE_BUILD)/synth/$(SLICE).v
@@ -100,6 +101,48 @@ $(SLICE_BUILD)/place.stamp: $(SLICE_BUILD)/2_floorplan.odb FORCE
 $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/place.stamp
 	@rm -f $@
 	$(call slice_layout,place,slow)
+
+# clock tree, port budgets at the mean clock arrival, setup and hold repair at both corners
+slice-cts: $(SLICE_BUILD)/4_cts.odb
+
+$(SLICE_BUILD)/cts.stamp: $(SLICE_BUILD)/3_place.odb FORCE
+	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/clock.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_LIBS_fast) $(FLOW_DONT_USE))
+
+$(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/cts.stamp
+	@rm -f $@
+	$(call slice_layout,clock,slow fast)
+
+# global and detailed route with repair on the global routes, then fill
+slice-route: $(SLICE_BUILD)/5_route.odb
+
+$(SLICE_BUILD)/route.stamp: $(SLICE_BUILD)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/route.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_LIBS_fast) $(FLOW_DONT_USE))
+
+$(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/route.stamp
+	@rm -f $@
+	$(call slice_layout,route,slow fast)
+
+# hand-off DEF, netlist, GDS and SPEF, with timing on extracted wires
+slice-final: $(SLICE_BUILD)/final/$(SLICE).gds
+
+$(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/5_route.odb FORCE
+	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/final.tcl,$(FLOW_LEFS) $(FLOW_GDS) $(FLOW_LIBS_slow) $(FLOW_LIBS_fast))
+
+$(SLICE_BUILD)/final/$(SLICE).gds: $(SLICE_BUILD)/final.stamp
+	@rm -f $@
+	$(call slice_layout,final,slow fast)
+
+# one Liberty view a corner, each in a session of its own, and the LEF with the slow view
+slice-abstract: $(SLICE_BUILD)/abstract/$(SLICE).lef
+
+$(SLICE_BUILD)/abstract.stamp: $(SLICE_BUILD)/5_route.odb FORCE
+	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/abstract.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_LIBS_typical) $(FLOW_LIBS_fast))
+
+$(SLICE_BUILD)/abstract/$(SLICE).lef: $(SLICE_BUILD)/abstract.stamp
+	@rm -f $@
+	$(call slice_layout,abstract,typical,typical)
+	$(call slice_layout,abstract,fast,fast)
+	$(call slice_layout,abstract,slow,slow)
 
 # placed slice and flow settings against the floorplan and scan targets
 slice-check-floorplan: $(SLICE_BUILD)/3_place.odb

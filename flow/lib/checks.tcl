@@ -90,3 +90,13 @@ proc check_macro_placement {report} {
         error [join $faults "\n"]
     }
 }
+
+# Reads the constraints again behind a built tree, once parasitics are in place, so that the
+# port budgets count from the registers' mean clock arrival on these wires. The parasitics are
+# then set again, since loads that the constraints set later are timed wrongly until then.
+proc read_port_budgets {sdc parasitics} {
+    set ::clock_tree_built 1
+    read_sdc_strictly $sdc
+    set_propagated_clock [all_clocks]
+    {*}$parasitics
+}

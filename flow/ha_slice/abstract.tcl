@@ -1,0 +1,27 @@
+source [file dirname [info script]]/setup.tcl
+
+# One corner a session: with several loaded, every view would take the slow clock-to-output.
+set corner $::env(FLOW_CORNERS)
+set view_dir $build_dir/abstract
+file mkdir $view_dir
+read_db $build_dir/5_route.odb
+
+# The views are timed without the driving cell of the constraints, which the top's own driver
+# replaces; left in, it would count into every arc.
+set channel [open $func_sdc]
+set constraints [read $channel]
+close $channel
+set view_sdc $view_dir/$design.$corner.sdc
+set channel [open $view_sdc w]
+puts $channel [join [lsearch -all -inline -not -glob [split $constraints "\n"] set_driving_cell*] "\n"]
+close $channel
+
+set ::clock_tree_built 1
+read_sdc_strictly $view_sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef $view_dir/$design.lef
+}

@@ -1,0 +1,42 @@
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/3_place.odb
+read_sdc_strictly $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set report_dir $build_dir/reports
+
+# CLOCK TREE
+# The tree is estimated on M5, where it will route, rather than on the platform's mean of all
+# layers, which is nearly three times as resistive. The skew bound keeps the port registers near
+# the mean arrival that the port budgets count from.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -root_buf BUFx12f_ASAP7_75t_R \
+    -max_skew 25
+
+# PORT BUDGETS BEHIND THE TREE
+estimate_parasitics -placement
+read_port_budgets $func_sdc {estimate_parasitics -placement}
+
+# TIMING REPAIR
+# Hold is closed with 6 ps more than the constraints ask, for the blocks' flat timing at the top.
+set hold_margin 6
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew > $report_dir/4_cts_skew.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} > $report_dir/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} > $report_dir/4_cts_hold.rpt
+write_figures $report_dir/4_cts_timing.txt [dict create \
+    setup_wns_ps [worst_slack -max] setup_tns_ps [total_negative_slack -max] \
+    hold_wns_ps [worst_slack -min] hold_tns_ps [total_negative_slack -min]]
+
+check_constraints $report_dir/4_cts_constraints.rpt
+save_stage $build_dir/4_cts

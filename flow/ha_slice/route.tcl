@@ -1,0 +1,40 @@
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/4_cts.odb
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc_strictly $func_sdc
+estimate_parasitics -placement
+read_port_budgets $func_sdc {estimate_parasitics -placement}
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+set report_dir $build_dir/reports
+set hold_margin 6
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $report_dir/5_route_congestion.rpt
+estimate_parasitics -global_routing
+read_port_budgets $func_sdc {estimate_parasitics -global_routing}
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+write_figures $report_dir/5_global_route_timing.txt [dict create \
+    setup_wns_ps [worst_slack -max] setup_tns_ps [total_negative_slack -max] \
+    hold_wns_ps [worst_slack -min] hold_tns_ps [total_negative_slack -min]]
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/5_route_drc.rpt
+
+# FILL
+filler_placement {DECAP*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+write_figures $report_dir/5_route_figures.txt [dict create wiring_faults [check_wiring]]
+save_stage $build_dir/5_route
