@@ -54,6 +54,9 @@ module ha_slice_bucket
   logic                s1_valid;
   logic                s1_completion;
   logic [ENTRY_W-1:0]  s1_index;
+  logic [ENTRY_W-1:0]  s1_next_index;                      // copy for the next pointers
+  logic [ENTRY_W-1:0]  s1_link_index;                      // copy for the forward links
+  logic [ENTRY_W-1:0]  s1_successor;
   logic [BUCKET_W-1:0] s1_bucket;
   logic                s1_hit;
   logic                s1_bucket_valid;
@@ -88,9 +91,17 @@ module ha_slice_bucket
     end
   end
 
+  logic [ENTRY_W-1:0] s0_index;
+  logic [ENTRY_W-1:0] s0_successor;
+
+  assign s0_index = s0_completion ? comp_index : req_index;
+
   always_ff @(posedge clk) begin
     s1_completion <= s0_completion;
-    s1_index <= s0_completion ? comp_index : req_index;
+    s1_index <= s0_index;
+    s1_next_index <= s0_index;
+    s1_link_index <= s0_index;
+    s1_successor <= s0_successor;
     s1_bucket <= s0_bucket;
     s1_hit <= s0_same_bucket;
     s1_bucket_valid <= s0_bucket_valid;
@@ -118,7 +129,6 @@ module ha_slice_bucket
   logic [ENTRY_W-1:0] s1_tail_old;
   logic               s1_occupied;
   logic               s1_tail_self;
-  logic [ENTRY_W-1:0] s1_successor;
   logic [ENTRY_W-1:0] new_head;
   logic [ENTRY_W-1:0] new_tail;
   logic               new_valid;
@@ -132,7 +142,6 @@ module ha_slice_bucket
   assign s1_tail_old = s1_hit ? last_tail : s1_field[ENTRY_W +: ENTRY_W];
   assign s1_occupied = s1_hit ? last_valid : s1_bucket_valid;
   assign s1_tail_self = s1_tail_old == s1_index;
-  assign s1_successor = next_entry[s1_index];
 
   always_comb begin
     if (s1_completion) begin
@@ -168,9 +177,12 @@ module ha_slice_bucket
   end
 
   // NEXT POINTERS
+  // A completion reads its successor in S0, so S1 starts from a register. The append in S1 writes
+  // next[] at the same edge, so its index is bypassed when it appends to the completing entry.
   logic s1_append;
 
   assign s1_append = s1_valid && !s1_completion && s1_occupied;
+  assign s0_successor = (s1_append && s1_tail_old == comp_index) ? s1_index : next_entry[comp_index];
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_next
     logic               gated_clk;
@@ -184,7 +196,7 @@ module ha_slice_bucket
     );
 
     always_ff @(posedge gated_clk) begin
-      pointer <= s1_index;
+      pointer <= s1_next_index;
     end
 
     assign next_entry[e] = pointer;
@@ -194,7 +206,7 @@ module ha_slice_bucket
   assign head_valid = s1_valid && (s1_completion ? !s1_tail_self : !s1_occupied);
   assign head_index = s1_completion ? s1_successor : s1_index;
   assign head_forward = s1_completion && s1_line;
-  assign head_from = s1_index;
+  assign head_from = s1_link_index;
   assign done_valid = s1_valid && s1_completion;
   assign done_index = s1_index;
   assign done_hold = s1_line && !s1_tail_self;
