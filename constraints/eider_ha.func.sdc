@@ -100,6 +100,7 @@ set_input_delay {*}$core -max 500 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_input_delay {*}$mc -max 500 [get_ports mc_rst_n]
 set_input_delay {*}$mc -min 0 [get_ports mc_rst_n]
+# The reset pins are asynchronous, so a bound takes the place of their recovery check.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n mc_rst_n}]
 # The synchronizers' asynchronous clear has no removal relation to the pin, which may change at any time.
 set_false_path -hold -from [get_ports {core_rst_n mc_rst_n}]
@@ -107,6 +108,7 @@ set_false_path -hold -from [get_ports {core_rst_n mc_rst_n}]
 # CROSSINGS BETWEEN CORE_CLK AND MC_CLK
 # Hold between the two asynchronous clocks means nothing: every crossing below is synchronized or held stable.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mc_clk]
+# The same from mc_clk to core_clk.
 set_false_path -hold -from [get_clocks mc_clk] -to [get_clocks core_clk]
 
 # Request crossing, core to mc. The Gray write pointer must arrive within one core period, so that at most one of its
@@ -129,7 +131,8 @@ set_max_delay 1111 -ignore_clock_latency -from [get_cells {u_record_crossing.ent
 # Write-data buffer pointers, mc to core. Each slice's count of lines sent on mcwd_ comes back as a Gray count.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks mc_clk] -to [get_cells {u_mc_request_arbiter.u_freed_sync.stage*}]
 
-# Reset handshakes. The core side's request and the MC side's two state bits, each into the other domain's
-# synchronizer; the core side takes the two bits only after three equal samples.
+# Reset handshake, core to mc. The core side's request is one level into the MC side's synchronizer.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_mc_link.u_sync.stage*}]
+# Reset handshake, mc to core. The MC side's two state bits may cross a cycle apart, so the core side takes them only
+# after three equal samples.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks mc_clk] -to [get_cells {u_core_link.u_sync.stage*}]

@@ -38,7 +38,7 @@ define top_layout
 		echo "$(TOP): $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cut-count
+.PHONY: top-synth top-floorplan top-place top-cut-count top-cts
 
 $(TOP_BUILD)/%: FLOW_THREADS := $(TOP_THREADS)
 
@@ -82,6 +82,16 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/2_floorplan.odb FORCE
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
 	@rm -f $@
 	$(call top_layout,place,slow)
+
+# clock trees balanced against the slices' insertion delay, then setup and hold repair at both corners
+top-cts: $(TOP_BUILD)/4_cts.odb
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_place.odb FORCE
+	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/clock.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast),$(TOP_LEFS) $(TOP_LIBS_slow) $(TOP_LIBS_fast) $(FLOW_DONT_USE) $(SLICE_INSERTION))
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
+	@rm -f $@
+	$(call top_layout,clock,slow fast)
 
 # cut count of the strip, from the global route's guides of the placed top
 top-cut-count: $(TOP_BUILD)/3_place.odb

@@ -82,20 +82,22 @@ foreach entry $held {
 }
 
 # SLICES AGAINST THEIR INSERTION DELAY
-# Each slice pin gets its own buffer from the clock's source in the south channel, under its pin. Its
-# registers then see the edge at the pin's arrival plus the slice's insertion delay, which is to meet
-# the mean arrival at the top's core registers. Buffers before a slice pin make up what it lacks;
-# where the slices come late, the register tree's root waits instead.
+# Each slice pin gets its own buffer beside the clock pin in the south channel, which drives the
+# channel's run to the slice. The slice's registers then see the edge at the pin's arrival plus the
+# slice's insertion delay, which is to meet the mean arrival at the top's core registers. Buffers
+# before a slice pin make up what it lacks; where the slices come late, the register tree's root
+# waits instead.
 set_propagated_clock [all_clocks]
 set source_net [[ord::get_db_block] findNet core_clk]
+set clock_pin [[[ord::get_db_block] findBTerm core_clk] getBBox]
+set clock_x [microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
 set index 0
 foreach entry $held {
     lassign $entry iterm source
     if {[[[$iterm getInst] getMaster] getName] ne "ha_slice"} continue
     $iterm connect $source_net
-    set box [$iterm getBBox]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins [list [get_pins [[$iterm getInst] getName]/core_clk]] \
-        -location [list [microns [$box xMin]] [expr {$south_channel / 2}]] \
+        -location [list [expr {$clock_x + 2.0 * ($index - 1.5)}] [expr {$south_channel / 2}]] \
         -buffer_name slice_clock_$index -net_name slice_clock_$index
     incr index
 }
@@ -108,17 +110,19 @@ proc slice_lateness {} {
     }
 }
 
-set step 15.0                    ;# about one BUFx2 with its wire, at the slow corner
+# One buffer a round before each slice that is early, or before the register tree's root when every
+# slice is late, until all lie within the window.
+set window 10.0
 set lateness [slice_lateness]
-for {set round 0} {$round < 12} {incr round} {
-    if {[tcl::mathfunc::min {*}$lateness] > $step} {
+for {set round 0} {$round < 24} {incr round} {
+    if {[tcl::mathfunc::min {*}$lateness] > $window} {
         set root [lmap pin [get_pins -of_objects [get_nets core_clk] -filter "direction == input"] { get_full_name $pin }]
         set root [lsearch -all -inline -not -glob $root slice_clock_*]
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $root] -buffer_name core_root_delay \
             -net_name core_root_delay
-    } elseif {[tcl::mathfunc::min {*}$lateness] < -$step} {
+    } elseif {[tcl::mathfunc::min {*}$lateness] < -$window} {
         foreach name $::slice_names late $lateness {
-            for {set count [expr {min(6, int(-$late / $step))}]} {$count > 0} {incr count -1} {
+            if {$late < -$window} {
                 insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name/core_clk] \
                     -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
             }
