@@ -93,9 +93,8 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	@rm -f $@
 	$(call top_layout,clock,slow fast)
 
-# cut count of the strip, from the global route's guides of the placed top
+# cut count of the strip: nets whose pins in the strip span each cut, against 60% of the free tracks
 top-cut-count: $(TOP_BUILD)/3_place.odb
-	@CUT_LEFS="$(TOP_LEFS)" CUT_DEF=$(TOP_BUILD)/3_place.def CUT_GUIDES=$(TOP_BUILD)/3_place.guide \
-		CUT_REPORT=$(TOP_BUILD)/reports/3_place_cut_count.txt \
+	@CUT_LEFS="$(TOP_LEFS)" CUT_DEF=$(TOP_BUILD)/3_place.def CUT_REPORT=$(TOP_BUILD)/reports/3_place_cut_count.txt \
 		$(call layout,scripts/cut_count.tcl,$(TOP_LOGS)/cut_count.log); \
 		status=$$?; tail -n 1 $(TOP_BUILD)/reports/3_place_cut_count.txt; exit $$status
