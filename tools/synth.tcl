@@ -15,7 +15,14 @@ foreach line [split [read $list_file] "\n"] {
     if {$line ne "" && ![string match "#*" $line]} { lappend sources $line }
 }
 close $list_file
-read_rtl -top $top {*}$sources
+# Modules named in SYNTH_BLACKBOXES stay boxes, for a level synthesized before its blocks have views.
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach module $::env(SYNTH_BLACKBOXES) {
+        lappend boxes -blackbox $module
+    }
+}
+read_rtl -top $top {*}$boxes {*}$sources
 
 # REGISTERS
 # Registers keep their names, their polarity and their constant or equal twins, so that the

@@ -2,9 +2,9 @@
 # these variables and never name a tool.
 
 # SYNTHESIS
-# $(call synthesize,top,output folder,SDC,file list)
+# $(call synthesize,top,output folder,SDC,file list); modules in SYNTH_BLACKBOXES stay boxes
 synthesize = SYNTH_THREADS=$(FLOW_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(FLOW_LEFS)" \
-	SYNTH_DONT_USE="$(DONT_USE_CELLS)" gatesyn $(ROOT)/tools/synth.tcl $(1) $(2) $(3) $(4)
+	SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" gatesyn $(ROOT)/tools/synth.tcl $(1) $(2) $(3) $(4)
 
 # LAYOUT
 # $(call layout,script,log); the script reads FLOW_* from the environment
