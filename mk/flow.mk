@@ -59,10 +59,10 @@ SLICE_LOGS := $(SLICE_BUILD)/logs
 # $(call slice_layout,stage,corners[,log name]): runs a layout stage, shows the end of its log if it fails
 define slice_layout
 	@mkdir -p $(SLICE_LOGS)
-	@echo "$(SLICE): $(1) $(3)"
+	@echo "$(SLICE): $(strip $(1) $(3))"
 	@start=$$(date +%s); FLOW_CORNERS="$(2)" FLOW_BUILD_DIR=$(abspath $(SLICE_BUILD)) $(call layout,flow/$(SLICE)/$(1).tcl,$(SLICE_LOGS)/$(1)$(if $(3),_$(3)).log) \
 		|| { tail -n 30 $(SLICE_LOGS)/$(1)$(if $(3),_$(3)).log; exit 1; }; \
-		echo "$(SLICE): $(1) $(3) took $$(( $$(date +%s) - start )) s"
+		echo "$(SLICE): $(strip $(1) $(3)) took $$(( $$(date +%s) - start )) s"
 endef
 
 .PHONY: slice-synth slice-floorplan slice-place slice-check-floorplan slice-eqcheck slice-early-def slice-cts slice-route slice-final slice-abstract

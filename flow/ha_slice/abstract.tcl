@@ -22,6 +22,10 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
+# The top's placement takes the slice pins this much early before its own tree is built.
 if {$corner eq "slow"} {
+    set channel [open $view_dir/insertion_ps.txt w]
+    puts $channel [format %.1f [mean_clock_arrival core_clk]]
+    close $channel
     write_abstract_lef $view_dir/$design.lef
 }

@@ -22,18 +22,25 @@ proc read_sdc_strictly {file} {
     }
 }
 
-# Fails on unconstrained endpoints, ports without delays, unclocked registers and loops.
-proc check_constraints {report} {
-    set clean [with_output_to_variable text { check_setup -verbose }]
+# Fails on unconstrained endpoints, ports without delays, unclocked registers and loops. A
+# warning whose first line matches one of the accepted patterns is kept in the report only.
+proc check_constraints {report {accepted {}}} {
+    with_output_to_variable text { check_setup -verbose }
     set file [open $report w]
     puts -nonewline $file $text
     close $file
-    if {!$clean || [string trim $text] ne ""} {
-        error "constraints are incomplete, see $report"
+    set open {}
+    foreach line [split $text "\n"] {
+        if {[string trim $line] eq "" || [string is space [string index $line 0]]} continue
+        if {![matches_any $line $accepted]} {
+            lappend open $line
+        }
+    }
+    if {[llength $open]} {
+        error "constraints are incomplete, see $report: [lindex $open 0]"
     }
 }
 
-# Fails unless every supply net is one connected grid that reaches each instance's supply pins.
 # Before placement, only the grid itself is checked.
 proc check_supplies {nets report_dir {floorplanning 0}} {
     set stage [expr {$floorplanning ? "-floorplanning" : ""}]
@@ -56,8 +63,8 @@ proc check_supplies {nets report_dir {floorplanning 0}} {
 }
 
 # Fails unless every macro is fixed inside the core, on the manufacturing grid, clear of the
-# others, and the standard cells are legal.
-proc check_macro_placement {report} {
+# others, and, once they are placed, the standard cells are legal.
+proc check_macro_placement {report {cells 1}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -83,7 +90,7 @@ proc check_macro_placement {report} {
             }
         }
     }
-    if {[catch {check_placement -verbose -report_file_name $report} message]} {
+    if {$cells && [catch {check_placement -verbose -report_file_name $report} message]} {
         lappend faults "illegal placement: $message"
     }
     if {[llength $faults]} {

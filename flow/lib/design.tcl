@@ -94,3 +94,12 @@ proc write_figures {file figures} {
     }
     close $channel
 }
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}

@@ -89,15 +89,6 @@ proc scan_stitch {clock scan_ins scan_outs enable max_length {first_stages {}}} 
     return $chains
 }
 
-proc matches_any {name patterns} {
-    foreach pattern $patterns {
-        if {[string match $pattern $name]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 proc inst_center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
