@@ -268,6 +268,9 @@ every snoop, with the snoop's HTID. ``DIRTY`` says that a cache held the line mo
 get no ``COMP_ACK``. Opcode 3, and a message whose HTID has no snoop or response outstanding, are outside the
 protocol and their outcome is not defined.
 
+A cache that is snooped while its own read of the line is outstanding, and that holds no copy, answers ``CLEAN``. A
+cache holding a shared copy may send ``RD_UNIQUE``, which is answered ``DATA_UNIQUE`` with the line like any other.
+
 Writeback data channel
 ----------------------
 
@@ -429,6 +432,9 @@ are the slice number and bits 3 to 0 the slot within the slice, so each slice ow
 outstanding twice. It is used again only after the answer to its previous ``READ`` has arrived in full and the
 block has finished with the data.
 
+The requests of one slice reach ``mcreq_`` in the order in which the slice issued them. Requests of different
+slices interleave in any order.
+
 A ``WRITE`` carries no tag and gets no answer. Its line follows on ``mcwd_``. The memory controller must perform
 accesses to one line in their order of acceptance on ``mcreq_``, so a ``READ`` accepted after a ``WRITE`` of the
 same line returns the written data. Accesses to different lines may be performed in any order.
@@ -542,8 +548,9 @@ Forwarding
 A line taken into the block from ``wb_`` (a ``DATA`` writeback or a ``DIRTY`` snoop) can serve the next request of
 its bucket, if that request is a read of the same line. Such a read sends its snoop as usual but no ``READ``. On
 ``CLEAN`` its response carries the held line. On ``DIRTY`` its response carries the new line from ``wb_``, which is
-also written to DRAM as for any dirty read. A line is forwarded to that one read only. A read that is not the
-immediate successor, or whose predecessor in the bucket had no line or was for another line, reads DRAM.
+also written to DRAM as for any dirty read. A line is forwarded to that one read only, and only when the read is already waiting in the bucket
+when its predecessor finishes its part. A read that is not the immediate successor, that arrives after the bucket
+has emptied, or whose predecessor in the bucket had no line or was for another line, reads DRAM.
 
 Configuration
 -------------
@@ -670,8 +677,9 @@ Writebacks overtaken by snoops
 ------------------------------
 
 A cache that sends a writeback may lose the line to a snoop before the writeback is served. This happens when a
-read of the same line was accepted before the writeback. The read's snoop finds the line modified in the cache,
-which answers ``DIRTY`` and sends the line on ``wb_``. The block returns it to the reader and writes it to DRAM.
+read of the same line was accepted before the writeback. The read's snoop finds the line in the cache's writeback
+buffer. The cache answers ``DIRTY``, sends the line on ``wb_`` and marks the line taken, so a later snoop of that
+line is answered ``CLEAN``. The block returns it to the reader and writes it to DRAM.
 When the writeback is then served, the cache no longer holds valid data and answers ``WB_GRANT`` with a ``STALE``
 line. Nothing is written, so DRAM keeps the newer line, which the reader may even have modified and written back by
 then. A writeback accepted before the read is served first and its ``DATA`` line goes to DRAM. The read then finds
@@ -741,7 +749,8 @@ it has not yet started on ``mcreq_``. A request already offered on ``mcreq_`` st
 and every ``WRITE`` accepted on ``mcreq_`` still gets its line on ``mcwd_``. Answers to the ``READ`` requests
 accepted before the reset keep arriving on ``mcrd_`` and are discarded. A testbench must therefore accept each
 request issued before the reset either in full (a ``WRITE`` with its line) or not at all. Answers that are discarded
-are not counted in ``MC_ERRORS``.
+are not counted in ``MC_ERRORS``. After the reset, a line holds the data of its last ``WRITE`` accepted on ``mcreq_``,
+or its earlier DRAM data if there was none. Modified lines in the caches are lost with the stop.
 
 After ``core_rst_n`` is released, ``req_ready`` and ``wb_ready`` stay at 0 until the memory-controller side has no
 ``READ`` unanswered and no line owed on ``mcwd_``. The crossings are then realigned, and the block takes requests
