@@ -23,7 +23,9 @@ block relies on these rules:
   ``DATA``.
 - The requester of every read returns ``COMP_ACK`` once it holds the response, also after ``ERROR``. Requests to the
   same bucket wait for it.
-- A cache whose line was taken by a snoop after it sent a writeback answers the ``WB_GRANT`` with a ``STALE`` line.
+- A cache snooped while its line sits in its writeback buffer answers ``DIRTY`` with that line and marks it taken.
+  It answers a later snoop of the line ``CLEAN``, and the ``WB_GRANT`` of its writeback with a ``STALE`` line.
+- A cache snooped while its own read of the line is outstanding, and that holds no copy, answers ``CLEAN``.
 - ``snp_req_ready`` and ``rsp_ready`` must rise within a bounded time whatever the block does on ``req_`` and
   ``wb_``. The block frees its resources only through these channels, so a stop that holds them for its own request
   to be accepted can deadlock.
@@ -44,6 +46,8 @@ The memory controller takes requests and write data and returns read data. The b
   waits for the line of an accepted ``WRITE``, but it must accept a ``WRITE`` without its line, which is offered only
   after the ``WRITE``.
 - ``mcreq_ready`` and ``mcwd_ready`` must rise within a bounded time whatever happens on ``mcrd_``.
+- From revision B0 on, it removes a ``READ`` still queued when its ``CANCEL`` is accepted and answers ``CANCELLED``,
+  and ignores a ``CANCEL`` for a ``READ`` already performed, whose data answer stands.
 
 When the memory controller loses writes in its own reset, the block cannot know. ``LOST_WRITES`` counts only the
 lines that the block itself could not deliver.

@@ -213,6 +213,119 @@ mux reads the two beats from the read-data buffer at one beat a core cycle. The 
 times the subchannel's line rate.
 
 
+Protocol models
+===============
+
+The protocol was model-checked before its RTL was written, with two small Murphi models run by ``make model``
+outside CI. Each run is held to five minutes. Each fix that the models check is a switch, and a run with the fix
+switched off must give its counterexample.
+
+Message model
+-------------
+
+The message model has two caches (MSI, each with a one-line writeback buffer and one outstanding request), one line,
+two tracker entries, two read-data slots, two write-data lines, and a request crossing and memory-controller queue four
+deep. Data is a freshness bit on every copy. It carries every message of Eider-HA interface, with every core-side
+channel unordered against every other, memory-controller answers in any order, and any number of core-domain and
+memory-controller resets up to a point after which none happens.
+
+It checks that at most one writable copy exists, that no read returns an old value and cached copies hold the latest
+value, that same-line responses keep their arrival order, and that no state is a dead end. A message that a state does
+not expect is an error. It leaves out:
+
+- more than one line, so same-bucket collisions of different lines, reordering across lines at the memory controller
+  and the slice steering;
+- the bucket pipeline, whose chain is an ideal FIFO here;
+- beats, since a line moves as one message, and the top-slice credits, which are one-place channels;
+- non-caching requesters, E and O states, and a cache with a read and a writeback outstanding at once;
+- spontaneous ``ERROR`` answers, which arise here only from a memory-controller reset, and configuration traffic;
+- livelock, since only dead ends are found;
+- data checks after a memory-controller reset has lost the latest line, until the next core-domain reset, because
+  the specification accepts that loss.
+
+B0's cancel runs in ``make model`` with core-domain resets only. With memory-controller resets it was run once
+(22,348,437 states in 211 s on four threads, no error) and is left out because it comes too close to the time limit.
+
+Pipeline model
+--------------
+
+The pipeline model runs one cycle per rule with three entries, two buckets in one word of the bucket table, a
+two-deep ingress FIFO and a three-deep completion queue. It has S0 and S1 as `Bucket pipeline`_ describes them,
+with a read of a word in the edge of its write returning any value, and an abstract issue that lets a ready entry
+finish in any later cycle. It checks that no request overtakes an older one of its bucket, that every chain walks
+exactly the live entries of its bucket with only the head ready, that the free list matches the live entries, and
+that every request completes. It leaves out the tracker table, the issue picker, slots and credits, every stall but
+the wait for a free entry, and more than one word of the bucket table.
+
+The pipeline model and the RTL solve the word hazard of counterexample 7 in different ways. The model compares whole
+words in ``hit`` and bypasses the merged word, while the RTL compares buckets and stalls S0 on another bucket of the
+same word. The model also reads ``next[]`` in S1 from the flops, while the RTL reads it in S0 with a bypass of the
+append in S1. The RTL's stall and its ``next[]`` bypass are therefore left to the testbench. Its runs fail when the
+bypass is removed, and the stall has no directed run.
+
+Decisions
+---------
+
+The models found two faults in the plan:
+
+- A read whose snoop returned ``DIRTY`` leaves its chain only after its ``WRITE`` and line have been passed on, as a
+  writeback does (counterexample 5).
+- An operation must never use the result of a read of the bucket table in the edge of a write to the same word,
+  even for a neighbouring bucket (counterexample 7).
+
+Writing the models settled these points, all of which Eider-HA interface states:
+
+- how a cache answers a snoop while its line sits in its writeback buffer or while its own read is outstanding;
+- that ``COMP_ACK`` follows ``DATA_*`` and ``ERROR`` but never ``WB_GRANT``;
+- that forwarding serves only a read already waiting in the chain when its predecessor leaves it;
+- when a tag is freed;
+- that one slice's requests reach ``mcreq_`` in the slice's order and the memory controller performs same-line
+  accesses in acceptance order;
+- what a core-domain reset keeps and drops at the memory-controller side, and the value of a line afterwards;
+- which reads answer ``ERROR`` at a memory-controller reset;
+- that an entry freed at the end of a completion's S1 can be allocated in the next cycle's S0, and that completions go
+  first in S0.
+
+Counterexamples
+---------------
+
+.. list-table:: Counterexamples and the runs that target them
+   :header-rows: 1
+
+   * - No.
+     - Fix switched off
+     - Failure
+     - Run
+   * - 1
+     - ``STALE`` on ``wb_``
+     - A writeback overtaken by a snoop writes its old line over the newer one, and a later read returns it.
+     - ``snoop_orders``
+   * - 2
+     - ``COMP_ACK``
+     - The next read's invalidating snoop reaches a requester before its shared data, and two writable copies result.
+     - ``chains``
+   * - 3
+     - Same-line order at the memory controller
+     - A ``READ`` accepted after a ``WRITE`` of its line is performed first and returns the old line.
+     - ``forward``
+   * - 4
+     - ``WRITE`` only with its line
+     - A core-domain reset separates an accepted ``WRITE`` from its line, and ``req_ready`` stays at 0 for ever.
+     - ``core_reset``
+   * - 5
+     - Dirty read leaves its chain after its ``WRITE``
+     - With the write-data credits used up, a later read of the line becomes head and reads DRAM before the dirty
+       line is written.
+     - ``forward`` targets the same order with a writeback in place of the dirty read
+   * - 6
+     - Bypass in S1
+     - Two requests to one bucket in consecutive cycles both become head.
+     - ``chains``
+   * - 7
+     - No use of a read during a write of the word
+     - A completion uses the undefined word after an operation on the neighbouring bucket and strands its successor.
+     - no directed run, ``chains`` uses another line of the same bucket
+
 Memories
 ========
 
@@ -838,9 +951,11 @@ Revision B0
 ===========
 
 B0 adds speculative-read cancel. When a snoop returns dirty after a ``READ`` was sent and before its answer, the slice
-sends ``CANCEL`` on the memory-controller request channel with the read's tag. The memory controller then answers
-that tag once, with data or ``CANCELLED``. A tag is freed only after its answer has arrived and any ``CANCEL`` for it
-has left on ``mcreq_``. A0 already reserves the opcode and the status, and leaves margin on the issue arbitration,
+sends ``CANCEL`` on the memory-controller request channel with the read's tag. A ``CANCEL`` takes a request credit
+like any request, and one not yet passed on when the answer arrives is dropped. The memory controller removes a
+``READ`` still queued when its ``CANCEL`` is accepted and answers ``CANCELLED``, and ignores a ``CANCEL`` for a
+``READ`` already performed, whose data answer stands. Either way the tag is answered exactly once. A tag is freed
+only after its answer has arrived and any ``CANCEL`` for it has left on ``mcreq_``. A0 already reserves the opcode and the status, and leaves margin on the issue arbitration,
 which carries the tight path. B0 adds about 8% logic, mostly in the entry state and the issue arbitration, and keeps
 A0's outline, pins, macro placement and power grid. It is built as an ECO of the A0 database.
 
