@@ -6,7 +6,7 @@ The architecture was reviewed before any design work by working concrete cases t
 against the floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the
 design's own hazards. Findings R1 to R15 came from that review and were fixed in the architecture. The protocol
 refinements of Eider-HA interface and Eider-HA plan, section Departures from the architecture, were reviewed the same
-way, and gave findings P1 to P5.
+way, and gave findings P1 to P5. The protocol models found M1 and M2.
 
 Each finding names the test of the testbench or the run that covers it. ``model`` stands for the two protocol
 models, of the messages and of the slice's bucket pipeline.
@@ -29,7 +29,7 @@ Review of the architecture
      - serious
      - Completions run through the bucket pipeline with the same registered compare and bypass. The chain end is
        decided from the bypassed tail, and ``next[]`` is bypassed from an append to a completion of the old tail.
-     - ``model``, ``chains``, slice placement timing
+     - ``model`` (counterexample 6), ``chains``, slice placement timing
    * - R2
      - Reads in tags 5 and 9 are outstanding and the memory controller answers 9 first. A Gray pointer only counts,
        so the core side releases tag 5 with stale data.
@@ -137,28 +137,54 @@ Review of the protocol refinements
        the cache's old data over the newer line in DRAM.
      - serious
      - The cache answers the grant with ``STALE`` and nothing is written.
-     - ``model``, ``snoop_orders``
+     - ``model`` (counterexample 1), ``snoop_orders``
    * - P2
      - The chain moves on when the response leaves, and the next request's snoop reaches the previous requester
        before its data does.
      - serious
      - The requester returns ``COMP_ACK`` on the snoop response channel, and the chain waits for it.
-     - ``model``, ``chains``
+     - ``model`` (counterexample 2), ``chains``
    * - P3
      - DRAM writes have no answer and no order against later reads of the same line.
      - serious
      - Writes carry no tag and get no answer, complete when passed on, and the memory controller orders same-line
        accesses by acceptance.
-     - ``model``, ``snoop_orders``, ``forward``
+     - ``model`` (counterexample 3), ``snoop_orders``, ``forward``
    * - P4
      - A core-only reset drops a ``WRITE`` whose line is already on ``mcwd_``, or the reverse, and the memory
        controller pairs later lines with the wrong writes.
      - serious
      - A ``WRITE`` is sent only when its line is buffered, and the memory-controller side sends the lines it owes
        before the crossings realign.
-     - ``model``, ``core_reset``
+     - ``model`` (counterexample 4), ``core_reset``
    * - P5
      - The speculative read needs 8 core cycles, because the budget left out the tracker read at issue.
      - serious
      - The fields are carried through the pipeline, and an uncontended new head goes straight to the egress flops.
      - ``latency``
+
+Findings of the protocol models
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - A dirty read leaves its chain while its ``WRITE`` waits for a write-data credit. A later read of the line
+       becomes head at once, is not forwarded, and its ``READ`` reaches DRAM before the dirty line.
+     - serious
+     - A dirty read leaves its chain only after its ``WRITE`` and line have been passed on.
+     - ``model`` (counterexample 5), ``forward``
+   * - M2
+     - After an operation on the neighbouring bucket of one word, a completion uses a read of the bucket table taken
+       in the edge of its write, reads a wrong tail and strands its successor.
+     - serious
+     - S0 waits a cycle when its bucket shares a word with a different bucket in S1, so no read during a write of
+       the word is used.
+     - ``model`` (counterexample 7, with the model's own word bypass), no directed run
