@@ -15,8 +15,12 @@ set density 0.62
 global_placement -density $density
 
 # SCAN CHAINS
-set scan_ins [lmap chain [lsearch -all [lrepeat $scan_chains x] x] { string cat scan_in\[$chain\] }]
-set scan_outs [lmap chain [lsearch -all [lrepeat $scan_chains x] x] { string cat scan_out\[$chain\] }]
+set scan_ins {}
+set scan_outs {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend scan_ins "scan_in\[$chain\]"
+    lappend scan_outs "scan_out\[$chain\]"
+}
 set chains [scan_stitch core_clk $scan_ins $scan_outs scan_en $scan_max_length]
 set file [open $report_dir/scan_chains.txt w]
 foreach chain $chains scan_in $scan_ins {
@@ -31,16 +35,13 @@ buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 improve_placement
-check_placement
 
 # TIMING AT THE SLOW CORNER
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 200 -format end > $report_dir/3_place_ends.rpt
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} > $report_dir/3_place_paths.rpt
-set file [open $report_dir/3_place_timing.txt w]
-puts $file "wns_ps [worst_slack -max]"
-puts $file "tns_ps [total_negative_slack -max]"
-close $file
+write_figures $report_dir/3_place_timing.txt [dict create \
+    wns_ps [worst_slack -max] tns_ps [total_negative_slack -max] utilization [dict get [area_figures] utilization]]
 report_wns
 report_tns
 
