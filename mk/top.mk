@@ -45,19 +45,33 @@ $(TOP_BUILD)/%: FLOW_THREADS := $(TOP_THREADS)
 # The reset synchronizers are the top's only flops with an asynchronous clear.
 TOP_DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
 
-# synthesis, the slices as black boxes with their slow view
+# synthesis, the slices as black boxes: by their slow view, or, before the slice has views, by the
+# ports of their RTL, which serves the early sign-off of the synthesized top
 top-synth: $(TOP_BUILD)/synth/$(TOP).v
 
-$(TOP_BUILD)/synth.stamp: $(SLICE_LIB_slow) FORCE
-	$(call stamp,$@,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(SLICE_LIB_slow),$(TOP_LIBS_slow) $(TOP_LEFS) $(TOP_DONT_USE))
+ifneq ($(wildcard $(SLICE_LIB_slow)),)
+TOP_SYNTH_RTL := $(TOP_RTL)
+TOP_SYNTH_LIBS := $(TOP_LIBS_slow)
+TOP_SYNTH_LEFS := $(TOP_LEFS)
+TOP_BOXES :=
+else
+TOP_SYNTH_RTL := $(TOP_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_SYNTH_LIBS := $(FLOW_LIBS_slow)
+TOP_SYNTH_LEFS := $(FLOW_LEFS)
+TOP_BOXES := ha_slice
+endif
 
-$(TOP_BUILD)/synth/$(TOP).v: SYNTH_LIBS = $(TOP_LIBS_slow)
-$(TOP_BUILD)/synth/$(TOP).v: FLOW_LEFS := $(TOP_LEFS)
+$(TOP_BUILD)/synth.stamp: FORCE
+	$(call stamp,$@,$(TOP_SYNTH_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(wildcard $(SLICE_LIB_slow)),$(TOP_SYNTH_LIBS) $(TOP_SYNTH_LEFS) $(TOP_DONT_USE) $(TOP_BOXES))
+
+$(TOP_BUILD)/synth/$(TOP).v: SYNTH_LIBS = $(TOP_SYNTH_LIBS)
+$(TOP_BUILD)/synth/$(TOP).v: SYNTH_BLACKBOXES = $(TOP_BOXES)
+$(TOP_BUILD)/synth/$(TOP).v: FLOW_LEFS := $(TOP_SYNTH_LEFS)
 $(TOP_BUILD)/synth/$(TOP).v: DONT_USE_CELLS := $(TOP_DONT_USE)
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth.stamp
 	@echo "$(TOP): synthesis"
 	@rm -rf $(TOP_BUILD)/synth.new && mkdir -p $(TOP_BUILD)/synth.new $(TOP_LOGS)
-	@printf '%s\n' $(TOP_RTL) > $(TOP_BUILD)/synth.new/files.f
+	@printf '%s\n' $(TOP_SYNTH_RTL) > $(TOP_BUILD)/synth.new/files.f
 	@start=$$(date +%s); $(call synthesize,$(TOP),$(TOP_BUILD)/synth.new,$(TOP_FUNC_SDC),$(TOP_BUILD)/synth.new/files.f) \
 		> $(TOP_LOGS)/synth.log 2>&1 || { tail -n 30 $(TOP_LOGS)/synth.log; exit 1; }; \
 		echo "$(TOP): synthesis took $$(( $$(date +%s) - start )) s"

@@ -163,7 +163,7 @@ foreach side {max min} {
 close $file
 report_clock_skew > $report_dir/4_cts_skew.rpt
 report_checks -path_delay min_max -group_path_count 5 -format full_clock > $report_dir/4_cts_paths.rpt
-check_top_constraints $report_dir/4_cts_constraints.rpt
+check_constraints $report_dir/4_cts_constraints.rpt $accepted_warnings
 
 save_stage $build_dir/4_cts
 write_def $build_dir/4_cts.def

@@ -154,7 +154,8 @@ read_sdc_strictly $func_sdc
 source [file dirname [info script]]/grid.tcl
 
 # CHECKS AND REPORT
-check_supplies $supply_nets $report_dir
+check_macro_placement $report_dir/2_floorplan_placement.rpt 0
+check_supplies $supply_nets $report_dir 1
 
 set file [open $report_dir/2_floorplan.txt w]
 puts $file [format "die %.3f x %.3f um, strip %.3f um, slices %.3f x %.3f um, channels %.3f um" \

@@ -108,7 +108,7 @@ puts $file [format "strip %.0f um2, register files %.0f um2, cells in the strip 
 puts $file [format "cells under the strip %.0f um2, taps and end caps %.0f um2" $outside_area $tap_area]
 close $file
 
-check_top_constraints $report_dir/3_place_constraints.rpt
+check_constraints $report_dir/3_place_constraints.rpt $accepted_warnings
 check_supplies $supply_nets $report_dir
 
 save_stage $build_dir/3_place

@@ -30,6 +30,10 @@ set place_density 0.55
 set scan_max_length 1000
 # first synchronizer stages, which the chains pass straight into their second stage
 set scan_first_stages {*_sync.stage*}
+# The scan enable, held at 0 by case analysis, reaches the slices' pins, and the timer warns that the
+# slices' views cannot show what the constant holds inside them. The views come from the slice's
+# functional mode, where the enable is free, so exactly that warning is accepted.
+set accepted_warnings {{*STA-3793*: u_slice?/scan_en, u_slice?/scan_en, u_slice?/scan_en, u_slice?/scan_en.}}
 # Insertion delay of the slice's clock tree, which the top's tree must match (ps). The slice's
 # views carry it in their clock-to-output and setup arcs; a view written before the slice's tree
 # has none.
@@ -50,18 +54,4 @@ proc top_chains {} {
 # Scan ports of the given chains, as scan_in[N] or scan_out[N].
 proc chain_ports {direction chains} {
     lmap chain $chains { string cat scan_ $direction "\[" $chain "\]" }
-}
-
-# Constraint check of the top. The scan enable, held at 0 by case analysis, reaches the slices' pins, and
-# the timer warns that the slices' views cannot show what the constant holds inside them. The views
-# come from the slice's functional mode, where the enable is free, so only that warning is let pass.
-proc check_top_constraints {report} {
-    with_output_to_variable text { check_setup -verbose }
-    set file [open $report w]
-    puts -nonewline $file $text
-    close $file
-    set other [lsearch -all -inline -not -regexp [split [string trim $text] "\n"] {STA-3793 .*u_slice[0-3]/scan_en}]
-    if {[llength $other]} {
-        error "constraints are incomplete, see $report"
-    }
 }
