@@ -32,8 +32,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R -sink
     -sink_clustering_max_diameter 50
 set ::clock_tree_built 1
 
-# The nets of a tree that feed registers or clock gates, with their drivers' places, found by walking
-# the tree's buffers from its source net.
+# The nets of a tree that feed registers or clock gates, with the buffers that drive them, found by
+# walking the tree's buffers from its source net.
 proc clock_leaves {source} {
     set block [ord::get_db_block]
     set leaves {}
@@ -52,17 +52,19 @@ proc clock_leaves {source} {
                 incr sinks
             }
         }
-        set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
         if {$sinks && $driver ne ""} {
-            lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+            lappend leaves [list $net $driver]
         }
     }
     return $leaves
 }
 
 # REGISTER FILES ON THE LEAVES
-# Each register-file clock pin joins the leaf net of its own clock whose driver is nearest, so that
-# the macro is clocked with the registers around it.
+# Each register-file clock pin gets a buffer of its own beside the pin, fed from the net that feeds the
+# nearest leaf buffer of its clock, so that the macro takes its edge with the registers around it and
+# its 25 fF pin loads no leaf.
+set index 0
 foreach entry $held {
     lassign $entry iterm source
     set inst [$iterm getInst]
@@ -72,13 +74,19 @@ foreach entry $held {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     foreach leaf [clock_leaves $source] {
-        lassign $leaf net leaf_x leaf_y
+        lassign $leaf net driver
+        lassign [$driver getLocation] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $net $distance]
+            set best [list $driver $distance]
         }
     }
-    $iterm connect [lindex $best 0]
+    set driver [lindex $best 0]
+    set feed [lindex [lmap pin [$driver getITerms] { expr {[$pin isInputSignal] ? [$pin getNet] : [continue]} }] 0]
+    $iterm connect $feed
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] \
+        -location [list [expr {[microns $x] - 2.0}] [microns $y]] -buffer_name macro_clock_$index -net_name macro_clock_$index
+    incr index
 }
 
 # SLICES AGAINST THEIR INSERTION DELAY
@@ -139,7 +147,7 @@ detailed_placement
 read_sdc_strictly $func_sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 check_macro_placement $report_dir/4_cts_placement.rpt
 
