@@ -779,7 +779,9 @@ freed only after their own snoop response, ``wb_`` line and ``COMP_ACK``, as in 
 A dirty line (from a ``DATA`` writeback or a ``DIRTY`` snoop) is lost when its ``WRITE`` and both beats of its line
 have not all transferred before the reset, or when it reaches the crossing while the crossings are held. Every lost
 line counts one in ``LOST_WRITES``. A testbench can therefore check that ``LOST_WRITES`` equals the number of dirty
-lines taken on ``wb_`` less the number of ``WRITE`` requests whose line fully transferred on ``mcwd_``.
+lines taken on ``wb_`` less the number of ``WRITE`` requests whose line fully transferred on ``mcwd_``. The equation
+holds only while no dirty line is inside the block. A line stays inside from its ``wb_`` transfer until its ``WRITE``
+and both beats have transferred, which can take some cycles after the writeback or read has otherwise finished.
 
 After ``mc_rst_n`` is released and the crossings are realigned, ``READ`` requests are sent again. A request accepted
 on ``req_`` in the first cycle after the release is served normally, and it gets ``ERROR`` only when its ``READ``
