@@ -10,8 +10,8 @@ and every rule that verification needs are given in Eider-HA interface. This not
 pipelined, clocked, reset, scanned and laid out.
 
 The statement of work estimates 24,000 cells in each slice and 16,000 in the top, about 112,000 placed cells in all.
-The first synthesis gives 20,463 cells in each slice, 4,359 of them flops, and 26,859 in the top, 11,913 of them
-flops, which makes about 108,700 in all. About 5,500 of the top's cells are inverters on flops that have only an
+Synthesis gives 19,243 to 20,463 cells in each slice as its RTL settles, about 4,400 of them flops, and 26,859 in
+the top, 11,913 of them flops, about 104,000 to 109,000 in all. About 5,500 of the top's cells are inverters on flops that have only an
 inverted output. Figures marked as first estimates below follow the first synthesis and are updated as the design
 settles.
 
@@ -263,6 +263,59 @@ same word. The model also reads ``next[]`` in S1 from the flops, while the RTL r
 append in S1. The RTL's stall and its ``next[]`` bypass are therefore left to the testbench. Its runs fail when the
 bypass is removed, and the stall has no directed run.
 
+Runs
+----
+
+.. list-table:: Model runs (four threads)
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+     - States
+     - Time (s)
+   * - Messages, A0, both resets
+     - pass
+     - 3,937,163
+     - 59
+   * - Messages, B0, core-domain resets
+     - pass
+     - 9,468,368
+     - 117
+   * - Pipeline
+     - pass, with liveness
+     - 43,533
+     - 10
+   * - Messages without ``STALE``
+     - a read returned an old value
+     - 360,461
+     - 11
+   * - Messages without ``COMP_ACK``
+     - two writable copies
+     - 6,595
+     - 0
+   * - Messages without same-line order at the memory controller
+     - a read returned an old value
+     - 63,246
+     - 2
+   * - Messages with a ``WRITE`` sent before its line
+     - deadlock
+     - 10,930
+     - 0
+   * - Messages with a dirty read leaving its chain early
+     - a read returned an old value
+     - 149,192
+     - 4
+   * - Pipeline without the bypass
+     - a request overtook an older one of its bucket
+     - 27
+     - 0
+   * - Pipeline with a bucket compare
+     - chains do not match the live entries
+     - 701
+     - 0
+
+Not run: B0 with both resets together, a livelock proof of the message model and any model of more than one line.
+
 Decisions
 ---------
 
@@ -323,7 +376,8 @@ Counterexamples
      - ``chains``
    * - 7
      - No use of a read during a write of the word
-     - A completion uses the undefined word after an operation on the neighbouring bucket and strands its successor.
+     - A request in the cycle after an operation on the neighbouring bucket of its word takes the undefined word,
+       links itself behind an entry of the other bucket and is stranded.
      - no directed run, ``chains`` uses another line of the same bucket
 
 Memories
@@ -691,10 +745,10 @@ first stage of a synchronizer, and hold at most 1,000 flops.
      - 33
 
 A domain needs at least ``ceil(1.08 * F / 1000)`` chains, where F is its flop count in A0's netlist and 1.08 leaves
-room for B0. At the first synthesis the slice has 4,359 flops and needs five chains, the top's core domain has 11,017
+room for B0. At the first synthesis the slice has about 4,400 flops and needs five chains, the top's core domain has 11,017
 and needs twelve, and its memory-controller domain has 896 and needs one. The top's core domain is given 13. Every
-count stays the same in B0. Chains are stitched by location after a first global placement. The top's core chains
-hold 847 or 848 flops and its ``mc_clk`` chain 894, and a synchronizer's first stage is always followed on its chain
+count stays the same in B0. Chains are stitched by location after a first global placement. The slice's chains
+hold 876 or 877 flops, the top's core chains 847 or 848 and its ``mc_clk`` chain 894, and a synchronizer's first stage is always followed on its chain
 by its second.
 
 
@@ -734,8 +788,10 @@ area of A0, the slice needs a core area of::
   A_core = A_m + 1.08 * A_0 / 0.54
 
 and A0 then starts at 50%. The slice is 90 um wide with a 1.08 um core margin on each side, and its core height is
-A_core over the 87.84 um core width, rounded up to whole 0.27 um rows, plus a 2.16 um margin at top and bottom. The
-first synthesis gives A_0 = 3,056 um2, so A_core = 9,739 um2, 411 rows and a height of 115.3 um.
+A_core over the 87.804 um core width (1,626 sites), rounded up to whole 0.27 um rows, plus a 2.16 um margin at top and
+bottom, where rows and M4 tracks meet. The outline is taken from the largest synthesis so far, A_0 = 3,056 um2, which
+gives A_core = 9,740 um2, 411 rows and a height of 115.3 um. Each row is 23.7 um2 of core, so a smaller frozen RTL
+can take fewer rows by the same formula.
 
 The slice's 972 functional pins sit on its north edge on M3 and M5, with eight empty places between groups. At one
 pin per two tracks the edge offers 2,187 places, so they use 44% of it.
