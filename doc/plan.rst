@@ -314,7 +314,7 @@ Runs
      - 701
      - 0
 
-Not run: B0 with both resets together, a livelock proof of the message model and any model of more than one line.
+B0 with both resets together, a livelock proof of the message model and a model of more than one line were not run.
 
 Decisions
 ---------
