@@ -54,14 +54,16 @@ TOP_SYNTH_RTL := $(TOP_RTL)
 TOP_SYNTH_LIBS := $(TOP_LIBS_slow)
 TOP_SYNTH_LEFS := $(TOP_LEFS)
 TOP_BOXES :=
+TOP_SYNTH_VIEWS := $(SLICE_LEF)
 else
 TOP_SYNTH_RTL := $(TOP_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_SYNTH_LIBS := $(FLOW_LIBS_slow)
 TOP_SYNTH_LEFS := $(FLOW_LEFS)
 TOP_BOXES := ha_slice
+TOP_SYNTH_VIEWS :=
 endif
 
-$(TOP_BUILD)/synth.stamp: FORCE
+$(TOP_BUILD)/synth.stamp: $(TOP_SYNTH_VIEWS) FORCE
 	$(call stamp,$@,$(TOP_SYNTH_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(wildcard $(SLICE_LIB_slow)),$(TOP_SYNTH_LIBS) $(TOP_SYNTH_LEFS) $(TOP_DONT_USE) $(TOP_BOXES))
 
 $(TOP_BUILD)/synth/$(TOP).v: SYNTH_LIBS = $(TOP_SYNTH_LIBS)
