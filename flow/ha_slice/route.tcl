@@ -36,5 +36,12 @@ filler_placement {DECAP*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
 
-write_figures $report_dir/5_route_figures.txt [dict create wiring_faults [check_wiring]]
+set channel [open $report_dir/5_route_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+write_figures $report_dir/5_route_figures.txt [dict create router_violations $violations wiring_faults [check_wiring]]
+if {$violations} {
+    write_db $build_dir/5_route.failed.odb
+    error "$violations routing violations are left, see $report_dir/5_route_drc.rpt"
+}
 save_stage $build_dir/5_route
