@@ -141,21 +141,21 @@ proc port_net {name} {
 }
 
 # Has an output port, tied off until now, follow the given net. A buffer that drove the port
-# keeps its place and takes the net as input; tie cells left without loads go.
+# keeps its place and takes the net as input, and the tie cell behind it goes once it drives
+# nothing. Any other driver goes, and the port joins the net itself.
 proc drive_port_from {name net} {
     set port_net [port_net $name]
     foreach iterm [$port_net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set driver [$iterm getInst]
         set inputs [lmap pin [$driver getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
-        if {[llength $inputs] == 1 && [[$driver getMaster] getName] ne "" && [string match -nocase *BUF* [[$driver getMaster] getName]]} {
-            set old [[lindex $inputs 0] getNet]
+        if {[llength $inputs] == 1 && [string match -nocase *buf* [[$driver getMaster] getName]]} {
+            set tie_net [[lindex $inputs 0] getNet]
             [lindex $inputs 0] connect $net
-            remove_idle_drivers $old
+            remove_idle_drivers $tie_net
             return
         }
-        $iterm disconnect
-        remove_idle_drivers $port_net
+        odb::dbInst_destroy $driver
     }
     set bterm [[ord::get_db_block] findBTerm $name]
     $bterm disconnect
