@@ -40,7 +40,7 @@ endef
 
 .PHONY: top-synth top-floorplan top-place top-cut-count top-cts
 
-$(TOP_BUILD)/%: FLOW_THREADS := $(TOP_THREADS)
+$(TOP_BUILD)/% top-cut-count: FLOW_THREADS := $(TOP_THREADS)
 
 # The reset synchronizers are the top's only flops with an asynchronous clear.
 TOP_DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
