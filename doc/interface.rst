@@ -550,7 +550,10 @@ its bucket, if that request is a read of the same line. Such a read sends its sn
 ``CLEAN`` its response carries the held line. On ``DIRTY`` its response carries the new line from ``wb_``, which is
 also written to DRAM as for any dirty read. A line is forwarded to that one read only, and only when the read is already waiting in the bucket
 when its predecessor finishes its part. A read that is not the immediate successor, that arrives after the bucket
-has emptied, or whose predecessor in the bucket had no line or was for another line, reads DRAM.
+has emptied, or whose predecessor in the bucket had no line or was for another line, reads DRAM. A predecessor with
+a line finishes its part only once its ``WRITE`` has been passed on, and that waits for a free line of the
+write-data buffer. A read accepted long after the predecessor's line arrived can therefore still be forwarded when
+the memory controller is slow to take write data.
 
 Configuration
 -------------
