@@ -885,6 +885,12 @@ the global route it counts each net once for every layer on which its guides cro
      - 1,978
      - 94% and 101%
      - 0
+   * - 82.1, slice's own abstract
+     - 405.5 x 202.8
+     - 1,824 by pins
+     - 1,980
+     - 92% by pins
+     - 0
 
 We set the least strip height to 82 um, where the count passes by pins. The top's placed cells then fill 21.7% of
 the strip less its macros, so the strip's height is set by wires and not by cells. The guides, which also count detours and
