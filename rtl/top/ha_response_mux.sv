@@ -75,13 +75,13 @@ module ha_response_mux
   // Issue picks a beat and starts its buffer read; the beat then waits in the beat
   // register, whose data comes from the buffer's read port for a slot.
   logic                beat_valid;
-  logic                beat_slot;
   logic [2:0]          beat_opcode;
   logic [SRC_W-1:0]    beat_dst;
   logic [TXN_W-1:0]    beat_txn;
   logic [HTID_W-1:0]   beat_htid;
   logic                beat_last;
   logic [DATA_W-1:0]   beat_data;
+  logic                beat_east;                          // the data comes on the east bus
   logic                out_load;
   logic                beat_advance;
   logic                issue_allowed;
@@ -121,6 +121,10 @@ module ha_response_mux
   );
 
   // SELECTED BEAT
+  // Line data of slices 0 and 1 is selected here, that of slices 2 and 3 in the east line register,
+  // so only one 256-bit bus runs west past the read-data buffer.
+  localparam int EAST_FIRST = SLICES / 2;
+
   logic [SOURCE_W-1:0]     source;
   logic [1:0]              kind;
   logic [2:0]              opcode;
@@ -134,14 +138,23 @@ module ha_response_mux
   logic                    is_slot;
   logic                    is_line;
   logic                    last;
+  logic                    east_line;
+  logic                    west_line;
+  logic [DATA_W-1:0]       east_bus;
 
   always_comb begin
     source = SOURCE_W'(SLICES);
-    {kind, opcode, dst, txn, index, slot, entry_last, entry_data} = '0;
+    {kind, opcode, dst, txn, index, slot, entry_last} = '0;
+    entry_data = '0;
     for (int s = 0; s < SLICES; s++) begin
       if (grant[s]) begin
         source = SOURCE_W'(s);
-        {kind, opcode, dst, txn, index, slot, entry_last, entry_data} = head_data[s];
+        {kind, opcode, dst, txn, index, slot, entry_last} = head_data[s][ENTRY_W-1:DATA_W];
+      end
+    end
+    for (int s = 0; s < EAST_FIRST; s++) begin
+      if (grant[s]) begin
+        entry_data = head_data[s][DATA_W-1:0];
       end
     end
   end
@@ -150,6 +163,39 @@ module ha_response_mux
   assign is_slot = !from_config && kind == KIND_SLOT;
   assign is_line = !from_config && kind == KIND_LINE;
   assign last = is_slot ? second_beat : (from_config || entry_last);
+  assign east_line = is_line && source >= SOURCE_W'(EAST_FIRST);
+  assign west_line = is_line && !east_line;
+
+  // EAST BUS
+  // The east line register and its copy of the slot flag are placed beside the read-data buffer,
+  // so the slot beat and the line beats of slices 2 and 3 share one bus to the output register.
+  logic              east_load;
+  logic              east_gated_clk;
+  logic [DATA_W-1:0] east_line_data;
+  logic              east_slot;
+
+  assign east_load = issue && east_line;
+
+  ha_clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (east_load || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (east_gated_clk)
+  );
+
+  always_ff @(posedge east_gated_clk) begin
+    east_line_data <= grant[SLICES-1] ? head_data[SLICES-1][DATA_W-1:0] : head_data[EAST_FIRST][DATA_W-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_slot <= 1'b0;
+    end else if (issue) begin
+      east_slot <= is_slot;
+    end
+  end
+
+  assign east_bus = east_slot ? buffer_data : east_line_data;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_pop
     assign pop[s] = issue && grant[s] && (!is_slot || second_beat);
@@ -188,7 +234,7 @@ module ha_response_mux
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      beat_slot <= is_slot;
+      beat_east <= is_slot || east_line;
       beat_opcode <= from_config ? config_opcode : opcode;
       beat_dst <= from_config ? config_dst : dst;
       beat_txn <= from_config ? config_txn : txn;
@@ -207,7 +253,7 @@ module ha_response_mux
   always_ff @(posedge beat_gated_clk) begin
     if (from_config) begin
       beat_data <= DATA_W'(config_data);
-    end else if (is_line) begin
+    end else if (west_line) begin
       beat_data <= entry_data;
     end else begin
       beat_data <= '0;
@@ -243,7 +289,7 @@ module ha_response_mux
   );
 
   always_ff @(posedge out_gated_clk) begin
-    rsp_data <= beat_slot ? buffer_data : beat_data;
+    rsp_data <= beat_east ? east_bus : beat_data;
   end
 
 endmodule
