@@ -1,0 +1,14 @@
+# Writes a PNG of a placed or routed layout from its DEF.
+# Environment: PICTURE_LEFS (technology LEF first), PICTURE_DEF, PICTURE_PNG, PICTURE_WIDTH (pixels).
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE_PNG)
+exit
