@@ -40,7 +40,8 @@ endef
 
 .PHONY: top-synth top-floorplan top-place top-cut-count top-cts
 
-$(TOP_BUILD)/% top-cut-count: FLOW_THREADS := $(TOP_THREADS)
+# Private, so that a slice stage that make runs on the way inherits none of the top's settings.
+$(TOP_BUILD)/% top-cut-count: private FLOW_THREADS := $(TOP_THREADS)
 
 # The reset synchronizers are the top's only flops with an asynchronous clear.
 TOP_DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
@@ -66,10 +67,10 @@ endif
 $(TOP_BUILD)/synth.stamp: $(TOP_SYNTH_VIEWS) FORCE
 	$(call stamp,$@,$(TOP_SYNTH_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(wildcard $(SLICE_LIB_slow)),$(TOP_SYNTH_LIBS) $(TOP_SYNTH_LEFS) $(TOP_DONT_USE) $(TOP_BOXES))
 
-$(TOP_BUILD)/synth/$(TOP).v: SYNTH_LIBS = $(TOP_SYNTH_LIBS)
-$(TOP_BUILD)/synth/$(TOP).v: SYNTH_BLACKBOXES = $(TOP_BOXES)
-$(TOP_BUILD)/synth/$(TOP).v: FLOW_LEFS := $(TOP_SYNTH_LEFS)
-$(TOP_BUILD)/synth/$(TOP).v: DONT_USE_CELLS := $(TOP_DONT_USE)
+$(TOP_BUILD)/synth/$(TOP).v: private SYNTH_LIBS = $(TOP_SYNTH_LIBS)
+$(TOP_BUILD)/synth/$(TOP).v: private SYNTH_BLACKBOXES = $(TOP_BOXES)
+$(TOP_BUILD)/synth/$(TOP).v: private FLOW_LEFS := $(TOP_SYNTH_LEFS)
+$(TOP_BUILD)/synth/$(TOP).v: private DONT_USE_CELLS := $(TOP_DONT_USE)
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth.stamp
 	@echo "$(TOP): synthesis"
 	@rm -rf $(TOP_BUILD)/synth.new && mkdir -p $(TOP_BUILD)/synth.new $(TOP_LOGS)
