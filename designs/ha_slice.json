@@ -77,7 +77,17 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=chains +seed=3",
+      "+test=out_of_order +seed=4",
+      "+test=full_slice +seed=5",
+      "+test=forward +seed=6",
+      "+test=snoop_orders +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=mc_reset +seed=9",
+      "+test=config +seed=10",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
