@@ -138,6 +138,14 @@ place_pins_in_order south [concat [chain_ports in $west_chains] [chain_ports out
 place_pins_in_order south [concat [chain_ports in $middle_chains] [chain_ports out $middle_chains]] M5 \
     [expr {$middle + 1.0}] [expr {$middle + 3.0}]
 
+# Every port must have its place, so that a chain added in the package fails here rather than at routing.
+set unplaced [lmap bterm [[ord::get_db_block] getBTerms] {
+    expr {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED} ? [$bterm getName] : [continue]}
+}]
+if {[llength $unplaced]} {
+    error "[llength $unplaced] ports have no place, such as [lrange $unplaced 0 4]"
+}
+
 # ROWS AND TAPS
 # The halo clears the rows out of the 6 um channels between slices, which stay plain, and keeps a
 # micron between the slices and the rows of the strip and of the south channel.

@@ -12,27 +12,84 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Until it is built, the slice pins are taken that much early, and all other sinks at zero.
 set_clock_latency [expr {-$slice_insertion}] [get_pins u_slice*/core_clk]
 
-# WRITE-DATA BUS REGISTER
-# Slices 0 and 1 share one register on their way to the write-data buffer. Held in a region west of
-# the read-data buffer, it takes one of their two 256-bit buses off the cut through that buffer.
+# BUS REGIONS
+# Registers that carry a 256-bit bus are held in a region of the strip, so that the bus crosses
+# the read-data buffer once, in one direction.
 set block [ord::get_db_block]
 set strip_bottom [tcl::mathfunc::max {*}[lmap inst [instances_of ha_slice] { [$inst getBBox] yMax }]]
-set buffer_west [tcl::mathfunc::min {*}[lmap inst [instances_of fakeregfile_128x64] { [$inst getBBox] xMin }]]
-set region [odb::dbRegion_create $block write_bus]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {$buffer_west - [dbu 40.0]}] $strip_bottom [expr {$buffer_west - [dbu 10.0]}] \
-    [[$block getCoreArea] yMax]
-set group [odb::dbGroup_create $region write_bus]
-set members 0
-foreach inst [$block getInsts] {
-    if {[string match {u_write_data_intake.bus_*} [$inst getName]]} {
-        $group addInst $inst
-        incr members
+set strip_top [[$block getCoreArea] yMax]
+set buffer_macros [instances_of fakeregfile_128x64]
+set buffer_west [tcl::mathfunc::min {*}[lmap inst $buffer_macros { [$inst getBBox] xMin }]]
+
+proc hold_in_region {name xlo xhi patterns} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $xlo $::strip_bottom $xhi $::strip_top
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[matches_any [$inst getName] $patterns]} {
+            $group addInst $inst
+            incr members
+        }
     }
+    if {!$members} {
+        error "no register of $name matches $patterns"
+    }
+
+    # Logic whose outputs feed only the group joins it, so that the muxes in front of the held
+    # registers stay in the region with them.
+    set held [dict create]
+    foreach inst [$group getInsts] {
+        dict set held $inst 1
+    }
+    set frontier [$group getInsts]
+    while {[llength $frontier]} {
+        set next {}
+        foreach inst $frontier {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set cell [$driver getInst]
+                    if {[dict exists $held $cell] || [[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} continue
+                    if {[feeds_only $cell $held]} {
+                        dict set held $cell 1
+                        $group addInst $cell
+                        lappend next $cell
+                        incr members
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $members
 }
-if {!$members} {
-    error "no write-data bus register found"
+
+proc feeds_only {inst held} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![dict exists $held [$load getInst]]} {
+                return 0
+            }
+        }
+    }
+    return 1
 }
+
+# Slices 0 and 1 share one write-data register on their way to the write-data buffer. It is held 40
+# to 10 um west of the read-data buffer with the two slices' staging queues, whose outputs it selects,
+# so that only the register's bus runs on east.
+puts "write_bus: [hold_in_region write_bus [expr {$buffer_west - [dbu 40.0]}] [expr {$buffer_west - [dbu 10.0]}] {
+    u_write_data_intake.bus_* {u_write_data_intake.g_staging\\\[[01]\\\].*}
+}] cells"
 
 # FIRST PLACEMENT
 # Only to give the scan flops their places for the chain order.

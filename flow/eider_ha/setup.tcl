@@ -22,7 +22,7 @@ set supply_nets {VDD VSS}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set slice_names {u_slice0 u_slice1 u_slice2 u_slice3}
-set strip_least 82.0             ;# strip height from the cut count, before the 2:1 outline
+set strip_least 74.0             ;# strip height from the cut count, before the 2:1 outline
 set channel 6.0                  ;# plain channel between slices
 set south_channel 5.4            ;# clock, reset and scan rows under the slices
 set side_margin 3.0
