@@ -73,7 +73,9 @@
       "tb/eider_ha_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
