@@ -17,8 +17,6 @@ module ha_steer_skid #(
   output logic [WIDTH-1:0]   out_payload
 );
 
-  localparam int CREDIT_W = $clog2(CREDITS + 1);
-
   logic               accept;
   logic [1:0]         count;
   logic               head_index;
@@ -140,19 +138,20 @@ module ha_steer_skid #(
     end
   end
 
-  // The spend decision comes late from the input's target, so it only selects between two
-  // counts made from flops.
+  // The spend decision comes late from the input's target, so the count is a thermometer code
+  // (bit i set while more than i credits are held) and the spend only selects between two
+  // shifts made from flops, with no adder behind it.
   for (genvar t = 0; t < TARGETS; t++) begin : g_credit
-    logic [CREDIT_W-1:0] credits;
-    logic [CREDIT_W-1:0] kept;
-    logic [CREDIT_W-1:0] spent;
+    logic [CREDITS-1:0] credits;
+    logic [CREDITS-1:0] kept;
+    logic [CREDITS-1:0] spent;
 
-    assign kept = credits + CREDIT_W'(credit_returned[t]);
-    assign spent = kept - CREDIT_W'(1);
+    assign kept = credit_returned[t] ? {credits[CREDITS-2:0], 1'b1} : credits;
+    assign spent = credit_returned[t] ? credits : {1'b0, credits[CREDITS-1:1]};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credits <= CREDIT_W'(CREDITS);
+        credits <= '1;
       end else if (spend[t]) begin
         credits <= spent;
       end else begin
@@ -160,7 +159,7 @@ module ha_steer_skid #(
       end
     end
 
-    assign credit_available[t] = credits != '0;
+    assign credit_available[t] = credits[0];
   end
 
   // CHECKS
