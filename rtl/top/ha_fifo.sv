@@ -20,11 +20,17 @@ module ha_fifo #(
   localparam int COUNT_W = INDEX_W + 1;
 
   logic [COUNT_W-1:0] count;
+  logic [COUNT_W-1:0] count_up;
+  logic [COUNT_W-1:0] count_down;
   logic [INDEX_W-1:0] write_index;
   logic [INDEX_W-1:0] read_index;
   logic [WIDTH-1:0]   entry [DEPTH];
 
   // POINTERS
+  // Push and pop can come late from the ports, so they only select among counts made from the flops.
+  assign count_up = count + COUNT_W'(1);
+  assign count_down = count - COUNT_W'(1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
@@ -37,7 +43,11 @@ module ha_fifo #(
       if (pop) begin
         read_index <= read_index + INDEX_W'(1);
       end
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+      if (push && !pop) begin
+        count <= count_up;
+      end else if (pop && !push) begin
+        count <= count_down;
+      end
     end
   end
 
