@@ -62,7 +62,6 @@ module ha_slice_issue
 
   localparam int ENTRY_W = $clog2(ENTRIES);
   localparam int SNP_CREDIT_W = $clog2(SNP_CREDITS + 1);
-  localparam int MCREQ_CREDIT_W = $clog2(MCREQ_CREDITS + 1);
 
   // WAITING HEADS
   logic               pick_found;
@@ -105,7 +104,7 @@ module ha_slice_issue
 
   // FIRE
   logic [SNP_CREDIT_W-1:0]   snp_credits;
-  logic [MCREQ_CREDIT_W-1:0] mcreq_credits;
+  logic [MCREQ_CREDITS-1:0]  mcreq_credits;               // thermometer: bit i while more than i are held
   logic       can_snoop;
   logic       can_read;
   logic       slow_needs_read;
@@ -114,9 +113,9 @@ module ha_slice_issue
   logic       fire;
   logic       fire_read;
 
-  assign mcreq_spare = mcreq_credits > MCREQ_CREDIT_W'(1);
+  assign mcreq_spare = mcreq_credits[1];
   assign can_snoop = snp_credits != '0;
-  assign can_read = mcreq_credits != '0 && slot_valid && !write_go && !write_waiting;
+  assign can_read = mcreq_credits[0] && slot_valid && !write_go && !write_waiting;
   assign slow_needs_read = !slow_forward && !mc_down;
   assign slow_fire = slow_valid && !slow_checking && can_snoop && (!slow_needs_read || can_read);
   assign fast_fire = !slow_fire && fast_held && can_snoop && (mc_down || can_read);
@@ -190,13 +189,25 @@ module ha_slice_issue
   end
 
   // CREDITS
+  // The MC request credits take a returned credit first, then the late read and write spends
+  // only select among right shifts of that, with no adder behind them.
+  logic [MCREQ_CREDITS-1:0] mcreq_returned;
+
+  assign mcreq_returned = mcreq_credit ? {mcreq_credits[MCREQ_CREDITS-2:0], 1'b1} : mcreq_credits;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snp_credits <= SNP_CREDIT_W'(SNP_CREDITS);
-      mcreq_credits <= MCREQ_CREDIT_W'(MCREQ_CREDITS);
+      mcreq_credits <= '1;
     end else begin
       snp_credits <= snp_credits - SNP_CREDIT_W'(fire) + SNP_CREDIT_W'(snp_credit);
-      mcreq_credits <= mcreq_credits - MCREQ_CREDIT_W'(fire_read) - MCREQ_CREDIT_W'(write_reserve) + MCREQ_CREDIT_W'(mcreq_credit);
+      if (fire_read && write_reserve) begin
+        mcreq_credits <= {2'b00, mcreq_returned[MCREQ_CREDITS-1:2]};
+      end else if (fire_read || write_reserve) begin
+        mcreq_credits <= {1'b0, mcreq_returned[MCREQ_CREDITS-1:1]};
+      end else begin
+        mcreq_credits <= mcreq_returned;
+      end
     end
   end
 
