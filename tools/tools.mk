@@ -18,3 +18,11 @@ equivalence_setup = SYNTH_LIBS="$(SYNTH_LIBS)" EQUIVALENCE_THREADS=$(FLOW_THREAD
 
 # $(call equivalence,job folder); only a proof passes (exit 0)
 equivalence = (cd $$(realpath $(1)) && eqcheck --config job.yaml > check.log 2>&1)
+
+# SIMULATION
+# $(call simulate,file list,top); four-state, plusargs follow, exit 1 on an error or failed assertion
+simulate = poppy sim -f $(1) --top $(2)
+
+# $(call simulate_netlist,file list,top); a gate-level netlist with the kit's cell models, timing
+# paths and checks off
+simulate_netlist = poppy sim -nospecify -f $(1) --top $(2)
