@@ -46,6 +46,21 @@ set bucket [instances_of fakeregfile_128x64]
 place_macro_fixed $tracker $tables_x [snap [expr {$tables_top - 28.0}] $row_pitch] R0
 place_macro_fixed $bucket [expr {$tables_x + 8.36}] [snap [expr {$tables_top - 33.6}] $row_pitch] MY
 
+# The router must reach the tables' pins along M4 from outside the macro: a via dropped from M5
+# onto a pin lands within spacing of the ends of the macro's supply bars beside it. V4 is blocked
+# over each pin edge for that.
+set block [ord::get_db_block]
+set via_layer [[ord::get_db_tech] findLayer V4]
+foreach table [list $tracker $bucket] {
+    set box [$table getBBox]
+    set edge [expr {[$table getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    set inward [expr {[$table getOrient] eq "MY" ? -1 : 1}]
+    set inner [expr {$edge + $inward * [dbu 0.3]}]
+    set outer [expr {$edge - $inward * [dbu 0.1]}]
+    odb::dbObstruction_create $block $via_layer [expr {min($inner, $outer)}] [$box yMin] \
+        [expr {max($inner, $outer)}] [$box yMax]
+}
+
 # TAPS
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R \
@@ -73,10 +88,23 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-define_pdn_grid -name macros -voltage_domains CORE -macro \
-    -cells {fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64} \
+define_pdn_grid -name line_buffer -voltage_domains CORE -macro -cells fakeram7_64x256 \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid line_buffer -layers {M4 M5}
+
+# The register files draw their current along M4 bars across the macro, which the core's 5.4 um
+# straps cross only once or twice. Each gets its own M5 straps over its middle instead, 1.5 um clear
+# of its pin edge. The tables abut, so neither keeps a halo towards the other.
+define_pdn_grid -name tracker -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+    -halo [list $macro_halo $macro_halo 0 $macro_halo]
+add_pdn_stripe -grid tracker -layer M5 -width 0.12 -spacing 0.072 -pitch 0.864 -offset 1.5 -number_of_straps 7
+add_pdn_connect -grid tracker -layers {M4 M5}
+add_pdn_connect -grid tracker -layers {M5 M6}
+define_pdn_grid -name bucket -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+    -halo [list 0 $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid bucket -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.5 -number_of_straps 5
+add_pdn_connect -grid bucket -layers {M4 M5}
+add_pdn_connect -grid bucket -layers {M5 M6}
 pdngen
 
 # PINS
