@@ -65,7 +65,12 @@ define slice_layout
 		echo "$(SLICE): $(strip $(1) $(3)) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check-floorplan slice-eqcheck slice-early-def slice-cts slice-route slice-final slice-abstract
+.PHONY: slice-synth slice-floorplan slice-place slice-check-floorplan slice-eqcheck slice-early-def slice-cts slice-route slice-final slice-abstract slice-eco
+
+# The routed database that the final stage and the views are made from: 5_route, or 5_eco once an
+# ECO round has been run on sign-off's findings.
+SLICE_ROUTED ?= 5_route
+export FLOW_ROUTED := $(SLICE_ROUTED)
 
 # synthesis
 slice-synth: $(SLICE_BUILD)/synth/$(SLICE).v
@@ -125,8 +130,8 @@ $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/route.stamp
 # hand-off DEF, netlist, GDS and SPEF, with timing on extracted wires
 slice-final: $(SLICE_BUILD)/final/$(SLICE).gds
 
-$(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/5_route.odb FORCE
-	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/final.tcl,$(FLOW_LEFS) $(FLOW_GDS) $(FLOW_LIBS_slow) $(FLOW_LIBS_fast))
+$(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/$(SLICE_ROUTED).odb FORCE
+	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/final.tcl,$(SLICE_ROUTED) $(FLOW_LEFS) $(FLOW_GDS) $(FLOW_LIBS_slow) $(FLOW_LIBS_fast))
 
 $(SLICE_BUILD)/final/$(SLICE).gds: $(SLICE_BUILD)/final.stamp
 	@rm -f $@
@@ -135,14 +140,30 @@ $(SLICE_BUILD)/final/$(SLICE).gds: $(SLICE_BUILD)/final.stamp
 # one Liberty view a corner, each in a session of its own, and the LEF with the slow view
 slice-abstract: $(SLICE_BUILD)/abstract/$(SLICE).lef
 
-$(SLICE_BUILD)/abstract.stamp: $(SLICE_BUILD)/5_route.odb FORCE
-	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/abstract.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_LIBS_typical) $(FLOW_LIBS_fast))
+$(SLICE_BUILD)/abstract.stamp: $(SLICE_BUILD)/$(SLICE_ROUTED).odb FORCE
+	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/abstract.tcl,$(SLICE_ROUTED) $(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_LIBS_typical) $(FLOW_LIBS_fast))
 
 $(SLICE_BUILD)/abstract/$(SLICE).lef: $(SLICE_BUILD)/abstract.stamp
 	@rm -f $@
 	$(call slice_layout,abstract,typical,typical)
 	$(call slice_layout,abstract,fast,fast)
 	$(call slice_layout,abstract,slow,slow)
+
+# ECO round on the routed slice: setup and hold repair on sign-off's parasitics, then incremental
+# global and detailed route of the changed nets; the final stage and the views follow from it
+SLICE_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(SLICE)/parasitics
+export FLOW_ECO_SPEF_slow := $(abspath $(SLICE_SIGNOFF_PARASITICS))/SS.spef
+export FLOW_ECO_SPEF_fast := $(abspath $(SLICE_SIGNOFF_PARASITICS))/FF.spef
+
+slice-eco: $(SLICE_BUILD)/5_eco.odb
+	@$(MAKE) --no-print-directory SLICE_ROUTED=5_eco slice-final slice-abstract
+
+$(SLICE_BUILD)/eco.stamp: $(SLICE_BUILD)/5_route.odb FORCE
+	$(call stamp,$@,$< $(FLOW_ECO_SPEF_slow) $(FLOW_ECO_SPEF_fast) $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/eco.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_LIBS_fast) $(FLOW_DONT_USE))
+
+$(SLICE_BUILD)/5_eco.odb: $(SLICE_BUILD)/eco.stamp
+	@rm -f $@
+	$(call slice_layout,eco,slow fast)
 
 # placed slice and flow settings against the floorplan and scan targets
 slice-check-floorplan: $(SLICE_BUILD)/3_place.odb

@@ -3,8 +3,9 @@ source [file dirname [info script]]/setup.tcl
 # One corner a session: with several loaded, every view would take the slow clock-to-output.
 set corner $::env(FLOW_CORNERS)
 set view_dir $build_dir/abstract
+set routed [expr {[info exists ::env(FLOW_ROUTED)] ? $::env(FLOW_ROUTED) : "5_route"}]
 file mkdir $view_dir
-read_db $build_dir/5_route.odb
+read_db $build_dir/$routed.odb
 
 # The views are timed without the driving cell of the constraints, which the top's own driver
 # replaces; left in, it would count into every arc.

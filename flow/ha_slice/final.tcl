@@ -1,6 +1,9 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $build_dir/5_route.odb
+# The routed database, or its ECO
+set routed [expr {[info exists ::env(FLOW_ROUTED)] ? $::env(FLOW_ROUTED) : "5_route"}]
+
+read_db $build_dir/$routed.odb
 set report_dir $build_dir/reports
 set final_dir $build_dir/final
 file mkdir $final_dir
