@@ -69,8 +69,6 @@ module ha_slice_data
 );
 
   localparam int ENTRY_W = $clog2(ENTRIES);
-  localparam int RSP_CREDIT_W = $clog2(RSP_CREDITS + 1);
-  localparam int WD_CREDIT_W = $clog2(SLICE_WDB_LINES + 1);
 
   // WRITEBACK INTAKE
   logic          wb_gated_clk;
@@ -111,15 +109,17 @@ module ha_slice_data
   logic              pace_open;
 
   // CREDITS
-  logic [RSP_CREDIT_W-1:0] rsp_credits;
-  logic [WD_CREDIT_W-1:0]  wd_credits;
+  // Both counts are thermometer codes (bit i set while more than i credits are held), so the
+  // picks read a flop and the late launch only selects among shifts.
+  logic [RSP_CREDITS-1:0]     rsp_credits;
+  logic [SLICE_WDB_LINES-1:0] wd_credits;
   logic                    rsp_one;
   logic                    rsp_two;
   logic                    write_room;
 
-  assign rsp_one = rsp_credits != '0;
-  assign rsp_two = rsp_credits > RSP_CREDIT_W'(1);
-  assign write_room = wd_credits != '0 && mcreq_spare && pace_open;
+  assign rsp_one = rsp_credits[0];
+  assign rsp_two = rsp_credits[1];
+  assign write_room = wd_credits[0] && mcreq_spare && pace_open;
 
   // JOB PICK
   logic [ENTRIES-1:0] want;
@@ -224,7 +224,7 @@ module ha_slice_data
   end
 
   // Lines waiting for an MC request credit hold back speculative reads, once their pace window is open.
-  assign write_waiting = |(want_write | (want_dirty & {ENTRIES{rsp_two}})) && wd_credits != '0 && pace_open;
+  assign write_waiting = |(want_write | (want_dirty & {ENTRIES{rsp_two}})) && wd_credits[0] && pace_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,16 +240,29 @@ module ha_slice_data
     end
   end
 
+  logic [RSP_CREDITS-1:0]     rsp_returned;
+  logic [SLICE_WDB_LINES-1:0] wd_returned;
+
+  assign rsp_returned = rsp_credit ? {rsp_credits[RSP_CREDITS-2:0], 1'b1} : rsp_credits;
+  assign wd_returned = wd_credit ? {wd_credits[SLICE_WDB_LINES-2:0], 1'b1} : wd_credits;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_credits <= RSP_CREDIT_W'(RSP_CREDITS);
-      wd_credits <= WD_CREDIT_W'(SLICE_WDB_LINES);
+      rsp_credits <= '1;
+      wd_credits <= '1;
     end else begin
-      rsp_credits <= rsp_credits
-                   - RSP_CREDIT_W'(launch_valid && job_single)
-                   - (launch_valid && job_line ? RSP_CREDIT_W'(2) : RSP_CREDIT_W'(0))
-                   + RSP_CREDIT_W'(rsp_credit);
-      wd_credits <= wd_credits - WD_CREDIT_W'(launch_valid && job_write) + WD_CREDIT_W'(wd_credit);
+      if (launch_valid && job_line) begin
+        rsp_credits <= {2'b00, rsp_returned[RSP_CREDITS-1:2]};
+      end else if (launch_valid && job_single) begin
+        rsp_credits <= {1'b0, rsp_returned[RSP_CREDITS-1:1]};
+      end else begin
+        rsp_credits <= rsp_returned;
+      end
+      if (launch_valid && job_write) begin
+        wd_credits <= {1'b0, wd_returned[SLICE_WDB_LINES-1:1]};
+      end else begin
+        wd_credits <= wd_returned;
+      end
     end
   end
 
