@@ -266,7 +266,6 @@ module ha_slice
   logic [ENTRIES-1:0]                      ready;
   logic [ENTRIES-1:0]                      forward_valid;
   logic [ENTRIES-1:0][ENTRY_W-1:0]         forward_from;
-  logic [ENTRIES-1:0]                      snoop_dirty;
   logic [ENTRIES-1:0]                      want_grant;
   logic [ENTRIES-1:0]                      want_error;
   logic [ENTRIES-1:0]                      want_slot;
@@ -317,7 +316,6 @@ module ha_slice
     .ready           (ready),
     .forward_valid   (forward_valid),
     .forward_from    (forward_from),
-    .snoop_dirty     (snoop_dirty),
     .want_grant      (want_grant),
     .want_error      (want_error),
     .want_slot       (want_slot),
@@ -350,7 +348,6 @@ module ha_slice
     .answer_in_valid (mcans_valid),
     .answer_in_slot  (mcans_slot),
     .answer_in_status(mcans_status),
-    .snoop_dirty     (snoop_dirty),
     .answer_valid    (answer_valid),
     .answer_index    (answer_index),
     .answer_ok       (answer_ok),

@@ -60,7 +60,6 @@ module ha_slice_entries
   output logic [ENTRIES-1:0]                    ready,              // read head waiting for issue
   output logic [ENTRIES-1:0]                    forward_valid,
   output logic [ENTRIES-1:0][$clog2(ENTRIES)-1:0] forward_from,
-  output logic [ENTRIES-1:0]                    snoop_dirty,
   output logic [ENTRIES-1:0]                    want_grant,
   output logic [ENTRIES-1:0]                    want_error,
   output logic [ENTRIES-1:0]                    want_slot,
@@ -88,6 +87,7 @@ module ha_slice_entries
   logic [ENTRIES-1:0] head;
   logic [ENTRIES-1:0] taken;
   logic [ENTRIES-1:0] snoop_seen;
+  logic [ENTRIES-1:0] snoop_dirty;
   logic [ENTRIES-1:0] comp_ack;
   logic [ENTRIES-1:0] wb_half;
   logic [ENTRIES-1:0] wb_done;

@@ -17,7 +17,6 @@ module ha_slice_slots
   input  logic                       answer_in_valid,
   input  logic [SLICE_SLOT_W-1:0]    answer_in_slot,
   input  logic [1:0]                 answer_in_status,
-  input  logic [ENTRIES-1:0]         snoop_dirty,
   output logic                       answer_valid,
   output logic [$clog2(ENTRIES)-1:0] answer_index,
   output logic                       answer_ok,
@@ -37,6 +36,8 @@ module ha_slice_slots
 
   logic [SLICE_SLOTS-1:0] busy;
   logic [SLICE_SLOTS-1:0] answered;
+  logic [SLICE_SLOTS-1:0] owner_dirty;                     // the owner's snoop returned DIRTY
+  logic [SLICE_SLOTS-1:0] dirty_now;                       // it does in this cycle
   logic [ENTRY_W-1:0]     owner [SLICE_SLOTS];
 
   // ANSWER
@@ -51,7 +52,12 @@ module ha_slice_slots
   assign answer_ok = answer_in_status == MC_OK;
 
   // Data that a dirty snoop replaced is dropped, also when the snoop response arrives in the same cycle.
-  assign answer_drop = !answer_ok || snoop_dirty[answer_index] || (srsp_dirty && srsp_index == answer_index);
+  // Each slot keeps its owner's snoop result, so the answer looks up one slot and not the owner's entry.
+  for (genvar s = 0; s < SLICE_SLOTS; s++) begin : g_dirty
+    assign dirty_now[s] = srsp_dirty && owner[s] == srsp_index;
+  end
+
+  assign answer_drop = !answer_ok || owner_dirty[answer_in_slot] || dirty_now[answer_in_slot];
 
   // SLOT STATE
   always_ff @(posedge clk) begin
@@ -83,6 +89,21 @@ module ha_slice_slots
   always_ff @(posedge clk) begin
     if (alloc) begin
       owner[next_slot] <= alloc_index;
+    end
+  end
+
+  // A slot is taken at issue, when its read's snoop goes out, so its owner's result starts clean.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owner_dirty <= '0;
+    end else begin
+      for (int s = 0; s < SLICE_SLOTS; s++) begin
+        if (alloc && next_slot == SLICE_SLOT_W'(s)) begin
+          owner_dirty[s] <= 1'b0;
+        end else if (dirty_now[s]) begin
+          owner_dirty[s] <= 1'b1;
+        end
+      end
     end
   end
 
