@@ -240,29 +240,34 @@ module ha_slice_data
     end
   end
 
+  // The launch comes last, so it drives the final select alone.
   logic [RSP_CREDITS-1:0]     rsp_returned;
+  logic [RSP_CREDITS-1:0]     rsp_spent;
   logic [SLICE_WDB_LINES-1:0] wd_returned;
+  logic [SLICE_WDB_LINES-1:0] wd_spent;
 
   assign rsp_returned = rsp_credit ? {rsp_credits[RSP_CREDITS-2:0], 1'b1} : rsp_credits;
   assign wd_returned = wd_credit ? {wd_credits[SLICE_WDB_LINES-2:0], 1'b1} : wd_credits;
+
+  always_comb begin
+    if (job_line) begin
+      rsp_spent = {2'b00, rsp_returned[RSP_CREDITS-1:2]};
+    end else if (job_single) begin
+      rsp_spent = {1'b0, rsp_returned[RSP_CREDITS-1:1]};
+    end else begin
+      rsp_spent = rsp_returned;
+    end
+  end
+
+  assign wd_spent = job_write ? {1'b0, wd_returned[SLICE_WDB_LINES-1:1]} : wd_returned;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_credits <= '1;
       wd_credits <= '1;
     end else begin
-      if (launch_valid && job_line) begin
-        rsp_credits <= {2'b00, rsp_returned[RSP_CREDITS-1:2]};
-      end else if (launch_valid && job_single) begin
-        rsp_credits <= {1'b0, rsp_returned[RSP_CREDITS-1:1]};
-      end else begin
-        rsp_credits <= rsp_returned;
-      end
-      if (launch_valid && job_write) begin
-        wd_credits <= {1'b0, wd_returned[SLICE_WDB_LINES-1:1]};
-      end else begin
-        wd_credits <= wd_returned;
-      end
+      rsp_credits <= launch_valid ? rsp_spent : rsp_returned;
+      wd_credits <= launch_valid ? wd_spent : wd_returned;
     end
   end
 

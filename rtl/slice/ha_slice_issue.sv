@@ -189,11 +189,15 @@ module ha_slice_issue
   end
 
   // CREDITS
-  // The MC request credits take a returned credit first, then the late read and write spends
-  // only select among right shifts of that, with no adder behind them.
+  // The MC request credits take a returned credit first, then the spends only select among right
+  // shifts of that. The write launch comes last, so it drives the final select alone.
   logic [MCREQ_CREDITS-1:0] mcreq_returned;
+  logic [MCREQ_CREDITS-1:0] mcreq_no_write;
+  logic [MCREQ_CREDITS-1:0] mcreq_write;
 
   assign mcreq_returned = mcreq_credit ? {mcreq_credits[MCREQ_CREDITS-2:0], 1'b1} : mcreq_credits;
+  assign mcreq_no_write = fire_read ? {1'b0, mcreq_returned[MCREQ_CREDITS-1:1]} : mcreq_returned;
+  assign mcreq_write = fire_read ? {2'b00, mcreq_returned[MCREQ_CREDITS-1:2]} : {1'b0, mcreq_returned[MCREQ_CREDITS-1:1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,13 +205,7 @@ module ha_slice_issue
       mcreq_credits <= '1;
     end else begin
       snp_credits <= snp_credits - SNP_CREDIT_W'(fire) + SNP_CREDIT_W'(snp_credit);
-      if (fire_read && write_reserve) begin
-        mcreq_credits <= {2'b00, mcreq_returned[MCREQ_CREDITS-1:2]};
-      end else if (fire_read || write_reserve) begin
-        mcreq_credits <= {1'b0, mcreq_returned[MCREQ_CREDITS-1:1]};
-      end else begin
-        mcreq_credits <= mcreq_returned;
-      end
+      mcreq_credits <= write_reserve ? mcreq_write : mcreq_no_write;
     end
   end
 
