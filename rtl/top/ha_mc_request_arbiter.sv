@@ -120,11 +120,26 @@ module ha_mc_request_arbiter
     logic [LINES_W-1:0] lines_ready;
     logic [3:0]         freed_seen;
     logic [LINES_W:0]   owed;
+    logic [LINES_W:0]   owed_plain;
+    logic [LINES_W:0]   owed_flush;
+    logic [LINES_W:0]   owed_plain_freed;
+    logic [LINES_W:0]   owed_flush_freed;
+    logic [LINES_W-1:0] at_mc_base;
+    logic [LINES_W-1:0] at_mc_freed;
     logic               write_taken;
 
     assign write_taken = (drop[s] || forward[s]) && head_write[s];
     assign line_ready[s] = lines_ready != '0;
     assign freed[s] = consume && gray_of(freed_seen) != freed_synced[s];
+
+    // A freed line and the end of a flush come late from the synchronized counters, so they
+    // only select among sums made beforehand.
+    assign owed_plain = owed + (LINES_W+1)'(drop[s] && head_write[s]) - (LINES_W+1)'(owed != '0);
+    assign owed_flush = owed_plain + (LINES_W+1)'(lines_at_mc[s]);
+    assign owed_plain_freed = owed_plain + (LINES_W+1)'(1);
+    assign owed_flush_freed = owed_flush + (LINES_W+1)'(1);
+    assign at_mc_base = lines_at_mc[s] + LINES_W'(forward[s] && head_write[s]);
+    assign at_mc_freed = at_mc_base - LINES_W'(1);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -141,7 +156,7 @@ module ha_mc_request_arbiter
         if (flush_done) begin
           lines_at_mc[s] <= '0;
         end else begin
-          lines_at_mc[s] <= lines_at_mc[s] + LINES_W'(forward[s] && head_write[s]) - LINES_W'(freed[s]);
+          lines_at_mc[s] <= freed[s] ? at_mc_freed : at_mc_base;
         end
 
         if (clear) begin
@@ -150,11 +165,11 @@ module ha_mc_request_arbiter
           freed_seen <= freed_seen + 4'd1;
         end
 
-        owed <= owed
-              + (LINES_W+1)'(drop[s] && head_write[s])
-              + (LINES_W+1)'(freed[s])
-              + (flush_done ? (LINES_W+1)'(lines_at_mc[s]) : '0)
-              - (LINES_W+1)'(owed != '0);
+        if (flush_done) begin
+          owed <= freed[s] ? owed_flush_freed : owed_flush;
+        end else begin
+          owed <= freed[s] ? owed_plain_freed : owed_plain;
+        end
         line_credit[s] <= owed != '0;
       end
     end
