@@ -47,6 +47,14 @@ In the reset check the top's ``rsp_last`` and ``mcwd_last`` stay unknown after r
 payload of their channels, defined only with valid at 1, so the check holds valid, ready and credit
 outputs only.
 
+The top's part of the scan shift was tried on the top's netlist after its clock tree, linked with the
+routed slice's netlist under the four slice instances. All 34 chains passed: the twenty that run
+through the slices (877 or 878 flops), the thirteen core chains of the top (867 or 868) and the
+``mc_clk`` chain (894), with 256 to 283 bits compared on each. The same run also showed the length
+check at work: the slice had been rebuilt from newer RTL in the meantime, and the trace stopped on
+``chain 0 holds 878 flops, stitched with 881`` until the expected lengths were taken from the
+netlist's own build.
+
 Not run
 =======
 
