@@ -57,3 +57,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# POWER
+# The top-level testbench's workload gives the activity. The slice is fed over its M6 straps, its
+# supply pins, where the top's M7 straps join it from above.
+
+[power]
+mode = "func"
+workload = "test=workload,seed=1"
