@@ -152,6 +152,46 @@ if {[llength $unplaced]} {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 3.0 -halo_width_y 1.0
 
+# SLICE EDGES
+# The slices own M1 to M6, so the top routes over them on M7 only. The last 0.3 um at their north and
+# south edges stay open, where the pins are reached from the strip and from the south channel.
+set pin_reach [dbu 0.3]
+foreach inst $slices {
+    set box [$inst getBBox]
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+        odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+            [$box xMin] [expr {[$box yMin] + $pin_reach}] [$box xMax] [expr {[$box yMax] - $pin_reach}]
+    }
+}
+
+# REGISTER FILE PIN EDGES
+# A via dropped from M5 onto a register file's M4 pin lands within spacing of the ends of the macro's
+# supply bars beside it, so the pins are reached along M4 from outside and V4 is blocked over each
+# pin edge, from 0.1 um outside to 0.3 um inside.
+foreach inst [concat [instances_of fakeregfile_128x64] [instances_of fakeregfile_64x64]] {
+    set box [$inst getBBox]
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer V4] \
+        [expr {[$box xMin] - [dbu 0.1]}] [$box yMin] [expr {[$box xMin] + [dbu 0.3]}] [$box yMax]
+}
+
+# Each slice brings about 970 pins to its north edge, 0.08 um apart under the buses. A band without
+# cells above them lets their wires spread out before they meet the strip's rows.
+# The taps that the band covers go, since no cell there needs them.
+set pin_band [dbu 3.0]
+foreach inst $slices {
+    set box [$inst getBBox]
+    set band [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $pin_band}]]
+    odb::dbBlockage_create [ord::get_db_block] {*}$band
+    foreach tap [[ord::get_db_block] getInsts] {
+        if {[[$tap getMaster] getType] ni {CORE_WELLTAP ENDCAP}} continue
+        set tap_box [$tap getBBox]
+        if {[$tap_box xMax] > [lindex $band 0] && [$tap_box xMin] < [lindex $band 2]
+                && [$tap_box yMax] > [lindex $band 1] && [$tap_box yMin] < [lindex $band 3]} {
+            odb::dbInst_destroy $tap
+        }
+    }
+}
+
 # SCAN FLOPS
 # The swap makes new instances under the old names, so the constraints, whose exceptions name
 # registers, are read after it.
