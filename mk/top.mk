@@ -9,7 +9,7 @@ TOP_FUNC_SDC := constraints/$(TOP).func.sdc
 TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
 TOP_FLOW := flow/$(TOP)/setup.tcl $(wildcard flow/lib/*.tcl) $(wildcard flow/scan/*.tcl)
 TOP_LOGS := $(TOP_BUILD)/logs
-TOP_THREADS := 6
+TOP_THREADS := 8
 
 # SLICE ABSTRACT
 # The slice's views, one Liberty file per corner. SLICE_INSERTION is the slice's clock insertion
@@ -38,7 +38,7 @@ define top_layout
 		echo "$(TOP): $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cut-count top-cts
+.PHONY: top-synth top-floorplan top-place top-cut-count top-cts top-route top-eco top-final top-picture
 
 # Private, so that a slice stage that make runs on the way inherits none of the top's settings.
 $(TOP_BUILD)/% top-cut-count: private FLOW_THREADS := $(TOP_THREADS)
@@ -109,6 +109,57 @@ $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_place.odb FORCE
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	@rm -f $@
 	$(call top_layout,clock,slow fast)
+
+# global route without overflow, repair on its wires, detailed route
+top-route: $(TOP_BUILD)/5_route.odb
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/route.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast),$(TOP_LEFS) $(TOP_LIBS_slow) $(TOP_LIBS_fast) $(FLOW_DONT_USE))
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
+	@rm -f $@
+	$(call top_layout,route,slow fast)
+
+# ECO on the routed database: setup, hold and electrical repair on its extracted wires, then a route
+# of the nets that the repair touched; a database that misses nothing passes on unchanged
+top-eco: $(TOP_BUILD)/5_eco.odb
+
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb FORCE
+	$(call stamp,$@,$< $(TOP_BUILD)/5_route.spef $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/eco.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast),$(TOP_LEFS) $(TOP_LIBS_slow) $(TOP_LIBS_fast) $(FLOW_DONT_USE))
+
+$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.stamp
+	@rm -f $@
+	$(call top_layout,eco,slow fast)
+
+# fill, hand-off DEF, netlist and SPEF, timing at both corners, and the GDS: the layout with the
+# cells' and the slice's own GDS, merged by the layout viewer's stream script as the open flow does
+SLICE_GDS ?= $(BUILD)/ha_slice/final/ha_slice.gds
+TOP_FINAL := $(TOP_BUILD)/final
+top-final: $(TOP_FINAL)/$(TOP).gds
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_eco.odb FORCE
+	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/final.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast) $(SLICE_GDS),$(TOP_LEFS) $(FLOW_GDS) $(TOP_LIBS_slow) $(TOP_LIBS_fast))
+
+$(TOP_FINAL)/$(TOP).gds: $(TOP_BUILD)/final.stamp
+	@rm -f $@
+	$(call top_layout,final,slow fast)
+	@echo "$(TOP): GDS merge"
+	@$(or $(PYTHON_EXE),python3) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(abspath $(TOP_FINAL))/layout.lyt --lef-files $(abspath $(TOP_LEFS)) \
+		--reference-dir $(abspath $(TOP_FINAL)) > $(TOP_LOGS)/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(abspath $(TOP_FINAL))/$(TOP).def \
+		-rd in_files="$(FLOW_GDS) $(abspath $(SLICE_GDS))" -rd seal_file="" -rd layer_map="" \
+		-rd tech_file=$(abspath $(TOP_FINAL))/layout.lyt -rd out_file=$(abspath $(TOP_FINAL))/merging.gds \
+		-r $(FLOW_HOME)/util/def2stream.py >> $(TOP_LOGS)/gds.log 2>&1 || { tail -n 20 $(TOP_LOGS)/gds.log; exit 1; }
+	@mv $(TOP_FINAL)/merging.gds $@
+
+# picture of the final layout for the README
+top-picture: $(TOP_FINAL)/$(TOP).png
+
+$(TOP_FINAL)/$(TOP).png: $(TOP_FINAL)/$(TOP).gds
+	@PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_FINAL)/$(TOP).def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
+		|| { tail -n 20 $(TOP_LOGS)/picture.log; exit 1; }
 
 # cut count of the strip: nets whose pins in the strip span each cut, against 60% of the free tracks
 top-cut-count: $(TOP_BUILD)/3_place.odb

@@ -147,7 +147,7 @@ detailed_placement
 read_sdc_strictly $func_sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 check_macro_placement $report_dir/4_cts_placement.rpt
 

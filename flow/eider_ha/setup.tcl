@@ -28,6 +28,7 @@ set south_channel 5.4            ;# clock, reset and scan rows under the slices
 set side_margin 3.0
 set place_density 0.55
 set scan_max_length 1000
+set hold_margin 10               ;# ps beyond the constraints' hold uncertainty
 # first synchronizer stages, which the chains pass straight into their second stage
 set scan_first_stages {*_sync.stage*}
 # The scan enable, held at 0 by case analysis, reaches the slices' pins, and the timer warns that the
@@ -54,4 +55,39 @@ proc top_chains {} {
 # Scan ports of the given chains, as scan_in[N] or scan_out[N].
 proc chain_ports {direction chains} {
     lmap chain $chains { string cat scan_ $direction "\[" $chain "\]" }
+}
+
+# Worst setup and hold slack of each clock and the total negative slacks, in ps, at one corner or
+# the worst of those loaded.
+proc timing_figures {{corner {}}} {
+    set at [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    set figures {}
+    foreach clock {core_clk mc_clk} {
+        foreach {side check} {max setup min hold} {
+            set path [lindex [find_timing_paths -path_group $clock -path_delay $side -group_path_count 1 {*}$at] 0]
+            dict set figures ${check}_wns_${clock}_ps [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+        }
+    }
+    dict set figures setup_tns_ps [format %.1f [total_negative_slack {*}$at -max]]
+    dict set figures hold_tns_ps [format %.1f [total_negative_slack {*}$at -min]]
+    return $figures
+}
+
+# Parasitics extracted from the routed wires, written as SPEF and read back for each corner, so that
+# every corner is annotated as the sign-off annotates it.
+proc extracted_parasitics {spef} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_corner_parasitics $spef
+}
+
+proc read_corner_parasitics {spef} {
+    set corners $::env(FLOW_CORNERS)
+    if {[llength $corners] > 1} {
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $spef
+    }
 }

@@ -1,0 +1,110 @@
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/5_route.odb
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# TIMING ON THE ROUTED WIRES
+read_port_budgets $func_sdc [list read_corner_parasitics $build_dir/5_route.spef]
+set before [timing_figures]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+dict set before electrical_violations $electrical
+
+# Only the ends that miss are mended. A database that misses nothing passes on as it is.
+set missed [expr {$electrical || [worst_slack -max] < 0 || [worst_slack -min] < 0}]
+if {!$missed} {
+    write_figures $report_dir/5_eco.txt [dict merge [dict create changed_cells 0] $before]
+    save_stage $build_dir/5_eco
+    file copy -force $build_dir/5_route.spef $build_dir/5_eco.spef
+    exit
+}
+
+# Cells and their nets before the repair, so that the wires of every net that a new, changed,
+# moved or removed cell touches can be taken out for the router.
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets [lmap iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            expr {$net eq "NULL" || [$net isSpecial] ? [continue] : [$net getName]}
+        }]
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $states
+}
+set states [cell_states]
+
+# REPAIR
+# Only new and resized cells move in the legalisation, the rest are held in place.
+global_route -start_incremental
+# Only the limits are repaired: cures against crosstalk over the slices, which no limit asks for,
+# would buffer thousands of nets that the strip has no tracks for.
+set_signoff_parts -noise_cures 0
+repair_design
+repair_timing -setup -setup_margin 0 -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $states $name] && [lindex [dict get $states $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+set block [ord::get_db_block]
+set touched {}
+set changed 0
+set after [cell_states]
+dict for {name state} $after {
+    if {![dict exists $states $name] || [lrange [dict get $states $name] 0 2] ne [lrange $state 0 2]} {
+        lappend touched {*}[lindex $state 3]
+        incr changed
+    }
+}
+dict for {name state} $states {
+    if {![dict exists $after $name]} {
+        lappend touched {*}[lindex $state 3]
+        incr changed
+    }
+}
+set touched [lsort -unique $touched]
+set rewired 0
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+
+# ROUTE OF THE TOUCHED NETS
+detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -output_drc $report_dir/5_eco_drc.rpt
+set channel [open $report_dir/5_eco_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+if {$violations} {
+    write_db $build_dir/5_eco.failed.odb
+    error "$violations routing violations are left after the ECO, see $report_dir/5_eco_drc.rpt"
+}
+check_macro_placement $report_dir/5_eco_placement.rpt
+save_stage $build_dir/5_eco
+
+# TIMING AFTER THE ECO
+read_port_budgets $func_sdc [list extracted_parasitics $build_dir/5_eco.spef]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+set figures [dict create changed_cells $changed rewired_nets $rewired router_violations $violations]
+dict for {name value} $before {
+    dict set figures before_$name $value
+}
+write_figures $report_dir/5_eco.txt [dict merge $figures [timing_figures] [dict create electrical_violations $electrical]]
+report_checks -path_delay min_max -group_path_count 5 -format full_clock > $report_dir/5_eco_paths.rpt
