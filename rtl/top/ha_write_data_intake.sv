@@ -101,6 +101,39 @@ module ha_write_data_intake
     bus_data <= pop[1] ? head_data[1][DATA_W-1:0] : head_data[0][DATA_W-1:0];
   end
 
+  // DATA SELECT
+  // Each macro of the buffer gets its own copy of the turn's data select, made a cycle ahead,
+  // because one select flop for all 256 data pins needs a deep buffer tree in front of the macros.
+  localparam int GROUPS = DATA_W / 64;
+
+  logic [1:0]        turn_next;
+  logic [GROUPS-1:0] select_bus;                            // slices 0 and 1 through the bus register
+  logic [GROUPS-1:0] select_lower;                          // slice 2
+
+  assign turn_next = turn + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_bus <= '0;
+      select_lower <= '0;
+    end else begin
+      select_bus <= {GROUPS{turn_next == 2'd1 || turn_next == 2'd2}};
+      select_lower <= {GROUPS{turn_next == 2'd3}};
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_data
+    always_comb begin
+      if (select_bus[g]) begin
+        buffer_data[g*64 +: 64] = bus_data[g*64 +: 64];
+      end else if (select_lower[g]) begin
+        buffer_data[g*64 +: 64] = head_data[2][g*64 +: 64];
+      end else begin
+        buffer_data[g*64 +: 64] = head_data[3][g*64 +: 64];
+      end
+    end
+  end
+
   // BUFFER WRITE
   logic [SLICE_W-1:0] slice;
   logic               last;
@@ -110,7 +143,6 @@ module ha_write_data_intake
     buffer_write = 1'b0;
     slice = '0;
     last = 1'b0;
-    buffer_data = bus_data;
     if (turn == 2'd1 || turn == 2'd2) begin
       buffer_write = bus_valid;
       slice = {1'b0, bus_slice};
@@ -118,11 +150,11 @@ module ha_write_data_intake
     end else if (turn == 2'd3) begin
       buffer_write = pop[2];
       slice = 2'd2;
-      {last, buffer_data} = head_data[2];
+      last = head_data[2][DATA_W];
     end else begin
       buffer_write = pop[3];
       slice = 2'd3;
-      {last, buffer_data} = head_data[3];
+      last = head_data[3][DATA_W];
     end
   end
 
