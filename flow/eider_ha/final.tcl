@@ -6,12 +6,13 @@ set final_dir $build_dir/final
 file mkdir $final_dir
 
 # FILL
-# Plain fillers only: decap cells put in after routing can come too close to the wires.
+# Plain fillers only: decap cells put in after routing can come too close to the wires. The areas
+# are taken before, so that the fillers count in no figure.
+write_figures $report_dir/6_final_area.txt [area_figures]
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose -report_file_name $report_dir/6_final_placement.rpt
 check_supplies $supply_nets $report_dir
-write_figures $report_dir/6_final_area.txt [area_figures]
 
 # HAND-OFF FILES
 # The database and the DEF are written before extraction, which drops the router's patches.

@@ -174,21 +174,18 @@ foreach inst [concat [instances_of fakeregfile_128x64] [instances_of fakeregfile
         [expr {[$box xMin] - [dbu 0.1]}] [$box yMin] [expr {[$box xMin] + [dbu 0.3]}] [$box yMax]
 }
 
-# Each slice brings about 970 pins to its north edge, 0.08 um apart under the buses. A band without
-# cells above them lets their wires spread out before they meet the strip's rows.
-# The taps that the band covers go, since no cell there needs them.
-set pin_band [dbu 3.0]
-foreach inst $slices {
-    set box [$inst getBBox]
-    set band [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $pin_band}]]
-    odb::dbBlockage_create [ord::get_db_block] {*}$band
-    foreach tap [[ord::get_db_block] getInsts] {
-        if {[[$tap getMaster] getType] ni {CORE_WELLTAP ENDCAP}} continue
-        set tap_box [$tap getBBox]
-        if {[$tap_box xMax] > [lindex $band 0] && [$tap_box xMin] < [lindex $band 2]
-                && [$tap_box yMax] > [lindex $band 1] && [$tap_box yMin] < [lindex $band 3]} {
-            odb::dbInst_destroy $tap
-        }
+# Each slice brings about 970 pins to its north edge, 0.08 um apart under the buses. A band of twelve
+# rows without cells above them, across the whole row of slices, lets their wires spread out before they meet the
+# strip's rows. The taps that the band covers go, since no cell there needs them.
+set slice_top [[[lindex $slices 0] getBBox] yMax]
+set core [[ord::get_db_block] getCoreArea]
+set band [list [$core xMin] $slice_top [$core xMax] [expr {$slice_top + 12 * [dbu $row]}]]
+odb::dbBlockage_create [ord::get_db_block] {*}$band
+foreach tap [[ord::get_db_block] getInsts] {
+    if {[[$tap getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    set box [$tap getBBox]
+    if {[$box yMax] > [lindex $band 1] && [$box yMin] < [lindex $band 3]} {
+        odb::dbInst_destroy $tap
     }
 }
 
