@@ -20,7 +20,11 @@ close $channel
 set ::clock_tree_built 1
 read_sdc_strictly $view_sdc
 set_propagated_clock [all_clocks]
+# Extraction alone leaves the timer on wires without parasitics, which took about 80 ps off the
+# clock insertion. The views are therefore timed on the extracted SPEF, read back.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $view_dir/$design.$corner.spef
+read_spef $view_dir/$design.$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
 # The top's placement takes the slice pins this much early before its own tree is built.
