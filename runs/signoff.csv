@@ -11,6 +11,6 @@ ha_slice,hold_slack_ns,0.010103
 ha_slice,period_ns,1.111
 ha_slice,power_mw,31.9966
 ha_slice,setup_slack_ns,0.080401
-ha_slice,synth_cells,18833
+ha_slice,synth_cells,19715
 ha_slice,timed_endpoints,25065
 ha_slice,wire_length_um,229309
