@@ -41,6 +41,14 @@ while it legalizes, so only new and resized cells moved.
      - 
      - 9 s
 
-The slack figures are the flow's own, on its extraction, and the ECO's result was not signed off,
-because the layout it ran on met every timing check before it. The round is kept for the first
-layout whose sign-off shows a miss.
+The make target was then run end to end (``make slice-eco``) on a copy of the signed-off slice in a
+scratch build folder, with the parasitics of that slice's whole sign-off. Read on them, the round
+started from setup +89.7 ps and hold +10.1 ps, the figures sign-off had given (+90.2 and +10.1 ps),
+so the parasitics matched the database. It added 194 buffers, resized 12 cells and routed 405 nets
+again with no violation, and the final stage and the three views followed from its database
+(setup +79.6 ps and hold +13.9 ps on the flow's extraction). The whole target took 1 min 54 s,
+37 s of it a route of the copy, which the stamps redo because the copy's paths differ.
+
+The slack figures after the round are the flow's own, on its extraction, and the ECO's result was
+not signed off, because the layouts it ran on met every timing check before it. The round is kept
+for the first layout whose sign-off shows a miss.
