@@ -5,12 +5,8 @@ Slice ECO round trial
 The slice's ECO round (``make slice-eco``) was run once on a routed slice with the register-file
 grids, to see that it closes a route, before sign-off needs it. It read sign-off's extracted
 parasitics of that layout (one set of RC rules serves both corners), repaired setup and hold with the
-6 ps hold margin of the flow, and routed the changed nets again::
-
-    [INFO RSZ-0098] No setup violations found
-    [INFO RSZ-0033] No hold violations found.
-    [INFO RSZ-0032] Inserted 179 hold buffers.
-    check_wiring: 0 faults.
+6 ps hold margin of the flow, and routed the changed nets again. The repair found no setup and no
+hold violation, inserted 179 hold buffers, and the route ended with no violation and no open.
 
 There was nothing to mend: the 179 buffers pad endpoints that meet hold by a few picoseconds only,
 which the repair pads for coupling and variation by itself. The round locks every unchanged cell
