@@ -52,16 +52,20 @@ module ha_steer_skid #(
   // SKID BUFFER
   // ready falls only when both entries are taken: a full buffer whose head stays, or one
   // entry whose head stays while another arrives.
+  // The input's own target decides only in an empty buffer, so it selects between two counts.
   logic [1:0] count_next;
+  logic [1:0] count_kept;
   logic       fills;
 
   always_comb begin
     case (count)
-      2'd0:    count_next = {1'b0, accept && !in_send};
-      2'd1:    count_next = head_send ? {1'b0, accept} : {accept, !accept};
-      default: count_next = head_send ? 2'd1 : 2'd2;
+      2'd0:    count_kept = {1'b0, accept};
+      2'd1:    count_kept = head_send ? {1'b0, accept} : {accept, !accept};
+      default: count_kept = head_send ? 2'd1 : 2'd2;
     endcase
   end
+
+  assign count_next = (in_send && count == 2'd0) ? 2'd0 : count_kept;
   assign fills = (count == 2'd2 && !head_send) || (count == 2'd1 && accept && !head_send);
 
   always_ff @(posedge clk) begin
@@ -138,28 +142,27 @@ module ha_steer_skid #(
     end
   end
 
-  // The spend decision comes late from the input's target, so the count is a thermometer code
-  // (bit i set while more than i credits are held) and the spend only selects between two
-  // shifts made from flops, with no adder behind it.
+  // The spend decision comes late from the input's target, so it reaches the counts only a cycle
+  // later, through the output register's valid. Until then the spent credit still stands in the
+  // count, and a target has a credit only while it holds more than the one being spent. The count
+  // is a thermometer code (bit i set while more than i credits are held).
   for (genvar t = 0; t < TARGETS; t++) begin : g_credit
     logic [CREDITS-1:0] credits;
     logic [CREDITS-1:0] kept;
-    logic [CREDITS-1:0] spent;
 
     assign kept = credit_returned[t] ? {credits[CREDITS-2:0], 1'b1} : credits;
-    assign spent = credit_returned[t] ? credits : {1'b0, credits[CREDITS-1:1]};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credits <= '1;
-      end else if (spend[t]) begin
-        credits <= spent;
+      end else if (out_valid[t]) begin
+        credits <= {1'b0, kept[CREDITS-1:1]};
       end else begin
         credits <= kept;
       end
     end
 
-    assign credit_available[t] = credits[0];
+    assign credit_available[t] = out_valid[t] ? credits[1] : credits[0];
   end
 
   // CHECKS
