@@ -14,9 +14,8 @@ CHECK_SLICE_COPIES := 4
 require = @missing=""; for file in $(1); do test -f $$file || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "not built:$$missing"; exit 1; fi
 
-.PHONY: signoff signoff-levels checks check-scan check-scan-slice check-scan-top check-reset check-reset-slice \
+.PHONY: signoff checks check-scan check-scan-slice check-scan-top check-reset check-reset-slice \
 	check-reset-top check-flat-timing check-slvt check-top-floorplan check-ir-sum
-.PHONY: $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level))
 
 # CELL MODELS
 # The kit models the RVT cells only. The LVT and SLVT cells behave alike, so run-time copies under
@@ -37,14 +36,14 @@ $(CHECKS)/cells/models.f:
 # flow's chain report, and a random pattern is shifted through every chain at once.
 check-scan: check-scan-slice check-scan-top
 
-# $(call scan_shift,level,netlists,expected lengths,chains,defines)
+# $(call scan_shift,level,netlists,expected lengths,defines)
 define scan_shift
 	@mkdir -p $(CHECKS)/scan
 	@echo "scan shift: $(1)"
 	@FLOW_LEFS="$(FLOW_LEFS)" CHECK_NETLISTS="$(abspath $(2))" CHECK_TOP=$(1) CHECK_EXPECTED=$(3) \
 		CHECK_OUT=$(CHECKS)/scan/$(1).chains $(call layout,scripts/scan_trace.tcl,$(CHECKS)/scan/$(1)_trace.log) \
 		|| { grep -E '^(chain|Error)' $(CHECKS)/scan/$(1)_trace.log; exit 1; }
-	@printf '%s\n' $(5) +chains=$(abspath $(CHECKS))/scan/$(1).chains scripts/scan_shift_tb.sv $(2) $(MACRO_MODELS) \
+	@printf '%s\n' $(4) +chains=$(abspath $(CHECKS))/scan/$(1).chains scripts/scan_shift_tb.sv $(2) $(MACRO_MODELS) \
 		> $(CHECKS)/scan/$(1).f
 	@cat $(CHECKS)/cells/models.f >> $(CHECKS)/scan/$(1).f
 	@$(call simulate_netlist,$(CHECKS)/scan/$(1).f,scan_shift_tb) > $(CHECKS)/scan/$(1).log 2>&1; \
@@ -56,7 +55,7 @@ check-scan-slice: $(CHECKS)/cells/models.f
 	@mkdir -p $(CHECKS)/scan
 	@awk '{ split($$1, bit, /[][]/); print bit[2], $$2 }' $(BUILD)/ha_slice/reports/scan_chains.txt \
 		> $(CHECKS)/scan/ha_slice.expected
-	$(call scan_shift,ha_slice,$(CHECK_SLICE_FINAL)/ha_slice.v,$(CHECKS)/scan/ha_slice.expected,5,+define+SCAN_CHAINS=5)
+	$(call scan_shift,ha_slice,$(CHECK_SLICE_FINAL)/ha_slice.v,$(CHECKS)/scan/ha_slice.expected,+define+SCAN_CHAINS=5)
 
 # A top chain below 20 runs through slice chain (number mod 5) of slice (number / 5).
 check-scan-top: $(CHECKS)/cells/models.f
@@ -67,7 +66,7 @@ check-scan-top: $(CHECKS)/cells/models.f
 	   for slice in $$(seq 0 $$(( $(CHECK_SLICE_COPIES) - 1 ))); do \
 	     awk -v slice=$$slice '{ split($$1, bit, /[][]/); print 5 * slice + bit[2], $$2 }' $(BUILD)/ha_slice/reports/scan_chains.txt; \
 	   done; } > $(CHECKS)/scan/eider_ha.expected
-	$(call scan_shift,eider_ha,$(CHECK_SLICE_FINAL)/ha_slice.v $(CHECK_TOP_FINAL)/eider_ha.v,$(CHECKS)/scan/eider_ha.expected,34,+define+SCAN_CHAINS=34 +define+SCAN_TOP)
+	$(call scan_shift,eider_ha,$(CHECK_SLICE_FINAL)/ha_slice.v $(CHECK_TOP_FINAL)/eider_ha.v,$(CHECKS)/scan/eider_ha.expected,+define+SCAN_CHAINS=34 +define+SCAN_TOP)
 
 # RESET FROM UNKNOWN
 # The RTL of each level in four states: no valid, ready or credit output unknown after reset.
