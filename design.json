@@ -90,7 +90,8 @@
       "+test=core_reset +seed=8",
       "+test=mc_reset +seed=9",
       "+test=config +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=entries +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
