@@ -94,13 +94,19 @@ module ha_read_data_receiver
   // OUTSTANDING READS
   // Only this side's reset clears the count, so reads sent before a core reset are
   // still waited for.
+  // A READ accepted on mcreq_ comes late from mcreq_ready, so it only selects between two counts.
   logic [SLOT_W:0] outstanding;
+  logic [SLOT_W:0] outstanding_left;
+  logic [SLOT_W:0] outstanding_added;
+
+  assign outstanding_left = outstanding - (SLOT_W+1)'(complete && outstanding != '0);
+  assign outstanding_added = outstanding_left + (SLOT_W+1)'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + (SLOT_W+1)'(read_accepted) - (SLOT_W+1)'(complete && outstanding != '0);
+      outstanding <= read_accepted ? outstanding_added : outstanding_left;
     end
   end
 
