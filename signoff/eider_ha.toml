@@ -2,10 +2,13 @@ include = "signoff/eider_ha.limits.toml"
 design = "design.json"
 patience = 2                   # the top holds about 110,000 cells with its slices
 
+[vars]
+final = "build/eider_ha/final"   # -D final=FOLDER judges a layout built elsewhere
+
 [files]
 synth = "build/eider_ha/synth/eider_ha.v"
-def = "build/eider_ha/final/eider_ha.def"
-gds = "build/eider_ha/final/eider_ha.gds"
+def = "$final/eider_ha.def"
+gds = "$final/eider_ha.gds"
 
 # MODES
 
