@@ -1,6 +1,6 @@
-==================================
+===================================
 IR drop over the levels, first look
-==================================
+===================================
 
 The drops of the slice and the top add, and the specification allows 3% per rail for the two
 together. The slice's last whole sign-off gave 0.38043% (VDD) and 0.35271% (VSS). The top's first
