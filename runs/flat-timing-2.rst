@@ -37,8 +37,8 @@ CHECK_TOP_BUILD=build/eider_ha-next``), with the same routed slice under the fou
      - pass
      - pass (channels 6.34 um, 52,520 routed nets)
 
-Hold at the fast corner passes by 2.3 ps in flat timing, less than the 6 ps that the slice keeps in
-hand for it, so the top's boundary paths use most of that margin.
+The worst hold path at the fast corner (+2.3 ps) runs from the ``scan_in[21]`` pin into
+``u_snoop_response_steer.slice_valid[2]`` at the top, not across a slice boundary.
 
 Not checked
 ===========
