@@ -1,4 +1,4 @@
-# The test command: sign-off of sources and bench at both levels, the slice through global placement,
+# The test command: sign-off of sources, bench, mutants and coverage at both levels, the slice through global placement,
 # equivalence of that netlist, the early sign-off of every level and the floorplan targets.
 CI_LOG := $(BUILD)/ci
 CI_STEPS := ci-lock-slice ci-lock-top ci-place ci-equivalence ci-early-slice ci-early-top ci-floorplan
@@ -19,10 +19,10 @@ ci:
 	 echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-lock-slice:
-	signoff run signoff/ha_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-ha_slice
+	signoff run signoff/ha_slice.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci-ha_slice
 
 ci-lock-top:
-	signoff run signoff/eider_ha.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-eider_ha
+	signoff run signoff/eider_ha.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci-eider_ha
 
 ci-place: slice-place
 
