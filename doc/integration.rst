@@ -56,10 +56,11 @@ lines that the block itself could not deliver.
 Clocks and resets
 =================
 
-``core_clk`` is the stop's clock and ``mc_clk`` the memory controller's. The block assumes no phase or frequency
-relation between them. Both pins are on the south edge, and each feeds its own clock tree inside the block. The port
-budgets of Eider-HA interface, section Ports, assume that the clock at each pin is aligned with the clock of the
-neighbour's flops on that channel.
+``core_clk`` is the stop's clock and ``mc_clk`` the memory controller's. The block assumes no phase relation between
+them, and only one of frequency: ``core_clk`` must be no slower than ``mc_clk``, for the reason given in Eider-HA
+interface, section Ports. Both pins are on the south edge, and each feeds its own clock tree inside the block. The
+port budgets of Eider-HA interface, section Ports, assume that the clock at each pin is aligned with the clock of
+the neighbour's flops on that channel.
 
 Both resets are active low and may be asserted at any time without regard to either clock. Both clocks must run
 while either reset is asserted, for the length that Eider-HA interface, section Resets, requires. The two resets may
@@ -114,9 +115,11 @@ Power
 =====
 
 The block has one supply, VDD and VSS, and no power domains. The top carries its power on straps on M7, M8 and M9
-over the whole die, and its M7 straps join the slices' grids. The SoC feeds the block through points on the M9 straps, and the block's IR-drop analysis models
-the SoC as ideal sources at those points. The 3% static drop allowed per rail is the block's own, from the M9 points
-to the cells, shared as 2.5% in the top and 0.5% in each slice. The drop of the SoC's grid above M9 is outside it.
+over the whole die, and its M7 straps join the slices' grids. The SoC feeds the block through points on the M9
+straps, and the block's IR-drop analysis models the SoC as ideal sources at those points, one on every M9 strap each
+43.2 um along it (90 a rail on the 389.88 x 194.94 um die). The 3% static drop allowed per rail is the block's own,
+from the M9 points to the cells, shared as 2.5% in the top and 0.5% in each slice. The drop of the SoC's grid above
+M9 is outside it.
 
 The block routes signals on M1 to M7 and uses M8 and M9 for power only, over its whole area, so the SoC must route
 no signal over it.

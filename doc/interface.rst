@@ -110,6 +110,11 @@ Clocks, resets and scan pins are on the south edge.
      - 34
      - Scan chain outputs, with no meaning in functional mode (the RTL drives 0)
 
+The block is specified for a ``core_clk`` no slower than ``mc_clk``, and the periods above meet this. The
+memory controller can end one answer in every ``mc_clk`` cycle, because an ``ERROR`` answer is a single beat, and
+the block takes the answers into the core domain at one a ``core_clk`` cycle through a buffer of 8 answers.
+``mcrd_`` has no ready, so with a slower ``core_clk`` that buffer can overflow and answers are lost.
+
 Handshake
 ---------
 
