@@ -50,7 +50,7 @@ Review of the architecture
      - serious
      - Credits on every top-slice channel, a 4-entry ingress FIFO, and no credit returned before the slice is out
        of reset.
-     - ``full_slice``, ``core_reset``, ``mc_reset``
+     - ``full_slice``, ``entries``, ``core_reset``, ``mc_reset``
    * - R5
      - A line is forwarded from a freed entry. Under ``rsp_`` backpressure a new request takes the entry, its dirty
        line lands in the same word, and the waiting read returns it as its own. A forwarded line may also be older
@@ -58,7 +58,7 @@ Review of the architecture
      - serious
      - A line is forwarded only to the immediate successor for the same line, which still snoops and uses the line
        only on ``CLEAN``. The predecessor stays allocated until the successor has taken or dropped the line.
-     - ``forward``
+     - ``forward``, ``entries`` (every entry as source and successor)
    * - R6
      - After a core-domain reset alone, the memory controller returns tag 12 of an old read into a new read holding
        tag 12, and a write line is cut between its beats. After a memory-controller reset alone, the crossing's

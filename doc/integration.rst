@@ -57,10 +57,10 @@ Clocks and resets
 =================
 
 ``core_clk`` is the stop's clock and ``mc_clk`` the memory controller's. The block assumes no phase relation between
-them, and only one of frequency: ``core_clk`` must be no slower than ``mc_clk``, for the reason given in Eider-HA
-interface, section Ports. Both pins are on the south edge, and each feeds its own clock tree inside the block. The
-port budgets of Eider-HA interface, section Ports, assume that the clock at each pin is aligned with the clock of
-the neighbour's flops on that channel.
+them. It does assume that ``core_clk`` is no slower than ``mc_clk``, for the reason given in Eider-HA interface,
+section Ports. Both pins are on the south edge, and each feeds its own clock tree inside the block. The port budgets
+of Eider-HA interface, section Ports, assume that the clock at each pin is aligned with the clock of the neighbour's
+flops on that channel.
 
 Both resets are active low and may be asserted at any time without regard to either clock. Both clocks must run
 while either reset is asserted, for the length that Eider-HA interface, section Resets, requires. The two resets may

@@ -10,10 +10,9 @@ and every rule that verification needs are given in Eider-HA interface. This not
 pipelined, clocked, reset, scanned and laid out.
 
 The statement of work estimates 24,000 cells in each slice and 16,000 in the top, about 112,000 placed cells in all.
-Synthesis gives 19,243 to 20,463 cells in each slice as its RTL settles, about 4,400 of them flops, and 26,859 in
-the top, 11,913 of them flops, about 104,000 to 109,000 in all. About 5,500 of the top's cells are inverters on flops that have only an
-inverted output. Figures marked as first estimates below follow the first synthesis and are updated as the design
-settles.
+Synthesis gave 19,243 to 20,463 cells in each slice as its RTL settled, about 4,400 of them flops, and gives 26,868
+in the top, 11,913 of them flops, about 104,000 to 109,000 in all. About 5,500 of the top's cells are inverters on
+flops that have only an inverted output. The floorplan figures below are those of the layout as built.
 
 
 Top level
@@ -40,7 +39,11 @@ The top contains these units, listed in the order of their pins on the north edg
 - **Response mux** (``ha_response_mux``). One response queue per slice, filled under the slice's response credits,
   and the configuration unit's queue. A round-robin arbiter over the five sources keeps a source until its last
   transfer, so the two beats of a data response leave back to back. A slot transfer makes the mux read words
-  {tag, 0} and {tag, 1} of the read-data buffer in consecutive cycles.
+  {tag, 0} and {tag, 1} of the read-data buffer in consecutive cycles. The line beats of slices 2 and 3 are
+  selected into an east line register beside the read-data buffer, and a flop of its own selects between that
+  register and the buffer's read port. One 256-bit bus thus carries the data of slices 2 and 3 and of the buffer
+  west to the ``rsp_`` flops, where it meets the line beats of slices 0 and 1. The merge serves the floorplan (see
+  `Strip height`_) and adds no cycle to a response.
 - **Memory-controller request path** (``ha_mc_request_arbiter``, ``ha_mc_request_sender``). One request queue per
   slice, an arbiter that merges them, and the request crossing, an asynchronous FIFO in flops with Gray-coded
   pointers. A ``WRITE`` leaves its queue only once its whole line is in the write-data buffer. The
@@ -96,6 +99,28 @@ no longer held for a successor.
 The slice frees a tag when its answer is dropped, at an ``ERROR`` answer, while the memory-controller side is down,
 or at the ``COMP_ACK`` of the read that used its data, by which time the top has sent both beats.
 
+Tracker size
+------------
+
+A slice keeps 64 tracker entries (``TRACKER_ENTRIES``), the number that moves its size most. We synthesized the slice
+at the slow corner with 48 and with 64 entries, the package constant being the only change.
+
+.. list-table:: Slice cells by tracker size (macros and clock gates included)
+   :header-rows: 1
+
+   * - Entries
+     - Cells
+   * - 48
+     - 16,336
+   * - 64
+     - 19,243
+
+The slice grows by about 180 cells an entry, so its estimate of 24,000 cells would correspond to about 90 entries.
+Each entry owns one line of the line buffer, however, and more than 64 entries would need a third and a fourth
+``fakeram7_64x256`` in every slice and a tracker table of 128 words, more macros than the specification's 24. Fewer
+entries would take the slice further from its estimate. We keep 64, the largest count that the specified macros
+allow. The 48-entry slice was synthesized only.
+
 
 Pipelines
 =========
@@ -142,7 +167,8 @@ forwarded, and a response credit for a writeback. A waiting entry's fields are r
 
 A successor whose predecessor holds a line reads the predecessor's address from the tracker table before it issues,
 and takes the line only if the addresses are equal. Otherwise it sends its own ``READ`` and the line is released at
-once. A forwarded read therefore issues a few cycles later than one that is not forwarded.
+once. A forwarded read therefore issues a few cycles later than one that is not forwarded. A writeback that follows
+an entry holding a line releases that line when its ``WB_GRANT`` is sent.
 
 Writes go ahead of speculative reads on the memory-controller request channel. While a complete line waits for its
 ``WRITE``, a write-data credit is free and the slice's write pace allows a launch, no ``READ`` is issued, although
@@ -201,12 +227,15 @@ long unbroken ``wb_`` stream therefore delays line reads until it pauses.
 One read of a line feeds the response staging, the write-data staging or both, so a dirty line costs one read per
 beat and needs two response credits, one line credit and two request credits at once. The high half of the line is
 held in a staging register shared by both, because a write to the high RAM changes its read data before the second
-beat leaves.
+beat leaves. Line jobs are picked round robin over the entries. The two beats of a job leave on consecutive cycles,
+and a ``WRITE`` follows one cycle after its second write-data beat.
 
 A slice launches a line write at most once in 8 core cycles (``WD_WINDOW``), so it sends at most two write-data
-beats in any 8 consecutive cycles. The four macros of the write-data buffer take one 256-bit write a cycle in all, the intake gives each slice
-one turn in four, and the slice-to-top channel has no per-beat flow control, so the pace keeps the two-beat queues
-from overflowing.
+beats in any 8 consecutive cycles. The four macros of the write-data buffer take one 256-bit write a cycle in all,
+the intake gives each slice one turn in four, and the slice-to-top channel has no per-beat flow control, so the pace
+keeps the two-beat queues from overflowing. A slice therefore writes at most one line per 8 core cycles. With
+back-to-back writebacks into one slice it wrote about one line per 10, because the ``wb_`` intake shares the line
+buffer's port.
 
 DRAM data stays in the top. When a clean read's answer has arrived, the slice sends a slot transfer and the response
 mux reads the two beats from the read-data buffer at one beat a core cycle. The response channel thus moves 1.125
@@ -260,8 +289,8 @@ the wait for a free entry, and more than one word of the bucket table.
 The pipeline model and the RTL solve the word hazard of counterexample 7 in different ways. The model compares whole
 words in ``hit`` and bypasses the merged word, while the RTL compares buckets and stalls S0 on another bucket of the
 same word. The model also reads ``next[]`` in S1 from the flops, while the RTL reads it in S0 with a bypass of the
-append in S1. The RTL's stall and its ``next[]`` bypass are therefore left to the testbench. Its runs fail when the
-bypass is removed, and the stall has no directed run.
+append in S1. The RTL's stall and its ``next[]`` bypass are therefore left to the testbench. The ``out_of_order``,
+``config``, ``mc_reset`` and ``random`` runs fail when the bypass is removed, and the stall has no directed run.
 
 Runs
 ----
@@ -647,6 +676,13 @@ Three structures cross between the domains:
 - the write-data buffer, written on ``core_clk`` and read on ``mc_clk``, whose freed lines return to the core side
   as Gray-coded counts.
 
+The two FIFOs hold 8 words each. The answer-record FIFO has no ready to push back with, because ``mcrd_`` has none.
+An ``ERROR`` or ``CANCELLED`` answer is one beat, so the memory controller can complete an answer in every ``mc_clk``
+cycle, and the core side takes one record a ``core_clk`` cycle. The FIFO is therefore sure not to fill only while
+``core_clk`` is no slower than ``mc_clk``, which Eider-HA interface, section Ports, requires (1,111 ps against
+1,250 ps). With two-beat answers alone the bound would be twice the ``mc_clk`` period. At a 2.5 ns ``core_clk``
+against a 0.7 ns ``mc_clk``, six of 32 seeds of the ``out_of_order`` run overflowed the FIFO and lost records.
+
 Pointers and the levels of the reset link cross in Gray code or as single bits through ``ha_sync``, two flops
 without reset. Data in flops or macros is read only after the pointer that covers it has crossed, so no data bit is
 sampled while it changes. Paths between the domains end only at synchronizers or at data qualified this way, and
@@ -757,26 +793,26 @@ Floorplan
 
 The die is a 2:1 rectangle with its long edge north. Four slices stand in a row along the south edge, and a strip
 along the north edge holds the top's logic and its eight macros. The sizes follow from the slice's synthesis and the
-strip's cut count by the formulas below. The figures in this section are first estimates, taken on an abstract of the
-slice written from its placement.
+strip's cut count by the formulas below. The figures in this section are those of the layout as built, with the
+slice's own abstract.
 
-.. list-table:: Floorplan (first estimate)
+.. list-table:: Floorplan
    :header-rows: 1
 
    * - Item
      - Size (um)
    * - Die
-     - 405.5 x 202.8
+     - 389.88 x 194.94
    * - Slice outline
-     - 90.0 x 115.3
+     - 90.00 x 115.29
    * - Channels between slices
      - 6.34
    * - South channel under the slices
      - 5.4
    * - Strip, from the slices' north edge to the die's
-     - 82.1
+     - 74.25
    * - Side margin, from the die edge to the row of slices
-     - 12.96
+     - 5.18
 
 Slice outline
 -------------
@@ -789,9 +825,10 @@ area of A0, the slice needs a core area of::
 
 and A0 then starts at 50%. The slice is 90 um wide with a 1.08 um core margin on each side, and its core height is
 A_core over the 87.804 um core width (1,626 sites), rounded up to whole 0.27 um rows, plus a 2.16 um margin at top and
-bottom, where rows and M4 tracks meet. The outline is taken from the largest synthesis so far, A_0 = 3,056 um2, which
-gives A_core = 9,740 um2, 411 rows and a height of 115.3 um. Each row is 23.7 um2 of core, so a smaller frozen RTL
-can take fewer rows by the same formula.
+bottom, where rows and M4 tracks meet. The outline is taken from the largest synthesis, A_0 = 3,056 um2 with
+A_m = 3,627 um2, which gives A_core = 9,740 um2, 411 rows and an outline of 90.00 x 115.29 um. By construction A0
+starts there at about 50% and B0 at 54%. Each row is 23.7 um2 of core. We keep the 411 rows for the frozen RTL, which
+the top's floorplan check measures at 49.2% for A0 and 53.1% for B0.
 
 The slice's 972 functional pins sit on its north edge on M3 and M5, with eight empty places between groups. At one
 pin per two tracks the edge offers 2,187 places, so they use 44% of it.
@@ -811,11 +848,29 @@ centred, and whatever the strip asks beyond the slices' own width goes into the 
 at 6.34 um. The core is the die less 0.54 um on every side.
 
 With w = 90 um, the row of slices alone would give a die of 385.0 x 192.5 um and a strip of 71.8 um. The cut count
-asks for 82 um, so the strip sets the height at 202.8 um and the die is 405.5 x 202.8 um.
+asks for 74.0 um, which becomes 74.25 um in whole rows, so the strip sets the height at 194.94 um and the die is
+389.88 x 194.94 um. The slices then stand 5.18 um from the west edge of the die.
 
 The channels between slices are plain. They carry the clock, reset and scan wires of the top (about 30) on metal
 only, and the top's rows keep 3 um away from the slices on each side. The south channel holds 14 rows for the top's
 clock, reset and scan buffers under the slices, with 1 um kept clear of the slices.
+
+Routing over the slices
+-----------------------
+
+The slices own M1 to M6, so the top routes over them on M7 only. An obstruction on M1 to M6 covers each slice but
+the last 0.3 um at its north and south edges, where its pins are reached from the strip and from the south channel.
+Without it, the router used tracks that the slice's abstract shows free inside the slice.
+
+Each slice brings about 970 pins to its north edge, 0.08 um apart under the buses. A band of twelve rows (3.24 um)
+without cells runs across the whole core above them, so that their wires spread out before they meet the strip's
+rows. The taps that the band covers are removed, and no row outside it loses a tap. V4 is blocked over the pin edge
+of every register file, from 0.1 um outside to 0.3 um inside, because a via dropped from M5 onto an M4 pin lands
+within spacing of the ends of the macro's supply bars. The slice does the same at its own register files.
+
+These three measures took the top's detailed route from 2,604 violations to 4. The four left sit at one M3 pin of
+each slice (``out_wd_data[106]``), where a jog on M5 meets an M5 obstruction that the slice's abstract puts over its
+pin row.
 
 Strip height
 ------------
@@ -830,16 +885,16 @@ and M4, while M6 passes over it. A strip of height h therefore offers, at a cut 
   T(h) = 0.6 * (43.1 * (h - 33.5) + 14.7 * h)
 
 The worst cut runs through the west macro of the read-data buffer. The table estimates its wires from the RTL's
-structure, with each pin group spread over its share of the edge and each slice's response and write-data buses
-running to the central response mux and write-data intake.
+structure, with each pin group spread over its share of the edge. The line beats of slices 2 and 3 and the
+read-data buffer's data cross it as one bus from the east line register of the response mux.
 
 .. list-table:: Wires across the west macro of the read-data buffer (estimate)
    :header-rows: 1
 
    * - Wires
      - Count
-   * - Responses of slices 2 and 3 and the read-data buffer toward the response mux
-     - 832
+   * - Response bus from the east line register, with the responses' controls
+     - 320
    * - Write-data beats of slices 0 and 1 toward the write-data intake
      - 518
    * - ``wb_`` beats to slices 2 and 3, with their controls
@@ -853,55 +908,84 @@ running to the central response mux and write-data intake.
    * - Answer records and ``in_mc_down``
      - 10
    * - Total
-     - 1,864
+     - 1,352
 
-The cut count of the placed top agrees. It counts each net once where its pins in the strip span the cut, and from
-the global route it counts each net once for every layer on which its guides cross the cut.
+The placed top counts more wires than this estimate, and its count sets the height. It counts each net once where
+its pins in the strip span the cut.
 
-.. list-table:: Cut count at the worst cut of the placed top
+.. list-table:: Cut count of the placed top at its worst cut
    :header-rows: 1
 
    * - Strip (um)
      - Die (um)
-     - Wires, by pins and by guides
-     - T(h)
-     - Use, by pins and by guides
-     - Global route overflow
-   * - 71.8
-     - 385.0 x 192.5
-     - 1,837 and 2,196
-     - 1,625
-     - 113% and 135%
-     - 0
-   * - 78.0
-     - 397.4 x 198.7
-     - 1,861 and 2,010
-     - 1,836
-     - 101% and 109%
-     - 0
-   * - 82.1
-     - 405.5 x 202.8
-     - 1,853 and 2,005
-     - 1,978
-     - 94% and 101%
-     - 0
-   * - 82.1, slice's own abstract
-     - 405.5 x 202.8
-     - 1,824 by pins
-     - 1,980
-     - 92% by pins
-     - 0
+     - Placement
+     - Worst cut, x (um)
+     - Wires on usable tracks
+     - Use
+   * - 71.82
+     - 385.02 x 192.51
+     - write-data bus register held
+     - 197, channel of slices 1 and 2
+     - 2,647 on 2,493
+     - 106%
+   * - 71.82
+     - 385.02 x 192.51
+     - staging queues 0 and 1 held with it
+     - 237
+     - 1,627 on 1,626
+     - 100.1%
+   * - 71.82
+     - 385.02 x 192.51
+     - the same, region moved by 5 to 10 um
+     - 237 to 239
+     - 1,678 to 1,919 on 1,626
+     - 103% to 118%
+   * - 71.82
+     - 385.02 x 192.51
+     - east line register held east of the macro
+     - 303
+     - 2,283 on 1,626
+     - 140%
+   * - 74.25
+     - 389.88 x 194.94
+     - write-data bus register held
+     - 285
+     - 1,682 on 1,711
+     - 98%
+   * - 74.25
+     - 389.88 x 194.94
+     - staging queues 0 and 1 held with it (built)
+     - 241
+     - 1,680 on 1,711
+     - 98%
+   * - 76.14
+     - 393.66 x 196.83
+     - write-data bus register held
+     - 267
+     - 1,717 on 1,771
+     - 97%
+   * - 80.19
+     - 401.76 x 200.88
+     - write-data bus register held
+     - 271
+     - 1,710 on 1,914
+     - 89%
 
-We set the least strip height to 82 um, where the count passes by pins. The top's placed cells then fill 21.7% of
-the strip less its macros, so the strip's height is set by wires and not by cells. The guides, which also count detours and
-layer changes at the cut, stand at 101%. The global route has no overflow at any of the three heights, and its
-tightest cells, at the west edge of a read-data buffer macro, reach 119% to 121% of what detailed routing can fill.
+At 74.25 um, T(h) gives 1,709 usable tracks and the count finds 1,711. At 71.8 um the best placement misses by one
+wire, so we set the least strip height to 74.0 um, which rounds to the 74.25 um strip. That is 2.4 um more than the
+slices alone would give. Before the merge, three response buses crossed the cut, and the strip needed 82.1 um
+(1,824 wires on 1,980 tracks). The global route of the 74.25 um strip has no overflow at placement. The hold repair
+on global routes leaves 108, which the full global route that follows clears. The top's standard cells fill 25.4%
+of the core less the slices and register files in the final layout, so the strip's height is set by wires and not
+by cells.
 
-The write-data bus register that slices 0 and 1 share is held in a region 40 to 10 um west of the read-data buffer.
-This took only 36 wires off the cut, because the three response buses dominate it. Merging slice 3 and the
-read-data buffer near the buffer's east end, and slice 2 next, each through a registered stage, would carry the
-responses across the cut as one bus, as Eider-HA architecture intends. That would take about 512 wires off the cut
-and let the strip return to 71.8 um, but it is a change of the RTL.
+The write-data bus register that slices 0 and 1 share is held in a region 40 to 10 um west of the read-data buffer,
+together with the two slices' staging queues and the logic that feeds only them. Left out of it, the queues stood
+across the channel between slices 1 and 2, and their local nets made that channel the worst cut. The east line
+register needs no region, because the placer puts it beside the read-data buffer. Held east of the west buffer
+macro together with the queues of slices 2 and 3, it made every cut worse (119% to 137% at 74.25 to 80.19 um),
+since the queues' read muxes and the logic between them stayed on both sides of the macro column and slice 2's
+response pins lie under that macro.
 
 Placement in the strip
 ----------------------
@@ -911,7 +995,7 @@ proportion to its pin count. The read-data buffer stands under the ``mcrd_`` pin
 the ``mcwd_`` pins, each macro upright against the north edge of the core, spread evenly over the group's span, with
 its pins facing west into a routing channel of about 12 um. Every register file has a 1 um placement keep-out. The
 request crossing is placed freely and settles under the ``mcreq_`` pins, just west of the read-data buffer, so its
-outputs stay off the buffer's cut.
+outputs stay off the buffer's cut. The east line register of the response mux settles beside the read-data buffer.
 
 Pins
 ----
@@ -965,8 +1049,15 @@ The slice routes on M1 to M6. Its grid has rails on M1 and M2 and straps on M5 a
 straps are its supply pins. The top routes signals on M1 to M7. Its grid has rails on M1 and M2 and straps on M5 and M6
 at a 10.8 um pitch where it has rows, twice the slice's pitch because the strip's buses need the M6 tracks. Straps on
 M7, M8 and M9 at a 21.6 um pitch cover the whole die, the M7 straps join the slices' M6 straps from above, and the M9
-straps are the block's supply pins. The
-register files' supply pins are M4 bars across the macro, joined by the M5 straps that pass over them.
+straps are the block's supply pins. The register files' supply pins are M4 bars across the macro, joined by the M5
+straps that pass over them.
+
+In the slice, the 5.4 um grid crosses each register file only once or twice per rail, and the current of each M4
+bar runs along the bar to a single via. Each of the slice's register files therefore has M5 straps of its own over
+its middle, 1.5 um clear of its pin edge, seven pairs at 0.864 um over the tracker table and five at 1.08 um over the
+bucket table, joined to the M4 bars and to the M6 straps. The two tables abut, so neither keeps a halo towards the
+other. With these grids the slice's sign-off gives a static drop of 0.38% on VDD and 0.35% on VSS, where the 5.4 um
+grid alone gave 1.00% and 0.91% at the tracker table.
 
 The static IR drop allowed per rail is shared out between the levels, because their drops add. The top takes 2.5% and
 the slice 0.5%. For the analysis, the macros draw 4 mW per ``fakeram7_64x256``, 2.5 mW per ``fakeregfile_128x64`` and
@@ -1009,6 +1100,80 @@ at a time. The slice is closed with 6 ps more hold margin than the top, because 
 up to 6 ps worse in flat timing.
 
 
+Verification
+============
+
+The top-level testbench drives ``eider_ha`` at its pins only. A reference model on every pin checks each transfer
+against Eider-HA interface in every run, and each run ends with a read of the configuration registers once the
+block is idle. The testbench has twelve runs, run i with seed i, at the specified clocks. The first eleven also passed at
+0.7 ns against 2.5 ns and at 1.111 ns against 3.0 ns (``core_clk`` against ``mc_clk``), which the clock rule of
+Eider-HA interface, section Ports, allows.
+
+.. list-table:: Runs of the testbench
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - Findings of Eider-HA design review
+   * - ``workload``
+     - 1,100 reads of distinct lines over all slices at the subchannel's full rate, then a burst of 200 reads,
+       request i to slice i modulo 4. Prints ``mc_cycles_per_read`` and ``core_cycles_per_request``
+     - R3, R11
+   * - ``latency``
+     - 40 reads one at a time into an idle block at varying ``mc_clk`` phase. Prints ``spec_read_core_cycles``
+     - P5
+   * - ``chains``
+     - Counterexamples 2, 6 and 7 as case files, completions released at every offset from -8 to +8 cycles around
+       the next request of the bucket, and chains of unique reads of one line under long ``rsp_`` stalls
+     - R1, P2
+   * - ``out_of_order``
+     - 900 requests on 300 lines, answers out of order after 2 to 150 ``mc_clk`` cycles, one line in eight answered
+       ``ERROR``, backpressure on every channel
+     - R2
+   * - ``full_slice``
+     - Slice 0 filled with its snoop responses held, slice 1 kept full while its entries free, back-to-back
+       ``wb_`` lines into every slice in turn until ``wb_ready`` falls, conflicts in slice 2
+     - R4
+   * - ``forward``
+     - Counterexamples 3 and 5 as case files, writeback then read of a line under long ``rsp_`` stalls, reads
+       behind a dirty read, ``READ`` requests behind the ``WRITE`` of their line with ``mcwd_ready`` low
+     - R5, P3
+   * - ``snoop_orders``
+     - Counterexample 1, every order of snoop response, dirty line and answer for normal and ``ERROR`` lines,
+       forwarded reads, writebacks overtaken by a snoop
+     - R11, P1
+   * - ``core_reset``
+     - Counterexample 4, and three core-domain resets with ``WRITE`` lines owed and ``READ`` requests unanswered
+     - R6, R12, P4
+   * - ``mc_reset``
+     - Three memory-controller resets under traffic, ``LOST_WRITES`` read exactly at the end
+     - R6, R12
+   * - ``config``
+     - Every register and reserved opcode, then 700 requests of which one in four is a configuration request or
+       reserved opcode
+     - R10
+   * - ``random``
+     - 2,500 requests on 40 lines with writebacks, dirty and ``STALE`` lines, ``ERROR`` answers and stalls on
+       every channel
+     - all of the above
+   * - ``entries``
+     - Every tracker entry of slices 0 and 1 as forwarding source and as successor, with a new line offered to an
+       entry freed too early and half the ``wb_`` lines paused between their beats, each tag of slice 0 as the
+       only free one, and every slice filled with 64 held writebacks
+     - R4, R5
+
+The ``entries`` run reaches each of the 64 entries and 16 tags of a slice by name, which random traffic does not.
+With it, the testbench catches 26 of 30 mutants of the slice, against 21 before.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 8b59195, and the slice's RTL has not changed since commit 37af042. From the freeze on,
+an RTL change needs a reason from a report, a review finding or a failing test, and its commit message gives that
+reason. Continuous integration adds the coverage check from the freeze on.
+
+
 Revision B0
 ===========
 
@@ -1043,7 +1208,9 @@ The project refines Eider-HA architecture in these points:
   therefore not separate a write from its data.
 - **Fields carried for the speculative read.** The uncontended new head goes to the egress flops without a tracker
   read, which keeps the path at seven edges.
-- **Central response mux and write-data intake.** The architecture moves 256-bit data on at most three buses across
-  any cut. The RTL instead runs each slice's response and write-data bus to a central mux and intake. The strip pays
-  for it with 10 um of height, as `Strip height`_ shows, and the die grows from 385.0 x 192.5 um to
-  405.5 x 202.8 um.
+- **Response merge east of the read-data buffer.** The architecture merges slice and read-buffer data toward the
+  response mux under the ``rsp_`` pins. The RTL merges the line beats of slices 2 and 3 with the read-data buffer's
+  data in a register beside the buffer, and the mux under the ``rsp_`` pins joins that one bus with the beats of
+  slices 0 and 1, so the worst cut carries one response bus instead of three. The write-data beats of slices 0 and 1
+  share one bus register on their way to the central intake. The strip still needs 2.4 um more than the row of
+  slices gives, as `Strip height`_ shows, and the die grows from 385.0 x 192.5 um to 389.88 x 194.94 um.
