@@ -781,11 +781,11 @@ first stage of a synchronizer, and hold at most 1,000 flops.
      - 33
 
 A domain needs at least ``ceil(1.08 * F / 1000)`` chains, where F is its flop count in A0's netlist and 1.08 leaves
-room for B0. At the first synthesis the slice has about 4,400 flops and needs five chains, the top's core domain has 11,017
-and needs twelve, and its memory-controller domain has 896 and needs one. The top's core domain is given 13. Every
-count stays the same in B0. Chains are stitched by location after a first global placement. The slice's chains
-hold 876 or 877 flops, the top's core chains 847 or 848 and its ``mc_clk`` chain 894, and a synchronizer's first stage is always followed on its chain
-by its second.
+room for B0. At the first synthesis the slice has about 4,400 flops and needs five chains, the top's core domain has
+11,017 and needs twelve, and its memory-controller domain has 896 and needs one. The top's core domain is given 13.
+Every count stays the same in B0. Chains are stitched by location after a first global placement. In the routed
+netlists the slice's chains hold 880 or 881 flops, the top's core chains 868 or 869 and its ``mc_clk`` chain 894,
+and a synchronizer's first stage is always followed on its chain by its second.
 
 
 Floorplan
@@ -975,7 +975,7 @@ At 74.25 um, T(h) gives 1,709 usable tracks and the count finds 1,711. At 71.8 u
 wire, so we set the least strip height to 74.0 um, which rounds to the 74.25 um strip. That is 2.4 um more than the
 slices alone would give. Before the merge, three response buses crossed the cut, and the strip needed 82.1 um
 (1,824 wires on 1,980 tracks). The global route of the 74.25 um strip has no overflow at placement. The hold repair
-on global routes leaves 108, which the full global route that follows clears. The top's standard cells fill 25.4%
+on global routes leaves 108 overflowing cells, which the full global route that follows clears. The top's standard cells fill 25.4%
 of the core less the slices and register files in the final layout, so the strip's height is set by wires and not
 by cells.
 
