@@ -52,8 +52,14 @@ testbench's: the same 21 of 30 are caught as before.
 The worst IR drop moved from the tracker to a clock leaf buffer just east of the bucket table's
 halo, where the core's straps stop at the table's grid. It stays 0.12% under the limit.
 
+Once the testbench had its entries run, the mutants check alone
+(``signoff run signoff/ha_slice.toml --only mutants``) passed on the same RTL: 26 of 30 over all
+modules (86.7%, at least 85) and 19 of 20 in control logic (95%, at least 70).
+
 Not checked
 ===========
 
 The slice's views used by the top in this state were timed without wires (see the flat timing
-record). They were written again after this run, from the same routed database.
+record). They were written again after this run, from the same routed database. No whole run has
+been made with both the new testbench and the renewed record, so the slice has not yet been seen to
+give SIGNOFF PASS.
