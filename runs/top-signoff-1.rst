@@ -60,7 +60,8 @@ abstract without them.
 A layout against the current views and RTL (build/eider_ha-next, synthesized at 02:00) had, in the flow,
 setup +23.0 ps (core_clk, SS), hold +1.9 ps and +3.5 ps (FF) and four router violations. Judged with
 ``--only timing -D final=build/eider_ha-next/final``, its slack passed 42 of 42 (setup +33.2 ps at SS, hold
-+2.7 ps at FF), as did electrical, parasitics and corners. The drc of the whole run had finished 15 of its
-windows by 02:40, with markers of rules beyond the stock ones (a rule with a blank name 1,639, GCUT.AUX.1 32,
-M4.W.5 30, M2.A.1 6, M5.W.5 6, V1.M2.EN.2 4, M7.W.5 2), not diagnosed. drc, routing, levels, mutants and gatesim of the whole run were still running
-when this was written; their lines are in build/signoff/eider_ha/report.json.
++2.7 ps at FF), as did electrical, parasitics and corners. The drc of the whole run had finished 38 of its
+windows by 03:04 without a verdict, with markers of rules beyond the stock ones (a rule with a blank name 4,180,
+GCUT.AUX.1 72, M4.W.5 58, M4.S.2 20, M5.W.5 14, V1.M2.EN.2 9, M2.A.1 6, and four more), not diagnosed. The whole
+run's routing then failed as the earlier run's did, on the same 40 markers. drc, levels, mutants and gatesim of the whole run were still running when this was
+written; their lines will be in build/signoff/eider_ha/report.json.
