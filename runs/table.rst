@@ -1,0 +1,372 @@
+=============
+Table of runs
+=============
+
+One row for each run that decided something, failed ones too. Runs with a record of their own have it in this
+folder under the run's name (a numbered run shares the record of its series). Slack figures come from the stage
+named in the cell; sign-off figures are marked as such. Figures that rest on the typical-only SRAM views or on the
+slice's abstract are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Core area (um2)
+     - Commit
+   * - tracker-size (first synthesis at 48 and 64 entries)
+     - ha_slice
+     - synthesis: 16,336 cells at 48 entries, 19,243 at 64; 64 kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - f05cc2d
+   * - slice-signoff-0 (whole sign-off read at the start, report lost when the build folder was emptied by a later run)
+     - ha_slice
+     - sign-off whole: FAIL on bench, gatesim, coverage, mutants, power, ir (workload failed during the bench/RTL edit); record error (no row in runs/signoff.csv); rest PASS incl. drc, lvs, slack
+     - +61.9 (sign-off, func SS)
+     - 0
+     - +8.3 (sign-off, func FF)
+     - 0
+     - 0 (router 0, drc 0)
+     - 9,743.6
+     - f05cc2d (flow)
+   * - slice-bench-1 (``--only bench``)
+     - ha_slice
+     - bench on RTL: PASS, mc_cycles_per_read 2, core_cycles_per_request 1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - f05cc2d + working-tree bench
+   * - slice-ir-0 (``--only power,ir``, 5.4 um grid)
+     - ha_slice
+     - power PASS 32.017 mW; ir FAIL VDD 0.99986% (7.00 mV), VSS 0.91314% (6.39 mV) at u_tracker.u_macro
+     - +47.8 (flow final)
+     - 0
+     - +9.0 (flow final)
+     - 0
+     - 0
+     - 9,743.6
+     - f05cc2d
+   * - slice-ir-route-1 (register-file grids, scratch build)
+     - ha_slice
+     - detailed route: FAIL, 302 router violations on M4 at the bucket table's pin edge (x 33.95 um)
+     - -
+     - -
+     - -
+     - 0
+     - 302
+     - 9,743.6
+     - scratch, before 102bdde
+   * - slice-ir-1 (``--only power,ir``, register-file grids + V4 blockage, scratch build)
+     - ha_slice
+     - final; power PASS 32.076 mW; ir PASS VDD 0.30443% (2.13 mV), VSS 0.28971% (2.03 mV)
+     - +31.1 (flow final)
+     - 0
+     - +10.4 (flow final)
+     - 0
+     - 0
+     - 9,743.6
+     - 102bdde (same grid)
+   * - slice-eco-1 (ECO round trial on slice-ir-1's layout)
+     - ha_slice
+     - ECO route + final: 179 buffers added, 18 resized, 386 nets rerouted
+     - +31.1 (flow final)
+     - 0
+     - +13.4 (flow final)
+     - 0
+     - 0
+     - 9,743.6
+     - c577a8c
+   * - slice-signoff-2 (whole, ``--record``, register-file grids)
+     - ha_slice
+     - sign-off whole: 25 PASS (incl. slack, routing, drc, lvs, ir 0.30/0.29%, gatesim, bench, coverage); FAIL mutants 21/30 (70%, at least 85), rtl (RTL edited during the run: u_slots.owner_dirty[*] without partner)
+     - +80.4 (sign-off, func SS)
+     - 0
+     - +10.1 (sign-off)
+     - 0 (65 tracks over the adjusted capacity on 63 edges)
+     - 0 (router 0, drc 0)
+     - 9,743.6
+     - fc1b8eb (RTL), c577a8c (flow)
+   * - top-cut-count-1 (strip 71.82 um, east register region)
+     - eider_ha
+     - placement; cut count FAIL 2,283 wires on 1,626 tracks (140%)
+     - +66.5 (place, core)
+     - 0
+     - -
+     - 0 (place)
+     - -
+     - 74,120 (die 385.02 x 192.51 less 0.54 margin)
+     - 03f039a + working tree
+   * - top-cut-count-2 (strip sweep 71.82 to 80.19 um, scratch builds)
+     - eider_ha
+     - placement; 71.82 FAIL at best 1,627 on 1,626 (100.1%), 74.25 pass 97-98%
+     - +57 to +106 (place, core)
+     - 0
+     - -
+     - -
+     - -
+     - 75,373 at 74.25 um
+     - 03f039a + working tree
+   * - top-route-1 (electrical repair on global routes)
+     - eider_ha
+     - detailed route stopped: 263,098 violations after 2 rounds; overflow 29,422 after the repair
+     - +37.4 (global route, core) / +116.6 (mc)
+     - 0
+     - +10.1
+     - 29,422
+     - 263,098 (router, stopped)
+     - 75,373
+     - 70a1afc + working tree
+   * - top-route-2 (timing repair only)
+     - eider_ha
+     - detailed route FAIL: 2,604 router violations
+     - +24.7 (global route, core) / +182.0 (mc)
+     - 0
+     - +7.2
+     - 0
+     - 2,604 (router)
+     - 75,373
+     - 70a1afc + working tree
+   * - top-route-3a (slice obstruction 1 um open, pin band)
+     - eider_ha
+     - detailed route FAIL: 1,328 router violations at the register files' pin edges
+     - +35.0 (global route, core)
+     - 0
+     - +9.6
+     - 0
+     - 1,328 (router)
+     - 75,373
+     - 70a1afc + working tree
+   * - top-route-3b (V4 blocked at register files, 0.3 um open)
+     - eider_ha
+     - detailed route: 4 router violations (stage then stopped on any)
+     - -
+     - -
+     - -
+     - 0
+     - 4 (router)
+     - 75,373
+     - 70a1afc + working tree
+   * - top-route-3c (flat layers closed to slice edges)
+     - eider_ha
+     - detailed route FAIL: 46 router violations
+     - -
+     - -
+     - -
+     - 0
+     - 46 (router)
+     - 75,373
+     - 70a1afc + working tree
+   * - top-route-3d (as 3b, up to 20 left to the ECO)
+     - eider_ha
+     - route saved, 4 router violations; extracted: slow setup +60.0 core / +135.7 mc, fast hold +7.8 / +8.8
+     - +60.0
+     - 0
+     - +7.8
+     - 0
+     - 4 (router)
+     - 75,373
+     - b5171ff
+   * - top-eco-1 (ECO trial with crosstalk cures, scratch copy of 3b)
+     - eider_ha
+     - ECO route FAIL: 4,041 + 3,534 buffers, 8,405 router violations after 17 min
+     - -
+     - -
+     - -
+     - -
+     - 8,405 (router)
+     - 75,373
+     - 83a9007 (trial before it)
+   * - top-final-1 (signoff --only timing,layout on 3d's final, stopped)
+     - eider_ha
+     - final + GDS; sign-off placement FAIL taps 101.36 um (75 cells beside the pin band), grid PASS
+     - +65.3 (flow final, slow)
+     - 0
+     - +6.9 (flow final, fast)
+     - 0
+     - 4 (router)
+     - 75,373
+     - 0c53b90
+   * - top-final-2 (band across the whole row, ECO to no margin)
+     - eider_ha
+     - route 5 router violations, ECO: 7 slews mended (14 cells, 7 nets), 4 left; final + GDS
+     - +29.3 (flow final, slow core) / +159.9 (mc)
+     - 0
+     - +8.2 (flow final, fast core) / +12.4 (mc)
+     - 0
+     - 4 (router)
+     - 75,373 (cells 8,090, 25.4% of core less macros)
+     - 6688cd6
+   * - slice-signoff-3 (whole, settled credit RTL)
+     - ha_slice
+     - sign-off whole: 26 PASS (rtl, slack, routing, drc, lvs, ir 0.38/0.35%, gatesim, bench, coverage); FAIL mutants 21/30 (70%), record (synth_cells 19,715 vs 18,833, renewed with ``--only size --record``)
+     - +90.2 (sign-off, func SS)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0 (router 0, drc 0)
+     - 9,743.6
+     - 37af042 (RTL), c577a8c (flow)
+   * - top-checks-1 (own checks on the first routed top)
+     - eider_ha + ha_slice
+     - final: scan shift 34/34 chains PASS, SLVT 0% PASS, top floorplan PASS (channels 6.34 um, A0 49.2%, B0 53.1%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - die 389.88 x 194.94
+     - top's first final (working tree), 71c6c83
+   * - flat-timing-1 (flat, top + 4 slice copies, func/shift, SS/FF)
+     - eider_ha + ha_slice
+     - final: FAIL; slices' registers 71-94 ps after the top's; slice views had no wire parasitics (insertion 152.9 -> 231.3 ps after the fix d536721)
+     - -39.5 (func SS, 15 endpoints at u_request_input credits)
+     - -224.7
+     - -14.5 (SS), -9.7 (FF) (req_ready, rsp_data)
+     - -
+     - -
+     - -
+     - d536721 (fix; top not rebuilt)
+   * - slice-eco-2 (``make slice-eco`` on a copy of slice-signoff-3's slice, its sign-off parasitics)
+     - ha_slice
+     - ECO + final + views: 194 buffers added, 12 resized, 405 nets rerouted
+     - +89.7 before (sign-off SPEF) / +79.6 after (flow final)
+     - 0
+     - +10.1 before / +13.9 after
+     - 0
+     - 0
+     - 9,743.6
+     - c577a8c
+   * - ir-sum-1 (slice-signoff-3 + the top's first whole sign-off, IR step only, read from its log)
+     - eider_ha + ha_slice
+     - IR sum FAIL: VDD 0.380 + 15.92 = 16.30%, VSS 0.353 + 16.28 = 16.63% (limit 3%); top worst at u_write_data_buffer.g_macro[3] (383.04, 180.29)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ir-sum record
+   * - top-signoff-tl-2 (``--only timing,layout`` on top-final-2, slice views before 01:45)
+     - eider_ha
+     - sign-off timing and layout: FAIL routing (40 Lef58EolKeepOut/M5 at slice south pins), ir (VDD 15.924%, VSS 16.284%); 12 passed incl. slack, clocks, electrical, placement, grid, power 191.87 mW
+     - +36.7 (sign-off, func SS)
+     - 0
+     - +7.9 (sign-off, func FF)
+     - 0
+     - 40 (sign-off routing)
+     - 75,373
+     - 6688cd6
+   * - top-ir-1 (``--only power,ir`` on build/eider_ha-next: register files with own M5 straps)
+     - eider_ha
+     - final (scratch); ir FAIL VDD 18.344%, VSS 19.412% (worse; change taken back)
+     - +23.0 (flow final, slow core)
+     - 0
+     - +1.9 (flow final, fast core)
+     - 0
+     - 4 (router)
+     - 75,373
+     - 0b1622f (grid change not committed)
+   * - top-signoff-1 (whole, -j 4, started 01:51)
+     - eider_ha
+     - FAIL so far: routing (40 Lef58EolKeepOut/M5), rtl (373 registers, 8 slice inputs; RTL changed after synthesis), slack (hold -45.6 ps SS, scan_in[11] to u_slice2/scan_in[1], slice views rewritten 01:45), ir (15.924% / 16.284%); PASS lock, size, design, structure, crossings, placement, equiv, grid, lvs, power, electrical, parasitics, corners, bench, macros, coverage, clocks, sdc, constrained, exceptions; drc 38 windows done, not reported at 03:04
+     - see top-signoff-tl-2
+     - 0
+     - -45.6 (sign-off, func SS) / -27.3 (FF)
+     - 0
+     - 40 (routing, tl run)
+     - 75,373
+     - 6688cd6
+   * - flat-timing-2 + top checks on build/eider_ha-next (top rebuilt on the new slice views, insertion 231.3 ps)
+     - eider_ha + ha_slice
+     - final: flat PASS both modes/corners; scan 34/34 PASS; SLVT 0% PASS; top floorplan PASS
+     - +28.2 (func SS)
+     - 0
+     - +10.0 (SS), +2.3 (FF, scan_in[21] -> u_snoop_response_steer)
+     - -
+     - -
+     - die 389.88 x 194.94
+     - 6ba87ee
+   * - top-signoff-next-t (``--only timing -D final=build/eider_ha-next/final``, slice views of 01:45, RTL of 02:00)
+     - eider_ha
+     - sign-off timing: slack PASS 42 of 42, electrical, parasitics, corners PASS (clocks, sdc still running at 02:46)
+     - +33.2 (sign-off, func SS)
+     - 0
+     - +2.7 (sign-off, func FF)
+     - 0
+     - 4 (router, flow)
+     - 75,373
+     - 0b1622f
+   * - slice-mutants-1 (``--only mutants``, bench with the entries run ae925a7)
+     - ha_slice
+     - mutants PASS: all 26/30 (86.7%, at least 85), control 19/20 (95%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ae925a7 (bench), 37af042 (RTL)
+   * - top-eco-2 (layout from the frozen RTL 8b59195 and slice views of 01:45, build/eider_ha-frozen)
+     - eider_ha
+     - final + GDS; route 4 router violations; ECO mended hold (mc -4.4 ps, TNS -12.7) and 3 electrical with 399 hold buffers, 489 cells changed, 161 nets rerouted; not yet under sign-off
+     - +31.6 (flow final, slow core) / +136.4 (mc)
+     - 0
+     - +10.0 (flow final, fast core) / +8.8 (mc)
+     - 0
+     - 4 (router)
+     - 75,373
+     - a15decc
+   * - ci-1 (test command, clean clone)
+     - both
+     - 5 passed, 2 failed: slice mutants 17/30 (workload run only), top bench mc_reset
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eb01960
+   * - ci-2 (test command, clean clone)
+     - both
+     - 6 passed, 1 failed: slice mutants 21/30
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 82ba86a
+   * - ci-3 (test command, clean clone)
+     - both
+     - 7 passed, 0 failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0b1622f
+   * - ci-4 (test command with coverage, clean clone)
+     - both
+     - see runs/ci.rst
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 85e2074
