@@ -30,8 +30,8 @@ is as in CI. Times are on this machine, shared with other builds.
      - Nothing. Mutants slice 26 of 30 and 19 of 20, top 28 of 30 and 17 of 20.
    * - ci-4
      - 85e2074
-     - see below
-     - The coverage check joined the test command at the RTL freeze.
+     - 7 passed, 0 failed, 24 minutes
+     - Nothing. The coverage check joined the test command at the RTL freeze and passed at both levels.
 
 Figures of the bench, the same in ci-3 and ci-4::
 

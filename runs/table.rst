@@ -362,7 +362,7 @@ slice's abstract are estimates.
      - 0b1622f
    * - ci-4 (test command with coverage, clean clone)
      - both
-     - see runs/ci.rst
+     - 7 passed, 0 failed
      - -
      - -
      - -
@@ -370,3 +370,13 @@ slice's abstract are estimates.
      - -
      - -
      - 85e2074
+   * - top-signoff-frozen-t (``--only timing -D final=build/eider_ha-frozen/final``, layout of top-eco-2)
+     - eider_ha
+     - sign-off timing: 42 slack items, electrical, parasitics, corners PASS; the run failed only on the pending row for slack, since removed
+     - +34.8 (sign-off, func SS)
+     - 0
+     - +10.1 (sign-off, func FF)
+     - 0
+     - 4 (router, flow)
+     - 75,373
+     - a15decc

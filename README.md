@@ -32,10 +32,10 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - Static IR drop of the top: 15.9% (VDD) and 16.3% (VSS) against 2.5%, at the write-data buffer's register files.
-- The top's whole sign-off was run on a layout older than the RTL freeze and the slice's current views: rtl and hold
-  slack fail there. A top rebuilt against the current slice views (RTL of 02:00, before the freeze) passed the
-  sign-off slack check alone (run top-signoff-next-t). The layout from the frozen RTL (run top-eco-2, flow figures
-  +31.6 ps setup and +10.0 ps hold) has not been judged by the sign-off command.
+- The top's only whole sign-off run was made on a layout older than the RTL freeze and the slice's current views,
+  where rtl and hold slack failed. On the layout from the frozen RTL (run top-eco-2) a timing run of the sign-off
+  command passed all 42 slack items (setup +34.8 ps at SS, hold +10.1 ps at FF) and the electrical, parasitics and
+  corners checks (run top-signoff-frozen-t); that layout has not had a whole run.
 - 40 routing markers at the slices' south pins from the slice's abstract, and DRC markers in the top's merged GDS
   that are not yet diagnosed.
 - `make signoff` has not been run end to end from a clean checkout.
@@ -50,8 +50,8 @@ at clock periods other than the specification's (0.7 ns core, 2.5 ns MC), which 
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core_clk 1111 ps at SS, setup | slice +90.2 ps (sign-off); top +36.7 ps (sign-off, layout before the freeze); flat across levels +28.2 ps | slice-signoff-3, top-signoff-1, flat-timing-2 |
-| hold at FF | slice +10.1 ps (sign-off); top +2.7 ps (sign-off slack, top rebuilt on current views), -45.6 ps in the whole run on the older layout (open) | slice-signoff-3, top-signoff-next-t, top-signoff-1 |
+| core_clk 1111 ps at SS, setup | slice +90.2 ps (sign-off); top +34.8 ps (sign-off slack, frozen-RTL layout); flat across levels +28.2 ps (top rebuilt on current slice views) | slice-signoff-3, top-signoff-frozen-t, flat-timing-2 |
+| hold at FF | slice +10.1 ps (sign-off); top +10.1 ps (sign-off slack, frozen-RTL layout); -45.6 ps in the first whole run on an older layout | slice-signoff-3, top-signoff-frozen-t, top-signoff-1 |
 | mc_clk 1250 ps at SS | top +159.9 ps (flow, final) | top-final-2 |
 | scan shift at 100 MHz | shift mode met at both corners (flat setup +512.7 ps, hold +2.3 ps) | flat-timing-2 |
 | uncertainty 35/40 ps setup, 8 ps hold; port budgets; 5% derates | the sign-off sdc check passed at both levels | slice-signoff-3, top-signoff-1 |
