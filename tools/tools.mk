@@ -11,6 +11,9 @@ synthesize = SYNTH_THREADS=$(FLOW_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS
 layout = laypnr -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
 
 # EQUIVALENCE
+# the job template and its filler, which the equivalence stage's stamp follows
+EQUIVALENCE_FILES := tools/eqcheck/job.yaml.in tools/eqcheck/setup.sh
+
 # $(call equivalence_setup,job folder,top,file list,netlist,synthesis stages,clocks,constants,removed outputs)
 equivalence_setup = SYNTH_LIBS="$(SYNTH_LIBS)" EQUIVALENCE_THREADS=$(FLOW_THREADS) \
 	EQUIVALENCE_BUDGET_S=$(EQUIVALENCE_BUDGET_S) $(ROOT)/tools/eqcheck/setup.sh \
