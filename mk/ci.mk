@@ -26,7 +26,7 @@ ci-lock-top:
 
 ci-place: slice-place
 
-ci-equivalence: slice-eqcheck
+ci-equivalence: slice-equivalence
 
 ci-early-slice: slice-early-def
 	signoff run signoff/ha_slice.toml --early $(BUILD)/ha_slice/3_place.def -j $(THREADS)

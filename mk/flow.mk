@@ -65,7 +65,7 @@ define slice_layout
 		echo "$(SLICE): $(strip $(1) $(3)) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check-floorplan slice-eqcheck slice-early-def slice-cts slice-route slice-final slice-abstract slice-eco
+.PHONY: slice-synth slice-floorplan slice-place slice-check-floorplan slice-equivalence slice-early-def slice-cts slice-route slice-final slice-abstract slice-eco
 
 # The routed database that the final stage and the views are made from: 5_route, or 5_eco once an
 # ECO round has been run on sign-off's findings.
@@ -173,18 +173,18 @@ slice-check-floorplan: $(SLICE_BUILD)/3_place.odb
 		status=$$?; sed -n '/^FLOORPLAN CHECK/,$$p' $(SLICE_LOGS)/check_floorplan.log; exit $$status
 
 # equivalence of the placed netlist with the RTL, in functional mode
-slice-eqcheck: $(SLICE_BUILD)/eqcheck/passed
+slice-equivalence: $(SLICE_BUILD)/equivalence/passed
 
-$(SLICE_BUILD)/eqcheck.stamp: $(SLICE_BUILD)/3_place.odb FORCE
-	$(call stamp,$@,$(SLICE_BUILD)/3_place.v $(SLICE_BUILD)/synth/$(SLICE).v $(SLICE_RTL) tools/eqcheck/job.yaml.in tools/eqcheck/setup.sh,$(SYNTH_LIBS) $(EQUIVALENCE_BUDGET_S))
+$(SLICE_BUILD)/equivalence.stamp: $(SLICE_BUILD)/3_place.odb FORCE
+	$(call stamp,$@,$(SLICE_BUILD)/3_place.v $(SLICE_BUILD)/synth/$(SLICE).v $(SLICE_RTL) $(EQUIVALENCE_FILES),$(SYNTH_LIBS) $(EQUIVALENCE_BUDGET_S))
 
-$(SLICE_BUILD)/eqcheck/passed: $(SLICE_BUILD)/eqcheck.stamp
+$(SLICE_BUILD)/equivalence/passed: $(SLICE_BUILD)/equivalence.stamp
 	@echo "$(SLICE): equivalence of the placed netlist"
 	@rm -f $@
-	@$(call equivalence_setup,$(SLICE_BUILD)/eqcheck,$(SLICE),$(SLICE_BUILD)/synth/files.f,$(SLICE_BUILD)/3_place.v,$(SLICE_BUILD)/synth/stages,core_clk,scan_en: 0,scan_out)
-	@start=$$(date +%s); $(call equivalence,$(SLICE_BUILD)/eqcheck) || { tail -n 5 $(SLICE_BUILD)/eqcheck/check.log; exit 1; }; \
+	@$(call equivalence_setup,$(SLICE_BUILD)/equivalence,$(SLICE),$(SLICE_BUILD)/synth/files.f,$(SLICE_BUILD)/3_place.v,$(SLICE_BUILD)/synth/stages,core_clk,scan_en: 0,scan_out)
+	@start=$$(date +%s); $(call equivalence,$(SLICE_BUILD)/equivalence) || { tail -n 5 $(SLICE_BUILD)/equivalence/check.log; exit 1; }; \
 		echo "$(SLICE): equivalence took $$(( $$(date +%s) - start )) s"
-	@tail -n 1 $(SLICE_BUILD)/eqcheck/check.log > $@
+	@tail -n 1 $(SLICE_BUILD)/equivalence/check.log > $@
 
 # placed design for the early sign-off run
 slice-early-def: $(SLICE_BUILD)/3_place.def
