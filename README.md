@@ -71,10 +71,12 @@ at clock periods other than the specification's (0.7 ns core, 2.5 ns MC), which 
 
 ## Documents
 
-- `doc/interface.rst`: ports, registers, channel protocols, transaction flows and the outcome wherever requests meet.
-- `doc/plan.rst`: the specification: units, pipelines, memories, clocking, resets, scan, floorplan and budgets.
-- `doc/design_review.rst`: the review findings with their fixes and the tests or runs that cover them.
-- `doc/integration.rst`: what chip integration needs: neighbours' resets, clocks, scan, power source model, views.
+The documents are in `doc/`:
+
+- Eider-HA interface: ports, registers, channel protocols, transaction flows and the outcome wherever requests meet.
+- Eider-HA plan: the specification, with units, pipelines, memories, clocking, resets, scan, floorplan and budgets.
+- Eider-HA design review: the review findings with their fixes and the tests or runs that cover them.
+- Eider-HA integration notes: neighbours' resets, clocks, scan, the power source model and the hand-off views.
 - `runs/`: the table of runs (`runs/table.rst`) and a record of each run that decided something.
 
 ## Building and testing
@@ -86,7 +88,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off command's lock, design, bench and mutant checks at both levels, the slice's flow through global
 placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), equivalence of the placed slice netlist with the RTL, the early sign-off of both levels and the
-floorplan and scan check of the placed slice. It prints `N passed, N failed` and takes about 30 minutes on 8 cores.
+floorplan and scan check of the placed slice. It prints `N passed, N failed` and took 24 minutes on 8 threads in run ci-4.
 
 Other targets:
 
