@@ -32,6 +32,10 @@ is as in CI. Times are on this machine, shared with other builds.
      - 85e2074
      - 7 passed, 0 failed, 24 minutes
      - Nothing. The coverage check joined the test command at the RTL freeze and passed at both levels.
+   * - ci-5
+     - be4227c
+     - 7 passed, 0 failed, 20 minutes
+     - Nothing. The equivalence stage had been renamed.
 
 Figures of the bench, the same in ci-3 and ci-4::
 

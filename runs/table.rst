@@ -380,3 +380,13 @@ slice's abstract are estimates.
      - 4 (router, flow)
      - 75,373
      - a15decc
+   * - ci-5 (test command with coverage, clean clone)
+     - both
+     - 7 passed, 0 failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - be4227c
