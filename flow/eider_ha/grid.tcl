@@ -15,7 +15,9 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# M9 is 4.8 um wide, so that the current from each feed point spreads before it reaches the M8 straps.
+# Each feed point sits on the inner edge of its strap: VSS at 4.54 + 21.6 k and VDD at 7.74 + 21.6 k um.
+add_pdn_stripe -grid top -layer M9 -width 4.8 -spacing 1.6 -pitch 21.6 -offset 2.4
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -30,8 +32,15 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells ha_slice
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # REGISTER FILES
-# Their supply pins are M4 bars across the macro, joined by the M5 straps that pass over them.
+# Their supply pins are M4 bars across the macro. M5 straps over each macro join the bars to the top's
+# M6 straps, and M7 straps over it join those to the M8 straps. Without the M7 straps the write-data
+# buffer's east macro, beyond the last M7 strap of the strip, drew its current over 10 um of M6.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -halo 1.0
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.9
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.48 -pitch 4.32 -offset 1.5
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid register_files -layers {M7 M8}
 
 pdngen
