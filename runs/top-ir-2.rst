@@ -1,6 +1,6 @@
-==============================================
+================================================
 Top IR 2: the strip's grid at the register files
-==============================================
+================================================
 
 The top's static drop missed the 2.5% limit by six times, worst at the east macro of the write-data buffer. We
 judged the layout from the frozen RTL (build/eider_ha-frozen, the same grid as top-final-2) with
