@@ -390,3 +390,13 @@ slice's abstract are estimates.
      - -
      - -
      - be4227c
+   * - top-ir-2 (``--only power,ir -D final=build/eider_ha-ir2b/final``: frozen RTL 8b59195, register-file grids with M5 and M7 straps, 4.8 um M9 straps)
+     - eider_ha
+     - sign-off ir FAIL: VDD 3.825% (26.8 mV, cell at 296.9, 192.5), VSS 6.1397% (43 mV, u_write_data_buffer.g_macro[3]); before on build/eider_ha-frozen 15.85% / 16.217%; power PASS 191.89 mW
+     - +38.1 (flow final, slow core) / +185.7 (mc)
+     - 0
+     - +7.4 (flow final, fast core) / +6.1 (mc)
+     - 0 (130 in the incremental update, none in the full global route)
+     - 4 (router, M5 spacing)
+     - 75,373
+     - 946a3b9

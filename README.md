@@ -31,7 +31,8 @@ Closed:
   the levels (on the top rebuilt against the slice's current views), SLVT share, and the top's floorplan targets.
 
 Open (each with its figure in `signoff/pending`):
-- Static IR drop of the top: 15.9% (VDD) and 16.3% (VSS) against 2.5%, at the write-data buffer's register files.
+- Static IR drop of the top: 3.8% (VDD) and 6.1% (VSS) against 2.5% with the register-file grids and wider M9 straps
+  (run top-ir-2; 15.9% and 16.3% before them, run top-ir-1), worst at the east write-data buffer register file.
 - The top's only whole sign-off run was made on a layout older than the RTL freeze and the slice's current views,
   where rtl and hold slack failed. On the layout from the frozen RTL (run top-eco-2) a timing run of the sign-off
   command passed all 42 slack items (setup +34.8 ps at SS, hold +10.1 ps at FF) and the electrical, parasitics and
@@ -62,7 +63,7 @@ at clock periods other than the specification's (0.7 ns core, 2.5 ns MC), which 
 | pins: wide groups north in the stop's order; clock, reset, scan south | pass at both levels | checks-1, top-checks-1 |
 | layers: slice M1-M6, top M1-M7, M8 and M9 power | pass (sign-off routing layers) | slice-signoff-3, top-signoff-1 |
 | SLVT at most 25% of cells | 0% at both levels | flat-timing-2 |
-| static IR drop at most 3% per rail (top 2.5%, slice 0.5%) | slice 0.38% / 0.35%; top 15.9% / 16.3% (open) | slice-signoff-3, top-ir-1 |
+| static IR drop at most 3% per rail (top 2.5%, slice 0.5%) | slice 0.38% / 0.35%; top 3.8% / 6.1% (open) | slice-signoff-3, top-ir-2 |
 | one 64-byte read per two MC cycles | mc_cycles_per_read 2.000 (goal at most 2.0) | bench workload, ci-4 |
 | one request per core cycle | core_cycles_per_request 1.000 (goal at most 1.0) | bench workload, ci-4 |
 | speculative read at the MC crossing within 7 core cycles | spec_read_core_cycles 7 | bench latency, ci-4 |
