@@ -33,4 +33,49 @@ if {$corner eq "slow"} {
     puts $channel [format %.1f [mean_clock_arrival core_clk]]
     close $channel
     write_abstract_lef $view_dir/$design.lef
+
+    # The abstract repeats each pin's own wire as an obstruction. At the top, the router then sees a
+    # foreign shape on every wire that lands on such a pin and marks an end-of-line keep-out. So an
+    # obstruction that lies within a pin shape of its layer is dropped.
+    set channel [open $view_dir/$design.lef]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set pin_shapes {}
+    set section ""
+    foreach line $lines {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            PIN { set section pin }
+            OBS { set section obstruction }
+            LAYER { set layer [lindex $words 1] }
+            RECT {
+                if {$section eq "pin"} { dict lappend pin_shapes $layer [lrange $words 1 4] }
+            }
+        }
+    }
+    set kept {}
+    set dropped 0
+    set section ""
+    foreach line $lines {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            PIN { set section pin }
+            OBS { set section obstruction }
+            LAYER { set layer [lindex $words 1] }
+        }
+        if {$section eq "obstruction" && [lindex $words 0] eq "RECT" && [dict exists $pin_shapes $layer]} {
+            lassign [lrange $words 1 4] x0 y0 x1 y1
+            set inside 0
+            foreach shape [dict get $pin_shapes $layer] {
+                lassign $shape px0 py0 px1 py1
+                if {$x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} { set inside 1; break }
+            }
+            if {$inside} { incr dropped; continue }
+        }
+        lappend kept $line
+    }
+    set channel [open $view_dir/$design.lef w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+    puts "abstract: $dropped obstructions within pin shapes dropped"
 }
