@@ -1047,10 +1047,13 @@ Layers and power
 
 The slice routes on M1 to M6. Its grid has rails on M1 and M2 and straps on M5 and M6 at a 5.4 um pitch, and its M6
 straps are its supply pins. The top routes signals on M1 to M7. Its grid has rails on M1 and M2 and straps on M5 and M6
-at a 10.8 um pitch where it has rows, twice the slice's pitch because the strip's buses need the M6 tracks. Straps on
-M7, M8 and M9 at a 21.6 um pitch cover the whole die, the M7 straps join the slices' M6 straps from above, and the M9
-straps are the block's supply pins. The register files' supply pins are M4 bars across the macro, joined by the M5
-straps that pass over them.
+at a 10.8 um pitch where it has rows, twice the slice's pitch because the strip's buses need the M6 tracks. The last
+M6 pair lies 3 um below the core's north edge, so that the port buffers and clock buffers between the register files
+are near a strap. Straps on M7, M8 and M9 cover the whole die. The M7 straps, 10.8 um apart, join the slices' M6
+straps from above. M8 carries no signals, so its straps are 2 um wide (the layer's maximum) at a 7.2 um pitch. The M9
+straps are 4.8 um wide at a 21.6 um pitch and are the block's supply pins. The register files' supply pins are M4
+bars across the macro. Each register file has a grid of its own, with M5 straps at 1.08 um joined to the bars and to
+the top's M6 straps, and M7 straps at 4.32 um joined to the M6 straps below and the M8 straps above.
 
 In the slice, the 5.4 um grid crosses each register file only once or twice per rail, and the current of each M4
 bar runs along the bar to a single via. Each of the slice's register files therefore has M5 straps of its own over
@@ -1062,7 +1065,9 @@ grid alone gave 1.00% and 0.91% at the tracker table.
 The static IR drop allowed per rail is shared out between the levels, because their drops add. The top takes 2.5% and
 the slice 0.5%. For the analysis, the macros draw 4 mW per ``fakeram7_64x256``, 2.5 mW per ``fakeregfile_128x64`` and
 1.5 mW per ``fakeregfile_64x64``, and the supply enters through points on the top's M9 straps, as Eider-HA integration
-notes describe.
+notes describe. Note that the sign-off configuration adds these estimates to the power that each macro's Liberty view
+gives under the workload (2.6 mW for a ``fakeram7_64x256`` and 4.7 to 5.0 mW for a register file), so the analysis
+takes about 6 to 7.5 mW per macro, more than the estimates.
 
 
 Timing budgets

@@ -12,9 +12,15 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 # M6 straps are twice the stock pitch apart, because the strip's east-west buses need the M6 tracks.
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# The offset puts the last pair 3 um below the core's north edge, where the port buffers and the
+# register files' clock buffers sit between the macros; with the last pair 9.5 um down they drew
+# their current over a single M5 strap.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 6.513
+# Each slice takes its current from its M6 straps into the M7 straps above, so these are 10.8 um
+# apart. Signals take about 6% of the M7 tracks.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+# M8 carries no signals, so its straps are as wide as the layer allows and close together.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 2.0
 # M9 is 4.8 um wide, so that the current from each feed point spreads before it reaches the M8 straps.
 # Each feed point sits on the inner edge of its strap: VSS at 4.54 + 21.6 k and VDD at 7.74 + 21.6 k um.
 add_pdn_stripe -grid top -layer M9 -width 4.8 -spacing 1.6 -pitch 21.6 -offset 2.4
