@@ -116,6 +116,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports
+# Setup repair would otherwise move logic onto a port's net ahead of its buffer, as it did with the
+# slice-select fold on req_addr. So each port net keeps its buffer as the only load or driver.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set_dont_touch [get_nets [get_full_name $port]]
+}
 repair_design
 detailed_placement
 
