@@ -400,3 +400,33 @@ slice's abstract are estimates.
      - 4 (router, M5 spacing)
      - 75,373
      - 946a3b9
+   * - top-ir-3 trials (sign-off's solve scripts of top-ir-2 on regridded copies of build/eider_ha-ir2b)
+     - eider_ha
+     - VDD/VSS drop 3.00/5.59% (M6 offset), 3.05/2.34% (M8 at 10.8 um), 2.44/2.14% (M6 offset, M8 at 7.2 um), 1.30/1.47% (and M7 at 10.8 um)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 75,373
+     - 62616bf + trial grids
+   * - top-lt-3 (``--only layout,timing``, top rebuilt with the new grid and the slice abstract without pin obstructions)
+     - eider_ha
+     - sign-off: ir 1.30%/1.47% and routing pass (failed only on their pending rows), slack 42 of 42, electrical FAIL port_buffers (6 req_addr ports)
+     - +51.5 (flow route, slow core) / +195.6 (mc)
+     - 0
+     - +2.3 (flow route, fast core); +7.1 after the ECO
+     - 0
+     - 4 (router, M5 spacing)
+     - 75,373
+     - cc94f09 + grid of b45772c
+   * - clean-1 (``make signoff`` in a clean clone, stopped in the top's sign-off to restart at the fixed commit)
+     - ha_slice
+     - slice to GDS in 2 min, whole sign-off SIGNOFF PASS (27 passed) in 35 min
+     - +90.2 (sign-off, func SS)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0 (drc 0)
+     - 9,743.6
+     - 62616bf
