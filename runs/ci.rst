@@ -36,6 +36,11 @@ is as in CI. Times are on this machine, shared with other builds.
      - be4227c
      - 7 passed, 0 failed, 20 minutes
      - Nothing. The equivalence stage had been renamed.
+   * - ci-6
+     - 533e03d
+     - 7 passed, 0 failed, 24 minutes
+     - Nothing. The top's grid, port buffering and the slice abstract had changed, with a whole sign-off running beside
+       it.
 
 Figures of the bench, the same in ci-3 and ci-4::
 
