@@ -116,8 +116,9 @@ Power
 
 The block has one supply, VDD and VSS, and no power domains. The top carries its power on straps on M7, M8 and M9
 over the whole die, and its M7 straps join the slices' grids. The SoC feeds the block through points on the M9
-straps, and the block's IR-drop analysis models the SoC as ideal sources at those points, one on every M9 strap each
-43.2 um along it (90 a rail on the 389.88 x 194.94 um die). The 3% static drop allowed per rail is the block's own,
+straps, and the block's IR-drop analysis models the SoC as ideal sources at those points, 21.6 um apart across the die
+and 43.2 um apart along the straps (90 a rail on the 389.88 x 194.94 um die). The M9 straps of each rail are 10.8 um
+apart, so the points lie on every second strap. The 3% static drop allowed per rail is the block's own,
 from the M9 points to the cells, shared as 2.5% in the top and 0.5% in each slice. The drop of the SoC's grid above
 M9 is outside it.
 

@@ -1051,7 +1051,7 @@ at a 10.8 um pitch where it has rows, twice the slice's pitch because the strip'
 M6 pair lies 3 um below the core's north edge, so that the port buffers and clock buffers between the register files
 are near a strap. Straps on M7, M8 and M9 cover the whole die. The M7 straps, 10.8 um apart, join the slices' M6
 straps from above. M8 carries no signals, so its straps are 2 um wide (the layer's maximum) at a 7.2 um pitch. The M9
-straps are 4.8 um wide at a 21.6 um pitch and are the block's supply pins. The register files' supply pins are M4
+straps, the block's supply pins, are 2 um wide (the widest that the rules allow) in pairs 10.8 um apart. The register files' supply pins are M4
 bars across the macro. Each register file has a grid of its own, with M5 straps at 1.08 um joined to the bars and to
 the top's M6 straps, and M7 straps at 4.32 um joined to the M6 straps below and the M8 straps above.
 

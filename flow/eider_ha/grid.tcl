@@ -21,9 +21,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 # M8 carries no signals, so its straps are as wide as the layer allows and close together.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 2.0
-# M9 is 4.8 um wide, so that the current from each feed point spreads before it reaches the M8 straps.
-# Each feed point sits on the inner edge of its strap: VSS at 4.54 + 21.6 k and VDD at 7.74 + 21.6 k um.
-add_pdn_stripe -grid top -layer M9 -width 4.8 -spacing 1.6 -pitch 21.6 -offset 2.4
+# M9 straps are 2 um wide, the widest the rules allow, in pairs 10.8 um apart. The feed points
+# stay 21.6 um apart across the die, on every second strap of each rail: VSS at 4.54 + 21.6 k and
+# VDD at 7.74 + 21.6 k um.
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.2 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
