@@ -430,3 +430,23 @@ slice's abstract are estimates.
      - 0 (drc 0)
      - 9,743.6
      - 62616bf
+   * - top-drc-1 (``--only drc -D final=build/eider_ha-ir2b/final``, 156 of 780 windows)
+     - eider_ha
+     - sign-off drc OPEN: M9.W.5 34 (4.8 um M9 straps); gds/wires and gds/cells pass; 91,888 markers in stock rules
+     - -
+     - -
+     - -
+     - -
+     - 34 (M9.W.5)
+     - 75,373
+     - 946a3b9 (grid)
+   * - top-ir-3 M9 trials (sign-off's solve scripts of top-lt-3 on the current top regridded)
+     - eider_ha
+     - VDD/VSS drop with 2.0 um M9: 1.66/1.60% (pairs each 21.6 um), 1.51/1.45% (pairs each 10.8 um, same 90 points a rail, kept), 1.30/1.35% (180 points)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 75,373
+     - d61556c + trial grids

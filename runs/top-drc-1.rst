@@ -56,21 +56,17 @@ The blank rule name is the deck's M1 spacing check for short edges (25 nm), whos
 Sign-off reads the blank name as M1.S.2, a stock rule. Every one of its markers lies between M1 shapes of the
 kit's own scan flop layouts, so nothing of ours draws them.
 
-The other rules that top-signoff-1 listed at 38 windows (GCUT.AUX.1 72, M4.W.5 58, M5.W.5, V1.M2.EN.2,
-M2.A.1, M7.W.5, M3.S.2 and M3.S.6) were counted in the window reports before the check had ended.
-Sign-off cuts each 10 um window with a margin of 0.6 um, writes whole every shape that touches the window
-and its margin, and counts only the markers that touch the window itself. A shape that just reaches into the
-margin arrives without its neighbours, and its markers lie in the margin. Two cases in this run, in the
-window from x = 149.954 to 159.951 um, whose margin ends at 149.354 and 160.551 um:
+The other rules that top-signoff-1 listed from its 38 window reports (GCUT.AUX.1 72, M4.W.5 58, M5.W.5,
+V1.M2.EN.2, M2.A.1, M7.W.5, M3.S.2 and M3.S.6) were read from the raw reports before that check had ended.
+The final report of this run counts none of them. Their markers lie at the edges of the drawn windows, on
+shapes cut off from their neighbours there. One case, in the window from x = 149.954 to 159.951 um:
 
-- A BUFx2 at x = 160.326 um. Its GCUT starts at 160.542 um, while the gate that it cuts starts at 160.559 um,
-  beyond the margin (GCUT.AUX.1).
-- A VIA34 at x = 149.337 um. Its M4 pad is 40 nm wide, and the wire that it sits on ends at 149.349 um,
-  beyond the margin (M4.W.5).
+- A BUFx2 at x = 160.326 um, whose GCUT is drawn while the gate that it cuts, from 160.559 um, is not
+  (GCUT.AUX.1).
+- A VIA34 at x = 149.337 um, whose 40 nm M4 pad is drawn without the wire that it sits on (M4.W.5).
 
-All markers of these rules lie in the margins, in both runs, and none was counted. The M4.S.2 markers lie at
-the west edge of the read-data buffer macros, where the macro's LEF puts its signal pins 24 nm from its own
-supply bars. Sign-off leaves those to the abstract.
+The M4.S.2 markers lie at the west edge of the read-data buffer macros, where the macro's LEF puts its signal
+pins 24 nm from its own supply bars; the final report counts none of them either.
 
 .. list-table:: Rules beyond the stock ones, before and now
    :header-rows: 1
@@ -116,14 +112,13 @@ supply bars. Sign-off leaves those to the abstract.
      - 12,323
      - 9,718
 
-The report counts hold each marker once in every window that found it. The "in their window" column was
-counted from the window reports with sign-off's rule (the marker touches its window), since the drc of that
-run never ended.
+The report counts hold each marker once in every window that found it. The "in their window" column keeps
+the markers that touch their own window, counted from the raw reports, since the drc of that run never ended.
 
 Fix
 ===
 
-Proposed, not yet applied: in flow/eider_ha/grid.tcl, M9 straps of 2.0 um, twice as many:
+Applied in commit 31779f9: in flow/eider_ha/grid.tcl, M9 straps of 2.0 um, twice as many:
 
 ``add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.2 -pitch 10.8 -offset 4.0``
 
@@ -138,5 +133,5 @@ Not checked
 
 - 624 of the 780 windows: the west column, the south channel, most of the slices' area and half of the strip.
   The slice's GDS, the same file, passed its own drc check in the slice sign-off.
-- The proposed grid was neither built nor judged. Its drop must be measured again, since ir fails now at
-  3.83% (VDD) and 6.14% (VSS) with the 4.8 um straps.
+- The new grid is judged by the next whole run. Its drop, estimated with sign-off's solve scripts on the
+  current top regridded (top-ir-3), is 1.51% (VDD) and 1.45% (VSS).

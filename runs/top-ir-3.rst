@@ -109,6 +109,40 @@ port net after buffer_ports. In the layout rebuilt with it, every port net joins
 figures after the ECO are setup +91.2 ps (core) and +168.2 ps (mc) at the slow corner and hold +10.3 ps and
 +10.8 ps at the fast corner, against +45.2 ps and +7.1 ps (core) on the layout of top-lt-3.
 
+M9 width
+========
+
+The drc check then showed that the deck allows M9 at most 2 um wide (M9.W.5, run top-drc-1), so the 4.8 um
+straps of top-ir-2 could not stay. The same method on the top of top-lt-3, with its M9 straps replaced, gave:
+
+.. list-table:: Static drop with other M9 straps (same layout and power)
+   :header-rows: 1
+
+   * - M9 straps
+     - Feed points
+     - VDD
+     - VSS
+   * - 4.8 um, one pair each 21.6 um (top-lt-3, sign-off)
+     - 90 a rail
+     - 1.30%
+     - 1.47%
+   * - 2.0 um, one pair each 21.6 um
+     - 90 a rail
+     - 1.66%
+     - 1.60%
+   * - 2.0 um, one pair each 10.8 um
+     - 90 a rail, on every second strap
+     - 1.51%
+     - 1.45%
+   * - 2.0 um, one pair each 10.8 um
+     - 180 a rail, on every strap
+     - 1.30%
+     - 1.35%
+
+flow/eider_ha/grid.tcl takes the third row (commit 31779f9). The feed points stay where they were, so the
+source model of the integration notes keeps its density of points, one every 21.6 um across the die and
+every 43.2 um along it.
+
 Not checked
 ===========
 
