@@ -46,11 +46,68 @@ Figures of the bench, the same in ci-3 and ci-4::
 
     figures: bench_mc_cycles_per_read=2 bench_core_cycles_per_request=1 bench_spec_read_core_cycles=7
 
-Surviving mutants in ci-3, each caught by no run yet:
+Surviving mutants
+-----------------
 
-- slice: the reset of the response-data gate's enable and of ``out_wd_last`` (both show only while their valid is
-  0), ``forward_valid`` of entry 42 left set after its launch (cleared at reallocation), ``mc_error`` set on an OK
-  answer (a DATA choice takes precedence), ``job_done`` with its block term stuck (the job is picked again a cycle
-  later);
-- top: the core link's FLUSH state, a clock gate's inverted clock on one next pointer of slice 2, the beat
-  comparators of ``wb_done`` in slice 1 and of ``wb_stale`` in slice 3, and bit 3 of a writeback credit count.
+After ci-6 we ran the mutants check alone at both levels, before and after two testbench changes. The reference
+model now fails a run in which ``wb_ready`` falls before six beats have been taken since a quiet spell of 16 cycles,
+because every slice then holds its four beat credits and the input skid buffer its two places. The full_slice run
+releases bursts of four writeback lines after quiet spells of 20 to 27 cycles. The entries run fills each slice with
+64 writebacks a second time, passes a ``STALE`` line through the next slice, and then lets the held lines come one at
+a time with six or more idle cycles between their beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All, before
+     - All, after
+     - Control, before
+     - Control, after
+   * - slice
+     - 26 of 30
+     - 26 of 30
+     - 19 of 20
+     - 19 of 20
+   * - top
+     - 28 of 30
+     - 28 of 30
+     - 17 of 20
+     - 20 of 20
+
+The three survivors on the top's control logic are now caught. With bit 3 of slice 0's writeback credit count
+inverted, that slice has three credits after every other idle cycle, and the random run saw ``wb_ready`` fall after
+five beats. ``wb_done`` of entry 3 in slice 1, set in any cycle without its beat, let the line be written with a
+stale high half. ``wb_stale`` of entry 43 in slice 3, set by another line's ``STALE`` status, dropped that entry's
+``WRITE``. The entries run caught both.
+
+The seven survivors left change nothing that the specification defines at the block's ports:
+
+- Slice, the reset term of the response-data gate's enable and the reset of ``out_wd_last``. Each changes a slice
+  output only where the slice's port table leaves it undefined, ``out_rsp_data`` while no line beat is sent and
+  ``out_wd_last`` in the first cycle of a reset, while ``out_wd_valid`` is 0. The top takes ``out_rsp_data`` only
+  with a line beat, loaded at the same edge in both versions, and ``out_wd_last`` only with ``out_wd_valid``.
+- Slice, ``forward_valid`` of one entry left set after its forwarded response launches. The flag is read by the
+  response wants, which the sent response masks, by the issue of a waiting head, by a ``DIRTY`` snoop response and
+  by a launch of the same entry. None of these follows the launch of a forwarded response within the protocol, and
+  allocation clears the flag.
+- Slice, ``mc_error`` set by an ``OK`` answer as well. The job then still goes out as a slot transfer, except in the
+  one cycle in which the slice first sees ``in_mc_down``, when a read picked the cycle before launches its slot
+  transfer instead of answering ``ERROR`` later. The top sends the beats from the buffer, so the requester gets its
+  DRAM line. Eider-HA interface, section Memory-controller reset alone, allows either outcome for a read answered
+  ``OK`` before the reset.
+- Slice, ``job_done`` without its block term. The job held in the cycle after a line launch is dropped and picked
+  again, so it launches a cycle later or after another waiting job. Only the order and spacing of responses of
+  different transactions change, and the interface leaves both free.
+- Top, the core link's FLUSH state no longer taking freed lines. The MC side's freed-line count and its state both
+  cross through two-flop synchronizers, and the state changes at least one ``mc_clk`` edge after the last line
+  leaves. With ``core_clk`` no slower than ``mc_clk``, the core side therefore takes every freed line while it is
+  still running, and FLUSH never starts with a line to take. A copy of the RTL outside the repository, which reports
+  such a cycle, saw none in 120 MC resets placed a fraction of an ``mc_clk`` cycle after the last beat of a line, 80
+  at the nominal periods and 40 with both clocks at 1111 ps.
+- Top, the inverted clock on next pointer 51 of slice 2. The pointer then loads at the falling edge inside the cycle
+  that enables it, from a register that changes only at rising edges, so it holds the same value at every rising
+  edge. A completion of entry 51 in that cycle takes the append's bypass, not the pointer.
+
+The check neither proved nor set aside any of the seven, so all of them count as survivors. Both levels pass the
+check's bars, 26 of 30 and 14 of 20.
