@@ -158,6 +158,7 @@ top-picture: $(TOP_FINAL)/$(TOP).png
 
 $(TOP_FINAL)/$(TOP).png: $(TOP_FINAL)/$(TOP).gds
 	@PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_FINAL)/$(TOP).def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
+		PICTURE_HIDDEN="M7 M8 M9" \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 		|| { tail -n 20 $(TOP_LOGS)/picture.log; exit 1; }
 
