@@ -41,6 +41,10 @@ is as in CI. Times are on this machine, shared with other builds.
      - 7 passed, 0 failed, 24 minutes
      - Nothing. The top's grid, port buffering and the slice abstract had changed, with a whole sign-off running beside
        it.
+   * - ci-7
+     - c18a8ca
+     - 7 passed, 0 failed, 17 minutes
+     - Nothing. The testbench had gained the writeback room check and the one-by-one release of held lines.
 
 Figures of the bench, the same in ci-3 and ci-4::
 
