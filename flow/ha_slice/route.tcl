@@ -12,6 +12,18 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 set report_dir $build_dir/reports
 set hold_margin 6
 
+# M6 KEEP-OUT AT THE PIN EDGES
+# The top lands its wires on the north and south pins with a via whose M6 pad lies just inside the
+# slice's edge. The slice therefore keeps its own M6 wires 0.3 um clear of those two edges while it
+# routes; the blockages leave the database before it is saved, so the abstract does not carry them.
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+set die [$block getDieArea]
+set keep_out [dbu 0.3]
+set edge_blockages [list \
+    [odb::dbObstruction_create $block $m6 [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $keep_out}]] \
+    [odb::dbObstruction_create $block $m6 [$die xMin] [expr {[$die yMax] - $keep_out}] [$die xMax] [$die yMax]]]
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $report_dir/5_route_congestion.rpt
 estimate_parasitics -global_routing
@@ -30,6 +42,9 @@ write_figures $report_dir/5_global_route_timing.txt [dict create \
 
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/5_route_drc.rpt
+foreach blockage $edge_blockages {
+    odb::dbObstruction_destroy $blockage
+}
 
 # FILL
 filler_placement {DECAP*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
