@@ -1046,7 +1046,8 @@ Layers and power
 ----------------
 
 The slice routes on M1 to M6. Its grid has rails on M1 and M2 and straps on M5 and M6 at a 5.4 um pitch, and its M6
-straps are its supply pins. The top routes signals on M1 to M7. Its grid has rails on M1 and M2 and straps on M5 and M6
+straps are its supply pins. The slice keeps its own M6 wires 0.3 um clear of its north and south edges, because the
+top lands on the M5 pins there with vias whose M6 pads reach just inside the edge. The top routes signals on M1 to M7. Its grid has rails on M1 and M2 and straps on M5 and M6
 at a 10.8 um pitch where it has rows, twice the slice's pitch because the strip's buses need the M6 tracks. The last
 M6 pair lies 3 um below the core's north edge, so that the port buffers and clock buffers between the register files
 are near a strap. Straps on M7, M8 and M9 cover the whole die. The M7 straps, 10.8 um apart, join the slices' M6

@@ -450,3 +450,53 @@ slice's abstract are estimates.
      - -
      - 75,373
      - d61556c + trial grids
+   * - ci-6 (test command, clean clone)
+     - both
+     - 7 passed, 0 failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 533e03d
+   * - clean-2 (``make signoff`` in a clean clone, stopped in the top's sign-off once M9.W.5 was known)
+     - ha_slice
+     - slice SIGNOFF PASS (26 passed)
+     - +90.2 (sign-off, func SS)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0 (drc 0)
+     - 9,743.6
+     - 7fba45a
+   * - ci-7 (test command, clean clone, after the testbench's new checks)
+     - both
+     - 7 passed, 0 failed; top mutants 28 of 30 and 20 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - c18a8ca
+   * - clean-3 (``make signoff`` end to end in a clean clone, 124 minutes)
+     - ha_slice
+     - slice SIGNOFF PASS (26 passed)
+     - +90.2 (sign-off, func SS)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0 (drc 0)
+     - 9,743.6
+     - 31779f9
+   * - clean-3
+     - eider_ha
+     - top SIGNOFF FAIL (26 passed; routing 3 M6 spacing markers and drc M6.S.1 4 markers at slice pins); IR 1.735%/1.483%; project checks all passed (flat setup +79.7, hold +10.2; IR sum 2.115%/1.836%)
+     - +97.7 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 3 (sign-off routing), 4 (drc M6.S.1)
+     - 75,373
+     - 31779f9
