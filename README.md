@@ -17,7 +17,7 @@ pin along the north edge. The routed slice alone is in `doc/images/ha_slice.png`
 Revision A0 is built at full size at both levels and routed to GDS. `make signoff` ran end to end from a clean
 checkout of commit 31779f9 (run clean-3). There the slice gave **SIGNOFF PASS** in its whole run, and the top passed
 every check but routing and drc, both at three of the slices' north pins. The cause, an M6 wire of the slice along its north edge beside the top's via on three
-slice pins, is fixed in commit 98340b8; on the layouts rebuilt with it @FIXRESULT@. The top has therefore not yet
+slice pins, is fixed in commit 98340b8; on the layouts rebuilt with it, the top's routing check and its 42 slack items pass (run top-fix-1). The top has therefore not yet
 been signed off in one whole run. Figures below are from the runs named in the table, on the commits that
 `runs/table.rst` gives for each run; this page was written at the commit that adds it. The RTL is frozen at commit
 8b59195 (the slice's RTL has not changed since 37af042).
