@@ -45,6 +45,11 @@ is as in CI. Times are on this machine, shared with other builds.
      - c18a8ca
      - 7 passed, 0 failed, 17 minutes
      - Nothing. The testbench had gained the writeback room check and the one-by-one release of held lines.
+   * - ci-8
+     - 7aa1ca3
+     - 7 passed, 0 failed, 21 minutes
+     - Nothing. The top's M9 straps, the slice's M6 keep-out and the picture script had changed, with two sign-off
+       runs beside it.
 
 Figures of the bench, the same in ci-3 and ci-4::
 

@@ -500,3 +500,33 @@ slice's abstract are estimates.
      - 3 (sign-off routing), 4 (drc M6.S.1)
      - 75,373
      - 31779f9
+   * - ci-8 (test command, clean clone)
+     - both
+     - 7 passed, 0 failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7aa1ca3
+   * - top-fix-1 (``--only routing,timing`` on the top rebuilt with the slice's M6 keep-out; stopped after slack, before the clock and constraint audits)
+     - eider_ha
+     - sign-off routing PASS (6 of 6), slack 42 of 42, electrical, parasitics and corners PASS
+     - +34.1 (flow, after the ECO, slow core) / +142.0 (mc)
+     - 0
+     - +10.2 (flow, fast core)
+     - 0
+     - 0 (router)
+     - 75,373
+     - 98340b8
+   * - slice-fix-1 (``--only layout,timing,decks,logic,gatesim`` on the slice rebuilt with its M6 keep-out)
+     - ha_slice
+     - SIGNOFF PARTIAL, 22 passed (routing, drc, lvs, slack, ir, gatesim, rtl among them)
+     - +91.4 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0 (drc 0)
+     - 9,743.6
+     - 98340b8
