@@ -530,3 +530,23 @@ slice's abstract are estimates.
      - 0 (drc 0)
      - 9,743.6
      - 98340b8
+   * - slice-signoff-5 (whole, ``signoff run signoff/ha_slice.toml -j 5``, slice with its M6 keep-out)
+     - ha_slice
+     - SIGNOFF PASS (28 passed, lock and record among them)
+     - +91.4 (sign-off, func SS)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0 (drc 0)
+     - 9,743.6
+     - 98340b8
+   * - top-fix-drc (``--only drc`` on the top rebuilt with the slice's M6 keep-out, 156 of 780 windows)
+     - eider_ha
+     - sign-off drc PASS (3 of 3); 161,560 markers in stock rules
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 75,373
+     - 98340b8

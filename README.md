@@ -16,9 +16,11 @@ pin along the north edge. The routed slice alone is in `doc/images/ha_slice.png`
 
 Revision A0 is built at full size at both levels and routed to GDS. `make signoff` ran end to end from a clean
 checkout of commit 31779f9 (run clean-3). There the slice gave **SIGNOFF PASS** in its whole run, and the top passed
-every check but routing and drc, both at three of the slices' north pins. The cause, an M6 wire of the slice along its north edge beside the top's via on three
-slice pins, is fixed in commit 98340b8; on the layouts rebuilt with it, the top's routing check and its 42 slack items pass (run top-fix-1). The top has therefore not yet
-been signed off in one whole run. Figures below are from the runs named in the table, on the commits that
+every check but routing and drc, both at three of the slices' north pins. The cause, an M6 wire of the slice along
+its north edge beside the top's via on those pins, is fixed in commit 98340b8. On the layouts rebuilt with it, the
+slice gave SIGNOFF PASS again in a whole run (slice-signoff-5), and the top's routing, drc, slack, electrical,
+parasitics and corners checks pass (runs top-fix-1, top-fix-drc). The top has not yet had a whole run on 98340b8,
+so it is **not signed off**. Figures below are from the runs named in the table, on the commits that
 `runs/table.rst` gives for each run; this page was written at the commit that adds it. The RTL is frozen at commit
 8b59195 (the slice's RTL has not changed since 37af042).
 
@@ -28,22 +30,24 @@ Closed:
   coverage is 100% (slice) and 99.6% lines, 99.2% branches (top).
 - The protocol models (`make model`), both passing, with each counterexample replayed as a directed test in
   `tests/cases/`.
-- The slice: SIGNOFF PASS in whole runs from clean checkouts (runs clean-1 and clean-3; 26 checks passed, the
-  rest not applicable), setup +90.2 ps, hold +10.1 ps, IR drop 0.38% / 0.35%.
-- The top's static IR drop: 1.73% (VDD) and 1.48% (VSS) against 2.5%, after the register-file grids, denser M7 and M8 straps, a last M6
-  pair by the north edge and 2 um M9 straps (runs top-ir-2, top-ir-3, clean-3); 2.1% and 1.8% summed with the slice,
-  against 3%.
+- The slice: SIGNOFF PASS in whole runs, from clean checkouts (runs clean-1 and clean-3) and on the current commit
+  (slice-signoff-5, 28 passed): setup +91.4 ps, hold +10.6 ps, IR drop 0.36% / 0.35%.
+- The top's static IR drop: 1.73% (VDD) and 1.48% (VSS) against 2.5%, after the register-file grids, denser M7
+  and M8 straps, a last M6 pair by the north edge and 2 um M9 straps (runs top-ir-2, top-ir-3, clean-3); 2.1% and
+  1.8% summed with the slice, against 3%.
 - The top's DRC: the 4.8 um M9 straps broke M9.W.5, the only rule beyond the stock ones that failed (run top-drc-1);
-  the straps are 2 um wide since 31779f9, and the whole run of clean-3 broke only M6.S.1, at the slice pins named above.
+  the straps are 2 um wide since 31779f9. The whole run of clean-3 then broke only M6.S.1, at the slice pins named
+  above, and the drc check of the rebuilt top passes (top-fix-drc).
 - The project's own checks (`make checks`): scan shift through all 34 chains, reset from unknown in four states, flat
   timing across the levels, SLVT share, the top's floorplan targets and the IR sum (all passed in run clean-3).
 
 Open (each with its figure in `signoff/pending`):
-- A whole sign-off of both levels on commit 98340b8, which changed the slice's route.
+- A whole sign-off of the top on commit 98340b8, which changed the slice's route, and `make signoff` from a clean
+  checkout of it.
 - The specification's limits add the macro power estimates to the macros' Liberty power, which the requirements do
   not ask for; the IR figures above are taken with both.
 
-Known weaknesses of the bench, not failures: seven mutants survive (five in the slice, two at the top), each shown in
+Known weaknesses of the bench, not failures: seven mutants survive (five in the slice, two at the top), each argued in
 `runs/ci.rst` to change nothing that the specification defines at the block's ports: response-data and write-last
 registers whose reset only shows while their valid is 0, a forward flag that nothing reads again before the entry is
 reused, an MC error flag whose one-cycle difference the interface allows, a one-cycle pick delay, the core link's
@@ -53,8 +57,8 @@ FLUSH state, and a clock gate's inverted clock on one next pointer.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core_clk 1111 ps at SS, setup | slice +90.2 ps (sign-off); top +97.7 ps (sign-off); flat across levels +79.7 ps | clean-3 |
-| hold at FF | slice +10.1 ps (sign-off); top +9.4 ps (sign-off); flat +10.2 ps | clean-3 |
+| core_clk 1111 ps at SS, setup | slice +91.4 ps (sign-off); top +97.7 ps (sign-off), 42 of 42 slack items also on the rebuilt top; flat across levels +79.7 ps | slice-signoff-5, clean-3, top-fix-1 |
+| hold at FF | slice +10.6 ps (sign-off); top +9.4 ps (sign-off); flat +10.2 ps | slice-signoff-5, clean-3 |
 | mc_clk 1250 ps at SS | top +168.4 ps (flow, after the ECO) | clean-3 |
 | scan shift at 100 MHz | shift mode met at both corners (flat setup +565.3 ps, hold +10.2 ps) | clean-3 |
 | uncertainty 35/40 ps setup, 8 ps hold; port budgets; 5% derates | the sign-off sdc check passed at both levels | clean-3 |
@@ -65,12 +69,12 @@ FLUSH state, and a clock gate's inverted clock on one next pointer.
 | pins: wide groups north in the stop's order; clock, reset, scan south | pass at both levels | checks-1, clean-3 |
 | layers: slice M1-M6, top M1-M7, M8 and M9 power | pass (sign-off routing layers) | clean-3 |
 | SLVT at most 25% of cells | 0% at both levels | clean-3 |
-| static IR drop at most 3% per rail (top 2.5%, slice 0.5%) | slice 0.38% / 0.35%; top 1.73% (VDD) and 1.48% (VSS) | clean-3 |
+| static IR drop at most 3% per rail (top 2.5%, slice 0.5%) | slice 0.38% / 0.35% (clean-3), 0.36% / 0.35% (slice-signoff-5); top 1.73% (VDD) and 1.48% (VSS) (clean-3); summed 2.1% / 1.8% | clean-3, slice-signoff-5 |
 | one 64-byte read per two MC cycles | mc_cycles_per_read 2.000 (goal at most 2.0) | bench workload, clean-3 |
 | one request per core cycle | core_cycles_per_request 1.000 (goal at most 1.0) | bench workload, clean-3 |
 | speculative read at the MC crossing within 7 core cycles | spec_read_core_cycles 7 | bench latency, clean-3 |
 | about 112,000 placed cells, 24 SRAM macros | 106,418 cells after synthesis (27,558 top, 19,715 a slice); 141,768 in the final netlists (48,108 top, 23,415 a slice); 24 macros | clean-3 |
-| DRC and LVS | slice pass; top LVS pass, DRC M6.S.1 at three slice pins, fixed since (see Status) | clean-3 |
+| DRC and LVS | slice pass; top LVS pass (clean-3), DRC pass on the rebuilt top | clean-3, slice-signoff-5, top-fix-drc |
 
 ## Documents
 
