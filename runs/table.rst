@@ -550,3 +550,13 @@ slice's abstract are estimates.
      - 0
      - 75,373
      - 98340b8
+   * - top-fix-logic (``--only logic,lvs -j 8`` on the top rebuilt with the slice's M6 keep-out)
+     - eider_ha
+     - size, structure, equiv, rtl, crossings (8 of 8) and lvs (7 of 7) PASS; 27,553 cells after synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 75,373
+     - 98340b8
