@@ -19,10 +19,10 @@ checkout of commit 31779f9 (run clean-3). There the slice gave **SIGNOFF PASS** 
 every check but routing and drc, both at three of the slices' north pins. The cause, an M6 wire of the slice along
 its north edge beside the top's via on those pins, is fixed in commit 98340b8. On the layouts rebuilt with it, the
 slice gave SIGNOFF PASS again in a whole run (slice-signoff-5), and the top's routing, drc, lvs, rtl, equiv,
-crossings, slack, electrical, parasitics and corners checks pass (runs top-fix-1, top-fix-drc, top-fix-logic). The top has not yet had a whole run on 98340b8,
-so it is **not signed off**. Figures below are from the runs named in the table, on the commits that
-`runs/table.rst` gives for each run; this page was written at the commit that adds it. The RTL is frozen at commit
-8b59195 (the slice's RTL has not changed since 37af042).
+crossings, slack, electrical, parasitics and corners checks pass (runs top-fix-1, top-fix-drc, top-fix-logic). The
+top has not yet had a whole run on 98340b8, so it is **not signed off**. Figures below are from the runs named in the
+table, on the commits that `runs/table.rst` gives for each run; this page was written at the commit that adds it. The
+RTL is frozen at commit 8b59195 (the slice's RTL has not changed since 37af042).
 
 Closed:
 - RTL of both levels, the testbench (twelve runs, 112 us of simulated time in all) and the reference model; the bench
