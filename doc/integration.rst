@@ -122,6 +122,11 @@ apart, so the points lie on every second strap. The 3% static drop allowed per r
 from the M9 points to the cells, shared as 2.5% in the top and 0.5% in each slice. The drop of the SoC's grid above
 M9 is outside it.
 
+The IR-drop analysis counts each SRAM macro's current as its Liberty power under the workload plus the
+specification's estimate for that macro (4 mW per ``fakeram7_64x256``, 2.5 mW per ``fakeregfile_128x64`` and 1.5 mW
+per ``fakeregfile_64x64``). The analysis therefore draws more macro current than the estimates alone, 6 to 7.5 mW a
+macro in place of 1.5 to 4 mW, so the drop figures bound the specification's case from above.
+
 The block routes signals on M1 to M7 and uses M8 and M9 for power only, over its whole area, so the SoC must route
 no signal over it.
 

@@ -34,7 +34,8 @@ Closed:
   (slice-signoff-5, 28 passed): setup +91.4 ps, hold +10.6 ps, IR drop 0.36% / 0.35%.
 - The top's static IR drop: 1.73% (VDD) and 1.48% (VSS) against 2.5%, after the register-file grids, denser M7
   and M8 straps, a last M6 pair by the north edge and 2 um M9 straps (runs top-ir-2, top-ir-3, clean-3); 2.1% and
-  1.8% summed with the slice, against 3%.
+  1.8% summed with the slice, against 3%. The analysis counts each SRAM macro at its Liberty power plus the
+  specification's estimate for it, so these figures bound the specification's case from above.
 - The top's DRC: the 4.8 um M9 straps broke M9.W.5, the only rule beyond the stock ones that failed (run top-drc-1);
   the straps are 2 um wide since 31779f9. The whole run of clean-3 then broke only M6.S.1, at the slice pins named
   above, and the drc check of the rebuilt top passes (top-fix-drc).
@@ -44,8 +45,6 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 - A whole sign-off of the top on commit 98340b8, which changed the slice's route, and `make signoff` from a clean
   checkout of it.
-- The specification's limits add the macro power estimates to the macros' Liberty power, which the requirements do
-  not ask for; the IR figures above are taken with both.
 
 Known weaknesses of the bench, not failures: seven mutants survive (five in the slice, two at the top), each argued in
 `runs/ci.rst` to change nothing that the specification defines at the block's ports: response-data and write-last
