@@ -137,7 +137,7 @@ SLICE_GDS ?= $(BUILD)/ha_slice/final/ha_slice.gds
 TOP_FINAL := $(TOP_BUILD)/final
 top-final: $(TOP_FINAL)/$(TOP).gds
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_eco.odb FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_eco.odb $(SLICE_GDS) FORCE
 	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/final.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast) $(SLICE_GDS),$(TOP_LEFS) $(FLOW_GDS) $(TOP_LIBS_slow) $(TOP_LIBS_fast))
 
 $(TOP_FINAL)/$(TOP).gds: $(TOP_BUILD)/final.stamp
