@@ -38,7 +38,7 @@ define top_layout
 		echo "$(TOP): $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cut-count top-cts top-route top-eco top-final top-picture
+.PHONY: top-synth top-floorplan top-place top-cut-count top-cts top-route top-eco top-final top-picture top-floorplan-picture
 
 # Private, so that a slice stage that make runs on the way inherits none of the top's settings.
 $(TOP_BUILD)/% top-cut-count: private FLOW_THREADS := $(TOP_THREADS)
@@ -161,6 +161,13 @@ $(TOP_FINAL)/$(TOP).png: $(TOP_FINAL)/$(TOP).gds
 		PICTURE_HIDDEN="M7 M8 M9" \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 		|| { tail -n 20 $(TOP_LOGS)/picture.log; exit 1; }
+
+# floorplan picture for the README, drawn from the placed DEF without wires and kept in doc/images
+top-floorplan-picture: doc/images/$(TOP)_floorplan.png
+
+doc/images/$(TOP)_floorplan.png: $(TOP_BUILD)/3_place.odb scripts/floorplan_picture.py
+	@$(or $(PYTHON_EXE),python3) scripts/floorplan_picture.py --def $(TOP_BUILD)/3_place.def --lef $(TOP_LEFS) \
+		--stage "placed DEF (3_place)" --png $@
 
 # cut count of the strip: nets whose pins in the strip span each cut, against 60% of the free tracks
 top-cut-count: $(TOP_BUILD)/3_place.odb
