@@ -6,11 +6,19 @@ the caches, reads DRAM speculatively and returns data on the response channel. T
 own 800 MHz clock. It is built in ASAP7 as a top level, `eider_ha`, with one hardened partition, the slice `ha_slice`,
 placed four times, and 24 SRAM macros. This is revision A0; B0 adds speculative-read cancel as an ECO.
 
-![routed top](doc/images/eider_ha.png)
+![floorplan of the placed top](doc/images/eider_ha_floorplan.png)
 
-The routed top (389.9 x 194.9 um, run clean-3, drawn by `make top-picture` with the supply straps of M7 to M9 left
-out): the four slices along the south edge and the 74 um strip with the top's logic, crossing buffers and every wide
-pin along the north edge. The routed slice alone is in `doc/images/ha_slice.png`.
+The floorplan of the top (389.88 x 194.94 um) as placed, drawn without wires by `make top-floorplan-picture` from the
+placed DEF (`3_place.def`) of a build of this commit's RTL and scripts, which are those of 98340b8. The four slices
+`u_slice0` to `u_slice3`, each the hardened `ha_slice`, stand along the south edge. The strip above them holds the
+read-data buffer (four `fakeregfile_128x64`) under the `mcrd_` pins, the write-data buffer (four `fakeregfile_64x64`)
+under the `mcwd_` pins, the request and record crossings and the top's standard cells, coloured by unit. Flops and
+register files keep their unit's instance name, and every other cell is given the unit of most of the cells it
+connects to. The 41 grey cells are the buffers between the scan pins and the slices and one buffer of a wide net,
+which belong to no unit. The marks above the north edge are the pin groups in the stop's order, from request in the
+west to write data in the east, and those below the south edge are the clock, reset and scan pins. The routed layouts
+are in [`doc/images/eider_ha.png`](doc/images/eider_ha.png) (the top of run clean-3, drawn by `make top-picture` with
+the supply straps of M7 to M9 left out) and [`doc/images/ha_slice.png`](doc/images/ha_slice.png) (the slice).
 
 ## Status
 
@@ -106,6 +114,7 @@ Other targets:
 | `make model` | the two protocol models (outside CI; needs Debian's `rumur` and gcc) |
 | `make slice-final slice-abstract` | the slice to GDS and its LEF and per-corner Liberty views |
 | `make top-final` | the top to GDS, with the slices' views |
+| `make top-floorplan-picture` | the floorplan picture at the top of this page, from the placed top |
 | `make checks` | the project's own checks: scan shift, reset from unknown, flat timing, SLVT share, top floorplan, IR sum |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level, then the checks (124 minutes with `SIGNOFF_THREADS=6` in run clean-3; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
 
@@ -117,6 +126,6 @@ is redone when the content of its inputs changes.
 The project needs the sign-off command `signoff`, which judges every check of the sign-off (its configurations are
 `signoff/ha_slice.toml` and `signoff/eider_ha.toml`, with the specification's limits in `signoff/*.limits.toml`).
 Synthesis, layout, simulation and equivalence checking run on the tools listed with their versions in
-`tools/README.rst`; everything that names them is in `tools/`. OpenROAD draws the layout pictures, Verilator builds
-the bench for the sign-off command, and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) provides the
-kit's cells and macro views.
+`tools/README.rst`; everything that names them is in `tools/`. OpenROAD draws the routed layout pictures and
+KLayout's Python module the floorplan picture, Verilator builds the bench for the sign-off command, and the ASAP7
+platform of OpenROAD-flow-scripts (`$FLOW_HOME`) provides the kit's cells and macro views.
