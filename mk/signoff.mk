@@ -15,7 +15,7 @@ require = @missing=""; for file in $(1); do test -f $$file || missing="$$missing
 	if [ -n "$$missing" ]; then echo "not built:$$missing"; exit 1; fi
 
 .PHONY: signoff checks check-scan check-scan-slice check-scan-top check-reset check-reset-slice \
-	check-reset-top check-flat-timing check-slvt check-top-floorplan check-ir-sum
+	check-reset-top check-flat-timing check-clock-tree check-slvt check-top-floorplan check-ir-sum
 
 # CELL MODELS
 # The kit models the RVT cells only. The LVT and SLVT cells behave alike, so run-time copies under
@@ -110,6 +110,30 @@ check-flat-timing:
 	  grep -h -E '^(FLAT TIMING|Error)' $(CHECKS)/flat/$${mode}_$$corner.log || echo "flat timing $$mode $$corner: no result"; \
 	done; done; test $$failed -eq 0
 
+# CLOCK TREE ACROSS THE LEVELS
+# Clock arrival at every register, register-file and RAM clock pin of the flat top, by area and
+# group, in both modes at the slow and fast corners. Budgets in ps.
+CLOCK_OFFSET_PS := 10
+CLOCK_SKEW_PS := core_clk 35 mc_clk 40
+CLOCK_MEAN_PS := core_clk 350 mc_clk 400
+
+check-clock-tree: FLOW_THREADS := $(SIGNOFF_THREADS)
+check-clock-tree:
+	$(call require,$(CHECK_TOP_FINAL)/eider_ha.v $(CHECK_TOP_FINAL)/eider_ha.spef \
+		$(CHECK_SLICE_FINAL)/ha_slice.v $(CHECK_SLICE_FINAL)/ha_slice.spef)
+	@mkdir -p $(CHECKS)/clock
+	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  CHECK_TOP=eider_ha CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=constraints/eider_ha.$$mode.sdc \
+	  CHECK_NETLIST=$(CHECK_TOP_FINAL)/eider_ha.v CHECK_SPEF=$(CHECK_TOP_FINAL)/eider_ha.spef \
+	  CHECK_BLOCK_NETLIST=$(CHECK_SLICE_FINAL)/ha_slice.v CHECK_BLOCK_SPEF=$(CHECK_SLICE_FINAL)/ha_slice.spef \
+	  CHECK_BLOCK_INSTANCES="$$(seq -f 'u_slice%g' 0 $$(( $(CHECK_SLICE_COPIES) - 1 )))" \
+	  CHECK_OFFSET_PS="$(CLOCK_OFFSET_PS)" CHECK_SKEW_PS="$(CLOCK_SKEW_PS)" CHECK_MEAN_PS="$(CLOCK_MEAN_PS)" \
+	  CHECK_REPORT=$(CHECKS)/clock/$${mode}_$$corner \
+	  $(call layout,scripts/clock_report.tcl,$(CHECKS)/clock/$${mode}_$$corner.log) || failed=$$((failed + 1)); \
+	  grep -h -E '^(PASS|FAIL|CLOCK TREE|Error)' $(CHECKS)/clock/$${mode}_$$corner.log \
+	    || echo "clock tree $$mode $$corner: no result"; \
+	done; done; test $$failed -eq 0
+
 # SLVT SHARE
 SLVT_LIMIT_PCT := 25
 
@@ -143,8 +167,8 @@ check-ir-sum:
 
 # ALL CHECKS
 # Every check runs, and the target fails if any failed.
-CHECK_TARGETS := check-scan-slice check-scan-top check-reset-slice check-reset-top check-flat-timing check-slvt \
-	check-top-floorplan check-ir-sum
+CHECK_TARGETS := check-scan-slice check-scan-top check-reset-slice check-reset-top check-flat-timing \
+	check-clock-tree check-slvt check-top-floorplan check-ir-sum
 
 checks:
 	@mkdir -p $(CHECKS)
