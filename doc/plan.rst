@@ -1105,6 +1105,60 @@ top times the slice from the slice's own timing views, written without a driving
 at a time. The slice is closed with 6 ps more hold margin than the top, because hold inside a hardened block reads
 up to 6 ps worse in flat timing.
 
+Clock tree
+----------
+
+The clock tree is judged on the flat design, with each slice copy's own netlist and parasitics under its instance,
+by the timer's arrival at every clock pin with propagated clocks. A pin's arrival is taken midway between its early
+and late arrival, as the constraints take the mean that the port budgets count from. The pins fall into areas (the
+strip and each slice) and, within an area, into plain registers, registers behind a clock gate, register-file pins
+and the slices' RAM pins. An area's registers are its plain and gated registers together. The budgets below hold in
+both modes at the slow and fast corners.
+
+- Offset. An offset between the mean arrivals of two groups that exchange data takes that much hold slack from the
+  paths in one direction and that much setup slack from those in the other, and neither group's constraints allow
+  for it. A slice's ports give each side half the period counted from that side's own mean, so a slice clocked
+  apart from the strip shifts every slice port by the offset, which the top must buy back with hold buffers or
+  setup slack. We allow 10 ps, the hold
+  margin that the top's repair keeps beyond the constraints, which is also the window to which the top's clock
+  script balances the slices. The same bound holds for gated against plain registers of one area, and for register
+  files and RAMs against the registers of their area.
+- Skew. Before the tree is built, the setup uncertainty is the only allowance for it. The spread of arrivals over an
+  area's registers, and over its register-file or RAM pins, is therefore held to that uncertainty. A wider spread
+  turns into hold buffers between the earliest and the latest registers, because hold has only its 8 ps uncertainty
+  and the repair margin.
+- Insertion delay. The port budgets count from the mean arrival at the strip's registers, so the stop and the
+  memory controller must see their clock that much after the block's clock pin, on the SoC's trees, which part from
+  the block's tree at the SoC's root. With the 5% derate on each side, every port path then loses a tenth of that
+  insertion delay. The budgets leave only the setup uncertainty outside the shares of the block and of its
+  neighbour, so the mean insertion delay of the strip's registers is held to ten times the uncertainty.
+
+.. list-table:: Clock tree budgets (ps)
+   :header-rows: 1
+
+   * - Figure
+     - ``core_clk``
+     - ``mc_clk``
+   * - Offset of a slice's registers from the strip's registers (means)
+     - 10
+     - -
+   * - Offset of gated from plain registers, and of register files and RAMs from the registers of their area (means)
+     - 10
+     - 10
+   * - Skew of an area's registers, of its register-file pins and of its RAM pins
+     - 35
+     - 40
+   * - Mean insertion delay of the strip's registers
+     - 350
+     - 400
+
+The clock tree check of ``make checks`` holds every figure to this table and fails on an empty group or on a clock
+pin that no single clock reaches. The routed top of run clock-report-1 misses these budgets in the top's tree: the
+skew of the strip's core registers (83.0 ps at the slow corner, 59.5 ps at the fast), the offset of its register
+files on ``core_clk`` (-23.2 ps) and of slices 1 and 2 (+11.1 and +12.4 ps) at the slow corner, the insertion delay
+on ``core_clk`` (384.6 ps) and the skew and offset of the register files on ``mc_clk`` (94.3 and +19.3 ps at the
+slow corner, 49.2 ps of skew at the fast). Every figure inside the slices is within its budget.
+
 
 Verification
 ============
