@@ -560,3 +560,13 @@ slice's abstract are estimates.
      - -
      - 75,373
      - 98340b8
+   * - clock-report-1 (``make check-clock-tree``, flat top + 4 slice copies, func/shift, SS/FF, layout of 1ee58f4)
+     - eider_ha + ha_slice
+     - final; clock tree FAIL, 7 of 38 figures at SS and 2 at FF: strip core skew 83.0 / 59.5 ps (35), mean insertion 384.6 ps (350), strip register files -23.2 ps and slices 1, 2 +11.1, +12.4 ps at SS (10), mc register files skew 94.3 / 49.2 ps (40) and +19.3 ps (10); slices within 2.0 ps of the strip at FF; of 10,497 hold buffers 6,993 pad scan hops
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - af91a6b (check), 1ee58f4 (layout)

@@ -43,6 +43,10 @@ Closed:
   timing across the levels, SLVT share, the top's floorplan targets and the IR sum (all passed in run clean-3).
 
 Open (each with its figure in `signoff/pending`):
+- The clock tree check added since run clean-3 fails on the top's tree (run clock-report-1): the strip's core
+  registers spread over 83 ps at SS against 35 and the register files' mc_clk pins over 94 ps against 40, the mean
+  insertion is 384.6 ps against 350, and the register files and slices 1 and 2 sit up to 23 ps from the strip's
+  registers against 10. Every figure inside the slices passes.
 - A whole sign-off of the top on commit 98340b8, which changed the slice's route, and `make signoff` from a clean
   checkout of it.
 
@@ -105,7 +109,7 @@ Other targets:
 | `make model` | the two protocol models (outside CI; needs Debian's `rumur` and gcc) |
 | `make slice-final slice-abstract` | the slice to GDS and its LEF and per-corner Liberty views |
 | `make top-final` | the top to GDS, with the slices' views |
-| `make checks` | the project's own checks: scan shift, reset from unknown, flat timing, SLVT share, top floorplan, IR sum |
+| `make checks` | the project's own checks: scan shift, reset from unknown, flat timing, clock tree, SLVT share, top floorplan, IR sum |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level, then the checks (124 minutes with `SIGNOFF_THREADS=6` in run clean-3; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
 
 `build/` holds every result. Link it to a folder under `/var/cache` to keep results between checkouts; each stage
