@@ -1102,8 +1102,9 @@ slice fold between the pins and the input register, after uncertainty.
 Slice ports are registered on both sides of the boundary, so each port gives half the core period to each side,
 counted from the mean clock arrival at the registers. The half on the outside covers the top's register and wire. The
 top times the slice from the slice's own timing views, written without a driving cell on the clock port, one corner
-at a time. The slice is closed with 6 ps more hold margin than the top, because hold inside a hardened block reads
-up to 6 ps worse in flat timing.
+at a time. The top's timing repair keeps 3 ps of hold beyond the constraints, for the difference between the
+flow's extraction and the sign-off's (under 1 ps in run clean-3). The slice keeps 6 ps, because hold inside a
+hardened block reads up to 6 ps worse in flat timing.
 
 Clock tree
 ----------
@@ -1119,19 +1120,18 @@ both modes at the slow and fast corners.
   paths in one direction and that much setup slack from those in the other, and neither group's constraints allow
   for it. A slice's ports give each side half the period counted from that side's own mean, so a slice clocked
   apart from the strip shifts every slice port by the offset, which the top must buy back with hold buffers or
-  setup slack. We allow 10 ps, the hold
-  margin that the top's repair keeps beyond the constraints, which is also the window to which the top's clock
-  script balances the slices. The same bound holds for gated against plain registers of one area, and for register
-  files and RAMs against the registers of their area.
+  setup slack. We allow 10 ps, the window to which the top's clock script balances the slices and the register
+  files. The same bound holds for gated against plain registers of one area, and for register files and RAMs
+  against the registers of their area.
 - Skew. Before the tree is built, the setup uncertainty is the only allowance for it. The spread of arrivals over an
   area's registers, and over its register-file or RAM pins, is therefore held to that uncertainty. A wider spread
   turns into hold buffers between the earliest and the latest registers, because hold has only its 8 ps uncertainty
   and the repair margin.
-- Insertion delay. The port budgets count from the mean arrival at the strip's registers, so the stop and the
-  memory controller must see their clock that much after the block's clock pin, on the SoC's trees, which part from
-  the block's tree at the SoC's root. With the 5% derate on each side, every port path then loses a tenth of that
-  insertion delay. The budgets leave only the setup uncertainty outside the shares of the block and of its
-  neighbour, so the mean insertion delay of the strip's registers is held to ten times the uncertainty.
+- Insertion delay. The port budgets count from the mean arrival at the strip's registers, and the sign-off derates
+  each side of a port path by 5%, with no common clock path to give back. At the fast corner a tenth of the
+  insertion delay therefore turns into hold pessimism at every input port, which the port registers pay for with
+  delay cells. We hold it to 25 ps, about one delay cell, so the mean insertion delay must stay under 250 ps at the
+  fast corner. The same tree runs 1.8 times slower at the slow corner, which gives 450 ps there.
 
 .. list-table:: Clock tree budgets (ps)
    :header-rows: 1
@@ -1148,9 +1148,12 @@ both modes at the slow and fast corners.
    * - Skew of an area's registers, of its register-file pins and of its RAM pins
      - 35
      - 40
-   * - Mean insertion delay of the strip's registers
-     - 350
-     - 400
+   * - Mean insertion delay of the strip's registers, slow corner
+     - 450
+     - 450
+   * - Mean insertion delay of the strip's registers, fast corner
+     - 250
+     - 250
 
 The clock tree check of ``make checks`` holds every figure to this table and fails on an empty group or on a clock
 pin that no single clock reaches. The routed top of run clock-report-1 misses these budgets in the top's tree: the

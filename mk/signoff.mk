@@ -15,7 +15,7 @@ require = @missing=""; for file in $(1); do test -f $$file || missing="$$missing
 	if [ -n "$$missing" ]; then echo "not built:$$missing"; exit 1; fi
 
 .PHONY: signoff checks check-scan check-scan-slice check-scan-top check-reset check-reset-slice \
-	check-reset-top check-flat-timing check-clock-tree check-slvt check-top-floorplan check-ir-sum
+	check-reset-top check-flat-timing check-clock-tree check-slvt check-top-floorplan check-ir-sum report-cells
 
 # CELL MODELS
 # The kit models the RVT cells only. The LVT and SLVT cells behave alike, so run-time copies under
@@ -115,7 +115,8 @@ check-flat-timing:
 # group, in both modes at the slow and fast corners. Budgets in ps.
 CLOCK_OFFSET_PS := 10
 CLOCK_SKEW_PS := core_clk 35 mc_clk 40
-CLOCK_MEAN_PS := core_clk 350 mc_clk 400
+CLOCK_MEAN_PS_slow := core_clk 450 mc_clk 450
+CLOCK_MEAN_PS_fast := core_clk 250 mc_clk 250
 
 check-clock-tree: FLOW_THREADS := $(SIGNOFF_THREADS)
 check-clock-tree:
@@ -127,7 +128,7 @@ check-clock-tree:
 	  CHECK_NETLIST=$(CHECK_TOP_FINAL)/eider_ha.v CHECK_SPEF=$(CHECK_TOP_FINAL)/eider_ha.spef \
 	  CHECK_BLOCK_NETLIST=$(CHECK_SLICE_FINAL)/ha_slice.v CHECK_BLOCK_SPEF=$(CHECK_SLICE_FINAL)/ha_slice.spef \
 	  CHECK_BLOCK_INSTANCES="$$(seq -f 'u_slice%g' 0 $$(( $(CHECK_SLICE_COPIES) - 1 )))" \
-	  CHECK_OFFSET_PS="$(CLOCK_OFFSET_PS)" CHECK_SKEW_PS="$(CLOCK_SKEW_PS)" CHECK_MEAN_PS="$(CLOCK_MEAN_PS)" \
+	  CHECK_OFFSET_PS="$(CLOCK_OFFSET_PS)" CHECK_SKEW_PS="$(CLOCK_SKEW_PS)" CHECK_MEAN_PS="$$(if [ $$corner = slow ]; then echo '$(CLOCK_MEAN_PS_slow)'; else echo '$(CLOCK_MEAN_PS_fast)'; fi)" \
 	  CHECK_REPORT=$(CHECKS)/clock/$${mode}_$$corner \
 	  $(call layout,scripts/clock_report.tcl,$(CHECKS)/clock/$${mode}_$$corner.log) || failed=$$((failed + 1)); \
 	  grep -h -E '^(PASS|FAIL|CLOCK TREE|Error)' $(CHECKS)/clock/$${mode}_$$corner.log \
@@ -211,5 +212,19 @@ signoff:
 	echo "=== sign-off of eider_ha"; \
 	{ $(call signoff_whole,eider_ha); } || failed="$$failed eider_ha-signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory SLICE_ROUTED=$$routed report-cells || failed="$$failed report-cells"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
 	echo "SIGN-OFF PASSED: every level and check"
+
+# CELLS BY CLASS
+# Not a check: the placed cells of each level by what put them there, and the top's hold cells by
+# the endpoints that they serve.
+report-cells:
+	$(call require,$(CHECK_SLICE_FINAL)/ha_slice.def $(CHECK_TOP_FINAL)/eider_ha.def $(CHECK_TOP_FINAL)/eider_ha.odb)
+	@mkdir -p $(CHECKS)/cells
+	@tclsh scripts/cell_classes.tcl ha_slice $(CHECK_SLICE_FINAL)/ha_slice.def $(BUILD)/ha_slice/synth/ha_slice.v \
+		$(BUILD)/ha_slice/$(SLICE_ROUTED).v
+	@tclsh scripts/cell_classes.tcl eider_ha $(CHECK_TOP_FINAL)/eider_ha.def $(BUILD)/eider_ha/synth/eider_ha.v \
+		$(BUILD)/eider_ha/5_route.v
+	@CHECK_DB=$(CHECK_TOP_FINAL)/eider_ha.odb $(call layout,scripts/hold_cells.tcl,$(CHECKS)/cells/hold_cells.log) \
+		&& sed -n '/^HOLD CELLS/,$$p' $(CHECKS)/cells/hold_cells.log

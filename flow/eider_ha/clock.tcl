@@ -26,44 +26,85 @@ foreach {master pins} {fakeregfile_128x64 {rclk wclk} fakeregfile_64x64 {rclk wc
 }
 
 # REGISTER TREES
-# core_clk feeds the strip's core registers and clock gates, mc_clk the MC side's.
+# core_clk feeds the strip's core registers and clock gates, mc_clk the MC side's. Without a bound the
+# builder spends skew on setup, and the strip's registers spread over 80 ps; the plan's clock tree
+# budget allows 35.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R -sink_clustering_size 24 \
-    -sink_clustering_max_diameter 50
+    -sink_clustering_max_diameter 50 -max_skew 30
 set ::clock_tree_built 1
 
-# The nets of a tree that feed registers or clock gates, with the buffers that drive them, found by
-# walking the tree's buffers from its source net.
-proc clock_leaves {source} {
+# SCAN ORDER ON THE LEAVES
+# The chains were stitched by location before the tree. Hops between flops of different leaves took
+# thousands of hold buffers, so each chain now follows the leaves.
+set leaf_hops [scan_reorder_by_leaf $report_dir/scan_chains.txt $scan_first_stages]
+puts "scan chains: $leaf_hops hops between leaves"
+
+# REGISTER FILES
+# Each register-file clock pin gets a buffer of its own, placed beside a buffer of the register tree
+# and fed from that buffer's input, so that the macro takes its edge with the registers around it.
+# Placed at the macro, as before, the buffer put its long wire on the tree's inner net and slowed the
+# whole branch: three gated groups of write-data staging came 50 ps late. Of the eight tree buffers
+# nearest the pin and the two levels above each, the one whose input brings the pin nearest the
+# registers' mean without coming late feeds it, and the buffer stands beside it. A pin that is still early waits behind delay buffers, and last its buffer is sized to
+# bring it nearest the mean.
+proc tree_buffers {source} {
     set block [ord::get_db_block]
-    set leaves {}
+    set found {}
     set queue [list [$block findNet $source]]
     while {[llength $queue]} {
         set queue [lassign $queue net]
-        set sinks 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[string match {BUF*} [[$inst getMaster] getName]]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
-                }
-            } else {
-                incr sinks
+            if {![string match {BUF*} [[$inst getMaster] getName]] || [string match macro_clock* [$inst getName]]} continue
+            lappend found $inst
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
             }
         }
-        set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
-        if {$sinks && $driver ne ""} {
-            lappend leaves [list $net $driver]
-        }
     }
-    return $leaves
+    return $found
 }
 
-# REGISTER FILES ON THE LEAVES
-# Each register-file clock pin gets a buffer of its own beside the pin, fed from the net that feeds the
-# nearest leaf buffer of its clock, so that the macro takes its edge with the registers around it and
-# its 25 fF pin loads no leaf.
+proc input_net {inst} {
+    lindex [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? [$pin getNet] : [continue]} }] 0
+}
+
+proc driver_of {net} {
+    lindex [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]} }] 0
+}
+
+# Mean of early and late arrival at the slow corner.
+proc pin_arrival {pin source} {
+    estimate_parasitics -placement
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp "\\($source \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+        error "no arrival of $source at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Sizes a clock buffer to bring a lateness, measured by the given command, nearest to zero.
+proc trim_driver {inst measure} {
+    set best ""
+    foreach cell {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+            BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R} {
+        replace_cell [$inst getName] $cell
+        set late [{*}$measure]
+        if {$best eq "" || abs($late) < abs([lindex $best 1])} {
+            set best [list $cell $late]
+        }
+    }
+    replace_cell [$inst getName] [lindex $best 0]
+    return [lindex $best 1]
+}
+
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+# Routing moved these arrivals by up to 8 ps from their estimates on the placement, so they are
+# balanced to half the clock tree budget's window of 10 ps.
+set window 5.0
 set index 0
 foreach entry $held {
     lassign $entry iterm source
@@ -72,20 +113,53 @@ foreach entry $held {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach leaf [clock_leaves $source] {
-        lassign $leaf net driver
-        lassign [$driver getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $driver $distance]
+    set mean [mean_clock_arrival $source slow]
+    set near {}
+    foreach buffer [tree_buffers $source] {
+        lassign [$buffer getLocation] buffer_x buffer_y
+        lappend near [list $buffer [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]]
+    }
+    set near [lsort -integer -index 1 $near]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set name macro_clock_$index
+    $iterm connect [input_net [lindex $near 0 0]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -buffer_name $name -net_name $name
+    set buffer [driver_of [$iterm getNet]]
+    set measure [list apply {{pin source mean} { expr {[pin_arrival $pin $source] - $mean} }} $pin $source $mean]
+
+    # the feed that leaves the pin nearest the mean without coming late
+    set candidates {}
+    foreach candidate [lrange $near 0 7] {
+        set beside [lindex $candidate 0]
+        for {set level 0} {$level < 3} {incr level} {
+            if {$beside in $candidates} break
+            lappend candidates $beside
+            set beside [driver_of [input_net $beside]]
+            if {$beside eq "" || ![string match {BUF*} [[$beside getMaster] getName]]} break
         }
     }
-    set driver [lindex $best 0]
-    set feed [lindex [lmap pin [$driver getITerms] { expr {[$pin isInputSignal] ? [$pin getNet] : [continue]} }] 0]
-    $iterm connect $feed
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] \
-        -location [list [expr {[microns $x] - 2.0}] [microns $y]] -buffer_name macro_clock_$index -net_name macro_clock_$index
+    set best ""
+    foreach beside $candidates {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [input_net $beside]
+        $buffer setLocation {*}[$beside getLocation]
+        set late [{*}$measure]
+        set score [expr {$late <= $window ? -$late : 1000.0 + $late}]
+        if {$best eq "" || $score < [lindex $best 1]} {
+            set best [list $beside $score]
+        }
+    }
+    set beside [lindex $best 0]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [input_net $beside]
+    $buffer setLocation {*}[$beside getLocation]
+    for {set round 0} {$round < 12 && [{*}$measure] < -$window} {incr round} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [get_pins [$buffer getName]/A]] \
+            -location [list [microns [lindex [$beside getLocation] 0]] [microns [lindex [$beside getLocation] 1]]] \
+            -buffer_name ${name}_delay -net_name ${name}_delay
+    }
+    set late [trim_driver $buffer $measure]
+    puts [format "%s: %.1f ps from the registers' mean" [get_full_name $pin] $late]
     incr index
 }
 
@@ -111,16 +185,14 @@ foreach entry $held {
 }
 
 proc slice_lateness {} {
-    estimate_parasitics -placement
-    set registers [mean_clock_arrival core_clk slow]
+    set mean [mean_clock_arrival core_clk slow]
     lmap name $::slice_names {
-        expr {[get_property [get_pins $name/core_clk] arrival_max_rise] + $::slice_insertion - $registers}
+        expr {[pin_arrival [get_pins $name/core_clk] core_clk] + $::slice_insertion - $mean}
     }
 }
 
 # One buffer a round before each slice that is early, or before the register tree's root when every
 # slice is late, until all lie within the window.
-set window 10.0
 set lateness [slice_lateness]
 for {set round 0} {$round < 24} {incr round} {
     if {[tcl::mathfunc::min {*}$lateness] > $window} {
@@ -140,6 +212,15 @@ for {set round 0} {$round < 24} {incr round} {
     }
     set lateness [slice_lateness]
 }
+
+# Each slice's own driver is then sized to bring it nearest the registers' mean.
+set mean [mean_clock_arrival core_clk slow]
+foreach name $slice_names {
+    set pin [get_pins $name/core_clk]
+    set driver [driver_of [[[$block findInst $name] findITerm core_clk] getNet]]
+    set late [trim_driver $driver [list apply {{pin mean} { expr {[pin_arrival $pin core_clk] + $::slice_insertion - $mean} }} $pin $mean]]
+    puts [format "%s: registers %.1f ps from the registers' mean" $name $late]
+}
 detailed_placement
 
 # TIMING REPAIR BEHIND THE TREE
@@ -147,6 +228,7 @@ detailed_placement
 read_sdc_strictly $func_sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 check_macro_placement $report_dir/4_cts_placement.rpt

@@ -48,6 +48,7 @@ if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0 -skip_cell_moves
 }
 if {[worst_slack -min] < 0} {
+    unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin 0 -skip_cell_moves
 }
 set held {}

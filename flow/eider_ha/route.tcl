@@ -20,6 +20,7 @@ read_port_budgets $func_sdc {estimate_parasitics -global_routing}
 # crosstalk, which no limit asks for and which the strip has no tracks for.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 global_route -end_incremental

@@ -28,7 +28,11 @@ set south_channel 5.4            ;# clock, reset and scan rows under the slices
 set side_margin 3.0
 set place_density 0.55
 set scan_max_length 1000
-set hold_margin 10               ;# ps beyond the constraints' hold uncertainty
+set hold_margin 3                ;# ps beyond the constraints' hold uncertainty
+# Hold repair may use the kit's delay cells, which the platform's list of barred small cells also
+# takes out. A wide input port's register needs 20 to 30 ps at the fast corner, three buffers or one
+# delay cell.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # first synchronizer stages, which the chains pass straight into their second stage
 set scan_first_stages {*_sync.stage*}
 # The scan enable, held at 0 by case analysis, reaches the slices' pins, and the timer warns that the

@@ -176,3 +176,82 @@ proc remove_idle_drivers {net} {
     }
     odb::dbNet_destroy $net
 }
+
+# Orders each chain again once the clock tree stands, so that flops on one leaf net of the tree follow
+# each other. A hop between two flops of one leaf has no skew and keeps the whole tree as common path,
+# so only the hops between leaves can miss hold. The leaves keep the order of their flops' mean
+# position in the chain, and synchronizer pairs stay together. Reads and rewrites the chain report
+# (scan port, length, flops in order); returns the number of hops between leaves.
+proc scan_reorder_by_leaf {report first_stages} {
+    set block [ord::get_db_block]
+    set channel [open $report]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+
+    set rewritten {}
+    set crossings 0
+    foreach line $lines {
+        set words [split $line " "]
+        set port [lindex $words 0]
+        set names [lrange $words 2 end]
+        if {[llength $names] != [lindex $words 1]} {
+            error "chain $port: report gives [lindex $words 1] flops and lists [llength $names]"
+        }
+        set chain [lmap name $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "chain $port: no flop $name" }
+            set inst
+        }]
+
+        # units in chain order, a synchronizer's first stage with the flop after it
+        set units {}
+        for {set index 0} {$index < [llength $chain]} {incr index} {
+            set inst [lindex $chain $index]
+            if {[matches_any [$inst getName] $first_stages]} {
+                lappend units [list $inst [lindex $chain [incr index]]]
+            } else {
+                lappend units [list $inst]
+            }
+        }
+
+        # leaves by the mean position of their units
+        set leaves {}
+        set position 0
+        foreach unit $units {
+            set leaf [[[lindex $unit 0] findITerm CLK] getNet]
+            dict lappend leaves $leaf [list $position $unit]
+            incr position
+        }
+        set ranked {}
+        dict for {leaf entries} $leaves {
+            set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / double([llength $entries])}]
+            lappend ranked [list $mean [lmap entry $entries { lindex $entry 1 }]]
+        }
+        set ordered {}
+        foreach group [lsort -real -index 0 $ranked] {
+            foreach unit [lindex $group 1] {
+                lappend ordered {*}$unit
+            }
+        }
+        incr crossings [expr {[dict size $leaves] - 1}]
+
+        # SI of each flop on the output of the one before; the chain's input stays where it was
+        set previous [[[lindex $chain 0] findITerm SI] getNet]
+        foreach inst $ordered {
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne $previous} {
+                $si disconnect
+                $si connect $previous
+            }
+            set previous [[output_iterm $inst] getNet]
+        }
+        set scan_out [string map {scan_in scan_out} $port]
+        drive_port_from $scan_out $previous
+        lappend rewritten [join [concat [list $port [llength $ordered]] [lmap inst $ordered { $inst getName }]] " "]
+    }
+
+    set channel [open $report w]
+    puts $channel [join $rewritten "\n"]
+    close $channel
+    return $crossings
+}
