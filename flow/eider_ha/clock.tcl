@@ -105,6 +105,9 @@ set block [ord::get_db_block]
 # Routing moved these arrivals by up to 8 ps from their estimates on the placement, so they are
 # balanced to half the clock tree budget's window of 10 ps.
 set window 5.0
+# A feed further away than this from the pin left a long wire whose delay the placement's estimate
+# missed: one register file came 190 ps early once routed.
+set macro_reach 80.0
 set index 0
 foreach entry $held {
     lassign $entry iterm source
@@ -136,6 +139,8 @@ foreach entry $held {
             lappend candidates $beside
             set beside [driver_of [input_net $beside]]
             if {$beside eq "" || ![string match {BUF*} [[$beside getMaster] getName]]} break
+            lassign [$beside getLocation] buffer_x buffer_y
+            if {abs($buffer_x - $x) + abs($buffer_y - $y) > [dbu $macro_reach]} break
         }
     }
     set best ""
