@@ -8,15 +8,17 @@ design's own hazards. Findings R1 to R15 came from that review and were fixed in
 refinements of Eider-HA interface and Eider-HA plan, section Departures from the architecture, were reviewed the same
 way, and gave findings P1 to P5. The protocol models found M1 and M2.
 
-Each finding names the test of the testbench or the run that covers it. ``model`` stands for the two protocol
-models, of the messages and of the slice's bucket pipeline.
+The last column names what covers each finding: a run of the testbench (``make sim``) with its case files from
+``tests/cases``, a run of ``make model``, a check of ``make checks``, or a sign-off figure with the run in Table of
+runs that gave it. Where no test catches the failing case in full, the cell starts with "partly" and says what is
+missing.
 
 Review of the architecture
 ==========================
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 30 17
+   :widths: 5 32 8 25 30
 
    * - ID
      - Failing case
@@ -29,28 +31,36 @@ Review of the architecture
      - serious
      - Completions run through the bucket pipeline with the same registered compare and bypass. The chain end is
        decided from the bypassed tail, and ``next[]`` is bypassed from an append to a completion of the old tail.
-     - ``model`` (counterexample 6), ``chains``, slice placement timing
+     - ``pipeline`` and ``pipeline_no_bypass`` (counterexample 6) of ``make model``. ``chains`` with
+       ``comp_ack_order.hex`` and ``bucket_back_to_back.hex``, and with completions released at every offset from -8
+       to +8 cycles around the next request of the bucket. The model reads ``next[]`` from flops, and ``chains`` still
+       passes without the RTL's ``next[]`` bypass, which ``out_of_order``, ``config``, ``mc_reset`` and ``random``
+       catch (Eider-HA plan, section Pipeline model).
    * - R2
      - Reads in tags 5 and 9 are outstanding and the memory controller answers 9 first. A Gray pointer only counts,
        so the core side releases tag 5 with stale data.
      - serious
      - The memory controller answers every tag exactly once, and a record of tag and status crosses through its own
        Gray-pointer FIFO and marks that tag's answer arrived.
-     - ``out_of_order``
+     - ``out_of_order``: answers after 2 to 150 ``mc_clk`` cycles in any order, with overtaking answers asserted to
+       occur. Every response is checked against its line's data, and a ``READ`` that reuses an unanswered tag fails.
    * - R3
      - A head blocked on the request arbiter or on tags stalls its slice, and the top's single input register stalls
        all four. 200 reads spread evenly take about 1.85 core cycles each.
      - serious
      - Heads wait in the tracker with a ready-to-issue flop, and a picker per slice issues them when credits and a
        tag are free.
-     - ``workload`` (``core_cycles_per_request``)
+     - ``workload``: ``core_cycles_per_request`` over a burst of 200 reads, held to its goal of 1.0 by the bench check
+       of sign-off. ``make sim`` only prints the figure.
    * - R4
      - The top sees a slice's ready two cycles late. With one free entry and three requests in consecutive cycles,
        two arrive at a full slice and are lost. The same happens after a reset if the slice leaves it later.
      - serious
      - Credits on every top-slice channel, a 4-entry ingress FIFO, and no credit returned before the slice is out
        of reset.
-     - ``full_slice``, ``entries``, ``core_reset``, ``mc_reset``
+     - ``full_slice``: 100 reads back to back into slice 0 with their snoops held, of which 64 to 72 must be taken
+       and the rest held off by ``req_ready``, then slice 1 kept full while its entries free one at a time.
+       ``core_reset`` offers a read in the first cycle after each release. A lost request fails as never completed.
    * - R5
      - A line is forwarded from a freed entry. Under ``rsp_`` backpressure a new request takes the entry, its dirty
        line lands in the same word, and the waiting read returns it as its own. A forwarded line may also be older
@@ -58,7 +68,10 @@ Review of the architecture
      - serious
      - A line is forwarded only to the immediate successor for the same line, which still snoops and uses the line
        only on ``CLEAN``. The predecessor stays allocated until the successor has taken or dropped the line.
-     - ``forward``, ``entries`` (every entry as source and successor)
+     - ``entries``: every entry of slices 0 and 1 as forwarding source and successor, with a new writeback line
+       offered to an entry freed too early. ``snoop_orders`` (forwarded reads whose snoop returns ``DIRTY``) and
+       ``chains`` (reads of one line, each writable copy modified) for a line written elsewhere since. ``forward``: a
+       read behind a writeback under long ``rsp_`` stalls, and two reads behind a dirty read.
    * - R6
      - After a core-domain reset alone, the memory controller returns tag 12 of an old read into a new read holding
        tag 12, and a write line is cut between its beats. After a memory-controller reset alone, the crossing's
@@ -67,65 +80,82 @@ Review of the architecture
      - Each reset also holds the other side of the crossings. The memory-controller side drains after a core reset
        and ``req_ready`` stays low until it has. A memory-controller reset flushes both sides through a handshake and
        answers lost reads with ``ERROR``.
-     - ``model``, ``core_reset``, ``mc_reset``
+     - partly: ``messages_a0`` (both resets). ``core_reset`` with ``core_reset_write_lines.hex`` and three core-domain
+       resets with ``READ`` requests unanswered and ``WRITE`` lines owed, each followed by a read in the first cycle
+       after the release. ``mc_reset``: three resets under traffic with ``READ`` requests unanswered. No core-domain
+       reset is aimed between the two beats of a line on ``mcwd_`` (``core_reset`` holds ``mcwd_ready`` low before
+       each), and no request is aimed at the first cycle after ``mc_rst_n`` rises.
    * - R7
      - B0's cancel cannot end with A0's pins. A dropped read never frees its tag, a tag freed at cancel receives
        late data, and a cancel still queued can hit a new read of the same tag.
      - serious
      - A0 carries the answer status. Every tag is answered once, and a tag frees only after its answer and any
        ``CANCEL`` for it have passed.
-     - ``model`` with cancel and the testbench's B0 runs (revision B0)
+     - partly: ``messages_b0`` runs cancel with core-domain resets only. In A0 the testbench's memory controller
+       answers error lines with ``ERROR``, ``CANCELLED`` or the reserved status, which the block must take as the
+       answer (``out_of_order``, ``snoop_orders``, ``config``, ``random``). The B0 runs with ``CANCEL`` before, during
+       and after the data are not written.
    * - R8
      - A 40 um strip cannot carry the buses past the upright crossing buffers. About 700 usable tracks meet about
        1,030 wires at the read-data buffer.
      - serious
      - The strip height comes from a cut count at 60% track use, and the die grows to suit.
-     - cut count, top global route
+     - ``make top-cut-count`` (top-cut-count-2: 97% to 98% of the usable tracks with a 74.25 um strip) and the top's
+       global route without overflow (clean-3, top-fix-1).
    * - R9
      - Folding the slice number after the input register and crossing to slice 3 takes about 620 ps against half a
        period.
      - serious
      - The fold is computed between the ``req_`` pins and the input register and registered with the request.
-     - top global route (slow corner timing)
+     - The top's sign-off slack at the slow corner (clean-3: +97.7 ps; top-fix-1: 42 of 42 slack items) and
+       ``check-flat-timing`` (clean-3: +79.7 ps).
    * - R10
      - Configuration reads ordered with data responses would stall the block, which cannot tell which of its
        transactions belong to a requester.
      - minor
      - Configuration responses are matched by transaction ID and not ordered against data.
-     - ``config``
+     - partly: ``config``, 700 requests of which one in four is a configuration request or a reserved opcode, with
+       each answer checked by requester, transaction and value. No check fails when configuration answers wait for
+       earlier data responses.
    * - R11
      - A single-port line buffer read twice per dirty line takes ``wb_`` at two thirds of its rate.
      - minor
      - One read feeds both the response and the write-data staging.
-     - ``snoop_orders``, ``workload``
+     - partly: ``snoop_orders``, ``chains`` and ``random`` check that the response and the ``WRITE`` of each dirty
+       read carry the line taken on ``wb_``. No run measures the ``wb_`` intake under dirty snoops, and ``workload``
+       has none.
    * - R12
      - Gated flops miss the synchronous reset when their enable is low during reset.
      - minor
      - Clock-gate enables are forced on during their domain's reset.
-     - reset simulation, ``core_reset``, ``mc_reset``
+     - partly: ``check-reset-slice`` and ``check-reset-top`` in four states from unknown, with every valid, ready and
+       credit output known from the second reset edge (clean-3). No gated flop of the RTL has a reset, so the case
+       cannot arise there. No four-state reset after traffic or scan shift is run.
    * - R13
      - Three chains cannot hold the top's core flops at 1,000 a chain.
      - minor
      - The counts are set from each domain's flops at the first synthesis, which gave the top's core domain 13
        chains.
-     - scan shift
+     - ``check-scan-slice`` and ``check-scan-top``: all 34 chains traced and shifted, the longest of 894 flops
+       (top-checks-1, clean-3). Stitching stops on a chain of more than 1,000 flops.
    * - R14
      - A slice closed at 0 ps hold fails flat timing, where hold inside it reads 4 to 6 ps worse.
      - minor
      - The slice is closed with 6 ps more hold margin, and its views are written without a driving cell.
-     - flat timing
+     - ``check-flat-timing``, both modes at the slow and fast corners (clean-3: hold +10.2 ps).
    * - R15
      - An even IR split leaves the top too little, since its drop depends on the source model.
      - minor
      - 2.5% for the top and 0.5% for the slice, with the source model written in the integration notes.
-     - sign-off IR drop at both levels
+     - The sign-off IR drop of each level against its share (slice-signoff-5: 0.36% and 0.35%; clean-3: top 1.73% and
+       1.48%) and ``check-ir-sum`` (clean-3: 2.1% and 1.8% against 3%).
 
 Review of the protocol refinements
 ==================================
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 30 17
+   :widths: 5 32 8 25 30
 
    * - ID
      - Failing case
@@ -137,38 +167,44 @@ Review of the protocol refinements
        the cache's old data over the newer line in DRAM.
      - serious
      - The cache answers the grant with ``STALE`` and nothing is written.
-     - ``model`` (counterexample 1), ``snoop_orders``
+     - ``messages_no_stale`` (counterexample 1). ``snoop_orders`` with ``stale_writeback.hex`` and 16 writebacks
+       accepted behind a read of their line, where ``STALE`` must occur. A ``WRITE`` whose data no writeback or dirty
+       snoop gave fails.
    * - P2
      - The chain moves on when the response leaves, and the next request's snoop reaches the previous requester
        before its data does.
      - serious
      - The requester returns ``COMP_ACK`` on the snoop response channel, and the chain waits for it.
-     - ``model`` (counterexample 2), ``chains``
+     - ``messages_no_comp_ack`` (counterexample 2). ``chains`` with ``comp_ack_order.hex``: the first reader's
+       ``COMP_ACK`` is held for 120 cycles, and a snoop of the next read before it fails.
    * - P3
      - DRAM writes have no answer and no order against later reads of the same line.
      - serious
      - Writes carry no tag and get no answer, complete when passed on, and the memory controller orders same-line
        accesses by acceptance.
-     - ``model`` (counterexample 3), ``snoop_orders``, ``forward``
+     - ``messages_no_mc_order`` (counterexample 3). ``forward`` with ``read_after_write.hex``, which requires a
+       ``READ`` waiting behind its line's ``WRITE`` and checks the line it returns.
    * - P4
      - A core-only reset drops a ``WRITE`` whose line is already on ``mcwd_``, or the reverse, and the memory
        controller pairs later lines with the wrong writes.
      - serious
      - A ``WRITE`` is sent only when its line is buffered, and the memory-controller side sends the lines it owes
        before the crossings realign.
-     - ``model`` (counterexample 4), ``core_reset``
+     - ``messages_write_before_line`` (counterexample 4). ``core_reset`` with ``core_reset_write_lines.hex``: a
+       core-domain reset with four ``WRITE`` lines owed, then reads of those lines.
    * - P5
      - The speculative read needs 8 core cycles, because the budget left out the tracker read at issue.
      - serious
      - The fields are carried through the pipeline, and an uncontended new head goes straight to the egress flops.
-     - ``latency``
+     - ``latency``: 40 uncontended reads, each failing when its crossing write comes after the seventh core edge
+       (``spec_read_core_cycles``).
 
 Findings of the protocol models
 ===============================
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 30 17
+   :widths: 5 32 8 25 30
 
    * - ID
      - Failing case
@@ -180,11 +216,16 @@ Findings of the protocol models
        becomes head at once, is not forwarded, and its ``READ`` reaches DRAM before the dirty line.
      - serious
      - A dirty read leaves its chain only after its ``WRITE`` and line have been passed on.
-     - ``model`` (counterexample 5), ``forward``
+     - ``messages_dirty_read_leaves_early`` (counterexample 5). ``forward`` with ``dirty_write_before_read.hex``: the
+       dirty read's ``WRITE`` waits for write-data room, and a later read of the line behind another line of its
+       bucket must return the dirty line.
    * - M2
      - After an operation on the neighbouring bucket of one word, a completion uses a read of the bucket table taken
        in the edge of its write, reads a wrong tail and strands its successor.
      - serious
      - S0 waits a cycle when its bucket shares a word with a different bucket in S1, so no read during a write of
        the word is used.
-     - ``model`` (counterexample 7, with the model's own word bypass), no directed run
+     - partly: ``pipeline_bucket_compare`` (counterexample 7) checks the model's word bypass, not the RTL's stall.
+       ``chains`` with ``word_neighbour_completion.hex`` brings a completion right behind an operation on its word
+       neighbour, but the macro model returns the old word on a read in the edge of a write, so a missing stall does
+       not show at the pins.
