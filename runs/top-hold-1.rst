@@ -68,7 +68,7 @@ clock tree check (``make check-clock-tree``) on the final top.
      - after (651f45f)
    * - Hold cells after the clock tree
      - 6,078
-     - 1,351
+     - 1,347
    * - Hold cells, final
      - 10,497
      - 2,977
@@ -77,13 +77,13 @@ clock tree check (``make check-clock-tree``) on the final top.
      - 45,781
    * - Setup WNS core_clk / mc_clk, flow (ps)
      - +34.1 / +142.0 (98340b8, top-fix-1)
-     - +60.7 / +174.5
+     - +39.8 / +179.8
    * - Hold WNS core_clk / mc_clk, flow (ps)
      - +10.2 / +10.5 (98340b8, top-fix-1)
-     - +10.7 / +14.3
+     - +10.5 / +12.5
    * - Strip core registers at SS, earliest to latest (ps)
      - 362.9 to 445.9
-     - 394.7 to 432.8
+     - 396.6 to 431.1
 
 After the fixes the final hold cells sort as follows (``make report-cells``)::
 
