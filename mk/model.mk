@@ -31,12 +31,14 @@ endef
 .PHONY: model
 model:
 	$(call model_run,messages_a0,ha_messages,,pass)
-	$(call model_run,messages_b0,ha_messages,CANCEL=true MC_RESET=false,pass)
+	$(call model_run,messages_b0,ha_messages,CANCEL=true,pass)
 	$(call model_run,pipeline,ha_pipeline,,pass)
 	$(call model_run,messages_no_stale,ha_messages,STALE_FIX=false CORE_RESET=false MC_RESET=false,read.returned.an.old.value)
 	$(call model_run,messages_no_comp_ack,ha_messages,COMP_ACK_FIX=false CORE_RESET=false MC_RESET=false,one.writable.copy)
 	$(call model_run,messages_no_mc_order,ha_messages,MC_ORDER_FIX=false CORE_RESET=false MC_RESET=false,read.returned.an.old.value)
 	$(call model_run,messages_write_before_line,ha_messages,WRITE_LINE_FIX=false MC_RESET=false,deadlock)
 	$(call model_run,messages_dirty_read_leaves_early,ha_messages,DIRTY_WRITE_FIX=false CORE_RESET=false MC_RESET=false,read.returned.an.old.value)
+	$(call model_run,messages_b0_reset_keeps_cancel,ha_messages,CANCEL=true CANCEL_RESET_FIX=false CORE_RESET=false,read.answered.ERROR.without.a.memory-controller.reset)
+	$(call model_run,messages_b0_cancel_after_answer,ha_messages,CANCEL=true CANCEL_DROP_FIX=false CORE_RESET=false MC_RESET=false,CANCEL.sent.after.its.answer.was.taken)
 	$(call model_run,pipeline_no_bypass,ha_pipeline,BYPASS=false,overtook.an.older.one)
 	$(call model_run,pipeline_bucket_compare,ha_pipeline,WORD_COMPARE=false,chains.match.the.live.entries)

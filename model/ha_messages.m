@@ -13,6 +13,8 @@ const
   WRITE_LINE_FIX: true;                 -- WRITE goes out only once its line is buffered
   DIRTY_WRITE_FIX: true;                -- a dirty read leaves its chain only after its WRITE is handed over
   CANCEL: false;                        -- revision B0 speculative-read cancel
+  CANCEL_RESET_FIX: true;               -- an MC reset and a new READ clear the tag's CANCEL flag
+  CANCEL_DROP_FIX: true;                -- the answer drops a CANCEL still owed, rather than send it after the tag is freed
   CORE_RESET: true;
   MC_RESET: true;
 
@@ -36,7 +38,7 @@ type
   McOpcode: enum { MC_READ, MC_WRITE, MC_CANCEL };
   McStatus: enum { MC_OK, MC_ERROR, MC_CANCELLED };
   EntryState: enum { FREE, WAITING, HEAD, RETIRED };   -- RETIRED: left its chain, not yet freed
-  ReadState: enum { READ_NONE, READ_SENT, READ_ANSWERED };
+  ReadState: enum { READ_NONE, READ_SENT, READ_ANSWERED, READ_LOST };   -- LOST: to an MC reset
   WriteState: enum { WRITE_NONE, WRITE_NEEDED, WRITE_HALF, WRITE_DONE };
 
   CacheRecord: record
@@ -83,8 +85,7 @@ type
     owner: Entry;
     answered: boolean;
     needed: boolean;                    -- data may still go to the requester
-    cancel: boolean;                    -- CANCEL owed or not yet accepted by the MC
-    cancel_sent: boolean;
+    cancel: boolean;                    -- CANCEL owed, not yet sent by the slice
   end;
 
   McRequest: record opcode: McOpcode; slot: Slot; old: boolean; end;
@@ -129,10 +130,17 @@ begin
   end;
 end;
 
-procedure ClearSlot(s: Slot);
+-- A CANCEL still owed survives only where a switch leaves out a fix
+procedure ClearSlot(s: Slot; keep_cancel: boolean);
+var owed: boolean;
 begin
+  owed := false;
+  if keep_cancel then
+    owed := slot[s].cancel;
+  end;
   undefine slot[s];
   slot[s].busy := false;
+  slot[s].cancel := owed;
 end;
 
 procedure ClearCache(c: Cache);
@@ -262,7 +270,7 @@ begin
   for e: Entry do
     if entry[e].state != FREE then
       if entry[e].line_valid then entry[e].line_fresh := fresh; end;
-      if entry[e].read = READ_ANSWERED & entry[e].read_ok then entry[e].read_fresh := fresh; end;
+      if !isundefined(entry[e].read_fresh) then entry[e].read_fresh := fresh; end;
     end;
   end;
   for s: Slot do
@@ -318,7 +326,7 @@ begin
   for c: Cache do ClearCache(c); end;
   for e: Entry do ClearEntry(e); end;
   for s: Slot do
-    ClearSlot(s);
+    ClearSlot(s, false);
     undefine answer[s];
     answer[s].valid := false;
   end;
@@ -534,8 +542,7 @@ ruleset e: Entry do
     if entry[e].forward_valid then
       entry[e].read := READ_NONE;
     elsif mc_down then
-      entry[e].read := READ_ANSWERED;
-      entry[e].read_ok := false;
+      entry[e].read := READ_LOST;
     else
       chosen := false;
       for s: Slot do
@@ -545,8 +552,9 @@ ruleset e: Entry do
           slot[s].owner := e;
           slot[s].answered := false;
           slot[s].needed := true;
-          slot[s].cancel := false;
-          slot[s].cancel_sent := false;
+          if CANCEL_RESET_FIX then
+            slot[s].cancel := false;
+          end;
           entry[e].slot := s;
           PushCrossing(MC_READ, s);
         end;
@@ -587,12 +595,15 @@ ruleset c: Cache do
     entry[e].snoops_left := entry[e].snoops_left - 1;
     if snoop_response[c].result = DIRTY then
       entry[e].dirty := true;
+      undefine entry[e].read_ok;
+      undefine entry[e].read_fresh;
       entry[e].forward_valid := false;
       undefine entry[e].forward;
       if entry[e].read != READ_NONE & !isundefined(entry[e].slot) then
         s := entry[e].slot;
         if slot[s].busy & slot[s].owner = e then
           slot[s].needed := false;
+          -- no CANCEL once the answer is taken, also when both come in one cycle
           if CANCEL & entry[e].read = READ_SENT & !mc_down then
             slot[s].cancel := true;
           end;
@@ -661,7 +672,7 @@ ruleset e: Entry do
     entry[e].state = HEAD & entry[e].issued & IsRead(e) & !entry[e].responded
     & entry[e].snoops_left = 0
     & (entry[e].dirty -> entry[e].wb_seen)
-    & (!entry[e].dirty -> (entry[e].forward_valid | entry[e].read = READ_ANSWERED))
+    & (!entry[e].dirty -> (entry[e].forward_valid | entry[e].read = READ_ANSWERED | entry[e].read = READ_LOST))
     & !response[entry[e].source].valid
   ==>
   var c: Cache;
@@ -685,12 +696,14 @@ ruleset e: Entry do
       response[c].fresh := entry[p].line_fresh;
       entry[e].forward_valid := false;
       undefine entry[e].forward;
-    elsif entry[e].read_ok then
+    elsif entry[e].read = READ_ANSWERED & entry[e].read_ok then
       response[c].fresh := entry[e].read_fresh;
+      undefine entry[e].read_fresh;
       if !COMP_ACK_FIX then
         slot[entry[e].slot].needed := false;
       end;
     else
+      assert entry[e].read = READ_LOST "read answered ERROR without a memory-controller reset";
       response[c].opcode := RSP_ERROR;
     end;
     entry[e].responded := true;
@@ -762,32 +775,48 @@ ruleset s: Slot do
       error "answer for no read";
     end;
     entry[e].read := READ_ANSWERED;
-    entry[e].read_ok := answer[s].status = MC_OK;
-    if answer[s].status = MC_OK then
-      entry[e].read_fresh := answer[s].fresh;
-    else
+    if entry[e].dirty then
       slot[s].needed := false;
+    else
+      entry[e].read_ok := answer[s].status = MC_OK;
+      if answer[s].status = MC_OK then
+        entry[e].read_fresh := answer[s].fresh;
+      else
+        slot[s].needed := false;
+      end;
     end;
-    if entry[e].dirty then slot[s].needed := false; end;
-    if slot[s].cancel & !slot[s].cancel_sent then slot[s].cancel := false; end;
+    if CANCEL_DROP_FIX then
+      slot[s].cancel := false;
+    end;
     slot[s].answered := true;
     undefine answer[s];
     answer[s].valid := false;
   end;
 
+  -- The flag clears here, where the CANCEL leaves the slice, and the slice never sees it reach mcreq_.
   rule "slice sends a CANCEL"
-    slot[s].busy & slot[s].cancel & !slot[s].cancel_sent & !mc_down & crossing_count < QUEUE_DEPTH
+    slot[s].cancel & !mc_down & crossing_count < QUEUE_DEPTH
   ==>
   begin
-    slot[s].cancel_sent := true;
+    if slot[s].busy then
+      assert !slot[s].answered "CANCEL sent after its answer was taken";
+    end;
+    slot[s].cancel := false;
     PushCrossing(MC_CANCEL, s);
   end;
 
   rule "slice frees a slot"
-    slot[s].busy & slot[s].answered & !slot[s].needed & !slot[s].cancel
+    slot[s].busy & slot[s].answered & !slot[s].needed
   ==>
+  var e: Entry;
   begin
-    ClearSlot(s);
+    e := slot[s].owner;
+    if entry[e].state != FREE & !isundefined(entry[e].slot) then
+      if entry[e].slot = s then
+        undefine entry[e].slot;
+      end;
+    end;
+    ClearSlot(s, !CANCEL_DROP_FIX);
   end;
 
 end;
@@ -814,7 +843,6 @@ begin
         end;
       end;
     end;
-    slot[r.slot].cancel := false;
   else
     mc_queue[mc_queue_count] := r;
     mc_queue_count := mc_queue_count + 1;
@@ -861,7 +889,7 @@ begin
   for c: Cache do ClearCache(c); end;
   for e: Entry do ClearEntry(e); end;
   for s: Slot do
-    ClearSlot(s);
+    ClearSlot(s, false);
     undefine answer[s];
     answer[s].valid := false;
   end;
@@ -920,15 +948,14 @@ begin
   undefine mc_queue;
   mc_queue_count := 0;
   for s: Slot do
-    ClearSlot(s);
+    ClearSlot(s, !CANCEL_RESET_FIX);
     undefine answer[s];
     answer[s].valid := false;
   end;
   for e: Entry do
     if entry[e].state != FREE then
       if entry[e].read = READ_SENT then
-        entry[e].read := READ_ANSWERED;
-        entry[e].read_ok := false;
+        entry[e].read := READ_LOST;
       end;
       undefine entry[e].slot;
       if entry[e].write = WRITE_HALF then
