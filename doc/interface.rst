@@ -422,15 +422,15 @@ Memory-controller request channel
    * - ``mcreq_opcode``
      - out
      - 2
-     - ``READ`` (0), ``WRITE`` (1), ``CANCEL`` (2, reserved and never sent by revision A0)
+     - ``READ`` (0), ``WRITE`` (1), ``CANCEL`` (2, sent from revision B0 on)
    * - ``mcreq_addr``
      - out
      - 34
-     - Line address
+     - Line address for ``READ`` and ``WRITE``, 0 for ``CANCEL``
    * - ``mcreq_tag``
      - out
      - 6
-     - Read-data buffer slot for ``READ``, 0 for ``WRITE``
+     - Read-data buffer slot for ``READ``, tag of the ``READ`` to cancel for ``CANCEL``, 0 for ``WRITE``
 
 A ``READ`` carries a tag, which is the slot of the read-data buffer that its answer fills. Bits 5 and 4 of the tag
 are the slice number and bits 3 to 0 the slot within the slice, so each slice owns 16 tags. A tag is never
@@ -443,6 +443,15 @@ slices interleave in any order.
 A ``WRITE`` carries no tag and gets no answer. Its line follows on ``mcwd_``. The memory controller must perform
 accesses to one line in their order of acceptance on ``mcreq_``, so a ``READ`` accepted after a ``WRITE`` of the
 same line returns the written data. Accesses to different lines may be performed in any order.
+
+A ``CANCEL`` (revision B0) asks the memory controller to drop a ``READ`` whose data the block no longer needs. It
+names the ``READ`` by its tag alone, which is unique while the ``READ`` is outstanding, and its ``mcreq_addr`` is 0.
+It gets no answer of its own and takes no part in the order of same-line accesses. When the memory controller
+accepts a ``CANCEL`` whose tag has a ``READ`` outstanding that it has not yet performed, it may drop that ``READ``
+and answer its tag with one beat of status ``CANCELLED``. In every other case it ignores the ``CANCEL``: the
+``READ`` is being performed or answered, or no ``READ`` with that tag is outstanding. Either way each ``READ`` is
+answered exactly once, and ``CANCELLED`` answers only a ``READ`` whose ``CANCEL`` was accepted. When the block
+sends a ``CANCEL`` is given in `Speculative-read cancel`_.
 
 Memory-controller read data
 ---------------------------
@@ -474,9 +483,9 @@ Memory-controller read data
 The memory controller answers every ``READ`` exactly once, at any time after accepting it and in any order
 against other ``READ`` requests. An answer is either two beats with status ``OK``, beat 0 then beat 1, or one beat with
 status ``ERROR``, whose data is ignored. Idle cycles may separate the two beats of an answer, but no beat of another
-tag may come between them.
-``CANCELLED`` answers a ``CANCEL`` from revision B0 on. Revision A0 sends no ``CANCEL`` and treats a ``CANCELLED``
-answer as ``ERROR``, and so it treats the reserved status 3.
+tag may come between them. From revision B0 on, an answer can also be one beat with status ``CANCELLED`` after a
+``CANCEL``, whose data is ignored. The reserved status 3 is taken as ``ERROR``. Revision A0 sends no ``CANCEL`` and
+takes a ``CANCELLED`` answer as ``ERROR`` too.
 
 Memory-controller write data
 ----------------------------
@@ -538,6 +547,37 @@ A typical clean read is seen at the ports as:
 #. Two ``rsp_`` beats, ``DATA_SHARED``, HTID h, the line from ``mcrd_``.
 #. ``snp_rsp_`` ``COMP_ACK`` h.
 
+Speculative-read cancel
+-----------------------
+
+From revision B0 on, a read whose snoop returns ``DIRTY`` while its ``READ`` is outstanding may cancel that
+``READ``, because its response carries the line from ``wb_``. The block sends ``CANCEL`` on ``mcreq_`` with the
+``READ``'s tag. A typical cancelled read is seen at the ports as:
+
+#. ``req_`` transfer, ``RD_UNIQUE``, line L.
+#. ``snp_req_`` transfer with HTID h, and ``mcreq_`` ``READ`` of L with tag t, in either order.
+#. ``snp_rsp_`` ``DIRTY`` h, and the two ``wb_`` beats of L with HTID h.
+#. ``mcreq_`` ``CANCEL`` with tag t and address 0.
+#. One ``mcrd_`` beat with tag t and status ``CANCELLED``, or two beats with status ``OK`` when the memory
+   controller had already performed the ``READ``.
+#. Two ``rsp_`` beats, ``DATA_UNIQUE``, HTID h, the line from ``wb_``, and a ``WRITE`` of L with that line.
+#. ``snp_rsp_`` ``COMP_ACK`` h.
+
+Every ``CANCEL`` meets these rules, which a testbench can check at the ports:
+
+- Its tag is that of a ``READ`` whose read has received ``DIRTY`` on ``snp_rsp_`` before the ``CANCEL`` is offered
+  on ``mcreq_``.
+- It comes after that ``READ`` on ``mcreq_`` and before the next ``READ`` with the same tag.
+- It comes at most once for each ``READ``.
+- It does not come when the ``DIRTY`` transferred on ``snp_rsp_`` 16 or more ``core_clk`` cycles after the last
+  beat of the ``READ``'s answer on ``mcrd_`` (its only beat, for a one-beat answer).
+- It does not come for a ``READ`` sent before a memory-controller reset (see `Memory-controller reset alone`_).
+
+Whether a read that meets these rules sends a ``CANCEL`` is free. The block gives up a ``CANCEL`` that still waits
+for room on its way to ``mcreq_`` when the ``READ``'s answer arrives, and a ``CANCEL`` already on its way may reach
+``mcreq_`` after the answer, which the memory controller then ignores. A forwarded read sends no ``READ`` and no
+``CANCEL``. Whatever the answer, the read's response carries the ``wb_`` line and the line is written to DRAM.
+
 Writebacks
 ----------
 
@@ -579,8 +619,8 @@ and changes nothing.
    * - 0
      - ``ID``
      - read only
-     - ``32'h4841_00A0``
-     - Block and revision
+     - ``32'h4841_00A0`` (A0), ``32'h4841_00B0`` (B0)
+     - Block (``"HA"`` in bits 31 to 16) and revision (bits 7 to 0)
    * - 1
      - ``SCRATCH``
      - read and write
@@ -590,7 +630,8 @@ and changes nothing.
      - ``MC_ERRORS``
      - read, any write clears
      - 0
-     - Memory-controller answers with a status other than ``OK``, saturating at ``32'hFFFF_FFFF``
+     - Memory-controller answers with status ``ERROR`` or the reserved status 3, saturating at ``32'hFFFF_FFFF``.
+       A0 also counts ``CANCELLED``
    * - 3
      - ``LOST_WRITES``
      - read, any write clears
@@ -647,7 +688,8 @@ never lands in a new transaction.
 
 A tag follows the same rule at the memory controller. It is used for a new ``READ`` only after the previous
 ``READ`` with that tag has been answered and the block no longer needs its data, which is after the ``COMP_ACK`` of
-the read whose response used the data, or at once for an answer that is dropped or is ``ERROR``.
+the read whose response used the data, or at once for an answer that is dropped or is ``ERROR``. A ``CANCEL`` for
+the previous ``READ`` reaches ``mcreq_`` before the new ``READ`` or not at all.
 
 Snoop response, writeback data and memory-controller answer
 -----------------------------------------------------------
@@ -664,22 +706,32 @@ it does not use is free, and so is the time at which a dropped answer arrives.
      - Orders
      - M is ``OK``
      - M is ``ERROR``
+     - M is ``CANCELLED`` (B0)
    * - ``CLEAN``
      - S M, M S
      - ``DATA_*`` with the DRAM line, after S and M
      - ``ERROR``, after S and M, ``MC_ERRORS`` counts one
+     - does not occur, since no ``CANCEL`` follows ``CLEAN``
    * - ``DIRTY``
      - S W M, S M W, W S M, W M S, M S W, M W S
      - ``DATA_*`` with the ``wb_`` line, after S and W, answer dropped, ``WRITE`` of the line
      - ``DATA_*`` with the ``wb_`` line, after S and W, ``WRITE`` of the line, ``MC_ERRORS`` counts one
+     - only in S W M, S M W and W S M: ``DATA_*`` with the ``wb_`` line, after S and W, ``WRITE`` of the line,
+       ``MC_ERRORS`` unchanged
    * - ``CLEAN``, forwarded
      - S
      - ``DATA_*`` with the forwarded line, after S
+     - no ``READ`` is sent
      - no ``READ`` is sent
    * - ``DIRTY``, forwarded
      - S W, W S
      - ``DATA_*`` with the ``wb_`` line, after S and W, ``WRITE`` of the line
      - no ``READ`` is sent
+     - no ``READ`` is sent
+
+A ``CANCELLED`` answer always follows the ``DIRTY`` message, because the ``CANCEL`` does, so the requester of a
+cancelled read always gets the ``wb_`` line. A ``CANCELLED`` answer to a ``READ`` that no ``CANCEL`` named is outside
+the protocol, and B0 then treats it as ``ERROR`` without counting it in ``MC_ERRORS``.
 
 Writebacks overtaken by snoops
 ------------------------------
@@ -760,6 +812,10 @@ request issued before the reset either in full (a ``WRITE`` with its line) or no
 are not counted in ``MC_ERRORS``. After the reset, a line holds the data of its last ``WRITE`` accepted on ``mcreq_``,
 or its earlier DRAM data if there was none. Modified lines in the caches are lost with the stop.
 
+A ``CANCEL`` (B0) is treated like any other request. One already offered on ``mcreq_`` stays offered until it is
+accepted, and the others are dropped. A ``READ`` from before the reset may therefore be answered ``CANCELLED``, and
+that answer is discarded like the others and ends the ``READ`` for the drain below.
+
 After ``core_rst_n`` is released, ``req_ready`` and ``wb_ready`` stay at 0 until the memory-controller side has no
 ``READ`` unanswered and no line owed on ``mcwd_``. The crossings are then realigned, and the block takes requests
 as after power-up. A request offered in the first cycle after the release waits for ``req_ready`` and is then
@@ -795,6 +851,10 @@ After ``mc_rst_n`` is released and the crossings are realigned, ``READ`` request
 on ``req_`` in the first cycle after the release is served normally, and it gets ``ERROR`` only when its ``READ``
 is issued before the realignment ends.
 
+From revision B0 on, the reset drops every ``CANCEL`` that has not been accepted on ``mcreq_``, and none is sent
+later for a ``READ`` sent before the reset. After the realignment a ``CANCEL`` names only a ``READ`` sent since, so
+a tag taken again by a new ``READ`` is never cancelled by a ``CANCEL`` meant for its old ``READ``.
+
 Both resets
 -----------
 
@@ -806,7 +866,8 @@ reset values.
 Throughput and latency
 ======================
 
-The testbench measures three figures. Each is printed as a ``FIGURE`` line by the run named in the table.
+The testbench measures the figures below, the last three from revision B0 on. Each is printed as a ``FIGURE`` line
+by the run named in the table.
 
 .. list-table:: Measured figures
    :header-rows: 1
@@ -830,6 +891,19 @@ The testbench measures three figures. Each is printed as a ``FIGURE`` line by th
      - at most 7
      - The core edge at which the ``READ`` of an uncontended read is written into the memory-controller request
        crossing, counted from the edge that accepts the request on ``req_`` as edge 1
+   * - ``cancel_candidates``
+     - ``workload``
+     - at least 128
+     - Reads of the cancel phase that sent a ``READ`` and whose ``DIRTY`` transferred on ``snp_rsp_`` before, or
+       less than 16 ``core_clk`` cycles after, the last beat of that ``READ``'s answer on ``mcrd_``
+   * - ``cancels_sent``
+     - ``workload``
+     - at most ``cancel_candidates``
+     - ``CANCEL`` requests transferred on ``mcreq_`` in the cancel phase
+   * - ``cancels_effective``
+     - ``workload``
+     - at most ``cancels_sent``, at least ``cancel_candidates``
+     - Answers with status ``CANCELLED`` on ``mcrd_`` in the cancel phase
 
 In the workload run, the testbench keeps reads of distinct lines in all four
 slices offered on ``req_``, answers every snoop ``CLEAN``, returns ``COMP_ACK`` within a few cycles of each response,
@@ -841,6 +915,13 @@ less than 128 ``mc_clk`` cycles, because each slice owns 16 tags and gets one re
 ``core_cycles_per_request`` uses reads of distinct lines offered back to back, with request i addressed to slice i
 modulo 4 and the environment as in the workload. The 200 reads fit in the 256 tracker entries, so they are all
 taken while their ``READ`` requests wait for tags.
+
+The cancel phase follows the burst in the workload run. It offers 512 reads of distinct lines back to back, request
+i addressed to slice i modulo 4. Every fourth read of each slice finds its line held modified by a requester other
+than its reader, so that 128 snoops return ``DIRTY``, 32 in each slice. Every snoop is answered within 10 ``core_clk`` cycles, ``mcreq_ready`` and
+``mcwd_ready`` are held at 1, and the memory controller starts no answer earlier than 400 ``mc_clk`` cycles after it
+accepted the ``READ``. It drops every ``READ`` whose answer has not begun when its ``CANCEL`` is accepted, and
+answers ``CANCELLED`` at once. The goals of the three figures are derived in Eider-HA plan, section Revision B0.
 
 ``spec_read_core_cycles`` is measured on reads issued one at a time, each to an empty bucket in an idle block, with
 the environment ready. The crossing write cannot be seen at the ports. The testbench measures instead the time d
