@@ -83,7 +83,8 @@ A slice tracks up to 64 transactions, one per tracker entry. It contains these u
   buckets a word, the 512 bucket valid flops and the 64 six-bit next pointers in flops.
 - **Issue** (``ha_slice_issue``). A round-robin picker over the entries that are ready to issue, and the snoop and
   memory-controller request egress.
-- **Slots** (``ha_slice_slots``). The free list of the slice's 16 tags and, for each, the entry that owns it.
+- **Slots** (``ha_slice_slots``). The free list of the slice's 16 tags and, for each, the entry that owns it. From
+  B0 on it also holds a cancel flag per tag (see `Revision B0`_).
 - **Data** (``ha_slice_data``). The line buffer, two ``fakeram7_64x256`` with beat 0 in one and beat 1 in the
   other, one line per tracker entry. It also holds the writeback intake and the response and write-data egress.
 
@@ -260,7 +261,16 @@ memory-controller resets up to a point after which none happens.
 
 It checks that at most one writable copy exists, that no read returns an old value and cached copies hold the latest
 value, that same-line responses keep their arrival order, and that no state is a dead end. A message that a state does
-not expect is an error. It leaves out:
+not expect is an error. With B0's cancel it also checks that a read is answered ``ERROR`` only when its ``READ`` was
+lost to a memory-controller reset or never sent because of one, and that the slice never sends a ``CANCEL`` for a
+busy tag whose answer it has taken.
+
+The cancel flag lives in the model's slot, as in the slots unit. It is set by ``DIRTY`` before the answer, cleared
+where the slice hands the ``CANCEL`` to the request crossing, cleared by the answer, which then frees the tag, and
+cleared by a memory-controller reset and by allocation. The memory controller drops a queued ``READ`` named by an
+accepted ``CANCEL`` and answers ``CANCELLED``, and ignores every other ``CANCEL``. Its acceptance changes nothing in
+the slice. A ``DIRTY`` and an answer in one cycle are the two orders of the interleaving, and the order with the
+answer first is the outcome that the slots unit gives them. The model leaves out:
 
 - more than one line, so same-bucket collisions of different lines, reordering across lines at the memory controller
   and the slice steering;
@@ -270,10 +280,14 @@ not expect is an error. It leaves out:
 - spontaneous ``ERROR`` answers, which arise here only from a memory-controller reset, and configuration traffic;
 - livelock, since only dead ends are found;
 - data checks after a memory-controller reset has lost the latest line, until the next core-domain reset, because
-  the specification accepts that loss.
+  the specification accepts that loss;
+- for B0, the wait of a ``CANCEL`` for a credit, which is any delay before the slice hands it over, the priority of
+  the issue arbitration, the 16-cycle rule of the interface, and other slices' requests between a ``CANCEL`` and the
+  ``READ`` that follows it.
 
-B0's cancel runs in ``make model`` with core-domain resets only. With memory-controller resets it was run once
-(22,348,437 states in 211 s on four threads, no error) and is left out because it comes too close to the time limit.
+Fields that no later step reads (the DRAM line of a dirty read, a freed slot's number in its entry) are undefined.
+That took B0 with both resets from 22,271,551 states in 246 s to 15,362,780 states in 177 s on four threads, so B0
+runs at the model's full size.
 
 Pipeline model
 --------------
@@ -295,7 +309,7 @@ append in S1. The RTL's stall and its ``next[]`` bypass are therefore left to th
 Runs
 ----
 
-.. list-table:: Model runs (four threads)
+.. list-table:: Model runs of ``make model`` at commit 6b71154 (four threads, one for a counterexample)
    :header-rows: 1
 
    * - Run
@@ -304,36 +318,44 @@ Runs
      - Time (s)
    * - Messages, A0, both resets
      - pass
-     - 3,937,163
-     - 59
-   * - Messages, B0, core-domain resets
+     - 3,126,988
+     - 33
+   * - Messages, B0, both resets
      - pass
-     - 9,468,368
-     - 117
+     - 15,362,780
+     - 177
    * - Pipeline
      - pass, with liveness
      - 43,533
-     - 10
+     - 8
    * - Messages without ``STALE``
      - a read returned an old value
-     - 360,461
-     - 11
+     - 317,974
+     - 9
    * - Messages without ``COMP_ACK``
      - two writable copies
-     - 6,595
+     - 5,790
      - 0
    * - Messages without same-line order at the memory controller
      - a read returned an old value
-     - 63,246
-     - 2
+     - 56,081
+     - 1
    * - Messages with a ``WRITE`` sent before its line
      - deadlock
-     - 10,930
+     - 9,674
      - 0
    * - Messages with a dirty read leaving its chain early
      - a read returned an old value
-     - 149,192
-     - 4
+     - 136,766
+     - 3
+   * - Messages, B0, a ``CANCEL`` kept through a memory-controller reset and an allocation (no core-domain reset)
+     - a read answered ``ERROR`` without a memory-controller reset
+     - 3,575,272
+     - 109
+   * - Messages, B0, the answer frees the tag and keeps the ``CANCEL`` owed (no resets)
+     - a ``CANCEL`` sent after its answer was taken
+     - 4,067
+     - 0
    * - Pipeline without the bypass
      - a request overtook an older one of its bucket
      - 27
@@ -343,7 +365,8 @@ Runs
      - 701
      - 0
 
-B0 with both resets together, a livelock proof of the message model and a model of more than one line were not run.
+The whole ``make model`` took 7 minutes 26 seconds. A livelock proof of the message model and a model of more than
+one line were not run.
 
 Decisions
 ---------
@@ -367,6 +390,15 @@ Writing the models settled these points, all of which Eider-HA interface states:
 - which reads answer ``ERROR`` at a memory-controller reset;
 - that an entry freed at the end of a completion's S1 can be allocated in the next cycle's S0, and that completions go
   first in S0.
+
+The B0 run found no fault in the rules of `Revision B0`_. Writing it settled these points:
+
+- that the slice clears a tag's cancel flag where it hands the ``CANCEL`` over and not when the memory controller
+  accepts it, which the slice cannot see;
+- that the answer drops a ``CANCEL`` still owed and frees the tag (counterexample 9 keeps it owed);
+- that a memory-controller reset and the allocation of a tag clear its flag (counterexample 8 keeps it);
+- that a ``DIRTY`` after the answer, or with it, sets no flag;
+- that ``CANCELLED`` can only follow ``DIRTY``, so a read with a ``CLEAN`` snoop never sees it.
 
 Counterexamples
 ---------------
@@ -408,6 +440,25 @@ Counterexamples
      - A request in the cycle after an operation on the neighbouring bucket of its word takes the undefined word,
        links itself behind an entry of the other bucket and is stranded.
      - no directed run, ``chains`` uses another line of the same bucket
+   * - 8
+     - Memory-controller reset and allocation clear the cancel flag (B0)
+     - A ``CANCEL`` owed at a memory-controller reset survives it. A read with a ``CLEAN`` snoop takes the tag after
+       the realignment, the ``CANCEL`` follows its ``READ`` and removes it, and the read gets ``ERROR``.
+     - ``cancel_held_at_mc_reset.hex``, for B0's testbench
+   * - 9
+     - The answer drops a ``CANCEL`` still owed (B0)
+     - The answer frees the tag while the ``CANCEL`` waits, and the ``CANCEL`` leaves after it. Had a new ``READ``
+       taken the tag first, the ``CANCEL`` would have removed it.
+     - ``cancel_held_at_answer.hex``, for B0's testbench
+
+Counterexamples 8 and 9 are written as case files for B0's testbench, which does not exist yet, and no run has
+played them. Both hold ``mcreq_ready`` low with 15 more reads in the slice, so that the slice has no request credit
+while the ``CANCEL`` is owed, and then let a read with a ``CLEAN`` snoop take the tag, which is the lowest free one as
+in A0. That read's ``READ`` must be answered with data and no ``CANCEL`` may name it. Case 9 releases the answer from
+8 cycles before to 4 cycles after the ``DIRTY``, around the cycle in which both reach the slots unit together, and
+visits each slice in turn. Case 8 uses a step that B0's testbench adds to the case format, action ``C`` (bits 31 to
+28), which holds ``mc_rst_n`` low alone for the ``mc_clk`` cycles in bits 7 to 0 and goes on in the first core cycle
+after the release. A0's testbench does not play either file.
 
 Memories
 ========
@@ -573,7 +624,8 @@ cycle. Write-data beats are paced as `Data paths`_ describes.
    * - ``in_mcans_status``
      - in
      - 2
-     - ``OK`` (both beats are in the read-data buffer), ``ERROR`` or ``CANCELLED`` (taken as ``ERROR`` in A0)
+     - ``OK`` (both beats are in the read-data buffer), ``ERROR`` or ``CANCELLED`` (taken as ``ERROR`` in A0, and
+       as a dropped answer in B0)
    * - ``in_mc_down``
      - in
      - 1
@@ -601,11 +653,11 @@ cycle. Write-data beats are paced as `Data paths`_ describes.
    * - ``out_mcreq_addr``
      - out
      - 34
-     -
+     - 0 for ``CANCEL``
    * - ``out_mcreq_slot``
      - out
      - 4
-     - Tag within the slice for ``READ``, 0 for ``WRITE``
+     - Tag within the slice for ``READ`` and ``CANCEL``, 0 for ``WRITE``
    * - ``out_mcreq_credit``
      - in
      - 1
@@ -1183,14 +1235,210 @@ reason. Continuous integration adds the coverage check from the freeze on.
 Revision B0
 ===========
 
-B0 adds speculative-read cancel. When a snoop returns dirty after a ``READ`` was sent and before its answer, the slice
-sends ``CANCEL`` on the memory-controller request channel with the read's tag. A ``CANCEL`` takes a request credit
-like any request, and one not yet passed on when the answer arrives is dropped. The memory controller removes a
-``READ`` still queued when its ``CANCEL`` is accepted and answers ``CANCELLED``, and ignores a ``CANCEL`` for a
-``READ`` already performed, whose data answer stands. Either way the tag is answered exactly once. A tag is freed
-only after its answer has arrived and any ``CANCEL`` for it has left on ``mcreq_``. A0 already reserves the opcode and the status, and leaves margin on the issue arbitration,
-which carries the tight path. B0 adds about 8% logic, mostly in the entry state and the issue arbitration, and keeps
-A0's outline, pins, macro placement and power grid. It is built as an ECO of the A0 database.
+B0 adds speculative-read cancel. When a read's snoop returns ``DIRTY`` while its ``READ`` is outstanding, the slice
+sends ``CANCEL`` on the memory-controller request channel with the ``READ``'s tag, so that the memory controller can
+drop a DRAM access whose data would be thrown away. The read's response carries the ``wb_`` line whatever the
+answer. The rules at the ports are those of Eider-HA interface, section Speculative-read cancel. B0 keeps A0's
+outline, pins, macro placement and power grid, and both the slice and the top are built as ECOs of their A0
+databases, each with its own patch, frozen table and sign-off. The top is timed on B0's slice views.
+
+Cancel request
+--------------
+
+A ``CANCEL`` carries opcode 2, the tag of its ``READ`` and address 0. The memory controller finds the ``READ`` by its
+tag, which is unique while the ``READ`` is outstanding, so the address adds nothing. Carrying the line address would
+cost 16 x 34 flops a slice for the address of every outstanding ``READ``, 159 um2 as plain flops and 198 um2 as scan
+flops. That is most or all of the 241 um2 that the slice outline keeps for B0 (8% of the 3,009 um2 of cells that
+the floorplan check's 49.2% gives for A0), and the 0.9 points between B0's projected 53.1% and 54% are only
+55 um2. Reading the address from the tracker table instead would put the ``CANCEL`` in line for the table's one read
+port, which waiting heads, completions and line jobs already share. The top passes a ``CANCEL`` like a ``READ``: its arbiter needs no line for it, the sender keeps the tag of every
+request but a ``WRITE``, and only a ``READ`` counts as outstanding for the drain after a core-domain reset.
+
+Cancel flags
+------------
+
+The slots unit (``ha_slice_slots``) keeps one cancel flag per tag, next to A0's busy, answered and owner-dirty bits.
+A set flag means that a ``CANCEL`` is owed and has not yet left the slice.
+
+.. list-table:: Cancel flag of tag t
+   :header-rows: 1
+
+   * - Event in a cycle
+     - Flag after the edge
+   * - ``DIRTY`` for the owner of t, with t busy, its answer not yet taken, no answer record for t in the same cycle
+       and ``in_mc_down`` at 0
+     - set
+   * - The ``CANCEL`` for t leaves on ``out_mcreq_``
+     - cleared
+   * - The answer record for t is taken (the ``CANCEL`` is dropped)
+     - cleared
+   * - t is allocated to a new ``READ``
+     - cleared
+   * - ``in_mc_down`` is 1
+     - cleared
+   * - Core-domain reset
+     - cleared
+
+A tag is released as in A0. For a read whose snoop returned ``DIRTY``, that is at its answer record, which drops the
+answer. Because the same record clears the flag, no tag is ever freed with a ``CANCEL`` still owed, and a ``CANCEL``
+that has left the slice is ahead of any later ``READ`` of its tag. This is the release rule that the slice can build.
+The slice does not see transfers on ``mcreq_``. It only gets a credit back when the top's arbiter forwards or drops
+one of its requests. It relies instead on the order of its own requests, which the slice's request queue in the top,
+the arbiter and the request crossing all keep. A ``CANCEL`` that left before its tag was taken again therefore reaches
+``mcreq_`` before the new ``READ``, finds no ``READ`` of that tag outstanding and is ignored.
+
+The slice sends at most one ``CANCEL`` for each ``READ``, because a read gets one snoop response and the flag is set
+only by ``DIRTY``.
+
+Issue arbitration
+-----------------
+
+A candidate register (``cancel_pending``, ``cancel_slot``) is loaded every cycle with the lowest tag whose flag will be
+set after the edge, so it never offers a tag whose ``CANCEL`` has just left or been dropped. The slice's
+memory-controller requests then take their credits in this order:
+
+#. ``WRITE`` (``write_go``), and a line write that waits for a credit (``write_waiting``), as in A0.
+#. ``CANCEL``, which leaves when ``cancel_pending`` is set, a credit is held, no ``WRITE`` goes or waits,
+   ``in_mc_down`` is 0, the flag of ``cancel_slot`` is still set and no answer record for ``cancel_slot`` arrives in
+   the same cycle.
+#. ``READ`` launches, whose ``can_read`` gains the term ``!cancel_pending``.
+
+``cancel_pending`` is a flop, so the read launch path, which carries the slice's tight path, only gets one more input
+on its last gate. The answer-record compare (4 bits from the slice's input register) gates the ``CANCEL`` alone and
+not the read launch, so a ``READ`` loses one cycle in the rare case that the candidate is dropped at the last moment.
+A ``CANCEL`` takes the place of a ``READ`` launch in both credit selects, since the two never go in one cycle.
+
+Cases in one cycle
+------------------
+
+The slots unit settles every collision of a ``DIRTY``, an answer record and a ``CANCEL`` launch for one tag as
+follows:
+
+- ``DIRTY`` and the answer record in one cycle: the answer wins. The answer is dropped (A0 already does this), the tag
+  is freed, the flag is not set and no ``CANCEL`` is sent.
+- The answer record while the ``CANCEL`` waits for a credit: the flag clears, the ``CANCEL`` is dropped and the tag is
+  freed at that record.
+- The answer record in the cycle in which the ``CANCEL`` would leave, or in which a credit returns: the answer wins
+  and the ``CANCEL`` does not leave.
+- The answer record after the ``CANCEL`` has left: the tag is freed at the record, and the ``CANCEL`` stays ahead of
+  any later ``READ`` of the tag.
+- ``DIRTY`` after the answer record: as in A0, the answer is dropped and the tag freed at the ``DIRTY``. No flag is
+  set.
+
+The answer reaches the slots unit at most 1,250 ps and 13 core cycles after its last beat on ``mcrd_``: the input
+register and the record write on ``mc_clk``, up to three core edges through the synchronizer, up to seven records
+ahead in the record FIFO, the steering register, the slice's input register and the flag update. A ``DIRTY`` acts
+three edges after its transfer on ``snp_rsp_``. A ``DIRTY`` that transfers 12 or more core cycles after the last beat
+therefore finds the answer taken, and the interface takes 16 cycles to leave room.
+
+Cancel flags at reset
+---------------------
+
+- **Memory-controller reset alone.** While ``in_mc_down`` is 1 the slots unit frees every tag, as in A0, and clears
+  every flag, and no ``CANCEL`` leaves. A ``CANCEL`` that left in the cycles before ``in_mc_down`` rose reaches the top
+  while its core side is out of RUN, and the top drops it with every other queued request. After the realignment no
+  flag is set for a ``READ`` from before the reset, because its tag was freed, and a ``DIRTY`` of the old owner does
+  not match a new owner of the tag, which is always another entry.
+- **Core-domain reset alone.** The flags clear with the slice. The memory-controller side keeps a ``CANCEL`` already
+  offered on ``mcreq_``, drops the rest, and counts a ``CANCELLED`` answer as the end of its ``READ`` in the drain.
+- **Allocation.** Taking a tag clears its flag as well, so a flag never carries over to the tag's next ``READ``.
+
+Changes in the top
+------------------
+
+The top changes in two places. The answer steering (``ha_answer_steer``) raises ``mc_error`` only for record status
+``ERROR``, into which the receiver already folds the reserved status 3, so ``MC_ERRORS`` no longer counts
+``CANCELLED``. ``ID_VALUE`` becomes ``32'h4841_00B0``, which keeps the A0 value's form, ``"HA"`` and the revision in
+hexadecimal digits.
+
+Logic estimate
+--------------
+
+The slice outline keeps 8% of A0's standard-cell area for B0, 241 um2, and the top's floorplan check measures B0's
+projection at 53.1%. The design above needs far less. The estimate below is from the cell areas of the kit's
+libraries (0.3645 um2 for a scan flop, about 0.08 um2 for a small gate), before synthesis.
+
+.. list-table:: B0 logic in each slice (estimate)
+   :header-rows: 1
+
+   * - Item
+     - Flops
+     - Gates
+     - Area (um2)
+   * - Cancel flags with their set and clear terms
+     - 16
+     - 50
+     - 10
+   * - Lowest-flag select and candidate register
+     - 5
+     - 50
+     - 6
+   * - Flag select of the candidate and answer-record compare
+     - 0
+     - 20
+     - 2
+   * - Egress opcode, tag and address select, credit selects
+     - 0
+     - 50
+     - 4
+   * - Total
+     - 21
+     - 170
+     - 22
+
+That is about 0.4 points of utilization, and the rest of the 8% stays unused. We add no logic to fill it. The top
+gains a few gates in the answer steering and a changed constant. The 21 flops join the slice's five chains, which
+hold 880 or 881 flops each.
+
+Goals
+-----
+
+The workload run of B0's testbench prints three more figures in its cancel phase (Eider-HA interface, section
+Throughput and latency). Their goals follow from the rules above:
+
+- ``cancels_sent`` is at most ``cancel_candidates``. Each ``CANCEL`` names a ``READ`` whose read got ``DIRTY``, comes
+  once per ``READ``, and never follows a ``DIRTY`` that came 16 or more cycles after the answer.
+- ``cancels_effective`` is at most ``cancels_sent``, because the memory controller answers ``CANCELLED`` only to a
+  ``READ`` whose ``CANCEL`` it accepted, and once.
+- ``cancels_effective`` is at least ``cancel_candidates`` in this phase. A flagged ``CANCEL`` waits only for the
+  slice's flagged ``CANCEL`` requests of lower tags (15 at most), for ``WRITE`` launches (one in 8 cycles at most)
+  and for credits. With ``mcreq_ready`` at 1 the crossing takes a request every ``mc_clk`` cycle and the arbiter
+  serves the four slices in turn, so a credit comes back at least every 4.5 core cycles. All of these have left
+  within W core cycles, where W / 4.5 >= 4 + 15 + 1 + W / 8, that is within 210 cycles. The ``CANCEL`` then needs
+  about 30 cycles through the top. Its ``DIRTY`` came within 10 cycles of the snoop, which left with the ``READ``.
+  The ``CANCEL`` is therefore accepted within about 260 core cycles (230 ``mc_clk`` cycles) of its ``READ``, while the
+  memory controller has not begun the answer, which it starts no earlier than 400 ``mc_clk`` cycles after that
+  ``READ``.
+- ``cancel_candidates`` is at least 128, because 128 of the phase's 512 reads of distinct lines find their line
+  modified, send a ``READ`` and get ``DIRTY`` hundreds of cycles before their answer could begin. This goal keeps the
+  other three from passing on an empty phase.
+
+With the phase's 128 dirty reads, they require that every dirty read is cancelled and that no other ``CANCEL`` is
+sent. The goals for B0's sign-off configuration are:
+
+.. code-block:: toml
+
+   [[goal]]
+   figure = "bench_cancel_candidates"
+   min = 128
+
+   [[goal]]
+   figure = "cancels_beyond_candidates"
+   value = "bench_cancels_sent - bench_cancel_candidates"
+   max = 0
+
+   [[goal]]
+   figure = "cancels_effective_beyond_sent"
+   value = "bench_cancels_effective - bench_cancels_sent"
+   max = 0
+
+   [[goal]]
+   figure = "candidates_not_cancelled"
+   value = "bench_cancel_candidates - bench_cancels_effective"
+   max = 0
+
+Every ``CANCEL`` of every run is also checked against the rules of the interface by the testbench's reference
+model. B0's testbench and its sign-off configuration are not written yet.
 
 
 Departures from the architecture
