@@ -286,8 +286,8 @@ answer first is the outcome that the slots unit gives them. The model leaves out
   ``READ`` that follows it.
 
 Fields that no later step reads (the DRAM line of a dirty read, a freed slot's number in its entry) are undefined.
-That took B0 with both resets from 22,271,551 states in 246 s to 15,362,780 states in 177 s on four threads, so B0
-runs at the model's full size.
+With both resets, B0 took 22,348,593 states in 252 s on four threads with the model of commit d1099c2, close to the
+limit, and takes 15,362,780 states in 177 s now, so it runs at the model's full size.
 
 Pipeline model
 --------------
