@@ -6,7 +6,9 @@ The architecture was reviewed before any design work by working concrete cases t
 against the floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the
 design's own hazards. Findings R1 to R15 came from that review and were fixed in the architecture. The protocol
 refinements of Eider-HA interface and Eider-HA plan, section Departures from the architecture, were reviewed the same
-way, and gave findings P1 to P5. The protocol models found M1 and M2.
+way, and gave findings P1 to P5. The protocol models found M1 and M2. Revision B0's cancel was reviewed the same way
+before its RTL was written, from the requirements, the plan and the interface as they stood at A0's RTL freeze, and
+gave findings B1 to B4.
 
 Each finding names the test of the testbench or the run that covers it. ``model`` stands for the two protocol
 models, of the messages and of the slice's bucket pipeline.
@@ -72,8 +74,8 @@ Review of the architecture
      - B0's cancel cannot end with A0's pins. A dropped read never frees its tag, a tag freed at cancel receives
        late data, and a cancel still queued can hit a new read of the same tag.
      - serious
-     - A0 carries the answer status. Every tag is answered once, and a tag frees only after its answer and any
-       ``CANCEL`` for it have passed.
+     - A0 carries the answer status. Every tag is answered once, and a tag frees only at its answer, once any
+       ``CANCEL`` for it has left the slice or been dropped (see B2).
      - ``model`` with cancel and the testbench's B0 runs (revision B0)
    * - R8
      - A 40 um strip cannot carry the buses past the upright crossing buffers. About 700 usable tracks meet about
@@ -188,3 +190,62 @@ Findings of the protocol models
      - S0 waits a cycle when its bucket shares a word with a different bucket in S1, so no read during a write of
        the word is used.
      - ``model`` (counterexample 7, with the model's own word bypass), no directed run
+
+Review of revision B0
+=====================
+
+The parts of B0 that held need no change: the order of one slice's requests on ``mcreq_``, the top's arbiter passing a
+``CANCEL``, the drain after a core-domain reset, the 7-cycle path of the speculative read, the room on the scan
+chains and the IR sum. B0's testbench is not written yet, so the B0 bench cases named below are still to be added.
+Their case files are written, but no run has played them. The model runs named were run by ``make model``, and
+Eider-HA plan, section Protocol models, gives their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - Slice 0 has ``READ`` tag 3 out and no request credit, and its snoop returns ``DIRTY``, so ``CANCEL(3)`` waits.
+       ``mc_rst_n`` drops the top's queues and no answer for tag 3 ever comes. If the ``CANCEL`` waits out the reset,
+       a ``CLEAN`` read after the release takes tag 3 and the stale ``CANCEL`` removes its ``READ``. If the tag waits
+       for the ``CANCEL`` instead, it never frees, and after 16 resets the slice issues no reads.
+     - serious
+     - A memory-controller reset frees every tag and clears every cancel flag, so no ``CANCEL`` not yet passed on
+       survives it, and allocating a tag clears its flag.
+     - ``model`` (B0 with both resets, pass in 177 s; counterexample 8 with the fix switched off, 3,575,272 states).
+       B0 bench case replaying ``cancel_held_at_mc_reset.hex``, to be added
+   * - B2
+     - The rule that a tag frees once its ``CANCEL`` has left on ``mcreq_`` needs the slice to see ``mcreq_``
+       transfers, but it only gets a credit back when the top's arbiter forwards or drops a request. The model
+       cleared the flag at acceptance by the memory controller and so checked a rule that cannot be built.
+     - serious
+     - The tag frees at its answer record once its ``CANCEL`` has left the slice or been dropped, relying on the
+       slice's order through the top's queue, arbiter and crossing. The model clears the flag where the slice sends
+       the ``CANCEL`` and runs B0 with both resets.
+     - ``model`` (B0 with both resets, pass, 15,362,780 states in 177 s)
+   * - B3
+     - ``DIRTY`` and the answer record for one tag reach the slice in one cycle. The flag is set while the answer
+       frees the tag, the ``CANCEL`` waits two cycles for a credit, a new ``READ`` takes the tag and goes first, and
+       the stale ``CANCEL`` removes it. A ``CLEAN`` read gets ``ERROR``, and neither the model, which accepted
+       ``ERROR`` anywhere, nor a testbench written from the interface could see it.
+     - serious
+     - The answer wins every collision in the slots unit and drops a ``CANCEL`` still owed. The interface states when
+       a ``CANCEL`` may come, its tag and address 0, and adds ``CANCELLED`` to the outcome table. The model checks
+       that a read answers ``ERROR`` only after a memory-controller reset and that no ``CANCEL`` follows a taken
+       answer.
+     - ``model`` (counterexample 9 with the fix switched off, 4,067 states). B0 bench case replaying
+       ``cancel_held_at_answer.hex``, with the answer from 8 cycles before to 4 after the ``DIRTY``, to be added. A
+       fault of B0's sign-off configuration that sets the flag of the wrong tag, to be added
+   * - B4
+     - ``mc_error`` is raised for every status but ``OK``, so each ``CANCELLED`` answer counts in ``MC_ERRORS``, and
+       the ID register still reads A0.
+     - minor
+     - ``MC_ERRORS`` counts only ``ERROR`` and the reserved status 3, and ``ID`` reads ``32'h4841_00B0``. The top is
+       built as an ECO too, with its own patch, frozen table and sign-off, timed on B0's slice views.
+     - B0's ``config`` run, to be added, and the cancel phase of B0's ``workload`` run, which must leave
+       ``MC_ERRORS`` at 0

@@ -28,8 +28,9 @@ Closed:
 - RTL of both levels, the testbench (twelve runs, 112 us of simulated time in all) and the reference model; the bench
   passes at both levels, mutants meet their bars (slice 26 of 30 and 19 of 20, top 28 of 30 and 20 of 20) and
   coverage is 100% (slice) and 99.6% lines, 99.2% branches (top).
-- The protocol models (`make model`), both passing, with each counterexample replayed as a directed test in
-  `tests/cases/`.
+- The protocol models (`make model`), both passing, B0's cancel included with both resets, with each A0
+  counterexample replayed as a directed test in `tests/cases/`. B0's two counterexamples are written there as case
+  files for B0's testbench, which is not written yet.
 - The slice: SIGNOFF PASS in whole runs, from clean checkouts (runs clean-1 and clean-3) and on the current commit
   (slice-signoff-5, 28 passed): setup +91.4 ps, hold +10.6 ps, IR drop 0.36% / 0.35%.
 - The top's static IR drop: 1.73% (VDD) and 1.48% (VSS) against 2.5%, after the register-file grids, denser M7
