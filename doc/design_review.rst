@@ -290,3 +290,41 @@ Eider-HA plan, section Protocol models, gives their figures.
        built as an ECO too, with its own patch, frozen table and sign-off, timed on B0's slice views.
      - B0's ``config`` run, to be added, and the cancel phase of B0's ``workload`` run, which must leave
        ``MC_ERRORS`` at 0
+
+A second review of the settled B0 documents, with the same inputs, confirmed the fixes of B1 to B4 on the cases it
+worked and found the faults below. They are open: no fix has been made and no test covers them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B5
+     - Slice 0 offers ``READ`` (tag 0) while ``mcreq_ready`` is held at 0, and ``core_rst_n`` is asserted. The
+       memory-controller side counts only accepted reads, sees none and no line owed, and goes idle with the ``READ``
+       still offered. After release a read takes tag 0 again, and both ``READ`` requests are accepted, so tag 0 is
+       outstanding twice and the new read can get the old line. An offered ``WRITE`` has the same gap. The plan and
+       the interface also word the drain differently. This touches A0 as well.
+     - serious
+     - Open. Proposed: go idle only once the ``mcreq_`` output register is empty as well, and word the drain alike
+       in both documents.
+     - None yet. Needed: ``core_reset`` cases with ``mcreq_ready`` held low over the reset and a ``READ``, a
+       ``WRITE`` or a ``CANCEL`` offered, each followed by a read to the same slice in the first cycle after release
+   * - B6
+     - B0 keeps A0's outline, and the plan's own estimate of B0's logic (about 22 um2 a slice) leaves the slice near
+       49.6% against the specification's 54% for B0, which assumed 8% more logic. Logic may not be added to reach a
+       size.
+     - serious
+     - Open. The plan's B0 utilization of 53.1% is a projection with the specification's 8%, to be replaced by the
+       measured figure of B0's synthesis.
+     - None yet: the floorplan check on B0's placed slice
+   * - B7
+     - The slice's handling of a ``CANCELLED`` answer for which no ``CANCEL`` was sent (outside the protocol) differs
+       between the plan's slice-boundary table and the interface's outcome table.
+     - minor
+     - Open: align the two documents.
+     - None yet
