@@ -1,0 +1,72 @@
+# Revision B0 on a patched copy of the frozen sources. None of these targets runs in ci.
+
+B0_BUILD := $(BUILD)/b0
+B0_SRC := $(B0_BUILD)/src
+B0_TB := $(B0_BUILD)/tb
+B0_PATCHES := eco/b0-rtl.patch $(wildcard eco/b0-tb.patch)
+B0_INPUTS := $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tests/*/*) $(B0_PATCHES)
+B0_RTL := rtl/ha_pkg.sv $(foreach area,common macros slice top,$(addprefix rtl/$(area)/,$(sort $(notdir $(wildcard rtl/$(area)/*.sv)))))
+B0_TB_TOP := eider_ha_tb
+B0_TB_FILES := tb/ha_tb_pkg.sv tb/ha_ref_model.sv tb/ha_mc_agent.sv tb/ha_mesh_agent.sv tb/eider_ha_tb.sv
+
+.PHONY: b0-src b0-patch b0-sim b0-lint
+
+# SOURCES
+b0-src: $(B0_SRC)/.applied
+
+$(B0_BUILD)/src.stamp: FORCE
+	$(call stamp,$@,$(B0_INPUTS),)
+
+$(B0_SRC)/.applied: $(B0_BUILD)/src.stamp
+	@rm -rf $(B0_SRC).new && mkdir -p $(B0_SRC).new
+	@cp -r rtl tb tests $(B0_SRC).new/
+	@for patch in $(B0_PATCHES); do \
+	  echo "b0: applying $$patch"; \
+	  patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(B0_SRC).new < $$patch || exit 1; \
+	done
+	@touch $(B0_SRC).new/.applied
+	@rm -rf $(B0_SRC) && mv $(B0_SRC).new $(B0_SRC)
+
+# The RTL patch is made from an edited copy of rtl/, by default the one in $(B0_SRC). Edit it
+# there, then run b0-patch before the next b0-src, which replaces the copy.
+B0_EDIT ?= $(B0_SRC)
+
+b0-patch:
+	@test -d $(B0_EDIT)/rtl || { echo "b0: no edited copy in $(B0_EDIT)/rtl"; exit 1; }
+	@for file in $$( { cd rtl && find . -type f; cd $(abspath $(B0_EDIT))/rtl && find . -type f; } | sed 's|^\./||' | sort -u); do \
+	  diff -uN --label a/rtl/$$file --label b/rtl/$$file rtl/$$file $(B0_EDIT)/rtl/$$file; \
+	  test $$? -le 1 || exit 1; \
+	done > eco/b0-rtl.patch.new
+	@mv eco/b0-rtl.patch.new eco/b0-rtl.patch
+	@echo "b0: eco/b0-rtl.patch has $$(grep -c '^+++ ' eco/b0-rtl.patch) files"
+
+# LINT
+# Warnings inside the kit's cell models and constants of the shared package that one level does
+# not use are waived. Any other warning fails.
+B0_LINT_WAIVERS := $(B0_BUILD)/lint/waivers.vlt
+
+$(B0_LINT_WAIVERS): mk/b0.mk
+	@mkdir -p $(dir $@)
+	@printf '%s\n' '`verilator_config' 'lint_off -file "$(TB_CELLS)"' \
+	  'lint_off -rule UNUSEDPARAM -file "*rtl/ha_pkg.sv"' \
+	  'lint_off -rule UNUSEDSIGNAL -file "*rtl/ha_pkg.sv" -match "*function variable*"' > $@
+
+b0-lint: $(B0_SRC)/.applied $(B0_LINT_WAIVERS)
+	@for top in ha_slice eider_ha; do \
+	  (cd $(B0_SRC) && verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $$top \
+	    $(abspath $(B0_LINT_WAIVERS)) $(B0_RTL) -v $(TB_CELLS)) > $(B0_BUILD)/lint/$$top.log 2>&1 \
+	    && echo "b0 lint $$top: clean" \
+	    || { grep '^%' $(B0_BUILD)/lint/$$top.log; echo "b0 lint $$top: FAIL"; exit 1; }; \
+	done
+
+# BENCH
+# The bench runs of sim.mk, built from the patched copy and run with its test cases.
+$(B0_TB)/verilator/$(B0_TB_TOP): $(B0_SRC)/.applied
+	@mkdir -p $(B0_TB)/verilator
+	cd $(B0_SRC) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top $(B0_TB_TOP) \
+		-Mdir $(abspath $(B0_TB))/verilator -o $(B0_TB_TOP) $(B0_TB_FILES) $(B0_RTL) -v $(TB_CELLS) \
+		> $(abspath $(B0_TB))/verilator.log 2>&1 || { tail -n 30 $(B0_TB)/verilator.log; exit 1; }
+
+b0-sim: TB_BUILD := $(B0_TB)
+b0-sim: $(B0_TB)/verilator/$(B0_TB_TOP)
+	$(call tb_runs,$(B0_TB)/verilator/$(B0_TB_TOP) +cases=$(B0_SRC)/tests/cases,verilator)
