@@ -101,3 +101,42 @@ only takes a free tag, whose flag is already clear, and this keeps the read laun
 flag itself still clears at allocation. The check that the candidate's flag is still set is left out too, because
 the candidate is loaded from the same value as the flags, so the flag of ``cancel_slot`` is always set while
 ``cancel_pending`` is.
+
+Checks
+------
+
+``make b0-lint`` is clean for ``ha_slice`` and ``eider_ha``. The same lint on A0's sources gives the same waived
+package warnings and nothing else, and an unused signal added to the B0 copy makes it fail.
+
+``make b0-sim`` with the RTL patch alone runs A0's testbench on B0's RTL, and all 12 runs fail, as they must until
+``b0-tb.patch`` exists:
+
+- every run reads ``ID`` at its end and expects A0's value, so ``workload`` and ``latency`` fail on that alone;
+- the other ten runs have ``DIRTY`` snoops while a ``READ`` is outstanding, and A0's memory-controller model and
+  reference model reject each ``CANCEL``.
+
+A trial synthesis of the slice, with the settings of ``slice-synth`` on three threads, gives these figures. They are
+estimates before layout and scan.
+
+.. list-table:: Slice after synthesis
+   :header-rows: 1
+
+   * - Revision
+     - Cells
+     - Registers
+     - Area (um2)
+     - Estimated slack (ps)
+   * - A0
+     - 19,719
+     - 4,403
+     - 6,227.4
+     - 1
+   * - B0
+     - 19,881
+     - 4,424
+     - 6,254.8
+     - 5
+
+B0 adds 162 cells (0.8%), 21 registers and 27.4 um2, which is 11% of the 241 um2 that the slice outline keeps for
+B0. The latest path of both ends in the entry state (``u_entries.mc_wait`` in B0, ``u_entries.mc_error`` in A0),
+and no reported path starts or ends at a cancel register.
