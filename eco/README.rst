@@ -115,6 +115,14 @@ package warnings and nothing else, and an unused signal added to the B0 copy mak
 - the other ten runs have ``DIRTY`` snoops while a ``READ`` is outstanding, and A0's memory-controller model and
   reference model reject each ``CANCEL``.
 
+With A0's testbench changed by hand in a scratch copy, all 12 runs pass on B0's RTL. The changes were B0's ``ID``
+value, a memory-controller model that drops a cancelled ``READ`` whose answer has not begun and answers
+``CANCELLED`` at once, error answers of ``ERROR`` or status 3 only, and ``CANCELLED`` left out of the expected
+``MC_ERRORS``. The runs sent 1,641 ``CANCEL`` requests, and 1,455 of them were answered ``CANCELLED``. A wrong tag on
+the ``CANCEL`` (``cancel_slot + 1``) made ``snoop_orders``, ``random`` and ``mc_reset`` fail with ``ERROR``
+responses to clean reads. These changes are not committed, and they check none of the rules of Eider-HA interface,
+section Speculative-read cancel, on when a ``CANCEL`` may come.
+
 A trial synthesis of the slice, with the settings of ``slice-synth`` on three threads, gives these figures. They are
 estimates before layout and scan.
 
