@@ -57,7 +57,7 @@
  
    // issue event
    output logic                       issue_valid,
-@@ -112,15 +116,21 @@
+@@ -112,10 +116,11 @@
    logic       fast_fire;
    logic       fire;
    logic       fire_read;
@@ -70,16 +70,18 @@
    assign slow_needs_read = !slow_forward && !mc_down;
    assign slow_fire = slow_valid && !slow_checking && can_snoop && (!slow_needs_read || can_read);
    assign fast_fire = !slow_fire && fast_held && can_snoop && (mc_down || can_read);
-   assign fire = slow_fire || fast_fire;
+@@ -123,6 +128,11 @@
    assign fire_read = slow_fire ? slow_needs_read : (fast_fire && !mc_down);
-+
+   assign fast_accept = fast_valid && (!fast_held || fast_fire);
+ 
 +  // A waiting CANCEL goes ahead of the reads and after the line writes. It never fires with a
 +  // READ, since can_read holds off while a candidate is pending.
 +  assign cancel_go = cancel_offer && mcreq_credits[0] && !write_go && !write_waiting;
 +  assign mcreq_spend = fire_read || cancel_go;
-   assign fast_accept = fast_valid && (!fast_held || fast_fire);
- 
++
    assign issue_valid = fire;
+   assign issue_index = slow_fire ? slow_index : fast_held_index;
+   assign issue_read = fire_read;
 @@ -196,8 +206,8 @@
    logic [MCREQ_CREDITS-1:0] mcreq_write;
  
