@@ -113,7 +113,9 @@ package warnings and nothing else, and an unused signal added to the B0 copy mak
 
 - every run reads ``ID`` at its end and expects A0's value, so ``workload`` and ``latency`` fail on that alone;
 - the other ten runs have ``DIRTY`` snoops while a ``READ`` is outstanding, and A0's memory-controller model and
-  reference model reject each ``CANCEL``.
+  reference model reject each ``CANCEL``;
+- A0's memory-controller model answers some error lines ``CANCELLED``, which B0 no longer counts in ``MC_ERRORS``.
+  The testbench prints only its first 40 mismatches, so the logs do not show how many of them come from this.
 
 With A0's testbench changed by hand in a scratch copy, all 12 runs pass on B0's RTL. The changes were B0's ``ID``
 value, a memory-controller model that drops a cancelled ``READ`` whose answer has not begun and answers
