@@ -33,7 +33,7 @@ define top_layout
 	@echo "$(TOP): $(1)"
 	@start=$$(date +%s); FLOW_CORNERS="$(2)" FLOW_BUILD_DIR=$(abspath $(TOP_BUILD)) FLOW_LEFS="$(TOP_LEFS)" \
 		FLOW_LIBS_slow="$(TOP_LIBS_slow)" FLOW_LIBS_typical="$(TOP_LIBS_typical)" FLOW_LIBS_fast="$(TOP_LIBS_fast)" \
-		SLICE_INSERTION=$(SLICE_INSERTION) $(call layout,flow/$(TOP)/$(1).tcl,$(TOP_LOGS)/$(1).log) \
+		SLICE_INSERTION="$(SLICE_INSERTION)" $(call layout,flow/$(TOP)/$(1).tcl,$(TOP_LOGS)/$(1).log) \
 		|| { tail -n 30 $(TOP_LOGS)/$(1).log; exit 1; }; \
 		echo "$(TOP): $(1) took $$(( $$(date +%s) - start )) s"
 endef

@@ -13,8 +13,17 @@ set before [timing_figures]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 dict set before electrical_violations $electrical
 
-# Only the ends that miss are mended, to no margin. A database that misses nothing passes on as it is.
-set missed [expr {$electrical || [worst_slack -max] < 0 || [worst_slack -min] < 0}]
+# SLICE CLOCK BALANCE ON EXTRACTED WIRES
+set balance_parasitics {}
+set unbalanced 0
+foreach name $slice_names late [slice_lateness] {
+    dict set before ${name}_clock_late_ps [format %.1f $late]
+    if {abs($late) > $window} { set unbalanced 1 }
+}
+
+# Only the ends that miss are mended, to no margin. A database that misses nothing and whose slices
+# are balanced passes on as it is.
+set missed [expr {$electrical || [worst_slack -max] < 0 || [worst_slack -min] < 0 || $unbalanced}]
 if {!$missed} {
     write_figures $report_dir/5_eco.txt [dict merge [dict create changed_cells 0] $before]
     save_stage $build_dir/5_eco
@@ -40,6 +49,9 @@ set states [cell_states]
 # REPAIR
 # Only new and resized cells move in the legalisation, the rest are held in place.
 global_route -start_incremental
+if {$unbalanced} {
+    trim_slices
+}
 # Only the limits are repaired: cures against crosstalk over the slices, which no limit asks for,
 # would buffer thousands of nets that the strip has no tracks for.
 set_signoff_parts -noise_cures 0

@@ -19,6 +19,12 @@ read_port_budgets $func_sdc {estimate_parasitics -global_routing}
 # Timing only: the electrical repair here would also buffer every net into or over a slice against
 # crosstalk, which no limit asks for and which the strip has no tracks for.
 global_route -start_incremental
+
+# SLICE CLOCK BALANCE ON GLOBAL ROUTES
+set balance_parasitics {estimate_parasitics -global_routing}
+trim_slices
+read_port_budgets $func_sdc {estimate_parasitics -global_routing}
+
 repair_timing -setup -setup_margin 0
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30

@@ -42,7 +42,9 @@ set accepted_warnings {{*STA-3793*: u_slice?/scan_en, u_slice?/scan_en, u_slice?
 # Insertion delay of the slice's clock tree, which the top's tree must match (ps). The slice's
 # views carry it in their clock-to-output and setup arcs; a view written before the slice's tree
 # has none.
-set slice_insertion [expr {[info exists ::env(SLICE_INSERTION)] ? $::env(SLICE_INSERTION) : 0}]
+# The slice's abstract gives it at an ideal edge, with its growth per ps of slew at the clock pin.
+lassign [expr {[info exists ::env(SLICE_INSERTION)] ? $::env(SLICE_INSERTION) : "0 0"}] slice_insertion slice_insertion_per_slew
+if {$slice_insertion_per_slew eq ""} { set slice_insertion_per_slew 0 }
 
 # The chains by scan port number: the slices' twenty first, then the top's core chains, and its MC
 # chain last.
@@ -93,5 +95,79 @@ proc read_corner_parasitics {spef} {
         }
     } else {
         read_spef $spef
+    }
+}
+
+# SLICE CLOCK BALANCE
+# The slices are balanced to half the clock tree budget's window of 10 ps in the clock stage, and
+# their trim cells sized again on global routes and on the extracted wires of the ECO stage.
+set window 5.0
+# Parasitics for the balance: placement estimates in the clock stage, global routes in the route stage,
+# none in the ECO stage, which reads the extracted ones.
+set balance_parasitics {estimate_parasitics -placement}
+
+proc balance_parasitics {} {
+    if {[llength $::balance_parasitics]} {
+        {*}$::balance_parasitics
+    }
+}
+
+proc driver_of {net} {
+    lindex [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]} }] 0
+}
+
+# Mean of early and late arrival at the slow corner.
+proc pin_arrival {pin source} {
+    balance_parasitics
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp "\\($source \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+        error "no arrival of $source at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+# How late each slice's registers come against the top's registers' mean, at the slow corner.
+proc slice_lateness {} {
+    balance_parasitics
+    set mean [mean_clock_arrival core_clk slow]
+    lmap name $::slice_names {
+        slice_late [get_pins $name/core_clk] $mean
+    }
+}
+
+# A slice's registers against the given mean: the pin's arrival and the slice's own insertion at the
+# pin's slew, at the slow corner.
+proc slice_late {pin mean} {
+    set arrival [pin_arrival $pin core_clk]
+    set slew [get_property $pin slew_max_rise]
+    expr {$arrival + $::slice_insertion + $::slice_insertion_per_slew * $slew - $mean}
+}
+
+# Sizes the cell ahead of each slice's clock driver to bring the slice nearest the registers' mean.
+# A slice without delay buffers gets one to size.
+proc trim_slices {} {
+    set block [ord::get_db_block]
+    balance_parasitics
+    set mean [mean_clock_arrival core_clk slow]
+    foreach name $::slice_names {
+        set pin [get_pins $name/core_clk]
+        set slice_driver [driver_of [[[$block findInst $name] findITerm core_clk] getNet]]
+        set driver [driver_of [[$slice_driver findITerm A] getNet]]
+        if {![string match ${name}_clock_delay* [$driver getName]]} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins [$slice_driver getName]/A] \
+                -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+            set driver [driver_of [[$slice_driver findITerm A] getNet]]
+        }
+        set best ""
+        foreach cell {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R} {
+            replace_cell [$driver getName] $cell
+            set late [slice_late $pin $mean]
+            if {$best eq "" || abs($late) < abs([lindex $best 1])} {
+                set best [list $cell $late]
+            }
+        }
+        replace_cell [$driver getName] [lindex $best 0]
+        puts [format "%s: registers %.1f ps from the registers' mean, driver %s" $name [lindex $best 1] [lindex $best 0]]
     }
 }

@@ -29,8 +29,15 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/
 
 # The top's placement takes the slice pins this much early before its own tree is built.
 if {$corner eq "slow"} {
+    # The insertion grows with the edge's slew at the clock pin, which the top's driver sets. The file
+    # gives the insertion at an ideal edge and its growth per ps of slew, from edges of 0 and 60 ps.
+    set_input_transition 0 [get_ports core_clk]
+    set sharp [mean_clock_arrival core_clk]
+    set_input_transition 60 [get_ports core_clk]
+    set slow_edge [mean_clock_arrival core_clk]
+    set_input_transition 0 [get_ports core_clk]
     set channel [open $view_dir/insertion_ps.txt w]
-    puts $channel [format %.1f [mean_clock_arrival core_clk]]
+    puts $channel [format "%.1f %.4f" $sharp [expr {($slow_edge - $sharp) / 60.0}]]
     close $channel
     write_abstract_lef $view_dir/$design.lef
 
