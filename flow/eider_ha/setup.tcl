@@ -144,30 +144,43 @@ proc slice_late {pin mean} {
 }
 
 # Sizes the cell ahead of each slice's clock driver to bring the slice nearest the registers' mean.
-# A slice without delay buffers gets one to size.
+# A slice without delay buffers gets one to size. Where no size brings a slice within the window,
+# a delay buffer ahead of that cell is taken out or put in, and the cell is sized again.
 proc trim_slices {} {
     set block [ord::get_db_block]
     balance_parasitics
     set mean [mean_clock_arrival core_clk slow]
     foreach name $::slice_names {
         set pin [get_pins $name/core_clk]
-        set slice_driver [driver_of [[[$block findInst $name] findITerm core_clk] getNet]]
-        set driver [driver_of [[$slice_driver findITerm A] getNet]]
-        if {![string match ${name}_clock_delay* [$driver getName]]} {
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins [$slice_driver getName]/A] \
-                -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+        for {set step 0} {$step < 4} {incr step} {
+            set slice_driver [driver_of [[[$block findInst $name] findITerm core_clk] getNet]]
             set driver [driver_of [[$slice_driver findITerm A] getNet]]
-        }
-        set best ""
-        foreach cell {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-                BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R} {
-            replace_cell [$driver getName] $cell
-            set late [slice_late $pin $mean]
-            if {$best eq "" || abs($late) < abs([lindex $best 1])} {
-                set best [list $cell $late]
+            if {![string match ${name}_clock_delay* [$driver getName]]} {
+                insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins [$slice_driver getName]/A] \
+                    -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+                set driver [driver_of [[$slice_driver findITerm A] getNet]]
+            }
+            set best ""
+            foreach cell {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                    BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R} {
+                replace_cell [$driver getName] $cell
+                set late [slice_late $pin $mean]
+                if {$best eq "" || abs($late) < abs([lindex $best 1])} {
+                    set best [list $cell $late]
+                }
+            }
+            replace_cell [$driver getName] [lindex $best 0]
+            set late [lindex $best 1]
+            set ahead [driver_of [[$driver findITerm A] getNet]]
+            if {$late > $::window && $ahead ne "" && [string match ${name}_clock_delay* [$ahead getName]]} {
+                remove_buffers [$driver getName]
+            } elseif {$late < -$::window} {
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$driver getName]/A] \
+                    -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+            } else {
+                break
             }
         }
-        replace_cell [$driver getName] [lindex $best 0]
-        puts [format "%s: registers %.1f ps from the registers' mean, driver %s" $name [lindex $best 1] [lindex $best 0]]
+        puts [format "%s: registers %.1f ps from the registers' mean, driver %s" $name $late [lindex $best 0]]
     }
 }
