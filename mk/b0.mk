@@ -68,5 +68,6 @@ $(B0_TB)/verilator/$(B0_TB_TOP): $(B0_SRC)/.applied
 		> $(abspath $(B0_TB))/verilator.log 2>&1 || { tail -n 30 $(B0_TB)/verilator.log; exit 1; }
 
 b0-sim: TB_BUILD := $(B0_TB)
+b0-sim: TB_RUNS += test=cancel:seed=13
 b0-sim: $(B0_TB)/verilator/$(B0_TB_TOP)
 	$(call tb_runs,$(B0_TB)/verilator/$(B0_TB_TOP) +cases=$(B0_SRC)/tests/cases,verilator)
