@@ -31,11 +31,11 @@ TOP_LIBS_fast := $(FLOW_LIBS_fast) $(SLICE_LIB_fast)
 define top_layout
 	@mkdir -p $(TOP_LOGS)
 	@echo "$(TOP): $(1)"
-	@start=$$(date +%s); FLOW_CORNERS="$(2)" FLOW_BUILD_DIR=$(abspath $(TOP_BUILD)) FLOW_LEFS="$(TOP_LEFS)" \
+	@start=$$(date +%s); $(3) FLOW_CORNERS="$(2)" FLOW_BUILD_DIR=$(abspath $(TOP_BUILD)) FLOW_LEFS="$(TOP_LEFS)" \
 		FLOW_LIBS_slow="$(TOP_LIBS_slow)" FLOW_LIBS_typical="$(TOP_LIBS_typical)" FLOW_LIBS_fast="$(TOP_LIBS_fast)" \
-		SLICE_INSERTION="$(SLICE_INSERTION)" $(call layout,flow/$(TOP)/$(1).tcl,$(TOP_LOGS)/$(1).log) \
-		|| { tail -n 30 $(TOP_LOGS)/$(1).log; exit 1; }; \
-		echo "$(TOP): $(1) took $$(( $$(date +%s) - start )) s"
+		SLICE_INSERTION="$(SLICE_INSERTION)" $(call layout,flow/$(TOP)/$(1).tcl,$(TOP_LOGS)/$(1)$(4).log) \
+		|| { tail -n 30 $(TOP_LOGS)/$(1)$(4).log; exit 1; }; \
+		echo "$(TOP): $(1)$(4) took $$(( $$(date +%s) - start )) s"
 endef
 
 .PHONY: top-synth top-floorplan top-place top-cut-count top-cts top-route top-eco top-final top-picture top-floorplan-picture
@@ -120,16 +120,18 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 	@rm -f $@
 	$(call top_layout,route,slow fast)
 
-# ECO on the routed database: setup, hold and electrical repair on its extracted wires, then a route
-# of the nets that the repair touched; a database that misses nothing passes on unchanged
+# ECO on the routed database, in two rounds: setup, hold and electrical repair and the slices' clock
+# trim on its extracted wires, then a route of the nets that the repair touched; a database that
+# misses nothing passes on unchanged
 top-eco: $(TOP_BUILD)/5_eco.odb
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb FORCE
 	$(call stamp,$@,$< $(TOP_BUILD)/5_route.spef $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/eco.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast),$(TOP_LEFS) $(TOP_LIBS_slow) $(TOP_LIBS_fast) $(FLOW_DONT_USE))
 
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.stamp
-	@rm -f $@
-	$(call top_layout,eco,slow fast)
+	@rm -f $@ $(TOP_BUILD)/5_eco1.odb
+	$(call top_layout,eco,slow fast,FLOW_ECO_ROUND=1,1)
+	$(call top_layout,eco,slow fast,FLOW_ECO_ROUND=2,2)
 
 # fill, hand-off DEF, netlist and SPEF, timing at both corners, and the GDS: the layout with the
 # cells' and the slice's own GDS, merged by the layout viewer's stream script as the open flow does

@@ -28,8 +28,8 @@ foreach inst [instances_of ha_slice] {
 # builder spends skew on setup, and the strip's registers spread over 80 ps; the plan's clock tree
 # budget allows 35.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R -sink_clustering_size 24 \
-    -sink_clustering_max_diameter 50 -max_skew 30
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 30 -max_skew 30
 set ::clock_tree_built 1
 
 # SCAN ORDER ON THE LEAVES

@@ -1,6 +1,12 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $build_dir/5_route.odb
+# Two rounds: the first starts from the routed database and may put in or take out a slice's delay
+# buffer, whose new nets it can only estimate; the second starts from the first's database and its
+# extracted wires, and sizes the slices' trim cells alone.
+set round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
+set from [expr {$round == 1 ? "5_route" : "5_eco1"}]
+set to [expr {$round == 1 ? "5_eco1" : "5_eco"}]
+read_db $build_dir/$from.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 set_dont_use $::env(FLOW_DONT_USE)
@@ -8,7 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set violations_left 20
 
 # TIMING ON THE ROUTED WIRES
-read_port_budgets $func_sdc [list read_corner_parasitics $build_dir/5_route.spef]
+read_port_budgets $func_sdc [list read_corner_parasitics $build_dir/$from.spef]
 set before [timing_figures]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 dict set before electrical_violations $electrical
@@ -25,9 +31,9 @@ foreach name $slice_names late [slice_lateness] {
 # are balanced passes on as it is.
 set missed [expr {$electrical || [worst_slack -max] < 0 || [worst_slack -min] < 0 || $unbalanced}]
 if {!$missed} {
-    write_figures $report_dir/5_eco.txt [dict merge [dict create changed_cells 0] $before]
-    save_stage $build_dir/5_eco
-    file copy -force $build_dir/5_route.spef $build_dir/5_eco.spef
+    write_figures $report_dir/$to.txt [dict merge [dict create changed_cells 0] $before]
+    save_stage $build_dir/$to
+    file copy -force $build_dir/$from.spef $build_dir/$to.spef
     exit
 }
 
@@ -50,7 +56,7 @@ set states [cell_states]
 # Only new and resized cells move in the legalisation, the rest are held in place.
 global_route -start_incremental
 if {$unbalanced} {
-    trim_slices
+    trim_slices [expr {$round == 1}]
 }
 # Only the limits are repaired: cures against crosstalk over the slices, which no limit asks for,
 # would buffer thousands of nets that the strip has no tracks for.
@@ -102,27 +108,27 @@ foreach name $touched {
         incr rewired
     }
 }
-global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${to}_congestion.rpt
 
 # ROUTE OF THE TOUCHED NETS
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -output_drc $report_dir/5_eco_drc.rpt
-set channel [open $report_dir/5_eco_drc.rpt]
+    -output_drc $report_dir/${to}_drc.rpt
+set channel [open $report_dir/${to}_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $channel]]
 close $channel
 if {$violations > $violations_left} {
-    write_db $build_dir/5_eco.failed.odb
-    error "$violations routing violations are left after the ECO, see $report_dir/5_eco_drc.rpt"
+    write_db $build_dir/$to.failed.odb
+    error "$violations routing violations are left after the ECO, see $report_dir/${to}_drc.rpt"
 }
-check_macro_placement $report_dir/5_eco_placement.rpt
-save_stage $build_dir/5_eco
+check_macro_placement $report_dir/${to}_placement.rpt
+save_stage $build_dir/$to
 
 # TIMING AFTER THE ECO
-read_port_budgets $func_sdc [list extracted_parasitics $build_dir/5_eco.spef]
+read_port_budgets $func_sdc [list extracted_parasitics $build_dir/$to.spef]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 set figures [dict create changed_cells $changed rewired_nets $rewired router_violations $violations]
 dict for {name value} $before {
     dict set figures before_$name $value
 }
-write_figures $report_dir/5_eco.txt [dict merge $figures [timing_figures] [dict create electrical_violations $electrical]]
-report_checks -path_delay min_max -group_path_count 5 -format full_clock > $report_dir/5_eco_paths.rpt
+write_figures $report_dir/$to.txt [dict merge $figures [timing_figures] [dict create electrical_violations $electrical]]
+report_checks -path_delay min_max -group_path_count 5 -format full_clock > $report_dir/${to}_paths.rpt

@@ -145,8 +145,9 @@ proc slice_late {pin mean} {
 
 # Sizes the cell ahead of each slice's clock driver to bring the slice nearest the registers' mean.
 # A slice without delay buffers gets one to size. Where no size brings a slice within the window,
-# a delay buffer ahead of that cell is taken out or put in, and the cell is sized again.
-proc trim_slices {} {
+# a delay buffer ahead of that cell is taken out or put in, and the cell is sized again; not on
+# extracted wires, where the new nets would have no parasitics.
+proc trim_slices {{restructure 1}} {
     set block [ord::get_db_block]
     balance_parasitics
     set mean [mean_clock_arrival core_clk slow]
@@ -172,7 +173,9 @@ proc trim_slices {} {
             replace_cell [$driver getName] [lindex $best 0]
             set late [lindex $best 1]
             set ahead [driver_of [[$driver findITerm A] getNet]]
-            if {$late > $::window && $ahead ne "" && [string match ${name}_clock_delay* [$ahead getName]]} {
+            if {!$restructure} {
+                break
+            } elseif {$late > $::window && $ahead ne "" && [string match ${name}_clock_delay* [$ahead getName]]} {
                 remove_buffers [$driver getName]
             } elseif {$late < -$::window} {
                 insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$driver getName]/A] \
@@ -184,3 +187,4 @@ proc trim_slices {} {
         puts [format "%s: registers %.1f ps from the registers' mean, driver %s" $name $late [lindex $best 0]]
     }
 }
+
