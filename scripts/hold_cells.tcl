@@ -38,7 +38,8 @@ proc source_of {net} {
     return ""
 }
 
-# A port's data passes through its port buffer and any repair buffers before the registers.
+# A port's data passes through its port buffer and any repair buffers and inverters before the
+# registers.
 proc from_port {net} {
     for {set step 0} {$step < 8} {incr step} {
         if {[llength [$net getBTerms]]} { return 1 }
@@ -46,7 +47,7 @@ proc from_port {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} { return 0 }
+        if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { return 0 }
         foreach in [$driver getITerms] {
             if {[$in isInputSignal]} { set net [$in getNet] }
         }
