@@ -1,0 +1,111 @@
+# Hand-off views of every level, one folder per revision. VIEWS_FROM names the build folder that
+# holds the revision's ha_slice and eider_ha builds, so that B0 is handed off as
+# make views VIEWS_REVISION=B0 VIEWS_FROM=<B0's build folder>. The views are made from what the
+# flows have built and never build it themselves.
+
+VIEWS_REVISION ?= A0
+VIEWS_FROM ?= $(BUILD)
+VIEWS_DIR := $(BUILD)/views/$(VIEWS_REVISION)
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_CORNERS := slow typical fast
+VIEWS_THREADS := 4
+VIEWS_LEVELS := ha_slice eider_ha
+
+VIEWS_SLICE_FINAL := $(VIEWS_FROM)/ha_slice/final
+VIEWS_SLICE_ABSTRACT := $(VIEWS_FROM)/ha_slice/abstract
+VIEWS_TOP_BUILD := $(VIEWS_FROM)/eider_ha
+VIEWS_TOP_FINAL := $(VIEWS_TOP_BUILD)/final
+
+# The top is timed on the slice's views of the same revision.
+VIEWS_TOP_LEFS := $(FLOW_LEFS) $(VIEWS_SLICE_ABSTRACT)/ha_slice.lef
+views_top_libs = $(FLOW_LIBS_$(1)) $(VIEWS_SLICE_ABSTRACT)/ha_slice_$(1).lib
+
+# Corners of the cross-check of the top's Liberty against flat timing, its tolerance in ps, and
+# the ports whose arcs it compares.
+VIEWS_CHECK_CORNERS := slow fast
+VIEWS_TOLERANCE_PS := 10
+VIEWS_OUTPUT_PORTS := req_ready snp_req_valid snp_req_addr[20] rsp_valid rsp_data[100] mcreq_valid mcwd_data[7]
+VIEWS_INPUT_PORTS := req_valid req_addr[20] snp_rsp_valid wb_data[100] rsp_ready mcrd_data[7] mcreq_ready
+
+.PHONY: views views-slice views-top views-check-pins views-check-timing
+
+# The views are made first and listed, then both checks run; the target fails if either failed.
+views:
+	@$(MAKE) --no-print-directory views-slice views-top
+	@echo "views of $(VIEWS_REVISION) in $(VIEWS_DIR) (bytes):"
+	@cd $(VIEWS_DIR) && for level in $(VIEWS_LEVELS); do for file in $$level/*; do \
+	  printf '  %-36s %12s\n' $$file $$(stat -c %s $$file); done; done
+	@failed=""; for check in views-check-pins views-check-timing; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views of $(VIEWS_REVISION): checks failed:$$failed"; exit 1; fi; \
+	echo "views of $(VIEWS_REVISION): both checks passed"
+
+# SLICE
+# GDS, netlist and final SPEF from the final stage, LEF and Liberty from the abstract. The slice's
+# extraction rules have one corner, so the abstract's SPEF of each corner is the same file.
+views-slice:
+	$(call require,$(VIEWS_SLICE_FINAL)/ha_slice.gds $(VIEWS_SLICE_FINAL)/ha_slice.v $(VIEWS_SLICE_FINAL)/ha_slice.def \
+		$(VIEWS_SLICE_ABSTRACT)/ha_slice.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SLICE_ABSTRACT)/ha_slice_$(corner).lib \
+		$(VIEWS_SLICE_ABSTRACT)/ha_slice.$(corner).spef))
+	@mkdir -p $(VIEWS_DIR)/ha_slice
+	@cp $(VIEWS_SLICE_FINAL)/ha_slice.gds $(VIEWS_SLICE_FINAL)/ha_slice.v $(VIEWS_SLICE_ABSTRACT)/ha_slice.lef $(VIEWS_DIR)/ha_slice/
+	@for corner in $(VIEWS_CORNERS); do \
+	  cp $(VIEWS_SLICE_ABSTRACT)/ha_slice_$$corner.lib $(VIEWS_SLICE_ABSTRACT)/ha_slice.$$corner.spef $(VIEWS_DIR)/ha_slice/; \
+	done
+	@cp constraints/ha_slice.func.sdc constraints/ha_slice.shift.sdc $(VIEWS_DIR)/ha_slice/
+	@echo "ha_slice: views copied"
+
+# TOP
+# The LEF and one Liberty view and SPEF a corner, each corner in a session of its own.
+views-top: FLOW_THREADS := $(VIEWS_THREADS)
+views-top:
+	$(call require,$(VIEWS_TOP_FINAL)/eider_ha.odb $(VIEWS_TOP_FINAL)/eider_ha.gds $(VIEWS_TOP_FINAL)/eider_ha.v \
+		$(VIEWS_SLICE_ABSTRACT)/ha_slice.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SLICE_ABSTRACT)/ha_slice_$(corner).lib))
+	@mkdir -p $(VIEWS_DIR)/eider_ha $(VIEWS_WORK)/eider_ha
+	@cp $(VIEWS_TOP_FINAL)/eider_ha.gds $(VIEWS_TOP_FINAL)/eider_ha.v $(VIEWS_DIR)/eider_ha/
+	@cp constraints/eider_ha.func.sdc constraints/eider_ha.shift.sdc $(VIEWS_DIR)/eider_ha/
+	@for corner in $(VIEWS_CORNERS); do \
+	  echo "eider_ha: timing model and SPEF, $$corner"; \
+	  start=$$(date +%s); \
+	  FLOW_CORNERS=$$corner FLOW_BUILD_DIR=$(abspath $(VIEWS_TOP_BUILD)) FLOW_LEFS="$(VIEWS_TOP_LEFS)" \
+	  FLOW_LIBS_slow="$(call views_top_libs,slow)" FLOW_LIBS_typical="$(call views_top_libs,typical)" \
+	  FLOW_LIBS_fast="$(call views_top_libs,fast)" \
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR))/eider_ha VIEWS_WORK=$(abspath $(VIEWS_WORK))/eider_ha \
+	  $(call layout,flow/eider_ha/abstract.tcl,$(VIEWS_WORK)/eider_ha/abstract_$$corner.log) \
+	    || { tail -n 30 $(VIEWS_WORK)/eider_ha/abstract_$$corner.log; exit 1; }; \
+	  echo "eider_ha: $$corner took $$(( $$(date +%s) - start )) s"; \
+	done
+
+# PINS
+# The LEF of each level against its DEF.
+views-check-pins:
+	$(call require,$(VIEWS_DIR)/ha_slice/ha_slice.lef $(VIEWS_SLICE_FINAL)/ha_slice.def \
+		$(VIEWS_DIR)/eider_ha/eider_ha.lef $(VIEWS_TOP_FINAL)/eider_ha.def)
+	@mkdir -p $(VIEWS_WORK)
+	@failed=0; \
+	tclsh scripts/check_pins.tcl ha_slice $(VIEWS_DIR)/ha_slice/ha_slice.lef $(VIEWS_SLICE_FINAL)/ha_slice.def \
+	  | tee $(VIEWS_WORK)/pins_ha_slice.txt; test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	tclsh scripts/check_pins.tcl eider_ha $(VIEWS_DIR)/eider_ha/eider_ha.lef $(VIEWS_TOP_FINAL)/eider_ha.def \
+	  | tee $(VIEWS_WORK)/pins_eider_ha.txt; test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	test $$failed -eq 0
+
+# TOP'S LIBERTY AGAINST FLAT TIMING
+# Flat top with the four slice copies' netlists and SPEF, in functional mode.
+views-check-timing: FLOW_THREADS := $(VIEWS_THREADS)
+views-check-timing:
+	$(call require,$(VIEWS_TOP_FINAL)/eider_ha.v $(VIEWS_SLICE_FINAL)/ha_slice.v \
+		$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_DIR)/eider_ha/eider_ha_$(corner).lib \
+		$(VIEWS_DIR)/eider_ha/eider_ha.$(corner).spef $(VIEWS_DIR)/ha_slice/ha_slice.$(corner).spef \
+		$(VIEWS_WORK)/eider_ha/eider_ha.$(corner).sdc))
+	@failed=0; for corner in $(VIEWS_CHECK_CORNERS); do \
+	  CHECK_TOP=eider_ha CHECK_CORNER=$$corner CHECK_SDC=$(VIEWS_WORK)/eider_ha/eider_ha.$$corner.sdc \
+	  CHECK_LIBERTY=$(VIEWS_DIR)/eider_ha/eider_ha_$$corner.lib \
+	  CHECK_NETLIST=$(VIEWS_TOP_FINAL)/eider_ha.v CHECK_SPEF=$(VIEWS_DIR)/eider_ha/eider_ha.$$corner.spef \
+	  CHECK_BLOCK_NETLIST=$(VIEWS_SLICE_FINAL)/ha_slice.v CHECK_BLOCK_SPEF=$(VIEWS_DIR)/ha_slice/ha_slice.$$corner.spef \
+	  CHECK_BLOCK_INSTANCES="$$(seq -f 'u_slice%g' 0 $$(( $(CHECK_SLICE_COPIES) - 1 )))" \
+	  CHECK_OUTPUTS='$(VIEWS_OUTPUT_PORTS)' CHECK_INPUTS='$(VIEWS_INPUT_PORTS)' CHECK_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
+	  CHECK_REPORT=$(VIEWS_WORK)/timing_$$corner \
+	  $(call layout,scripts/check_view_timing.tcl,$(VIEWS_WORK)/timing_$$corner.log) || failed=$$((failed + 1)); \
+	  grep -h -E '^(VIEW TIMING|Error)' $(VIEWS_WORK)/timing_$$corner.log || echo "view timing $$corner: no result"; \
+	done; test $$failed -eq 0

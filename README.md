@@ -118,6 +118,7 @@ Other targets:
 | `make model` | the two protocol models (outside CI; needs Debian's `rumur` and gcc) |
 | `make slice-final slice-abstract` | the slice to GDS and its LEF and per-corner Liberty views |
 | `make top-final` | the top to GDS, with the slices' views |
+| `make views` | the hand-off views of both levels in `build/views/A0` (`VIEWS_REVISION=B0 VIEWS_FROM=<B0's build folder>` for B0), then the LEF pin check and the check of the top's Liberty against flat timing |
 | `make top-floorplan-picture` | the floorplan picture at the top of this page, from the placed top |
 | `make checks` | the project's own checks: scan shift, reset from unknown, flat timing, clock tree, SLVT share, top floorplan, IR sum |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level, then the checks (124 minutes with `SIGNOFF_THREADS=6` in run clean-3; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
