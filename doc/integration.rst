@@ -134,6 +134,93 @@ no signal over it.
 Hand-off
 ========
 
-The Makefile builds the views that the SoC needs: GDS, LEF, Liberty for each sign-off corner, the netlist, SPEF and
-the SDC of the functional and shift modes. Figures that rest on the typical-only timing of the SRAM macros are
-estimates, and the sign-off reports say where they enter.
+``make views`` writes the views of both levels of one revision into ``build/views/<revision>/<level>``. It reads
+the revision's built levels and never builds them: ``VIEWS_REVISION`` names the revision (A0 by default) and
+``VIEWS_FROM`` the build folder that holds its ``ha_slice`` and ``eider_ha`` folders, so that B0 is handed off
+with ``make views VIEWS_REVISION=B0 VIEWS_FROM=<B0's build folder>``. The figures below are those of run views-1
+on the layout of both levels built from 86cd1e8.
+
+.. list-table:: Views of each level
+   :header-rows: 1
+
+   * - View
+     - Files
+     - How it is made
+     - Checked against
+   * - GDS
+     - ``<level>.gds``
+     - copied from the final stage: the slice's written with the cells' GDS, the top's merged from its DEF with the
+       cells' and the slice's GDS
+     - the final stage's file, byte for byte (the sign-off's DRC and LVS check that file)
+   * - LEF
+     - ``<level>.lef``
+     - the abstract of the routed database at the slow corner, less every obstruction that lies within a pin
+       shape of its layer (26 in the top, so that a router that lands on a pin sees no foreign shape there); the
+       slice's from its abstract stage, the top's from its final database
+     - the level's DEF: pin names, directions, uses, layers and shapes, every shape within the die (PASS in
+       views-1, 987 pins and 1,029 shapes of the slice, 1,342 pins and 1,412 shapes of the top)
+   * - Liberty
+     - ``<level>_{slow,typical,fast}.lib``
+     - a timing model of the routed database on its extracted wires, one corner a session, from the functional
+       constraints without their driving cell, which the SoC's own driver replaces
+     - the top's, at the slow and fast corners: 14 ports against flat timing of the top with the four slices'
+       netlists and SPEF (FAIL in views-1, see below)
+   * - Netlist
+     - ``<level>.v``
+     - copied from the final stage, without taps and fillers
+     - the final stage's file, byte for byte (the sign-off's equivalence and LVS check that file)
+   * - SPEF
+     - ``<level>.{slow,typical,fast}.spef``
+     - extracted from the routed database, one file for each corner
+     - the top's against the final stage's SPEF: 37 of 3.6 million lines differ slightly in value
+   * - SDC
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - copied from ``constraints/``
+     - copies, with no check of their own (the sign-off's constraint checks read the same files)
+
+The platform's extraction rules hold a single corner, so the three SPEF files of a level carry the same parasitics.
+The slice's three files are one extraction. The top is extracted once in each corner's session. In views-1 its typical and fast files
+and the final stage's SPEF each differ from the slow file in 37 of 3.6 million lines, slightly in value.
+
+Each SDC sources the sign-off helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which counts the port
+budgets from the registers' mean clock arrival. The SoC's timer must provide that procedure or replace the
+``-reference_pin`` it returns by the mean clock latency of the level.
+
+The Liberty views carry the SRAM macros' typical-only timing at every corner, so arcs through a register file or
+RAM are estimates. The timing model also leaves out path exceptions with ``-through`` or ``-to``, which the model
+generator warns may make the model too tight. Only the functional mode has a Liberty view.
+
+Liberty against flat timing
+---------------------------
+
+The top's Liberty is compared with flat timing at a clock and data slew of 40 ps and a load of 5.76 fF. Each
+compared port is given a budget of 0 against its clock, and the clock uncertainty is set to 0, so that a slack reads
+as the arc's value. The tolerance is 10 ps. The compared ports are ``req_ready``, ``snp_req_valid``,
+``snp_req_addr[20]``, ``rsp_valid``, ``rsp_data[100]``, ``mcreq_valid`` and ``mcwd_data[7]`` (clock-to-output) and
+``req_valid``, ``req_addr[20]``, ``snp_rsp_valid``, ``wb_data[100]``, ``rsp_ready``, ``mcrd_data[7]`` and
+``mcreq_ready`` (setup). Their port registers all sit in the top, so none of the compared paths passes a slice or
+an SRAM macro, and no figure below is an estimate.
+
+.. list-table:: Liberty view less flat timing in views-1 (ps)
+   :header-rows: 1
+
+   * - Arcs
+     - Slow corner
+     - Fast corner
+   * - Setup, 28 arcs of 7 inputs
+     - -0.2 to 0.0
+     - -0.2 to 0.0
+   * - Clock-to-output, late, 14 arcs of 7 outputs
+     - -46.5 to -29.3
+     - -23.7 to -15.3
+   * - Clock-to-output, early, 14 arcs of 7 outputs
+     - +18.0 to +33.0
+     - +10.7 to +17.4
+
+The setup arcs agree. The clock-to-output arcs do not: the late arcs are early and the early arcs late, so a
+receiver in the SoC timed on the view sees too much setup and hold margin. For ``req_ready`` at the slow corner the
+arcs imply about 420 ps of clock insertion for both early and late paths, where flat timing derates the tree to
+396.1 and 456.6 ps and gives 434.9 ps without derates. Until this is resolved, the SoC must time the top's outputs
+flat, or widen the late clock-to-output arcs by at least 47 ps (slow) and 24 ps (fast) and the early ones by 33 and
+18 ps, the largest differences seen here. The slice's views come from the same model generator and were not
+compared here.

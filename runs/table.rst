@@ -570,3 +570,13 @@ slice's abstract are estimates.
      - -
      - -
      - af91a6b (check), 1ee58f4 (layout)
+   * - views-1 (``make views``, A0, layout built from 86cd1e8)
+     - eider_ha + ha_slice
+     - views of both levels; LEF pin check PASS (987 and 1,342 pins); top Liberty against flat timing FAIL: setup arcs within 0.2 ps, clock-to-output late arcs -46.5 to -15.3 ps and early arcs +10.7 to +33.0 ps from flat (tolerance 10)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 54f722f
