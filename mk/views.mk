@@ -1,7 +1,5 @@
-# Hand-off views of every level, one folder per revision. VIEWS_FROM names the build folder that
-# holds the revision's ha_slice and eider_ha builds, so that B0 is handed off as
-# make views VIEWS_REVISION=B0 VIEWS_FROM=<B0's build folder>. The views are made from what the
-# flows have built and never build it themselves.
+# Hand-off views of both levels, one folder per revision. VIEWS_FROM is the build folder that holds
+# the revision's ha_slice and eider_ha; the views are made from what is built there and never build it.
 
 VIEWS_REVISION ?= A0
 VIEWS_FROM ?= $(BUILD)
@@ -42,8 +40,8 @@ views:
 	echo "views of $(VIEWS_REVISION): both checks passed"
 
 # SLICE
-# GDS, netlist and final SPEF from the final stage, LEF and Liberty from the abstract. The slice's
-# extraction rules have one corner, so the abstract's SPEF of each corner is the same file.
+# GDS and netlist from the final stage, LEF, Liberty and SPEF from the abstract. The extraction
+# rules have one corner, so the abstract's SPEF of each corner is the same extraction.
 views-slice:
 	$(call require,$(VIEWS_SLICE_FINAL)/ha_slice.gds $(VIEWS_SLICE_FINAL)/ha_slice.v $(VIEWS_SLICE_FINAL)/ha_slice.def \
 		$(VIEWS_SLICE_ABSTRACT)/ha_slice.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SLICE_ABSTRACT)/ha_slice_$(corner).lib \
