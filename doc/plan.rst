@@ -835,7 +835,8 @@ first stage of a synchronizer, and hold at most 1,000 flops.
 A domain needs at least ``ceil(1.08 * F / 1000)`` chains, where F is its flop count in A0's netlist and 1.08 leaves
 room for B0. At the first synthesis the slice has about 4,400 flops and needs five chains, the top's core domain has
 11,017 and needs twelve, and its memory-controller domain has 896 and needs one. The top's core domain is given 13.
-Every count stays the same in B0. Chains are stitched by location after a first global placement. In the routed
+Every count stays the same in B0. Chains are stitched by location after a first global placement, and the top's
+chains are ordered again by the leaves of the clock tree once it stands, so that most hops have no skew. In the routed
 netlists the slice's chains hold 880 or 881 flops, the top's core chains 868 or 869 and its ``mc_clk`` chain 894,
 and a synchronizer's first stage is always followed on its chain by its second.
 
@@ -1161,6 +1162,13 @@ hardened block reads up to 6 ps worse in flat timing.
 Clock tree
 ----------
 
+The top's register trees are built by the tree builder with clusters of at most 16 sinks within 30 um and a
+30 ps bound on skew, with the register files as sinks. The slices are held off the tree. Each slice's pin is driven
+by a BUFx12 under it in the south channel, fed from a trim cell and delay buffers beside the clock pin, and the top
+balances each slice's registers (the pin's arrival plus the slice's own insertion at the pin's slew, from the
+slice's abstract) against the mean of its own registers at the slow corner. The trim cell is sized on the
+placement, again on global routes, and in two ECO rounds on extracted wires.
+
 The clock tree is judged on the flat design, with each slice copy's own netlist and parasitics under its instance,
 by the timer's arrival at every clock pin with propagated clocks. A pin's arrival is taken midway between its early
 and late arrival, as the constraints take the mean that the port budgets count from. The pins fall into areas (the
@@ -1208,11 +1216,10 @@ both modes at the slow and fast corners.
      - 250
 
 The clock tree check of ``make checks`` holds every figure to this table and fails on an empty group or on a clock
-pin that no single clock reaches. The routed top of run clock-report-1 misses these budgets in the top's tree: the
-skew of the strip's core registers (83.0 ps at the slow corner, 59.5 ps at the fast), the offset of its register
-files on ``core_clk`` (-23.2 ps) and of slices 1 and 2 (+11.1 and +12.4 ps) at the slow corner, the insertion delay
-on ``core_clk`` (384.6 ps) and the skew and offset of the register files on ``mc_clk`` (94.3 and +19.3 ps at the
-slow corner, 49.2 ps of skew at the fast). Every figure inside the slices is within its budget.
+pin that no single clock reaches. The top built from 86cd1e8 meets every figure in both modes at both corners: the
+strip's core registers spread over 19.3 ps at the slow corner, the slices lie 3.0 ps before to 7.4 ps after them,
+the register files 2.1 ps after, and the mean insertion delay is 446.7 ps at the slow corner and 243.2 ps at the
+fast (run top-hold-1). The first check of the tree, before these fixes, missed seven figures (run clock-report-1).
 
 
 Verification

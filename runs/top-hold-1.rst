@@ -46,64 +46,79 @@ follows from the budgets and stays.
 Fixes
 =====
 
+The fixes went in over several builds of the top, each judged by the hold-cell report and by the clock tree check
+on the routed top (``make check-clock-tree``).
+
 - The chains are ordered again once the tree stands (``scan_reorder_by_leaf``): the flops of one leaf follow each
-  other, leaves in the order of their flops' mean position, synchronizer pairs kept. 954 hops between leaves
-  remain of about 11,300.
-- The tree has a 30 ps skew bound. Each register-file clock pin gets its own buffer beside a tree buffer within
-  80 um, fed from that buffer's input, chosen so that the pin meets the registers' mean at SS without coming
-  late, padded with delay buffers where early and then sized. The slices' drivers are sized the same way.
+  other, leaves in the order of their flops' mean position, synchronizer pairs kept.
+- The tree has a 30 ps skew bound and clusters of at most 16 sinks within 30 um. At 24 sinks within 50 um the
+  routed strip spread over 35.1 ps against the budget's 35, at 20 within 40 um over 32 ps, at 16 within 30 um over
+  19 to 22 ps, for 45 to 60 ps more insertion delay (446.7 ps against the budget's 450 at SS, 243 ps against 250 at
+  FF).
+- The register files are sinks of the tree. Held off it and hung on afterwards, first by a buffer at the macro fed
+  from a leaf's input net (the cause of the three late staging groups) and then by buffers beside the tree, they
+  came up to 190 ps off the registers once routed, because the placement's estimate missed their long wires.
+- Each slice's pin is driven by a BUFx12 under it, fed from a trim cell beside the clock pin. Driven from beside the
+  clock pin, the outer slices saw a 64 ps edge against 25 ps at the inner ones, and their own trees ran 10 to 20 ps
+  slower than their views tell. The slice's abstract now gives its insertion at an ideal edge and its growth per ps
+  of slew (0.32 ps/ps), and the top balances the slices on the pin's arrival and slew. The trim cell is sized on the
+  placement, again on global routes, and in two ECO rounds on extracted wires; only the clock and route stages and
+  the first ECO round may add or take out a delay buffer.
 - The hold margin is 3 ps, and the repair may use the HB delay cells.
 
 Figures
 =======
 
 Flow figures are the flow's own, on its extracted wires after the ECO stage. The clock figures are from the
-clock tree check (``make check-clock-tree``) on the final top.
+clock tree check on the final top, at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - before (1ee58f4)
-     - after (651f45f)
-   * - Hold cells after the clock tree
-     - 6,078
-     - 1,347
+     - after (86cd1e8)
    * - Hold cells, final
      - 10,497
-     - 2,977
-   * - Top cells placed, final (fillers out)
+     - 3,551
+   * - Top cells placed, final (taps in, fillers out)
      - 54,058
-     - 45,781
+     - 50,279
    * - Setup WNS core_clk / mc_clk, flow (ps)
      - +34.1 / +142.0 (98340b8, top-fix-1)
-     - +39.8 / +179.8
+     - +52.4 / +174.0
    * - Hold WNS core_clk / mc_clk, flow (ps)
      - +10.2 / +10.5 (98340b8, top-fix-1)
-     - +10.5 / +12.5
-   * - Strip core registers at SS, earliest to latest (ps)
-     - 362.9 to 445.9
-     - 396.6 to 431.1
+     - +11.6 / +16.5
+   * - Strip core registers, earliest to latest (ps)
+     - 362.9 to 445.9 (83.0)
+     - 436.8 to 456.1 (19.3)
+   * - Slices from the strip's registers (ps)
+     - -5.3 to +12.4
+     - -3.0 to +7.4
+   * - Clock tree check
+     - 7 of 38 figures outside budget at SS
+     - all 38 within budget, both modes and corners
 
 After the fixes the final hold cells sort as follows (``make report-cells``)::
 
   HOLD CELLS eider_ha
-  scan hops                           466
-  port registers                      560
-  registers fed by slice outputs      160
-  slice input pins                      1
-  register-file pins                   17
+  scan hops                           904
+  port registers                     1270
+  registers fed by slice outputs       68
+  slice input pins                      5
+  register-file pins                   10
   reset synchronizers                   0
-  other registers                    1773
-  total                              2977
+  other registers                    1294
+  total                              3551
 
 What is left
 ============
 
-- "Other registers" grew between the clock tree (559) and the final database (1,773): the global routes move
-  register-to-register paths in the response mux and the write-data staging under the margin again. Not
-  diagnosed further.
-- The clock tree check still fails after routing: one register file's clock pin, fed from the tree's trunk,
-  came about 180 ps early once routed although the placement's estimate put it within 18 ps, and slices 1 and 2
-  sit 13 to 16 ps after the strip's registers against 10. Both are listed in ``signoff/pending``.
+- The port registers (1,270) follow from the budgets and stay. The 904 scan hops are the hops between leaves,
+  more of them with the smaller clusters. "Other registers" (1,294) are short register-to-register paths of the
+  response mux and the writeback input, whose hold the global routes move under the margin again; not diagnosed
+  further.
+- The placement's repair buffers (9,698 ``rebuffer`` cells, most of them on the 256-bit buses along the strip) are
+  the largest added class and were not examined here.
 - The sign-off figures of this layout are in the record of the clean-checkout run that followed.
