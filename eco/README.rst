@@ -165,8 +165,9 @@ Testbench patch
   and not in ``MC_ERRORS``, and expects the B0 value in ``ID``;
 - the ``workload`` run gains the cancel phase and prints ``cancel_candidates``, ``cancels_sent`` and
   ``cancels_effective``;
-- a new run, ``cancel``, plays the four ``cancel_*.hex`` cases, sweeps the ``DIRTY`` around the ``READ``'s
-  acceptance and around its answer in every slice, and ends with random traffic that has dirty snoops.
+- a new test, ``cancel``, played at the end of the ``config`` run, plays the four ``cancel_*.hex`` cases, sweeps
+  the ``DIRTY`` around the ``READ``'s acceptance and around its answer in every slice, and ends with random
+  traffic that has dirty snoops.
 
 Case files gain action ``C`` (``mc_rst_n`` alone for the ``mc_clk`` cycles in bits 7 to 0, then the next step in
 the first core cycle after the release), action ``D`` (selector 0 waits for a ``CANCEL`` of the line's ``READ``
@@ -178,5 +179,6 @@ The patch was made by editing ``tb/`` and ``tests/`` in an A0 checkout and takin
 ``git diff -- tb tests``, with the new case files marked by ``git add -N`` first. To change it, apply it to a clean
 checkout, edit, take the diff again and restore A0's files.
 
-B0's testbench runs are A0's list in ``TB_RUNS`` with ``test=cancel:seed=13`` added. On A0's RTL every run fails
-at the ``ID`` read, and ``cancel`` fails as well because A0 sends no ``CANCEL``.
+B0's testbench runs are A0's twelve. The sign-off takes twelve runs at most, so B0's ``config`` run resets the
+block after its checks and plays the cancel cases (``+test=cancel`` selects them alone). On A0's RTL every run
+fails at the ``ID`` read, and the cancel cases fail as well because A0 sends no ``CANCEL``.

@@ -68,6 +68,35 @@ $(B0_TB)/verilator/$(B0_TB_TOP): $(B0_SRC)/.applied
 		> $(abspath $(B0_TB))/verilator.log 2>&1 || { tail -n 30 $(B0_TB)/verilator.log; exit 1; }
 
 b0-sim: TB_BUILD := $(B0_TB)
-b0-sim: TB_RUNS += test=cancel:seed=13
 b0-sim: $(B0_TB)/verilator/$(B0_TB_TOP)
 	$(call tb_runs,$(B0_TB)/verilator/$(B0_TB_TOP) +cases=$(B0_SRC)/tests/cases,verilator)
+
+# LAYOUT
+# B0 is laid out in A0's frame. The flow's stages run on B0's netlists in a build folder of their own,
+# with a floorplan stage that takes outline, pins, macros, taps, obstructions and grid from A0's final
+# layout of the same level, and every standard cell from B0's netlist.
+B0_LAYOUT := $(B0_BUILD)/layout
+B0_FRAMES := $(B0_BUILD)/frames
+B0_LAYOUT_VARS = BUILD=$(abspath $(B0_LAYOUT)) \
+	SLICE_RTL="$(addprefix $(abspath $(B0_SRC))/,$(SLICE_RTL))" TOP_RTL="$(addprefix $(abspath $(B0_SRC))/,$(TOP_RTL))" \
+	SLICE_FLOORPLAN=b0_floorplan TOP_FLOORPLAN=b0_floorplan \
+	SLICE_FRAME=$(abspath $(B0_FRAMES))/ha_slice.def TOP_FRAME=$(abspath $(B0_FRAMES))/eider_ha.def
+
+.PHONY: b0-frames b0-layout
+
+# $(call b0_frame,level,LEF files): the frame of A0's final layout of a level
+define b0_frame
+	@mkdir -p $(B0_FRAMES)
+	@echo "b0: frame of A0's $(1)"
+	@FLOW_LEFS="$(2)" FRAME_SOURCE=$(abspath $(BUILD))/$(1)/final/$(1).def FRAME_OUT=$(abspath $(B0_FRAMES))/$(1).def \
+		$(call layout,flow/b0/frame_def.tcl,$(B0_FRAMES)/$(1).log) || { tail -n 20 $(B0_FRAMES)/$(1).log; exit 1; }
+endef
+
+b0-frames: slice-final top-final
+	$(call b0_frame,ha_slice,$(FLOW_LEFS))
+	$(call b0_frame,eider_ha,$(TOP_LEFS))
+
+# The top is made in a make of its own, which finds B0's slice views when it starts.
+b0-layout: $(B0_SRC)/.applied b0-frames
+	@$(MAKE) --no-print-directory $(B0_LAYOUT_VARS) slice-final slice-abstract
+	@$(MAKE) --no-print-directory $(B0_LAYOUT_VARS) top-final

@@ -56,11 +56,12 @@ SLICE_FUNC_SDC := constraints/$(SLICE).func.sdc
 SLICE_FLOW := flow/$(SLICE)/setup.tcl $(wildcard flow/lib/*.tcl) $(wildcard flow/scan/*.tcl)
 SLICE_LOGS := $(SLICE_BUILD)/logs
 
-# $(call slice_layout,stage,corners[,log name]): runs a layout stage, shows the end of its log if it fails
+# $(call slice_layout,stage,corners[,log name[,environment]]): runs a layout stage, shows the end of its log
+# if it fails
 define slice_layout
 	@mkdir -p $(SLICE_LOGS)
 	@echo "$(SLICE): $(strip $(1) $(3))"
-	@start=$$(date +%s); FLOW_CORNERS="$(2)" FLOW_BUILD_DIR=$(abspath $(SLICE_BUILD)) $(call layout,flow/$(SLICE)/$(1).tcl,$(SLICE_LOGS)/$(1)$(if $(3),_$(3)).log) \
+	@start=$$(date +%s); $(4) FLOW_CORNERS="$(2)" FLOW_BUILD_DIR=$(abspath $(SLICE_BUILD)) $(call layout,flow/$(SLICE)/$(1).tcl,$(SLICE_LOGS)/$(1)$(if $(3),_$(3)).log) \
 		|| { tail -n 30 $(SLICE_LOGS)/$(1)$(if $(3),_$(3)).log; exit 1; }; \
 		echo "$(SLICE): $(strip $(1) $(3)) took $$(( $$(date +%s) - start )) s"
 endef
@@ -87,15 +88,18 @@ $(SLICE_BUILD)/synth/$(SLICE).v: $(SLICE_BUILD)/synth.stamp
 		echo "$(SLICE): synthesis took $$(( $$(date +%s) - start )) s"
 	@rm -rf $(SLICE_BUILD)/synth && mv $(SLICE_BUILD)/synth.new $(SLICE_BUILD)/synth
 
-# floorplan: outline, macros, taps, grid, pins, scan flops
+# floorplan: outline, macros, taps, grid, pins, scan flops. An ECO revision takes its frame from an
+# earlier revision's final layout instead (SLICE_FLOORPLAN names its script, SLICE_FRAME that frame).
+SLICE_FLOORPLAN ?= floorplan
+SLICE_FRAME ?=
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 
-$(SLICE_BUILD)/floorplan.stamp: $(SLICE_BUILD)/synth/$(SLICE).v FORCE
-	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/floorplan.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_DONT_USE))
+$(SLICE_BUILD)/floorplan.stamp: $(SLICE_BUILD)/synth/$(SLICE).v $(SLICE_FRAME) FORCE
+	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/$(SLICE_FLOORPLAN).tcl $(SLICE_FRAME),$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_DONT_USE))
 
 $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/floorplan.stamp
 	@rm -f $@
-	$(call slice_layout,floorplan,slow)
+	$(call slice_layout,$(SLICE_FLOORPLAN),slow,,FLOW_FRAME=$(abspath $(SLICE_FRAME)))
 
 # global placement with scan chains, checked for CI
 slice-place: $(SLICE_BUILD)/3_place.odb

@@ -80,15 +80,18 @@ $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth.stamp
 		echo "$(TOP): synthesis took $$(( $$(date +%s) - start )) s"
 	@rm -rf $(TOP_BUILD)/synth && mv $(TOP_BUILD)/synth.new $(TOP_BUILD)/synth
 
-# floorplan: outline from the slices and the strip, slices and register files, pins, taps, grid, scan flops
+# floorplan: outline from the slices and the strip, slices and register files, pins, taps, grid, scan
+# flops. An ECO revision takes its frame from an earlier revision's final layout instead.
+TOP_FLOORPLAN ?= floorplan
+TOP_FRAME ?=
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 
-$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth/$(TOP).v $(SLICE_LEF) FORCE
-	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/floorplan.tcl flow/$(TOP)/grid.tcl $(SLICE_LEF) $(SLICE_LIB_slow),$(TOP_LEFS) $(TOP_LIBS_slow) $(FLOW_DONT_USE))
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth/$(TOP).v $(SLICE_LEF) $(TOP_FRAME) FORCE
+	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/$(TOP_FLOORPLAN).tcl flow/$(TOP)/grid.tcl $(SLICE_LEF) $(SLICE_LIB_slow) $(TOP_FRAME),$(TOP_LEFS) $(TOP_LIBS_slow) $(FLOW_DONT_USE))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 	@rm -f $@
-	$(call top_layout,floorplan,slow)
+	$(call top_layout,$(TOP_FLOORPLAN),slow,FLOW_FRAME=$(abspath $(TOP_FRAME)))
 
 # global placement with the top's scan chains, electrical and setup repair, a first global route
 top-place: $(TOP_BUILD)/3_place.odb
