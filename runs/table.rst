@@ -570,3 +570,13 @@ slice's abstract are estimates.
      - -
      - -
      - af91a6b (check), 1ee58f4 (layout)
+   * - compare-1 (``make check-revisions``, A0's final DEFs against themselves and three changed copies of the top)
+     - eider_ha + ha_slice
+     - check only; A0 against A0: 0 differences in 987 and 1,342 pins, 4 and 12 macros, 5,180 and 14,924 supply wires, 15,508 and 43,573 supply vias; a moved pin, a moved register file and a removed VDD via each fail
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ca1b8d9
