@@ -3,7 +3,7 @@
 # been built in either folder fails with the missing file named.
 
 REVISION_A0 ?= $(BUILD)
-REVISION_B0 ?= $(BUILD)/b0
+REVISION_B0 ?= $(BUILD)/b0/layout
 REVISION_CHECKS = $(CHECKS)/revisions
 
 .PHONY: check-revisions check-revisions-slice check-revisions-top

@@ -590,3 +590,13 @@ slice's abstract are estimates.
      - -
      - -
      - ca1b8d9
+   * - compare-2 (``make check-revisions``, A0 against B0)
+     - eider_ha + ha_slice
+     - check only; 0 differences in 987 and 1,342 pins, 4 and 12 macros, the die and core, 5,180 and 14,924 supply wires, 15,508 and 43,573 supply vias
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 86cd1e8 (A0), 3460855 (B0)
