@@ -175,9 +175,8 @@ for 16 times bits 7 to 0 core cycles, 1 and 2 expect the answer ``CANCELLED`` or
 bits 7 to 0) and, under action ``7``, selector 5 (the line's ``READ`` offered on ``mcreq_``) and 6 (its answer
 begun).
 
-The patch was made by editing ``tb/`` and ``tests/`` in an A0 checkout and taking
-``git diff -- tb tests``, with the new case files marked by ``git add -N`` first. To change it, apply it to a clean
-checkout, edit, take the diff again and restore A0's files.
+``make b0-tb-patch`` makes the patch from an edited copy (by default ``build/b0/src``, which ``make b0-src``
+replaces): edit ``tb/`` and ``tests/`` there, then run it before the next ``b0-src``.
 
 B0's testbench runs are A0's twelve. The sign-off takes twelve runs at most, so B0's ``config`` run resets the
 block after its checks and plays the cancel cases (``+test=cancel`` selects them alone). On A0's RTL every run

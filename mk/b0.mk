@@ -9,7 +9,7 @@ B0_RTL := rtl/ha_pkg.sv $(foreach area,common macros slice top,$(addprefix rtl/$
 B0_TB_TOP := eider_ha_tb
 B0_TB_FILES := tb/ha_tb_pkg.sv tb/ha_ref_model.sv tb/ha_mc_agent.sv tb/ha_mesh_agent.sv tb/eider_ha_tb.sv
 
-.PHONY: b0-src b0-patch b0-sim b0-lint
+.PHONY: b0-src b0-patch b0-tb-patch b0-sim b0-lint
 
 # SOURCES
 b0-src: $(B0_SRC)/.applied
@@ -39,6 +39,18 @@ b0-patch:
 	done > eco/b0-rtl.patch.new
 	@mv eco/b0-rtl.patch.new eco/b0-rtl.patch
 	@echo "b0: eco/b0-rtl.patch has $$(grep -c '^+++ ' eco/b0-rtl.patch) files"
+
+# The testbench patch is made the same way from the edited copy's tb/ and tests/.
+b0-tb-patch:
+	@test -d $(B0_EDIT)/tb || { echo "b0: no edited copy in $(B0_EDIT)/tb"; exit 1; }
+	@for area in tb tests; do \
+	  for file in $$( { cd $$area && find . -type f; cd $(abspath $(B0_EDIT))/$$area && find . -type f; } | sed 's|^\./||' | sort -u); do \
+	    diff -uN --label a/$$area/$$file --label b/$$area/$$file $$area/$$file $(B0_EDIT)/$$area/$$file; \
+	    test $$? -le 1 || exit 1; \
+	  done; \
+	done > eco/b0-tb.patch.new
+	@mv eco/b0-tb.patch.new eco/b0-tb.patch
+	@echo "b0: eco/b0-tb.patch has $$(grep -c '^+++ ' eco/b0-tb.patch) files"
 
 # LINT
 # Warnings inside the kit's cell models and constants of the shared package that one level does
@@ -100,3 +112,25 @@ b0-frames: slice-final top-final
 b0-layout: $(B0_SRC)/.applied b0-frames
 	@$(MAKE) --no-print-directory $(B0_LAYOUT_VARS) slice-final slice-abstract
 	@$(MAKE) --no-print-directory $(B0_LAYOUT_VARS) top-final
+
+# SIGN-OFF OF B0
+# B0 laid out in A0's frame, then the whole sign-off of each level, one at a time, the project's checks
+# on B0's layouts and the comparison of the two revisions. A0's layouts must stand (make signoff).
+B0_CHECK_VARS = CHECKS=$(B0_BUILD)/checks CHECK_BUILD=$(B0_LAYOUT) CHECK_SIGNOFF_NAMES="ha_slice_b0 eider_ha_b0" \
+	CHECK_SLICE_DESIGN=designs/ha_slice_b0.json CHECK_TOP_DESIGN=designs/eider_ha_b0.json
+
+.PHONY: signoff-b0
+
+signoff-b0:
+	@mkdir -p $(B0_BUILD)/checks
+	@failed=""; \
+	echo "=== B0 to GDS"; \
+	$(MAKE) --no-print-directory b0-layout || failed="$$failed b0-build"; \
+	for name in ha_slice_b0 eider_ha_b0; do \
+	  echo "=== sign-off of $$name"; \
+	  { $(call signoff_whole,$$name); } || failed="$$failed $$name-signoff"; \
+	done; \
+	$(MAKE) --no-print-directory $(B0_CHECK_VARS) checks || failed="$$failed b0-checks"; \
+	$(MAKE) --no-print-directory check-revisions || failed="$$failed revisions"; \
+	if [ -n "$$failed" ]; then echo "B0 SIGN-OFF FAILED:$$failed"; exit 1; fi; \
+	echo "B0 SIGN-OFF PASSED: every level and check"

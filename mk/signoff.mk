@@ -3,10 +3,16 @@
 # has not been built fails its check with the missing file named.
 
 CHECKS := $(BUILD)/checks
+# The build folder that holds the levels' layouts, the sign-off reports and the design files that the
+# checks judge; another revision's layouts are checked by naming its own.
+CHECK_BUILD := $(BUILD)
+CHECK_SIGNOFF_NAMES := ha_slice eider_ha
+CHECK_SLICE_DESIGN := designs/ha_slice.json
+CHECK_TOP_DESIGN := design.json
 SIGNOFF_THREADS := 4
 SIGNOFF_LEVELS := ha_slice eider_ha
-CHECK_SLICE_FINAL := $(BUILD)/ha_slice/final
-CHECK_TOP_BUILD := $(BUILD)/eider_ha
+CHECK_SLICE_FINAL := $(CHECK_BUILD)/ha_slice/final
+CHECK_TOP_BUILD := $(CHECK_BUILD)/eider_ha
 CHECK_TOP_FINAL := $(CHECK_TOP_BUILD)/final
 CHECK_SLICE_COPIES := 4
 
@@ -51,20 +57,20 @@ define scan_shift
 endef
 
 check-scan-slice: $(CHECKS)/cells/models.f
-	$(call require,$(CHECK_SLICE_FINAL)/ha_slice.v $(BUILD)/ha_slice/reports/scan_chains.txt)
+	$(call require,$(CHECK_SLICE_FINAL)/ha_slice.v $(CHECK_BUILD)/ha_slice/reports/scan_chains.txt)
 	@mkdir -p $(CHECKS)/scan
-	@awk '{ split($$1, bit, /[][]/); print bit[2], $$2 }' $(BUILD)/ha_slice/reports/scan_chains.txt \
+	@awk '{ split($$1, bit, /[][]/); print bit[2], $$2 }' $(CHECK_BUILD)/ha_slice/reports/scan_chains.txt \
 		> $(CHECKS)/scan/ha_slice.expected
 	$(call scan_shift,ha_slice,$(CHECK_SLICE_FINAL)/ha_slice.v,$(CHECKS)/scan/ha_slice.expected,+define+SCAN_CHAINS=5)
 
 # A top chain below 20 runs through slice chain (number mod 5) of slice (number / 5).
 check-scan-top: $(CHECKS)/cells/models.f
 	$(call require,$(CHECK_TOP_FINAL)/eider_ha.v $(CHECK_SLICE_FINAL)/ha_slice.v \
-		$(CHECK_TOP_BUILD)/reports/scan_chains.txt $(BUILD)/ha_slice/reports/scan_chains.txt)
+		$(CHECK_TOP_BUILD)/reports/scan_chains.txt $(CHECK_BUILD)/ha_slice/reports/scan_chains.txt)
 	@mkdir -p $(CHECKS)/scan
 	@{ awk '{ split($$1, bit, /[][]/); print bit[2], $$2 }' $(CHECK_TOP_BUILD)/reports/scan_chains.txt; \
 	   for slice in $$(seq 0 $$(( $(CHECK_SLICE_COPIES) - 1 ))); do \
-	     awk -v slice=$$slice '{ split($$1, bit, /[][]/); print 5 * slice + bit[2], $$2 }' $(BUILD)/ha_slice/reports/scan_chains.txt; \
+	     awk -v slice=$$slice '{ split($$1, bit, /[][]/); print 5 * slice + bit[2], $$2 }' $(CHECK_BUILD)/ha_slice/reports/scan_chains.txt; \
 	   done; } > $(CHECKS)/scan/eider_ha.expected
 	$(call scan_shift,eider_ha,$(CHECK_SLICE_FINAL)/ha_slice.v $(CHECK_TOP_FINAL)/eider_ha.v,$(CHECKS)/scan/eider_ha.expected,+define+SCAN_CHAINS=34 +define+SCAN_TOP)
 
@@ -77,17 +83,17 @@ define reset_unknown
 	@mkdir -p $(CHECKS)/reset
 	@echo "reset from unknown: $(1)"
 	@{ printf '%s\n' $(3) scripts/reset_unknown_tb.sv; \
-	   sed -n '/"files"/,/\]/p' $(2) | grep -o '"rtl/[^"]*"' | tr -d '"'; \
+	   sed -n '/"files"/,/\]/p' $(2) | grep -o '"[^"]*rtl/[^"]*"' | tr -d '"'; \
 	   printf '%s\n' $(MACRO_MODELS) "-v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v"; } > $(CHECKS)/reset/$(1).f
 	@$(call simulate,$(CHECKS)/reset/$(1).f,reset_unknown_tb) > $(CHECKS)/reset/$(1).log 2>&1; \
 		status=$$?; grep -E '^(reset|after|RESET|ERROR)' $(CHECKS)/reset/$(1).log; exit $$status
 endef
 
 check-reset-slice:
-	$(call reset_unknown,ha_slice,designs/ha_slice.json,)
+	$(call reset_unknown,ha_slice,$(CHECK_SLICE_DESIGN),)
 
 check-reset-top:
-	$(call reset_unknown,eider_ha,design.json,+define+RESET_TOP)
+	$(call reset_unknown,eider_ha,$(CHECK_TOP_DESIGN),+define+RESET_TOP)
 
 # FLAT TIMING
 # The top's netlist and SPEF with each slice copy's own, in both modes at the slow and fast corners,
@@ -151,11 +157,11 @@ check-slvt:
 # FLOORPLAN OF THE TOP
 check-top-floorplan: FLOW_THREADS := $(SIGNOFF_THREADS)
 check-top-floorplan:
-	$(call require,$(CHECK_TOP_FINAL)/eider_ha.def $(BUILD)/ha_slice/abstract/ha_slice.lef \
-		$(BUILD)/ha_slice/reports/2_floorplan_area.txt)
+	$(call require,$(CHECK_TOP_FINAL)/eider_ha.def $(CHECK_BUILD)/ha_slice/abstract/ha_slice.lef \
+		$(CHECK_BUILD)/ha_slice/reports/2_floorplan_area.txt)
 	@mkdir -p $(CHECKS)/floorplan
-	@CHECK_DEF=$(CHECK_TOP_FINAL)/eider_ha.def CHECK_BLOCK_LEF=$(BUILD)/ha_slice/abstract/ha_slice.lef \
-		CHECK_BLOCK_FIGURES=$(BUILD)/ha_slice/reports/2_floorplan_area.txt \
+	@CHECK_DEF=$(CHECK_TOP_FINAL)/eider_ha.def CHECK_BLOCK_LEF=$(CHECK_BUILD)/ha_slice/abstract/ha_slice.lef \
+		CHECK_BLOCK_FIGURES=$(CHECK_BUILD)/ha_slice/reports/2_floorplan_area.txt \
 		$(call layout,scripts/check_top_floorplan.tcl,$(CHECKS)/floorplan/eider_ha.log); \
 		status=$$?; sed -n '/^TOP FLOORPLAN CHECK/,$$p' $(CHECKS)/floorplan/eider_ha.log; \
 		grep -h '^Error' $(CHECKS)/floorplan/eider_ha.log; exit $$status
@@ -164,7 +170,7 @@ check-top-floorplan:
 IR_LIMIT_PCT := 3
 
 check-ir-sum:
-	@tclsh scripts/ir_sum.tcl $(IR_LIMIT_PCT) $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level)/report.json)
+	@tclsh scripts/ir_sum.tcl $(IR_LIMIT_PCT) $(foreach name,$(CHECK_SIGNOFF_NAMES),$(BUILD)/signoff/$(name)/report.json)
 
 # ALL CHECKS
 # Every check runs, and the target fails if any failed.
@@ -222,9 +228,9 @@ signoff:
 report-cells:
 	$(call require,$(CHECK_SLICE_FINAL)/ha_slice.def $(CHECK_TOP_FINAL)/eider_ha.def $(CHECK_TOP_FINAL)/eider_ha.odb)
 	@mkdir -p $(CHECKS)/cells
-	@tclsh scripts/cell_classes.tcl ha_slice $(CHECK_SLICE_FINAL)/ha_slice.def $(BUILD)/ha_slice/synth/ha_slice.v \
-		$(BUILD)/ha_slice/$(SLICE_ROUTED).v
-	@tclsh scripts/cell_classes.tcl eider_ha $(CHECK_TOP_FINAL)/eider_ha.def $(BUILD)/eider_ha/synth/eider_ha.v \
-		$(BUILD)/eider_ha/5_route.v
+	@tclsh scripts/cell_classes.tcl ha_slice $(CHECK_SLICE_FINAL)/ha_slice.def $(CHECK_BUILD)/ha_slice/synth/ha_slice.v \
+		$(CHECK_BUILD)/ha_slice/$(SLICE_ROUTED).v
+	@tclsh scripts/cell_classes.tcl eider_ha $(CHECK_TOP_FINAL)/eider_ha.def $(CHECK_BUILD)/eider_ha/synth/eider_ha.v \
+		$(CHECK_BUILD)/eider_ha/5_route.v
 	@CHECK_DB=$(CHECK_TOP_FINAL)/eider_ha.odb $(call layout,scripts/hold_cells.tcl,$(CHECKS)/cells/hold_cells.log) \
 		&& sed -n '/^HOLD CELLS/,$$p' $(CHECKS)/cells/hold_cells.log
