@@ -28,6 +28,17 @@ project's own checks. Without the specification's lock beside the clone, the loc
      - ``make signoff SIGNOFF_RECORD=--record SIGNOFF_THREADS=6``
      - End to end in 124 minutes. The slice SIGNOFF PASS; the top SIGNOFF FAIL with 26 checks passed and two failed,
        routing and drc, at the same three slice pins; every project check passed.
+   * - clean-4
+     - c3f1604, then 651f45f
+     - ``make signoff SIGNOFF_RECORD=--record SIGNOFF_THREADS=8``
+     - End to end in 63 minutes. SIGNOFF PASS at both levels (27 and 28 passed); every project check passed but the
+       new clock tree check, on two register-file and two slice offsets. The clone moved to 651f45f before its top
+       stage; the slice's inputs are the same in both commits.
+   * - clean-5
+     - 7f6ec99
+     - ``make signoff SIGNOFF_RECORD=--record SIGNOFF_THREADS=8``
+     - End to end in 60 minutes: SIGNOFF PASS at both levels and every project check passed
+       (``SIGN-OFF PASSED: every level and check``).
 
 Run clean-3
 ===========
@@ -139,3 +150,67 @@ Not checked
   lvs, rtl, equiv, crossings, size and structure were last passed in clean-3, on the layout before the slice's M6 keep-out; the top's RTL, constraints and grid are
   the same in both.
 - make signoff from a clean checkout of 98340b8.
+
+Run clean-5
+===========
+
+The clone of 7f6ec99 built the slice to GDS in about a minute and signed it off whole::
+
+  SIGNOFF PASS ha_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The top was built to GDS in about 5 minutes (route 152 s, the two ECO rounds 21 s and 17 s), and its whole run
+took 40 minutes::
+
+  PASS  equiv        6 of 6 items passed, 203 s
+  PASS  rtl          6 of 6 items passed, 360 s
+  PASS  slack        42 of 42 items passed, 660 s
+  PASS  routing      6 of 6 items passed, 971 s
+  PASS  ir           2 of 2 items passed, 1042 s
+  PASS  clocks       16 of 16 items passed, 1545 s
+  PASS  mutants      2 of 2 items passed, 2091 s
+  PASS  drc          3 of 3 items passed, 2366 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS eider_ha: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check reads N/A in a clone, which has no specification lock beside it; CI's lock check compares it. Then
+every project check passed::
+
+  SCAN SHIFT PASS: 34 chains
+  FLAT TIMING PASS: eider_ha func slow, setup WNS 47.3 ps TNS 0.0 ps, hold WNS 33.3 ps TNS 0.0 ps, 64677 endpoints
+  FLAT TIMING PASS: eider_ha func fast, setup WNS 302.5 ps TNS 0.0 ps, hold WNS 10.6 ps TNS 0.0 ps, 64677 endpoints
+  CLOCK TREE PASS: eider_ha func slow, 0 of 38 figures outside budget
+  CLOCK TREE PASS: eider_ha func fast, 0 of 38 figures outside budget
+  SLVT PASS: eider_ha has 0 SLVT cells of 44578, 0.0% (limit 25%)
+  TOP FLOORPLAN CHECK PASSED: slice A0 0.492, B0 0.531, channels 6.34, 6.34, 6.34 um, die 389.88 x 194.94 um
+  IR SUM PASSED
+  SIGN-OFF PASSED: every level and check
+
+.. list-table:: Sign-off figures of run clean-5
+   :header-rows: 1
+
+   * - Figure
+     - ha_slice
+     - eider_ha
+   * - Setup WNS, SS (ps)
+     - +91.4
+     - +56.4
+   * - Hold WNS, FF (ps)
+     - +10.6
+     - +10.5
+   * - Static IR drop, VDD / VSS
+     - 0.36% / 0.35%
+     - 1.75% / 1.48%
+   * - Power (mW)
+     - 32.1
+     - 191.8
+   * - Placed cells (the sign-off's figure)
+     - 23,444
+     - 44,578
+   * - Cells after synthesis
+     - 19,715
+     - 27,553
+   * - Clock latency / skew (ps)
+     - 249 / 19
+     - 445 / 20
+

@@ -600,3 +600,53 @@ slice's abstract are estimates.
      - -
      - -
      - 86cd1e8 (A0), 3460855 (B0)
+   * - top-hold-1 (builds of the top between 1ee58f4 and 86cd1e8)
+     - eider_ha
+     - final; hold cells 10,497 to 3,551, clock tree check from 7 figures outside budget to none
+     - +52.4 (flow, after ECO)
+     - 0.0
+     - +11.6 (flow)
+     - 0
+     - 0 router
+     - -
+     - 86cd1e8
+   * - clean-4 (make signoff, clean clone)
+     - both
+     - sign-off: SIGNOFF PASS at both levels; clock tree check FAIL (4 figures), other checks pass
+     - +54.4 top, +91.4 slice (sign-off)
+     - 0.0
+     - +10.3 top, +10.6 slice (sign-off)
+     - 0
+     - 0
+     - -
+     - c3f1604, 651f45f
+   * - clean-5 (make signoff, clean clone, 60 minutes)
+     - both
+     - sign-off: SIGNOFF PASS at both levels and every project check passed
+     - +56.4 top, +91.4 slice (sign-off)
+     - 0.0
+     - +10.5 top, +10.6 slice (sign-off)
+     - 0
+     - 0
+     - -
+     - 7f6ec99
+   * - ci-9 (make ci, clean clone, 15 minutes)
+     - both
+     - CI: 7 passed, 0 failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - b55fcae
+   * - b0-bench-1 (make b0-sim)
+     - eider_ha B0
+     - bench: 13 runs pass on B0; cancel_candidates 128, cancels_sent 128, cancels_effective 128
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3746827, 84ce234
