@@ -1454,6 +1454,27 @@ That is about 0.4 points of utilization, and the rest of the 8% stays unused. We
 gains a few gates in the answer steering and a changed constant. The 21 flops join the slice's five chains, which
 hold 880 or 881 flops each.
 
+Synthesis confirms the estimate: B0's slice has 19,881 cells against A0's 19,719 with the same settings, 21 more
+registers and 27.4 um2 more area, and B0's slice as laid out starts at 49.7% against A0's 49.2% (runs b0-bench-1
+and compare-2). The specification's 54% for B0 assumed the 8%, and is therefore not reached.
+
+Layout as an ECO
+----------------
+
+B0 is laid out as an ECO of A0's final databases, and every standard cell is replaced by B0's netlist in A0's frame.
+The floorplan stage of each level (``b0_floorplan.tcl``) reads B0's netlist and takes from A0's final layout of that
+level the die and core, rows and tracks, every pin shape, the places of the macros (the slices and register files at
+the top), the obstructions, the taps and the whole supply grid. The other stages are A0's, so placement, the clock
+trees and the routes are made anew. We chose this over patching the changed cones into A0's database:
+
+- the cancel logic sits in the slots unit and in the issue arbitration, which carries the tight path, and the
+  timing-driven placement and the trees can absorb it only if they are free to move the cells around it;
+- no tool here computes a functional patch, and copying the changed cones into the routed database by hand would
+  touch the issue path's cells and wires anyway;
+- the parts that integration sees (outline, pins, macros, grid) come from A0's database itself, and the comparison
+  of the two revisions' final layouts (``make check-revisions``) and the sign-off's ``[frozen]`` check of ports, pins,
+  pin order and outline hold them.
+
 Goals
 -----
 
