@@ -65,7 +65,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 mode = "func"
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,cases=cases"   # B0's bench reads its case files from the folder it was given
 
 # FROZEN
 # B0 is laid out in A0's frame: its floorplan stage reads A0's final layout of this level for outline,
