@@ -50,6 +50,16 @@ is as in CI. Times are on this machine, shared with other builds.
      - 7 passed, 0 failed, 21 minutes
      - Nothing. The top's M9 straps, the slice's M6 keep-out and the picture script had changed, with two sign-off
        runs beside it.
+   * - ci-9
+     - b55fcae
+     - 7 passed, 0 failed, 15 minutes
+     - Nothing. The top's clock structure and hold repair had changed, with a whole sign-off of the top running beside
+       it.
+   * - ci-10
+     - 738c6b2
+     - 7 passed, 0 failed, 13 minutes
+     - Nothing. B0's patches, make files and sign-off configurations, the views and the revision comparison had been
+       added, with B0's whole sign-off running beside it.
 
 Figures of the bench, the same in ci-3 and ci-4::
 

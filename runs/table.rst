@@ -650,3 +650,13 @@ slice's abstract are estimates.
      - -
      - -
      - 3746827, 84ce234
+   * - ci-10 (make ci, clean clone, 13 minutes)
+     - both
+     - CI: 7 passed, 0 failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 738c6b2

@@ -165,8 +165,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off command's lock, design, bench and mutant checks at both levels, the slice's flow through global
 placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), equivalence of the placed slice netlist with the RTL, the early sign-off of both levels and the
-floorplan and scan check of the placed slice. It prints `N passed, N failed`, and took 15 minutes on 8 threads in run
-ci-9.
+floorplan and scan check of the placed slice. It prints `N passed, N failed`, and took 13 minutes on 8 threads in run
+ci-10 (commit 738c6b2).
 
 Other targets:
 
