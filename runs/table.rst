@@ -660,3 +660,13 @@ slice's abstract are estimates.
      - -
      - -
      - 738c6b2
+   * - views-2 (``make views`` for B0)
+     - eider_ha + ha_slice B0
+     - views of both B0 levels; LEF pin check PASS; top Liberty against flat timing FAIL, 28 of 42 arcs beyond 10 ps at each corner, as for A0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3460855
