@@ -279,9 +279,10 @@ Eider-HA plan, section Protocol models, gives their figures.
        a ``CANCEL`` may come, its tag and address 0, and adds ``CANCELLED`` to the outcome table. The model checks
        that a read answers ``ERROR`` only after a memory-controller reset and that no ``CANCEL`` follows a taken
        answer.
-     - ``model`` (counterexample 9 with the fix switched off, 4,067 states). B0 bench case replaying
-       ``cancel_held_at_answer.hex``, with the answer from 8 cycles before to 4 after the ``DIRTY``, to be added. A
-       fault of B0's sign-off configuration that sets the flag of the wrong tag, to be added
+     - ``model`` (counterexample 9 with the fix switched off, 4,067 states); B0's ``config`` run, whose cancel cases
+       sweep the ``DIRTY`` from -2 to +2 cycles around the ``READ``'s acceptance and its answer with credits held
+       (run b0-bench-1); the fault ``b0_cancel_wrong_slot`` of B0's slice configuration, a slots unit that flags the
+       neighbouring tag, which the bench's ``CANCEL`` check catches in every run (run b0-fault-1)
    * - B4
      - ``mc_error`` is raised for every status but ``OK``, so each ``CANCELLED`` answer counts in ``MC_ERRORS``, and
        the ID register still reads A0.

@@ -97,3 +97,10 @@ max = 0
 figure = "candidates_not_cancelled"
 value = "bench_cancel_candidates - bench_cancels_effective"
 max = 0
+
+# FAULTS
+# A slots unit that flags the wrong tag for cancel must fail the bench (design review, B3).
+
+[[fault]]
+patch = "tests/faults/b0_cancel_wrong_slot.patch"
+fails = "bench"
