@@ -15,6 +15,28 @@ eider_ha,setup_slack_ns,0.056383
 eider_ha,synth_cells,27553
 eider_ha,timed_endpoints,54160
 eider_ha,wire_length_um,787321
+eider_ha_b0,bench_cancel_candidates,128
+eider_ha_b0,bench_cancels_effective,128
+eider_ha_b0,bench_cancels_sent,128
+eider_ha_b0,bench_core_cycles_per_request,1
+eider_ha_b0,bench_mc_cycles_per_read,2
+eider_ha_b0,bench_spec_read_core_cycles,7
+eider_ha_b0,cancels_beyond_candidates,0
+eider_ha_b0,cancels_effective_beyond_sent,0
+eider_ha_b0,candidates_not_cancelled,0
+eider_ha_b0,cell_area_um2,7281.22
+eider_ha_b0,core_area_um2,75372.8
+eider_ha_b0,die_area_um2,76003.2
+eider_ha_b0,excepted_endpoints,388
+eider_ha_b0,exceptions,28
+eider_ha_b0,hold_slack_ns,0.00658
+eider_ha_b0,max_delays_ns,8.472
+eider_ha_b0,period_ns,1.111
+eider_ha_b0,power_mw,190.436
+eider_ha_b0,setup_slack_ns,0.053813
+eider_ha_b0,synth_cells,27561
+eider_ha_b0,timed_endpoints,54160
+eider_ha_b0,wire_length_um,802404
 ha_slice,bench_core_cycles_per_request,1
 ha_slice,bench_mc_cycles_per_read,2
 ha_slice,bench_spec_read_core_cycles,7
@@ -30,3 +52,24 @@ ha_slice,setup_slack_ns,0.091369
 ha_slice,synth_cells,19715
 ha_slice,timed_endpoints,25145
 ha_slice,wire_length_um,229939
+ha_slice_b0,bench_cancel_candidates,128
+ha_slice_b0,bench_cancels_effective,128
+ha_slice_b0,bench_cancels_sent,128
+ha_slice_b0,bench_core_cycles_per_request,1
+ha_slice_b0,bench_mc_cycles_per_read,2
+ha_slice_b0,bench_spec_read_core_cycles,7
+ha_slice_b0,cancels_beyond_candidates,0
+ha_slice_b0,cancels_effective_beyond_sent,0
+ha_slice_b0,candidates_not_cancelled,0
+ha_slice_b0,cell_area_um2,3444.7
+ha_slice_b0,core_area_um2,9743.61
+ha_slice_b0,die_area_um2,10376.1
+ha_slice_b0,excepted_endpoints,0
+ha_slice_b0,exceptions,1
+ha_slice_b0,hold_slack_ns,0.007675
+ha_slice_b0,period_ns,1.111
+ha_slice_b0,power_mw,31.9113
+ha_slice_b0,setup_slack_ns,0.08289
+ha_slice_b0,synth_cells,19877
+ha_slice_b0,timed_endpoints,25250
+ha_slice_b0,wire_length_um,228165

@@ -670,3 +670,23 @@ slice's abstract are estimates.
      - -
      - -
      - 3460855
+   * - b0-fault-1 (``signoff run --only faults``, B0 slice)
+     - ha_slice B0
+     - check only; a slots unit that flags the neighbouring tag is caught by the bench's CANCEL check in every run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - d5c50a7
+   * - b0-signoff-1 (``make signoff-b0``, working checkout)
+     - both B0
+     - sign-off: SIGNOFF PASS at both B0 levels (29 and 30 passed); checks pass but the clock tree (slice 1 -10.3 ps at FF against 10); revisions equal
+     - +82.9 slice, +53.8 top (sign-off)
+     - 0.0
+     - +7.7 slice, +6.6 top (sign-off)
+     - 0
+     - 0
+     - -
+     - 538af1c

@@ -26,8 +26,9 @@ supply straps of M7 to M9 left out) and [`doc/images/ha_slice.png`](doc/images/h
 8 threads) gave **SIGNOFF PASS** at both levels, `ha_slice` (27 checks passed) and `eider_ha` (28 passed), and every
 project check passed: scan shift through all 34 chains, reset from unknown at both levels, flat timing across the
 levels in both modes and corners, the clock tree, the SLVT share, the top's floorplan and the IR sum. The figures
-below are from that run unless the table names another; later commits change documents, records and revision B0's
-files only, and leave A0's RTL, testbench, constraints and flow scripts as they were at 7f6ec99. The RTL is frozen at
+below are from that run unless the table names another. Later commits leave A0's RTL, testbench, constraints and
+flow scripts as they were at 7f6ec99; they add B0's files, documents and records, and give the make files the
+variables that B0 sets (with A0's values unchanged, so that A0's stage stamps stay the same). The RTL is frozen at
 commit 8b59195.
 
 Closed for A0:
@@ -45,17 +46,21 @@ Closed for A0:
   3%. The analysis counts each SRAM macro at its Liberty power plus the specification's estimate for it, so these
   figures bound the specification's case from above.
 
-Revision B0 (speculative-read cancel) is under way as an ECO of A0 and is **not signed off**:
+Revision B0 (speculative-read cancel) is built as an ECO of A0 and passes the sign-off at both levels, but is **not
+signed off** in full: one figure of the project's clock tree check misses, and its run was not from a clean checkout.
 - Its design is settled in the plan and the interface, after two reviews of it (B1 to B4 fixed, B5 to B7 open; see the
   design review), and the message model checks it with both resets.
 - Its RTL and testbench are patches in `eco/` that make applies to a copy (`make b0-src`); all twelve bench runs pass
-  on B0, with 128 of 128 cancel candidates cancelled in the workload's cancel phase (run b0-bench-1).
+  on B0, with 128 of 128 cancel candidates cancelled in the workload's cancel phase, and a slots unit that flags the
+  wrong tag is caught in every run (runs b0-bench-1, b0-fault-1).
 - `make b0-layout` lays B0 out in A0's frame: its floorplan stage reads outline, rows, pins, macros, taps and grid
   from A0's final layouts and places and routes every standard cell of B0's netlists anew. The comparison of the two
   revisions' final layouts (`make check-revisions`, run compare-2) finds no difference in pins, macros, outline or
   grid at either level.
-- `make signoff-b0` signs off B0's two levels and runs the project's checks on them; its first run was in progress
-  when this page was written.
+- `make signoff-b0` (run b0-signoff-1, working checkout at 538af1c): **SIGNOFF PASS** at `ha_slice_b0` (29 passed)
+  and `eider_ha_b0` (30 passed), with the frozen check of ports, pins, pin order and outline and the cancel goals;
+  setup +82.9 / +53.8 ps, hold +7.7 / +6.6 ps, IR drop 0.30% / 1.74%. Every project check passed on B0 but the clock
+  tree check, where slice 1 sits 10.3 ps before the strip at the fast corner against 10 ps.
 
 Open (each listed in `signoff/pending` or the design review):
 - The top's Liberty view: its clock-to-output arcs read 15 to 46 ps earlier than flat timing (run views-1), so the
@@ -63,7 +68,9 @@ Open (each listed in `signoff/pending` or the design review):
 - B0's slice starts at 49.7% utilization against the specification's 54% for B0: B0's logic adds 0.8% of cells, not
   the 8% that the specification assumed, and logic may not be added to reach a size (design review, B6).
 - B0's design review findings B5 (an offered `READ` survives a core-only reset, which touches A0 too) and B7.
-- Release 1.0 has not been made: it needs one `make signoff` from a clean checkout that signs off A0 and B0 together.
+- B0's clock tree figure above.
+- Release 1.0 has not been made: it needs one `make signoff` from a clean checkout that signs off A0 and B0 together,
+  then `signoff run --release` at each configuration.
 
 Known weaknesses of the bench, not failures: seven mutants survive (five in the slice, two at the top), each argued in
 `runs/ci.rst` to change nothing that the specification defines at the block's ports, and the design review marks
