@@ -95,8 +95,8 @@ Review of the architecture
        ``CANCEL`` for it has left the slice or been dropped (see B2).
      - partly: ``messages_b0`` runs cancel with both resets (see B1 and B2). In A0 the testbench's memory controller
        answers error lines with ``ERROR``, ``CANCELLED`` or the reserved status, which the block must take as the
-       answer (``out_of_order``, ``snoop_orders``, ``config``, ``random``). The B0 runs with ``CANCEL`` before, during
-       and after the data are not written.
+       answer (``out_of_order``, ``snoop_orders``, ``config``, ``random``). B0's ``config`` run sends ``CANCEL``
+       before, during and after the data (run b0-bench-1); see B1 to B3.
    * - R8
      - A 40 um strip cannot carry the buses past the upright crossing buffers. About 700 usable tracks meet about
        1,030 wires at the read-data buffer.
@@ -237,9 +237,10 @@ Review of revision B0
 
 The parts of B0 that held need no change: the order of one slice's requests on ``mcreq_``, the top's arbiter passing a
 ``CANCEL``, the drain after a core-domain reset, the 7-cycle path of the speculative read, the room on the scan
-chains and the IR sum. B0's testbench is not written yet, so the B0 bench cases named below are still to be added.
-Their case files are written, but no run has played them. The model runs named were run by ``make model``, and
-Eider-HA plan, section Protocol models, gives their figures.
+chains and the IR sum. B0's testbench is a patch in ``eco/``; its cancel cases run at the end of B0's ``config``
+run (run b0-bench-1). The model's two case files, ``cancel_held_at_answer.hex`` and ``cancel_held_at_mc_reset.hex``,
+are written but played by no run: the bench plays its own cases for the same collisions. The model runs named were
+run by ``make model``, and Eider-HA plan, section Protocol models, gives their figures.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +260,8 @@ Eider-HA plan, section Protocol models, gives their figures.
      - A memory-controller reset frees every tag and clears every cancel flag, so no ``CANCEL`` not yet passed on
        survives it, and allocating a tag clears its flag.
      - ``model`` (B0 with both resets, pass in 177 s; counterexample 8 with the fix switched off, 3,575,272 states).
-       B0 bench case replaying ``cancel_held_at_mc_reset.hex``, to be added
+       B0's ``config`` run, whose case ``cancel_mc_reset.hex`` holds a ``CANCEL`` over an MC-only reset with a read
+       in the first cycle after and a clean read that must get data (run b0-bench-1)
    * - B2
      - The rule that a tag frees once its ``CANCEL`` has left on ``mcreq_`` needs the slice to see ``mcreq_``
        transfers, but it only gets a credit back when the top's arbiter forwards or drops a request. The model
@@ -289,8 +291,8 @@ Eider-HA plan, section Protocol models, gives their figures.
      - minor
      - ``MC_ERRORS`` counts only ``ERROR`` and the reserved status 3, and ``ID`` reads ``32'h4841_00B0``. The top is
        built as an ECO too, with its own patch, frozen table and sign-off, timed on B0's slice views.
-     - B0's ``config`` run, to be added, and the cancel phase of B0's ``workload`` run, which must leave
-       ``MC_ERRORS`` at 0
+     - B0's ``config`` run, which reads ``ID`` as ``32'h4841_00B0``, and every B0 run, whose final register reads
+       expect ``MC_ERRORS`` without the ``CANCELLED`` answers (runs b0-bench-1, b0-signoff-1)
 
 A second review of the settled B0 documents, with the same inputs, confirmed the fixes of B1 to B4 on the cases it
 worked and found the faults below. They are open: no fix has been made and no test covers them yet.

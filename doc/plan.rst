@@ -1523,7 +1523,7 @@ sent. The goals for B0's sign-off configuration are:
    max = 0
 
 Every ``CANCEL`` of every run is also checked against the rules of the interface by the testbench's reference
-model. B0's testbench and its sign-off configuration are not written yet.
+model. B0's sign-off configurations hold these goals, and they passed in run b0-signoff-1.
 
 
 Departures from the architecture
