@@ -93,7 +93,7 @@ Review of the architecture
      - serious
      - A0 carries the answer status. Every tag is answered once, and a tag frees only at its answer, once any
        ``CANCEL`` for it has left the slice or been dropped (see B2).
-     - partly: ``messages_b0`` runs cancel with both resets (see B1 and B2). In A0 the testbench's memory controller
+     - ``messages_b0`` runs cancel with both resets (see B1 and B2). In A0 the testbench's memory controller
        answers error lines with ``ERROR``, ``CANCELLED`` or the reserved status, which the block must take as the
        answer (``out_of_order``, ``snoop_orders``, ``config``, ``random``). B0's ``config`` run sends ``CANCEL``
        before, during and after the data (run b0-bench-1); see B1 to B3.

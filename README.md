@@ -74,7 +74,7 @@ Open (each listed in `signoff/pending` or the design review):
 
 Known weaknesses of the bench, not failures: seven mutants survive (five in the slice, two at the top), each argued in
 `runs/ci.rst` to change nothing that the specification defines at the block's ports, and the design review marks
-six findings (R6, R7, R10, R11, R12 and M2) as only partly covered, each with the test that would be needed.
+five findings (R6, R10, R11, R12 and M2) as only partly covered, each with the test that would be needed.
 
 ## Targets
 
