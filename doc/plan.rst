@@ -304,7 +304,8 @@ The pipeline model and the RTL solve the word hazard of counterexample 7 in diff
 words in ``hit`` and bypasses the merged word, while the RTL compares buckets and stalls S0 on another bucket of the
 same word. The model also reads ``next[]`` in S1 from the flops, while the RTL reads it in S0 with a bypass of the
 append in S1. The RTL's stall and its ``next[]`` bypass are therefore left to the testbench. The ``out_of_order``,
-``config``, ``mc_reset`` and ``random`` runs fail when the bypass is removed, and the stall has no directed run.
+``config``, ``mc_reset`` and ``random`` runs fail when the bypass is removed. The stall's case file reaches its
+timing, but no run fails without the stall (Eider-HA design review, M2).
 
 Runs
 ----
@@ -430,7 +431,7 @@ Counterexamples
      - Dirty read leaves its chain after its ``WRITE``
      - With the write-data credits used up, a later read of the line becomes head and reads DRAM before the dirty
        line is written.
-     - ``forward`` targets the same order with a writeback in place of the dirty read
+     - ``forward`` with ``dirty_write_before_read.hex``
    * - 6
      - Bypass in S1
      - Two requests to one bucket in consecutive cycles both become head.
@@ -439,7 +440,8 @@ Counterexamples
      - No use of a read during a write of the word
      - A request in the cycle after an operation on the neighbouring bucket of its word takes the undefined word,
        links itself behind an entry of the other bucket and is stranded.
-     - no directed run, ``chains`` uses another line of the same bucket
+     - ``chains`` with ``word_neighbour_completion.hex``, which reaches the timing once, but the macro model returns
+       the old word there, so a missing stall does not show (Eider-HA design review, M2)
    * - 8
      - Memory-controller reset and allocation clear the cancel flag (B0)
      - A ``CANCEL`` owed at a memory-controller reset survives it. A read with a ``CLEAN`` snoop takes the tag after
