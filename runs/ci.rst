@@ -60,6 +60,10 @@ is as in CI. Times are on this machine, shared with other builds.
      - 7 passed, 0 failed, 13 minutes
      - Nothing. B0's patches, make files and sign-off configurations, the views and the revision comparison had been
        added, with B0's whole sign-off running beside it.
+   * - ci-11
+     - cb2ca8f
+     - 7 passed, 0 failed, 13 minutes
+     - Nothing. B0's sign-off records and pending rows had been added.
 
 Figures of the bench, the same in ci-3 and ci-4::
 

@@ -690,3 +690,13 @@ slice's abstract are estimates.
      - 0
      - -
      - 538af1c
+   * - ci-11 (make ci, clean clone, 13 minutes)
+     - both
+     - CI: 7 passed, 0 failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - cb2ca8f
