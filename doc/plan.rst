@@ -1168,8 +1168,12 @@ The top's register trees are built by the tree builder with clusters of at most 
 30 ps bound on skew, with the register files as sinks. The slices are held off the tree. Each slice's pin is driven
 by a BUFx12 under it in the south channel, fed from a trim cell and delay buffers beside the clock pin, and the top
 balances each slice's registers (the pin's arrival plus the slice's own insertion at the pin's slew, from the
-slice's abstract) against the mean of its own registers at the slow corner. The trim cell is sized on the
-placement, again on global routes, and in two ECO rounds on extracted wires.
+slice's abstract) against the mean of its own registers at the slow and the fast corner. The slice's tree is mostly
+cells and the strip's has long wires, so from slow to fast the slices move about 7 to 11 ps earlier against the
+strip. Balanced at the slow corner alone, a slice of B0 came 10.3 ps early at the fast corner (run b0-signoff-1).
+The trim cell is therefore sized to the least of the larger offset of the two corners, from RVT and LVT buffers of
+size 2 to 12, whose delays interleave. It is sized on the placement, again on global routes, and in two ECO rounds
+on extracted wires.
 
 The clock tree is judged on the flat design, with each slice copy's own netlist and parasitics under its instance,
 by the timer's arrival at every clock pin with propagated clocks. A pin's arrival is taken midway between its early

@@ -20,6 +20,7 @@ SLICE_LIB_slow := $(SLICE_ABSTRACT)/ha_slice_slow.lib
 SLICE_LIB_typical := $(SLICE_ABSTRACT)/ha_slice_typical.lib
 SLICE_LIB_fast := $(SLICE_ABSTRACT)/ha_slice_fast.lib
 SLICE_INSERTION ?= $(shell cat $(SLICE_ABSTRACT)/insertion_ps.txt 2>/dev/null || echo 0)
+SLICE_INSERTION_FAST ?= $(shell cat $(SLICE_ABSTRACT)/insertion_fast_ps.txt 2>/dev/null)
 
 # The top's views add the slice after the platform's cells and macros.
 TOP_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
@@ -33,7 +34,7 @@ define top_layout
 	@echo "$(TOP): $(1)"
 	@start=$$(date +%s); $(3) FLOW_CORNERS="$(2)" FLOW_BUILD_DIR=$(abspath $(TOP_BUILD)) FLOW_LEFS="$(TOP_LEFS)" \
 		FLOW_LIBS_slow="$(TOP_LIBS_slow)" FLOW_LIBS_typical="$(TOP_LIBS_typical)" FLOW_LIBS_fast="$(TOP_LIBS_fast)" \
-		SLICE_INSERTION="$(SLICE_INSERTION)" $(call layout,flow/$(TOP)/$(1).tcl,$(TOP_LOGS)/$(1)$(4).log) \
+		SLICE_INSERTION="$(SLICE_INSERTION)" SLICE_INSERTION_FAST="$(SLICE_INSERTION_FAST)" $(call layout,flow/$(TOP)/$(1).tcl,$(TOP_LOGS)/$(1)$(4).log) \
 		|| { tail -n 30 $(TOP_LOGS)/$(1)$(4).log; exit 1; }; \
 		echo "$(TOP): $(1)$(4) took $$(( $$(date +%s) - start )) s"
 endef
@@ -107,7 +108,7 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
 top-cts: $(TOP_BUILD)/4_cts.odb
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_place.odb FORCE
-	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/clock.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast),$(TOP_LEFS) $(TOP_LIBS_slow) $(TOP_LIBS_fast) $(FLOW_DONT_USE) $(SLICE_INSERTION))
+	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/clock.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast),$(TOP_LEFS) $(TOP_LIBS_slow) $(TOP_LIBS_fast) $(FLOW_DONT_USE) $(SLICE_INSERTION) $(SLICE_INSERTION_FAST))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	@rm -f $@

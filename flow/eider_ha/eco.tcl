@@ -22,9 +22,9 @@ dict set before electrical_violations $electrical
 # SLICE CLOCK BALANCE ON EXTRACTED WIRES
 set balance_parasitics {}
 set unbalanced 0
-foreach name $slice_names late [slice_lateness] {
-    dict set before ${name}_clock_late_ps [format %.1f $late]
-    if {abs($late) > $window} { set unbalanced 1 }
+foreach name $slice_names lates [slice_lates] {
+    dict set before ${name}_clock_late_ps [join [lmap late $lates { format %.1f $late }] /]
+    if {[farthest $lates] > $window} { set unbalanced 1 }
 }
 
 # Only the ends that miss are mended, to no margin. A database that misses nothing and whose slices

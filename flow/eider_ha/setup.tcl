@@ -45,6 +45,10 @@ set accepted_warnings {{*STA-3793*: u_slice?/scan_en, u_slice?/scan_en, u_slice?
 # The slice's abstract gives it at an ideal edge, with its growth per ps of slew at the clock pin.
 lassign [expr {[info exists ::env(SLICE_INSERTION)] ? $::env(SLICE_INSERTION) : "0 0"}] slice_insertion slice_insertion_per_slew
 if {$slice_insertion_per_slew eq ""} { set slice_insertion_per_slew 0 }
+# The same at the fast corner, where the slices' trees, mostly cells, speed up more than the top's
+# wire-heavy tree. Without it the slices are balanced at the slow corner alone.
+lassign [expr {[info exists ::env(SLICE_INSERTION_FAST)] ? $::env(SLICE_INSERTION_FAST) : ""}] \
+    slice_insertion_fast slice_insertion_fast_per_slew
 
 # The chains by scan port number: the slices' twenty first, then the top's core chains, and its MC
 # chain last.
@@ -102,6 +106,12 @@ proc read_corner_parasitics {spef} {
 # The slices are balanced to half the clock tree budget's window of 10 ps in the clock stage, and
 # their trim cells sized again on global routes and on the extracted wires of the ECO stage.
 set window 5.0
+# Trim cells in both threshold flavours, whose delays interleave, so that the steps are about half
+# of one flavour's.
+set trim_cells {}
+foreach size {x2 x3 x4 x5 x6f x8 x10 x12} {
+    lappend trim_cells BUF${size}_ASAP7_75t_R BUF${size}_ASAP7_75t_L
+}
 # Parasitics for the balance: placement estimates in the clock stage, global routes in the route stage,
 # none in the ECO stage, which reads the extracted ones.
 set balance_parasitics {estimate_parasitics -placement}
@@ -116,31 +126,65 @@ proc driver_of {net} {
     lindex [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]} }] 0
 }
 
-# Mean of early and late arrival at the slow corner.
-proc pin_arrival {pin source} {
+# Mean of early and late arrival at one corner.
+proc pin_arrival {pin source {scene slow}} {
     balance_parasitics
-    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     if {![regexp "\\($source \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
         error "no arrival of $source at [get_full_name $pin]"
     }
     expr {($early + $late) / 2}
 }
 
-# How late each slice's registers come against the top's registers' mean, at the slow corner.
-proc slice_lateness {} {
+proc pin_slew {pin scene} {
+    with_output_to_variable text [list report_slews -scenes $scene -digits 3 $pin]
+    if {![regexp {\^ [0-9.]+:([0-9.]+)} $text -> slew]} {
+        error "no slew at [get_full_name $pin] at $scene"
+    }
+    return $slew
+}
+
+# Corners at which the slices are balanced: the fast one too where its insertion is known and loaded.
+proc balance_corners {} {
+    expr {$::slice_insertion_fast ne "" && "fast" in $::env(FLOW_CORNERS) ? {slow fast} : {slow}}
+}
+
+proc register_means {} {
     balance_parasitics
-    set mean [mean_clock_arrival core_clk slow]
-    lmap name $::slice_names {
-        slice_late [get_pins $name/core_clk] $mean
+    lmap corner [balance_corners] { mean_clock_arrival core_clk $corner }
+}
+
+# How late a slice's registers come against the top's registers' mean at each balance corner: the
+# pin's arrival and the slice's own insertion at the pin's slew.
+proc slice_late {pin means} {
+    lmap corner [balance_corners] mean $means {
+        if {$corner eq "slow"} {
+            set insertion [list $::slice_insertion $::slice_insertion_per_slew]
+        } else {
+            set insertion [list $::slice_insertion_fast $::slice_insertion_fast_per_slew]
+        }
+        lassign $insertion sharp per_slew
+        expr {[pin_arrival $pin core_clk $corner] + $sharp + $per_slew * [pin_slew $pin $corner] - $mean}
     }
 }
 
-# A slice's registers against the given mean: the pin's arrival and the slice's own insertion at the
-# pin's slew, at the slow corner.
-proc slice_late {pin mean} {
-    set arrival [pin_arrival $pin core_clk]
-    set slew [get_property $pin slew_max_rise]
-    expr {$arrival + $::slice_insertion + $::slice_insertion_per_slew * $slew - $mean}
+# A slice's offset as one figure, the middle of its corners, and the greater distance from the mean.
+proc middle {lates} {
+    expr {([tcl::mathfunc::min {*}$lates] + [tcl::mathfunc::max {*}$lates]) / 2.0}
+}
+
+proc farthest {lates} {
+    tcl::mathfunc::max {*}[lmap late $lates { expr {abs($late)} }]
+}
+
+# Each slice's offsets at the balance corners, and their middles.
+proc slice_lates {} {
+    set means [register_means]
+    lmap name $::slice_names { slice_late [get_pins $name/core_clk] $means }
+}
+
+proc slice_lateness {} {
+    lmap lates [slice_lates] { middle $lates }
 }
 
 # Sizes the cell ahead of each slice's clock driver to bring the slice nearest the registers' mean.
@@ -150,7 +194,7 @@ proc slice_late {pin mean} {
 proc trim_slices {{restructure 1}} {
     set block [ord::get_db_block]
     balance_parasitics
-    set mean [mean_clock_arrival core_clk slow]
+    set means [register_means]
     foreach name $::slice_names {
         set pin [get_pins $name/core_clk]
         for {set step 0} {$step < 4} {incr step} {
@@ -162,16 +206,16 @@ proc trim_slices {{restructure 1}} {
                 set driver [driver_of [[$slice_driver findITerm A] getNet]]
             }
             set best ""
-            foreach cell {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-                    BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R} {
+            foreach cell $::trim_cells {
                 replace_cell [$driver getName] $cell
-                set late [slice_late $pin $mean]
-                if {$best eq "" || abs($late) < abs([lindex $best 1])} {
-                    set best [list $cell $late]
+                set lates [slice_late $pin $means]
+                if {$best eq "" || [farthest $lates] < [farthest [lindex $best 1]]} {
+                    set best [list $cell $lates]
                 }
             }
             replace_cell [$driver getName] [lindex $best 0]
-            set late [lindex $best 1]
+            set lates [lindex $best 1]
+            set late [middle $lates]
             set ahead [driver_of [[$driver findITerm A] getNet]]
             if {!$restructure} {
                 break
@@ -184,7 +228,8 @@ proc trim_slices {{restructure 1}} {
                 break
             }
         }
-        puts [format "%s: registers %.1f ps from the registers' mean, driver %s" $name $late [lindex $best 0]]
+        puts [format "%s: registers %s ps from the registers' mean at %s, driver %s" $name \
+            [join [lmap late $lates { format %.1f $late }] /] [join [balance_corners] /] [lindex $best 0]]
     }
 }
 

@@ -27,18 +27,22 @@ write_spef $view_dir/$design.$corner.spef
 read_spef $view_dir/$design.$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
-# The top's placement takes the slice pins this much early before its own tree is built.
-if {$corner eq "slow"} {
-    # The insertion grows with the edge's slew at the clock pin, which the top's driver sets. The file
-    # gives the insertion at an ideal edge and its growth per ps of slew, from edges of 0 and 60 ps.
+# The top's placement takes the slice pins this much early before its own tree is built, and its
+# clock stages balance the slices at the slow and fast corners.
+# The insertion grows with the edge's slew at the clock pin, which the top's driver sets. The files
+# give the insertion at an ideal edge and its growth per ps of slew, from edges of 0 and 60 ps.
+if {$corner in {slow fast}} {
     set_input_transition 0 [get_ports core_clk]
     set sharp [mean_clock_arrival core_clk]
     set_input_transition 60 [get_ports core_clk]
     set slow_edge [mean_clock_arrival core_clk]
     set_input_transition 0 [get_ports core_clk]
-    set channel [open $view_dir/insertion_ps.txt w]
+    set channel [open $view_dir/[expr {$corner eq "slow" ? "insertion_ps.txt" : "insertion_fast_ps.txt"}] w]
     puts $channel [format "%.1f %.4f" $sharp [expr {($slow_edge - $sharp) / 60.0}]]
     close $channel
+}
+
+if {$corner eq "slow"} {
     write_abstract_lef $view_dir/$design.lef
 
     # The abstract repeats each pin's own wire as an obstruction. At the top, the router then sees a
