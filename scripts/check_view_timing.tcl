@@ -114,6 +114,19 @@ proc view_clock {pin type} {
     error "$pin has no $type arc"
 }
 
+# DERATES
+# A timer applies the constraints' cell derate to the view's delay arcs as to any cell's, while the
+# view's setup arcs already hold the derated data and clock paths. So the clock-to-output arcs are
+# compared at the view's figure times the derate of their side.
+set channel [open $::env(CHECK_SDC)]
+set constraints [read $channel]
+close $channel
+foreach side {early late} {
+    set found [regexp -all -inline -line "^set_timing_derate -cell_delay -$side (\[0-9.\]+)\\s*$" $constraints]
+    if {[llength $found] != 2} { error "no single cell derate for $side in $::env(CHECK_SDC)" }
+    set derate($side) [lindex $found 1]
+}
+
 # FLAT DESIGN
 foreach lef $::env(FLOW_LEFS) {
     read_lef $lef
@@ -189,6 +202,7 @@ foreach port $::env(CHECK_OUTPUTS) {
             puts $channel $text
             set view [view_value $port rising_edge $early $table \
                 [dict create input_net_transition $clock_slew total_output_net_capacitance $load]]
+            set view [expr {$view * $derate([expr {$early ? "early" : "late"}])}]
             lappend rows [list "$clock -> $port" "clock-to-output $side $edge" $view $flat [through_sram $text]]
         }
     }
