@@ -20,7 +20,7 @@ CHECK_SLICE_COPIES := 4
 require = @missing=""; for file in $(1); do test -f $$file || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "not built:$$missing"; exit 1; fi
 
-.PHONY: signoff checks check-scan check-scan-slice check-scan-top check-reset check-reset-slice \
+.PHONY: signoff release checks check-scan check-scan-slice check-scan-top check-reset check-reset-slice \
 	check-reset-top check-flat-timing check-clock-tree check-slvt check-top-floorplan check-ir-sum report-cells
 
 # CELL MODELS
@@ -187,8 +187,9 @@ checks:
 
 # SIGN-OFF OF EVERY LEVEL
 # Builds each level to GDS, the slice first since the top reads its views, and runs the whole
-# sign-off of each, one at a time, then the checks. Every step runs, and the target fails if any
-# failed. With SLICE_ECO=1 the slice's routed database is signed off for its parasitics first and
+# sign-off of each, one at a time, then the checks; then the same for revision B0 in A0's frame with
+# the comparison of the revisions, and the hand-off views of both. Every step runs, and the target
+# fails if any failed. With SLICE_ECO=1 the slice's routed database is signed off for its parasitics first and
 # then goes through an ECO round. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SLICE_ECO ?=
 SIGNOFF_RECORD ?=
@@ -219,8 +220,30 @@ signoff:
 	{ $(call signoff_whole,eider_ha); } || failed="$$failed eider_ha-signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory SLICE_ROUTED=$$routed report-cells || failed="$$failed report-cells"; \
+	echo "=== revision B0"; \
+	$(MAKE) --no-print-directory signoff-b0 || failed="$$failed b0"; \
+	echo "=== hand-off views"; \
+	$(MAKE) --no-print-directory views VIEWS_REVISION=A0 || failed="$$failed views-A0"; \
+	$(MAKE) --no-print-directory views VIEWS_REVISION=B0 VIEWS_FROM=$(B0_LAYOUT) || failed="$$failed views-B0"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
-	echo "SIGN-OFF PASSED: every level and check"
+	echo "SIGN-OFF PASSED: every level and check of both revisions"
+
+# RELEASE
+# The sign-off's release bars at every configuration, on what make signoff has built; it builds nothing.
+RELEASE_NAMES := ha_slice eider_ha ha_slice_b0 eider_ha_b0
+
+release:
+	@mkdir -p $(CHECKS)
+	@failed=""; for name in $(RELEASE_NAMES); do \
+	  echo "=== release sign-off of $$name"; \
+	  while pgrep -af 'signoff run' | grep -v -e '--only' -e '--early' | grep -q .; do \
+	    echo "waiting for another whole sign-off to end"; sleep 60; done; \
+	  signoff run signoff/$$name.toml --release -j $(SIGNOFF_THREADS) > $(CHECKS)/release_$$name.log 2>&1 \
+	    || failed="$$failed $$name"; \
+	  tail -n 1 $(CHECKS)/release_$$name.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "RELEASE FAILED:$$failed"; exit 1; fi; \
+	echo "RELEASE PASSED: every configuration"
 
 # CELLS BY CLASS
 # Not a check: the placed cells of each level by what put them there, and the top's hold cells by
