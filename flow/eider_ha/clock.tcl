@@ -26,8 +26,9 @@ foreach inst [instances_of ha_slice] {
 # Register files held off the tree and hung on it afterwards came up to 190 ps off the registers once
 # routed, because the placement's estimate missed the wires to them. Without a bound the
 # builder spends skew on setup, and the strip's registers spread over 80 ps; the plan's clock tree
-# budget allows 35.
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# budget allows 35. A BUFx4 inside a gated subtree gave its leaves a 60 ps edge and left B0's write-data
+# staging registers 30 ps behind the strip's earliest, so the tree uses BUFx8 and BUFx12 alone.
+set clock_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R -sink_clustering_size 16 \
     -sink_clustering_max_diameter 30 -max_skew 30
 set ::clock_tree_built 1

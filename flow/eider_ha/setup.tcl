@@ -215,11 +215,32 @@ proc trim_slices {{restructure 1}} {
             }
             replace_cell [$driver getName] [lindex $best 0]
             set lates [lindex $best 1]
-            set late [middle $lates]
             set ahead [driver_of [[$driver findITerm A] getNet]]
+            set delayed [expr {$ahead ne "" && [string match ${name}_clock_delay* [$ahead getName]]}]
+
+            # On extracted wires no buffer can be added or taken out, and one cell's steps of about 5 ps
+            # left slices 9 ps off. There the delay buffer ahead is sized with the trim cell as a pair.
+            if {!$restructure && $delayed && [farthest $lates] > $::window} {
+                set pair [list [[$ahead getMaster] getName] [lindex $best 0] $lates]
+                foreach ahead_cell $::trim_cells {
+                    replace_cell [$ahead getName] $ahead_cell
+                    foreach cell $::trim_cells {
+                        replace_cell [$driver getName] $cell
+                        set trial [slice_late $pin $means]
+                        if {[farthest $trial] < [farthest [lindex $pair 2]]} {
+                            set pair [list $ahead_cell $cell $trial]
+                        }
+                    }
+                }
+                lassign $pair ahead_cell cell lates
+                replace_cell [$ahead getName] $ahead_cell
+                replace_cell [$driver getName] $cell
+                set best [list "$ahead_cell and $cell" $lates]
+            }
+            set late [middle $lates]
             if {!$restructure} {
                 break
-            } elseif {$late > $::window && $ahead ne "" && [string match ${name}_clock_delay* [$ahead getName]]} {
+            } elseif {$late > $::window && $delayed} {
                 remove_buffers [$driver getName]
             } elseif {$late < -$::window} {
                 insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$driver getName]/A] \
