@@ -80,9 +80,11 @@ be released in either order. The SoC must reset each neighbour with the block's 
      - the memory controller
      - the block reuses every tag after the reset, and a late answer would land in a new read
 
-A core-domain reset alone may leave the memory controller working on reads and writes of the block. The block takes
-those answers and sends the owed lines itself before it accepts new requests, so the memory controller needs no
-reset then.
+A core-domain reset alone may leave the memory controller working on reads and writes of the block, and may leave a
+request offered on ``mcreq_``. The block keeps that request offered until it is accepted, takes the answers and sends
+the owed lines itself before it accepts new requests, so the memory controller needs no reset then. Because
+``req_ready`` stays at 0 until the offered request has been accepted, the memory controller must raise
+``mcreq_ready`` during this drain as at any other time.
 
 
 Scan

@@ -731,7 +731,8 @@ it does not use is free, and so is the time at which a dropped answer arrives.
 
 A ``CANCELLED`` answer always follows the ``DIRTY`` message, because the ``CANCEL`` does, so the requester of a
 cancelled read always gets the ``wb_`` line. A ``CANCELLED`` answer to a ``READ`` that no ``CANCEL`` named is outside
-the protocol, and B0 then treats it as ``ERROR`` without counting it in ``MC_ERRORS``.
+the protocol. B0 then takes it as in the ``ERROR`` column (a read whose snoop returned ``CLEAN`` gets ``ERROR``) but
+does not count it in ``MC_ERRORS``.
 
 Writebacks overtaken by snoops
 ------------------------------
@@ -782,7 +783,7 @@ cycle in which its domain's reset is asserted is not defined.
      - ``core_rst_n`` alone
      - ``mc_rst_n`` alone
    * - ``req_``, ``wb_``
-     - ready 0 until the memory-controller side has drained, then normal
+     - ready 0 until the memory-controller side has drained (below), then normal
      - normal
    * - ``snp_req_``, ``rsp_``
      - valid 0 until released, no message of a transaction from before the reset
@@ -816,8 +817,10 @@ A ``CANCEL`` (B0) is treated like any other request. One already offered on ``mc
 accepted, and the others are dropped. A ``READ`` from before the reset may therefore be answered ``CANCELLED``, and
 that answer is discarded like the others and ends the ``READ`` for the drain below.
 
-After ``core_rst_n`` is released, ``req_ready`` and ``wb_ready`` stay at 0 until the memory-controller side has no
-``READ`` unanswered and no line owed on ``mcwd_``. The crossings are then realigned, and the block takes requests
+After ``core_rst_n`` is released, ``req_ready`` and ``wb_ready`` stay at 0 until the memory-controller side has
+drained: no request is left offered on ``mcreq_``, no ``READ`` accepted on ``mcreq_`` is unanswered and no line is
+owed on ``mcwd_``. A request offered at the reset is therefore accepted first, and a ``READ`` accepted then is
+answered before the drain ends, so no tag is ever outstanding twice. The crossings are then realigned, and the block takes requests
 as after power-up. A request offered in the first cycle after the release waits for ``req_ready`` and is then
 served normally.
 

@@ -626,8 +626,9 @@ cycle. Write-data beats are paced as `Data paths`_ describes.
    * - ``in_mcans_status``
      - in
      - 2
-     - ``OK`` (both beats are in the read-data buffer), ``ERROR`` or ``CANCELLED`` (taken as ``ERROR`` in A0, and
-       as a dropped answer in B0)
+     - ``OK`` (both beats are in the read-data buffer), ``ERROR`` or ``CANCELLED``. The slice takes ``CANCELLED``
+       like ``ERROR`` in both revisions: the answer is dropped, and a read whose snoop returned ``CLEAN`` gets
+       ``ERROR``. From B0 on the top leaves ``CANCELLED`` out of ``MC_ERRORS``
    * - ``in_mc_down``
      - in
      - 1
@@ -790,8 +791,11 @@ the reset through a synchronizer and drains:
 - it counts the ``READ`` requests accepted and not yet answered, in a counter that only ``mc_rst_n`` clears, and
   discards their answers as they arrive.
 
-When the count is zero and no line is owed, the memory-controller side goes IDLE. ``req_ready`` and ``wb_ready``
-stay at 0 until the core side has reached RUN for the first time since its reset.
+The memory-controller side goes IDLE only when its ``mcreq_`` output register is empty, the count is zero and no
+line is owed (``drained`` in ``eider_ha``). A request offered at the reset is therefore taken first, and a ``READ``
+taken then is counted and its answer awaited like the others. ``req_ready`` and ``wb_ready`` stay at 0 until the
+core side has reached RUN for the first time since its reset, so a read accepted after the release never takes the
+tag of a ``READ`` that is still offered.
 
 Memory-controller reset alone
 -----------------------------
@@ -1406,7 +1410,9 @@ Cancel flags at reset
   flag is set for a ``READ`` from before the reset, because its tag was freed, and a ``DIRTY`` of the old owner does
   not match a new owner of the tag, which is always another entry.
 - **Core-domain reset alone.** The flags clear with the slice. The memory-controller side keeps a ``CANCEL`` already
-  offered on ``mcreq_``, drops the rest, and counts a ``CANCELLED`` answer as the end of its ``READ`` in the drain.
+  offered on ``mcreq_`` until it is taken, drops the rest, and counts a ``CANCELLED`` answer as the end of its
+  ``READ`` in the drain. It goes IDLE only once the ``CANCEL`` has left its output register, as for a ``READ`` or a
+  ``WRITE``.
 - **Allocation.** Taking a tag clears its flag as well, so a flag never carries over to the tag's next ``READ``.
 
 Changes in the top
