@@ -168,12 +168,18 @@ Testbench patch
 - a new test, ``cancel``, played at the end of the ``config`` run, plays the four ``cancel_*.hex`` cases, sweeps
   the ``DIRTY`` around the ``READ``'s acceptance and around its answer in every slice, and ends with random
   traffic that has dirty snoops.
+- the ``core_reset`` run plays three more cases, ``core_reset_read_offered.hex``, ``core_reset_write_offered.hex``
+  and ``core_reset_cancel_offered.hex``, in which a ``READ``, a ``WRITE`` or a ``CANCEL`` is offered on ``mcreq_``
+  with ``mcreq_ready`` low over a core-domain reset and a read to the same slice follows in the first cycle after
+  the release. The reference model fails when ``req_ready`` rises while a request offered during a core-domain
+  reset still waits on ``mcreq_``, and checks a ``CANCEL`` of a ``READ`` from before that reset against the
+  ``DIRTY`` responses seen up to the reset, which forgets the transactions.
 
 Case files gain action ``C`` (``mc_rst_n`` alone for the ``mc_clk`` cycles in bits 7 to 0, then the next step in
 the first core cycle after the release), action ``D`` (selector 0 waits for a ``CANCEL`` of the line's ``READ``
 for 16 times bits 7 to 0 core cycles, 1 and 2 expect the answer ``CANCELLED`` or data, 3 reads the register in
-bits 7 to 0) and, under action ``7``, selector 5 (the line's ``READ`` offered on ``mcreq_``) and 6 (its answer
-begun).
+bits 7 to 0) and, under action ``7``, selector 5 (the line's ``READ`` offered on ``mcreq_``), 6 (its answer
+begun), 7 (a ``WRITE`` of the line offered) and 8 (a ``CANCEL`` of the line's ``READ`` offered).
 
 ``make b0-tb-patch`` makes the patch from an edited copy (by default ``build/b0/src``, which ``make b0-src``
 replaces): edit ``tb/`` and ``tests/`` there, then run it before the next ``b0-src``.
