@@ -295,7 +295,7 @@ run by ``make model``, and Eider-HA plan, section Protocol models, gives their f
        expect ``MC_ERRORS`` without the ``CANCELLED`` answers (runs b0-bench-1, b0-signoff-1)
 
 A second review of the settled B0 documents, with the same inputs, confirmed the fixes of B1 to B4 on the cases it
-worked and found the faults below. They are open: no fix has been made and no test covers them yet.
+worked and found the faults below. B5 and B7 are closed, and B6 stands as the row gives it.
 
 .. list-table::
    :header-rows: 1
@@ -313,10 +313,15 @@ worked and found the faults below. They are open: no fix has been made and no te
        outstanding twice and the new read can get the old line. An offered ``WRITE`` has the same gap. The plan and
        the interface also word the drain differently. This touches A0 as well.
      - serious
-     - Open. Proposed: go idle only once the ``mcreq_`` output register is empty as well, and word the drain alike
-       in both documents.
-     - None yet. Needed: ``core_reset`` cases with ``mcreq_ready`` held low over the reset and a ``READ``, a
-       ``WRITE`` or a ``CANCEL`` offered, each followed by a read to the same slice in the first cycle after release
+     - Closed. The memory-controller side goes idle only with its ``mcreq_`` output register empty, no ``READ``
+       unanswered and no line owed, and the plan and the interface now say so alike. The fault was in the
+       documents: A0's RTL already holds the register in ``drained``, so neither revision's RTL changed and A0
+       needs no erratum.
+     - ``core_reset`` with ``core_reset_read_offered.hex``, ``core_reset_write_offered.hex`` and
+       ``core_reset_cancel_offered.hex``, and the reference model's check that ``req_ready`` stays low while a
+       request offered during the reset waits on ``mcreq_`` (run b5-reset-drain). On A0's RTL the ``READ`` and
+       ``WRITE`` cases pass. With the register term taken out of ``drained`` in a scratch copy, ``core_reset``
+       fails on that check, with tag 0 outstanding twice and with a ``WRITE`` paired with the wrong line
    * - B6
      - B0 keeps A0's outline, and the plan's own estimate of B0's logic (about 22 um2 a slice) leaves the slice near
        49.6% against the specification's 54% for B0, which assumed 8% more logic. Logic may not be added to reach a
@@ -329,5 +334,7 @@ worked and found the faults below. They are open: no fix has been made and no te
      - The slice's handling of a ``CANCELLED`` answer for which no ``CANCEL`` was sent (outside the protocol) differs
        between the plan's slice-boundary table and the interface's outcome table.
      - minor
-     - Open: align the two documents.
-     - None yet
+     - Closed. B0's slice takes ``CANCELLED`` like ``ERROR``, as A0's does, and B0's top leaves it out of
+       ``MC_ERRORS``. Both tables now say so, and the RTL is unchanged.
+     - Documents only. No B0 run sends ``CANCELLED`` without a ``CANCEL``, since B0's memory-controller model
+       answers error lines with ``ERROR`` or the reserved status

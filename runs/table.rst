@@ -700,3 +700,14 @@ slice's abstract are estimates.
      - -
      - -
      - cb2ca8f
+   * - b5-reset-drain (make b0-sim, and ``core_reset`` on A0's RTL and on a scratch B0 without the register term)
+     - eider_ha B0
+     - bench: 12 runs pass on B0 with three core-reset cases of requests offered over the reset; A0 passes the
+       ``READ`` and ``WRITE`` cases; the scratch copy fails with tag 0 outstanding twice
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3bc3776
