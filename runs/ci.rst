@@ -64,6 +64,11 @@ is as in CI. Times are on this machine, shared with other builds.
      - cb2ca8f
      - 7 passed, 0 failed, 13 minutes
      - Nothing. B0's sign-off records and pending rows had been added.
+   * - ci-12
+     - aacca8b
+     - 7 passed, 0 failed, 13 minutes
+     - Nothing. The top's clock tree and slice trim had changed, B0's bench had gained the reset-drain cases, and
+       the clean-checkout release run was building beside it.
 
 Figures of the bench, the same in ci-3 and ci-4::
 

@@ -711,3 +711,53 @@ slice's abstract are estimates.
      - -
      - -
      - 3bc3776
+   * - ci-12 (make ci, clean clone, 13 minutes)
+     - both
+     - CI: 7 passed, 0 failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - aacca8b
+   * - views-3 (make views-check-timing on B0's views of 538af1c, with and without derates; the view alone in a wrapper)
+     - eider_ha B0
+     - check only; the model writes clock-to-output arcs without the cell derate and setup arcs with it; compared as a timer reads the view, 42 of 42 arcs within 10 ps at both corners (largest -9.6 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 62d7c67
+   * - trim-1 (two-corner slice trim; A0 and B0 top from placement, 7 threads; clock tree and flat timing checks)
+     - eider_ha A0, B0
+     - final; clock tree A0 PASS (slices -3.2 to +4.6 ps), B0 FAIL on strip skew 35.2 ps (35), slices -4.3 to +4.5 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 56f2539
+   * - trim-2 (tree of BUFx8 and BUFx12; A0 and B0 top, 4 threads)
+     - eider_ha A0, B0
+     - final; clock tree PASS at both: strip skew 31.5 / 27.1 ps, insertion 419.1 / 420.1 ps at SS, A0 slices up to +9.9 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3d44e48 less the pair sizing
+   * - trim-3 (pair sizing of delay buffer and trim cell on extracted wires; A0 top, 8 threads)
+     - eider_ha A0
+     - final; clock tree PASS, slices -3.3 to +4.5 ps, strip skew 31.2 ps; flat setup +70.6 ps, hold +5.7 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3d44e48
