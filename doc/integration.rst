@@ -139,8 +139,9 @@ Hand-off
 ``make views`` writes the views of both levels of one revision into ``build/views/<revision>/<level>``. It reads
 the revision's built levels and never builds them: ``VIEWS_REVISION`` names the revision (A0 by default) and
 ``VIEWS_FROM`` the build folder that holds its ``ha_slice`` and ``eider_ha`` folders, so that B0 is handed off
-with ``make views VIEWS_REVISION=B0 VIEWS_FROM=<B0's build folder>``. The figures below are those of run views-1
-on the layout of both levels built from 86cd1e8.
+with ``make views VIEWS_REVISION=B0 VIEWS_FROM=<B0's build folder>``; ``make signoff`` makes the views of both
+revisions. The figures below are those of run release-1 (the views of both revisions, built from aacca8b) and of
+run views-4 (the Liberty check on those views), except where another run is named.
 
 .. list-table:: Views of each level
    :header-rows: 1
@@ -159,14 +160,14 @@ on the layout of both levels built from 86cd1e8.
      - the abstract of the routed database at the slow corner, less every obstruction that lies within a pin
        shape of its layer (26 in the top, so that a router that lands on a pin sees no foreign shape there); the
        slice's from its abstract stage, the top's from its final database
-     - the level's DEF: pin names, directions, uses, layers and shapes, every shape within the die (PASS in
-       views-1, 987 pins and 1,029 shapes of the slice, 1,342 pins and 1,412 shapes of the top)
+     - the level's DEF: pin names, directions, uses, layers and shapes, every shape within the die (PASS for
+       both revisions in release-1, 987 pins and 1,029 shapes of the slice, 1,342 pins and 1,412 shapes of the top)
    * - Liberty
      - ``<level>_{slow,typical,fast}.lib``
      - a timing model of the routed database on its extracted wires, one corner a session, from the functional
        constraints without their driving cell, which the SoC's own driver replaces
      - the top's, at the slow and fast corners: 14 ports against flat timing of the top with the four slices'
-       netlists and SPEF (FAIL in views-1, see below)
+       netlists and SPEF (PASS for both revisions in views-4, see below)
    * - Netlist
      - ``<level>.v``
      - copied from the final stage, without taps and fillers
@@ -174,7 +175,7 @@ on the layout of both levels built from 86cd1e8.
    * - SPEF
      - ``<level>.{slow,typical,fast}.spef``
      - extracted from the routed database, one file for each corner
-     - the top's against the final stage's SPEF: 37 of 3.6 million lines differ slightly in value
+     - the top's against the final stage's SPEF: 37 of 3.6 million lines differ slightly in value (run views-1)
    * - SDC
      - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - copied from ``constraints/``
@@ -203,26 +204,35 @@ as the arc's value. The tolerance is 10 ps. The compared ports are ``req_ready``
 ``mcreq_ready`` (setup). Their port registers all sit in the top, so none of the compared paths passes a slice or
 an SRAM macro, and no figure below is an estimate.
 
-.. list-table:: Liberty view less flat timing in views-1 (ps)
+The model generator writes the clock-to-output arcs without the constraints' derate and the setup arcs with it. A
+timer that reads the view applies its own cell derate to the delay arcs, the clock tree path inside the view
+included, and none to the setup arcs (run views-3). The SoC must therefore time the view under a cell derate equal
+to the level's (0.95 early, 1.05 late). The check therefore reads the view as a timer does: it links the view alone
+under a wrapper with the level's clocks and cell derates and compares each arc so timed with flat timing.
+
+.. list-table:: Liberty view less flat timing in run views-4 (ps)
    :header-rows: 1
 
    * - Arcs
-     - Slow corner
-     - Fast corner
-   * - Setup, 28 arcs of 7 inputs
-     - -0.2 to 0.0
-     - -0.2 to 0.0
+     - A0 slow
+     - A0 fast
+     - B0 slow
+     - B0 fast
    * - Clock-to-output, late, 14 arcs of 7 outputs
-     - -46.5 to -29.3
-     - -23.7 to -15.3
+     - 0.0 to +0.5
+     - 0.0 to +0.3
+     - 0.0 to +0.5
+     - 0.0 to +0.3
    * - Clock-to-output, early, 14 arcs of 7 outputs
-     - +18.0 to +33.0
-     - +10.7 to +17.4
+     - -0.8 to -0.3
+     - -0.3 to -0.1
+     - -0.8 to -0.3
+     - -0.3 to -0.1
+   * - Setup, 14 arcs of 7 inputs
+     - -0.2 to 0.0
+     - -0.2 to 0.0
+     - -1.9 to +0.2
+     - -2.0 to +0.2
 
-The setup arcs agree. The clock-to-output arcs do not: the late arcs are early and the early arcs late, so a
-receiver in the SoC timed on the view sees too much setup and hold margin. For ``req_ready`` at the slow corner the
-arcs imply about 420 ps of clock insertion for both early and late paths, where flat timing derates the tree to
-396.1 and 456.6 ps and gives 434.9 ps without derates. Until this is resolved, the SoC must time the top's outputs
-flat, or widen the late clock-to-output arcs by at least 47 ps (slow) and 24 ps (fast) and the early ones by 33 and
-18 ps, the largest differences seen here. The slice's views come from the same model generator and were not
-compared here.
+The slice's views come from the same model generator. The top's sign-off reads them, and flat timing across the
+levels agrees with it, but they were not compared arc by arc. Hold arcs of the top's inputs are not compared.

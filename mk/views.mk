@@ -89,7 +89,8 @@ views-check-pins:
 	test $$failed -eq 0
 
 # TOP'S LIBERTY AGAINST FLAT TIMING
-# Flat top with the four slice copies' netlists and SPEF, in functional mode.
+# The view's arcs as a timer reads it, then flat top with the four slice copies' netlists and SPEF, in
+# functional mode.
 views-check-timing: FLOW_THREADS := $(VIEWS_THREADS)
 views-check-timing:
 	$(call require,$(VIEWS_TOP_FINAL)/eider_ha.v $(VIEWS_SLICE_FINAL)/ha_slice.v \
@@ -97,8 +98,13 @@ views-check-timing:
 		$(VIEWS_DIR)/eider_ha/eider_ha.$(corner).spef $(VIEWS_DIR)/ha_slice/ha_slice.$(corner).spef \
 		$(VIEWS_WORK)/eider_ha/eider_ha.$(corner).sdc))
 	@failed=0; for corner in $(VIEWS_CHECK_CORNERS); do \
+	  CHECK_CELL=eider_ha CHECK_SDC=$(VIEWS_WORK)/eider_ha/eider_ha.$$corner.sdc \
+	  CHECK_LIBERTY=$(VIEWS_DIR)/eider_ha/eider_ha_$$corner.lib CHECK_VIEW_ARCS=$(VIEWS_WORK)/view_arcs_$$corner.txt \
+	  CHECK_OUTPUTS='$(VIEWS_OUTPUT_PORTS)' CHECK_INPUTS='$(VIEWS_INPUT_PORTS)' \
+	  $(call layout,scripts/view_arcs.tcl,$(VIEWS_WORK)/view_arcs_$$corner.log) \
+	    || { grep -h '^Error' $(VIEWS_WORK)/view_arcs_$$corner.log; failed=$$((failed + 1)); continue; }; \
 	  CHECK_TOP=eider_ha CHECK_CORNER=$$corner CHECK_SDC=$(VIEWS_WORK)/eider_ha/eider_ha.$$corner.sdc \
-	  CHECK_LIBERTY=$(VIEWS_DIR)/eider_ha/eider_ha_$$corner.lib \
+	  CHECK_VIEW_ARCS=$(VIEWS_WORK)/view_arcs_$$corner.txt \
 	  CHECK_NETLIST=$(VIEWS_TOP_FINAL)/eider_ha.v CHECK_SPEF=$(VIEWS_DIR)/eider_ha/eider_ha.$$corner.spef \
 	  CHECK_BLOCK_NETLIST=$(VIEWS_SLICE_FINAL)/ha_slice.v CHECK_BLOCK_SPEF=$(VIEWS_DIR)/ha_slice/ha_slice.$$corner.spef \
 	  CHECK_BLOCK_INSTANCES="$$(seq -f 'u_slice%g' 0 $$(( $(CHECK_SLICE_COPIES) - 1 )))" \
