@@ -39,6 +39,11 @@ project's own checks. Without the specification's lock beside the clone, the loc
      - ``make signoff SIGNOFF_RECORD=--record SIGNOFF_THREADS=8``
      - End to end in 60 minutes: SIGNOFF PASS at both levels and every project check passed
        (``SIGN-OFF PASSED: every level and check``).
+   * - release-1
+     - aacca8b
+     - ``make signoff SIGNOFF_RECORD=--record SIGNOFF_THREADS=8``
+     - Both revisions in 135 minutes: SIGNOFF PASS at all four configurations and every project check passed on
+       both; the views' Liberty check failed on A0 by the check's own fault (record release-1).
 
 Run clean-3
 ===========

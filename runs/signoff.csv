@@ -2,19 +2,19 @@ name,figure,value
 eider_ha,bench_core_cycles_per_request,1
 eider_ha,bench_mc_cycles_per_read,2
 eider_ha,bench_spec_read_core_cycles,7
-eider_ha,cell_area_um2,7591.47
+eider_ha,cell_area_um2,7529.94
 eider_ha,core_area_um2,75372.8
 eider_ha,die_area_um2,76003.2
 eider_ha,excepted_endpoints,388
 eider_ha,exceptions,28
-eider_ha,hold_slack_ns,0.010535
+eider_ha,hold_slack_ns,0.00484
 eider_ha,max_delays_ns,8.472
 eider_ha,period_ns,1.111
-eider_ha,power_mw,191.841
-eider_ha,setup_slack_ns,0.056383
+eider_ha,power_mw,192.01
+eider_ha,setup_slack_ns,0.074537
 eider_ha,synth_cells,27553
 eider_ha,timed_endpoints,54160
-eider_ha,wire_length_um,787321
+eider_ha,wire_length_um,787912
 eider_ha_b0,bench_cancel_candidates,128
 eider_ha_b0,bench_cancels_effective,128
 eider_ha_b0,bench_cancels_sent,128
@@ -24,19 +24,19 @@ eider_ha_b0,bench_spec_read_core_cycles,7
 eider_ha_b0,cancels_beyond_candidates,0
 eider_ha_b0,cancels_effective_beyond_sent,0
 eider_ha_b0,candidates_not_cancelled,0
-eider_ha_b0,cell_area_um2,7281.22
+eider_ha_b0,cell_area_um2,7204.04
 eider_ha_b0,core_area_um2,75372.8
 eider_ha_b0,die_area_um2,76003.2
 eider_ha_b0,excepted_endpoints,388
 eider_ha_b0,exceptions,28
-eider_ha_b0,hold_slack_ns,0.00658
+eider_ha_b0,hold_slack_ns,0.011208
 eider_ha_b0,max_delays_ns,8.472
 eider_ha_b0,period_ns,1.111
-eider_ha_b0,power_mw,190.436
-eider_ha_b0,setup_slack_ns,0.053813
+eider_ha_b0,power_mw,190.518
+eider_ha_b0,setup_slack_ns,0.075396
 eider_ha_b0,synth_cells,27561
 eider_ha_b0,timed_endpoints,54160
-eider_ha_b0,wire_length_um,802404
+eider_ha_b0,wire_length_um,800127
 ha_slice,bench_core_cycles_per_request,1
 ha_slice,bench_mc_cycles_per_read,2
 ha_slice,bench_spec_read_core_cycles,7

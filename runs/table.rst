@@ -761,3 +761,23 @@ slice's abstract are estimates.
      - -
      - -
      - 3d44e48
+   * - release-1 (make signoff, clean clone, 135 minutes)
+     - all four
+     - GDS and whole sign-off of A0 and B0: SIGNOFF PASS at ha_slice (27), eider_ha (28), ha_slice_b0 (29), eider_ha_b0 (29); every project check passed on both revisions; comparison 0 differences; views built, A0's Liberty check FAIL at the slow corner (6 arcs, the check's fault, see views-4)
+     - +74.5 (top A0), +75.4 (top B0)
+     - 0
+     - +4.8 (top A0), +11.2 (top B0)
+     - -
+     - 0
+     - -
+     - aacca8b
+   * - views-4 (make views-check-timing with the view timed by the timer, on release-1's views)
+     - eider_ha A0, B0
+     - check only; 42 of 42 arcs within 2 ps of flat timing at both corners for both revisions; a view with 30 ps added to one table fails
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 975069c

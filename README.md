@@ -4,12 +4,13 @@ Eider-HA is the memory-side home agent of one DDR5-6400 subchannel of a server S
 the interconnect stop on the 900 MHz core clock, tracks up to 256 of them in four identical tracker slices, snoops
 the caches, reads DRAM speculatively and returns data on the response channel. The memory-controller side runs on its
 own 800 MHz clock. It is built in ASAP7 as a top level, `eider_ha`, with one hardened partition, the slice `ha_slice`,
-placed four times, and 24 SRAM macros. This is revision A0; B0 adds speculative-read cancel as an ECO.
+placed four times, and 24 SRAM macros. It comes in two revisions: A0, and B0, which adds speculative-read cancel as
+an ECO of A0's layout.
 
 ![floorplan of the placed top](doc/images/eider_ha_floorplan.png)
 
 The floorplan of the top (389.88 x 194.94 um) as placed, drawn without wires by `make top-floorplan-picture` from the
-placed DEF (`3_place.def`) of run clean-5's layout. The four slices `u_slice0` to `u_slice3`, each the hardened
+placed DEF (`3_place.def`) of A0's layout in run release-1. The four slices `u_slice0` to `u_slice3`, each the hardened
 `ha_slice`, stand along the south edge. The strip above them holds the read-data buffer (four `fakeregfile_128x64`)
 under the `mcrd_` pins, the write-data buffer (four `fakeregfile_64x64`) under the `mcwd_` pins, the request and
 record crossings and the top's standard cells, coloured by unit. Flops and register files keep their unit's instance
@@ -17,110 +18,107 @@ name, and every other cell is given the unit of most of the cells it connects to
 between the scan pins and the slices and one buffer of a wide net, which belong to no unit. The marks above the north
 edge are the pin groups in the stop's order, from request in the west to write data in the east, and those below the
 south edge are the clock, reset and scan pins. The routed layouts are in
-[`doc/images/eider_ha.png`](doc/images/eider_ha.png) (the top of run clean-5, drawn by `make top-picture` with the
+[`doc/images/eider_ha.png`](doc/images/eider_ha.png) (A0's top in run release-1, drawn by `make top-picture` with the
 supply straps of M7 to M9 left out) and [`doc/images/ha_slice.png`](doc/images/ha_slice.png) (the slice).
 
 ## Status
 
-**Revision A0 is signed off.** `make signoff` from a clean checkout of commit 7f6ec99 (run clean-5, 60 minutes on
-8 threads) gave **SIGNOFF PASS** at both levels, `ha_slice` (27 checks passed) and `eider_ha` (28 passed), and every
-project check passed: scan shift through all 34 chains, reset from unknown at both levels, flat timing across the
-levels in both modes and corners, the clock tree, the SLVT share, the top's floorplan and the IR sum. The figures
-below are from that run unless the table names another. Later commits leave A0's RTL, testbench, constraints and
-flow scripts as they were at 7f6ec99; they add B0's files, documents and records, and give the make files the
-variables that B0 sets (with A0's values unchanged, so that A0's stage stamps stay the same). The RTL is frozen at
-commit 8b59195.
+**Release 1.0 is commit aacca8b.** `make signoff SIGNOFF_THREADS=8 SIGNOFF_RECORD=--record` from a clean checkout
+of that commit (run release-1, 135 minutes) rebuilt both revisions at both levels to GDS, ECOs included, and gave
+**SIGNOFF PASS** at all four configurations: `ha_slice` (27 checks passed), `eider_ha` (28), `ha_slice_b0` (29)
+and `eider_ha_b0` (29). Every project check passed on both revisions (scan shift through all 34 chains, reset from
+unknown at both levels, flat timing across the levels in both modes and corners, the clock tree, the SLVT share,
+the top's floorplan and the IR sum), the comparison of the revisions found no difference, and the hand-off views of
+both revisions were built with their LEF pin checks passing. `make release`, which runs `signoff run --release` at each configuration on that build, has not finished yet. The figures below are from run release-1
+unless the table names another run.
 
-Closed for A0:
-- RTL of both levels, the testbench (twelve runs) and the reference model; the bench passes at both levels, mutants
-  meet their bars (slice 26 of 30 and 19 of 20, top 28 of 30 and 20 of 20) and coverage is 100% (slice) and 99.6%
-  lines, 99.2% branches (top).
+One step of that run failed: the check of A0's top Liberty view against flat timing, 6 of 42 arcs at the slow corner
+by up to 14.1 ps against 10 ps (B0's passed). The fault was the check's: it read the view's tables by hand. The
+check now times the view with the timer (commit 975069c), and on the views that release-1 built it passes for both
+revisions at both corners within 2 ps (run views-4). Commits after aacca8b change checks, documents and records
+only; no layout, constraint or flow input.
+
+Closed:
+- A0 and B0 signed off at both levels from one clean checkout (run release-1). A0's RTL is frozen at 8b59195; B0's
+  is A0's with the patch in `eco/`.
+- RTL of both levels, the testbench (twelve runs) and the reference model; the bench passes on both revisions,
+  mutants meet their bars (slice 26 of 30 and 19 of 20 on both revisions, top 28 of 30 and 20 of 20 on A0, 27 of 30 and 20 of 20 on B0)
+  and coverage is 100% (slice) and 99.6% lines, 99.2% branches (top).
 - The protocol models (`make model`), A0's and B0's, both resets included, each counterexample a case in
   `tests/cases/`.
-- The top's hold repair: 10,497 hold cells came from scan hops between clock leaves, a tree that spent 80 ps of skew
-  and register files hung on the tree's inner nets, repaired to a 10 ps margin with buffers alone. With chains
-  ordered by leaf, a bounded tree with the register files as sinks, slices balanced on their real edges, a 3 ps
-  margin and delay cells, 3,551 remain (run top-hold-1), and the clock tree check, with budgets derived in the plan,
-  passes at both corners in both modes.
-- The top's static IR drop, 1.75% (VDD) and 1.48% (VSS) against 2.5%, 2.1% and 1.8% summed with the slice's against
+- B0 (speculative-read cancel) as an ECO of A0: its design settled in the plan and the interface after two reviews
+  (B1 to B5 and B7 closed; B5 was a fault of the documents, since the RTL already waits for the request register,
+  run b5-reset-drain), its RTL and testbench as patches in `eco/`, its layout in A0's frame (outline, rows, pins,
+  macros, taps and grid read from A0's final layouts). The sign-off's frozen check finds 0 changes of ports, pins,
+  pin order and outline at both levels, and `make check-revisions` finds no difference in pins, macros, die and
+  core, or supply wires and vias (release-1).
+- The top's clock tree: chains ordered by leaf, a bounded tree of BUFx8 and BUFx12 with the register files as
+  sinks, and the slices balanced at the slow and the fast corner by a trim cell and a delay buffer sized as a pair
+  on extracted wires (runs top-hold-1, clock-trim-1). B0's earlier clock tree miss (a slice 10.3 ps early at the
+  fast corner) is gone: the slices lie within 4.5 ps of the strip on both revisions.
+- The top's static IR drop, 1.74% (VDD) and 1.48% (VSS) against 2.5%, 2.1% and 1.8% summed with the slice's against
   3%. The analysis counts each SRAM macro at its Liberty power plus the specification's estimate for it, so these
   figures bound the specification's case from above.
+- The hand-off views of both revisions (`make views`), with the LEF pin checks (release-1) and the top's Liberty
+  against flat timing (views-4) passing.
 
-Revision B0 (speculative-read cancel) is built as an ECO of A0 and passes the sign-off at both levels, but is **not
-signed off** in full: one figure of the project's clock tree check misses, and its run was not from a clean checkout.
-- Its design is settled in the plan and the interface, after two reviews of it (B1 to B4 fixed, B5 to B7 open; see the
-  design review), and the message model checks it with both resets.
-- Its RTL and testbench are patches in `eco/` that make applies to a copy (`make b0-src`); all twelve bench runs pass
-  on B0, with 128 of 128 cancel candidates cancelled in the workload's cancel phase, and a slots unit that flags the
-  wrong tag is caught in every run (runs b0-bench-1, b0-fault-1).
-- `make b0-layout` lays B0 out in A0's frame: its floorplan stage reads outline, rows, pins, macros, taps and grid
-  from A0's final layouts and places and routes every standard cell of B0's netlists anew. The comparison of the two
-  revisions' final layouts (`make check-revisions`, run compare-2) finds no difference in pins, macros, outline or
-  grid at either level.
-- `make signoff-b0` (run b0-signoff-1, working checkout at 538af1c): **SIGNOFF PASS** at `ha_slice_b0` (29 passed)
-  and `eider_ha_b0` (30 passed), with the frozen check of ports, pins, pin order and outline and the cancel goals;
-  setup +82.9 / +53.8 ps, hold +7.7 / +6.6 ps, IR drop 0.30% / 1.74%. Every project check passed on B0 but the clock
-  tree check, where slice 1 sits 10.3 ps before the strip at the fast corner against 10 ps.
+Open:
+- B0's slice starts at 49.7% utilization against the specification's 54% for B0: B0's logic adds 0.8% of cells,
+  not the 8% that the specification assumed, and logic may not be added to reach a size (design review, B6; listed
+  in `signoff/pending`).
 
-Open (each listed in `signoff/pending` or the design review):
-- The top's Liberty view: its clock-to-output arcs read 15 to 46 ps earlier than flat timing (run views-1), so the
-  view is optimistic for the SoC's receivers; the integration notes give the SoC a margin until it is fixed.
-- B0's slice starts at 49.7% utilization against the specification's 54% for B0: B0's logic adds 0.8% of cells, not
-  the 8% that the specification assumed, and logic may not be added to reach a size (design review, B6).
-- B0's design review findings B5 (an offered `READ` survives a core-only reset, which touches A0 too) and B7.
-- B0's clock tree figure above.
-- Release 1.0 has not been made: it needs one `make signoff` from a clean checkout that signs off A0 and B0 together,
-  then `signoff run --release` at each configuration.
-
-Known weaknesses of the bench, not failures: seven mutants survive (five in the slice, two at the top), each argued in
-`runs/ci.rst` to change nothing that the specification defines at the block's ports, and the design review marks
-five findings (R6, R10, R11, R12 and M2) as only partly covered, each with the test that would be needed.
+Known weaknesses of the bench, not failures: seven mutants of A0 survive (five in the slice, two at the top), each
+argued in `runs/ci.rst` to change nothing that the specification defines at the block's ports, and the design review
+marks five findings (R6, R10, R11, R12 and M2) as only partly covered, each with the test that would be needed. No
+run sends a `CANCELLED` answer for which no `CANCEL` was sent (B7, documented only).
 
 ## Targets
 
-| target (the specification's) | measured | run |
-|---|---|---|
-| core_clk 1111 ps at SS, setup | slice +91.4 ps, top +56.4 ps (sign-off); flat across levels +47.3 ps | clean-5 |
-| hold at FF | slice +10.6 ps, top +10.5 ps (sign-off); flat +10.6 ps | clean-5 |
-| mc_clk 1250 ps at SS | met in the sign-off's slack check (42 of 42 items); flow +174.0 ps | clean-5 |
-| scan shift at 100 MHz | shift mode met at both corners (flat setup +565.3 ps, hold +10.6 ps); 34 chains shifted | clean-5 |
-| uncertainty 35/40 ps setup, 8 ps hold; port budgets; 5% derates | the sign-off sdc check passed at both levels | clean-5 |
-| modes func and shift, full scan, clock gating | both modes signed off at each corner; 34 chains, at most 894 flops | clean-5 |
-| outline 2:1, at most 76,010 um2 (top) and 10,380 um2 (slice) | 389.88 x 194.94 um (76,003 um2); slice 90.00 x 115.29 um (10,376 um2) | clean-5 |
-| partitions start at 54% (B0), about 50% (A0) | slice A0 49.2%; B0 49.7% as laid out (open, see above) | clean-5, compare-2 |
-| channels at most 12 um | 6.34 um | clean-5 |
-| pins: wide groups north in the stop's order; clock, reset, scan south | pass at both levels; B0's pins equal A0's | clean-5, compare-2 |
-| layers: slice M1-M6, top M1-M7, M8 and M9 power | pass (sign-off routing layers) | clean-5 |
-| SLVT at most 25% of cells | 0% at both levels | clean-5 |
-| static IR drop at most 3% per rail (top 2.5%, slice 0.5%) | slice 0.36% / 0.35%, top 1.75% / 1.48% (VDD / VSS); summed 2.1% / 1.8% | clean-5 |
-| one 64-byte read per two MC cycles | mc_cycles_per_read 2.000 (A0 and B0) | clean-5, b0-bench-1 |
-| one request per core cycle | core_cycles_per_request 1.000 (A0 and B0) | clean-5, b0-bench-1 |
-| speculative read at the MC crossing within 7 core cycles | spec_read_core_cycles 7 (A0 and B0) | clean-5, b0-bench-1 |
-| about 112,000 placed cells, 24 SRAM macros | 138,354 placed by the sign-off's count (44,578 top, 23,444 a slice), 106,413 after synthesis; 24 macros | clean-5 |
-| DRC and LVS | pass at both levels | clean-5 |
+| target (the specification's) | A0 | B0 | run |
+|---|---|---|---|
+| core_clk 1111 ps at SS, setup | slice +91.4 ps, top +74.5 ps (sign-off); flat +70.6 ps | slice +82.9 ps, top +75.4 ps; flat +68.7 ps | release-1 |
+| hold at FF | slice +10.6 ps, top +4.8 ps (sign-off); flat +5.7 ps | slice +7.7 ps, top +11.2 ps; flat +9.6 ps | release-1 |
+| mc_clk 1250 ps at SS | met in the sign-off's slack check (42 of 42 items) | met (42 of 42) | release-1 |
+| scan shift at 100 MHz | shift mode met at both corners (flat setup +524.4 ps, hold +5.7 ps); 34 chains shifted | met (flat setup +534.7 ps, hold +9.6 ps); 34 chains shifted | release-1 |
+| uncertainty 35/40 ps setup, 8 ps hold; port budgets; 5% derates | the sign-off's sdc check passed at both levels | passed | release-1 |
+| modes func and shift, full scan, clock gating | both modes signed off at each corner; 34 chains, at most 894 flops | the same | release-1 |
+| outline 2:1, at most 76,010 um2 (top) and 10,380 um2 (slice) | 389.88 x 194.94 um (76,003 um2); slice 90.00 x 115.29 um (10,376 um2) | A0's, 0 changes | release-1 |
+| partitions start at 54% (B0), about 50% (A0) | slice 49.2% | 49.7% (open, see above) | release-1 |
+| channels at most 12 um | 6.34 um | 6.34 um | release-1 |
+| pins: wide groups north in the stop's order; clock, reset, scan south | pass at both levels | A0's, 0 changes | release-1 |
+| layers: slice M1-M6, top M1-M7, M8 and M9 power | pass (sign-off routing layers) | pass | release-1 |
+| SLVT at most 25% of cells | 0% at both levels | 0% | release-1 |
+| static IR drop at most 3% per rail (top 2.5%, slice 0.5%) | slice 0.36% / 0.35%, top 1.74% / 1.48% (VDD / VSS) | slice 0.30% / 0.29%, top 1.74% / 1.49% | release-1 |
+| one 64-byte read per two MC cycles | mc_cycles_per_read 2.000 | 2.000 | release-1 |
+| one request per core cycle | core_cycles_per_request 1.000 | 1.000 | release-1 |
+| speculative read at the MC crossing within 7 core cycles | spec_read_core_cycles 7 | 7 | release-1 |
+| cancel when a snoop returns dirty data after the speculative read | - | 128 candidates, 128 sent, 128 effective in the workload | release-1 |
+| about 112,000 placed cells, 24 SRAM macros | 137,593 placed by the sign-off's count (43,817 top, 23,444 a slice), 106,413 after synthesis; 24 macros | 135,789 (40,525 top, 23,816 a slice), 107,069 after synthesis | release-1 |
+| DRC and LVS | pass at both levels | pass | release-1 |
+| power (not bounded) | slice 32.1 mW, top 192.0 mW | slice 31.9 mW, top 190.5 mW | release-1 |
 
-The placed cells by what put them there (`make report-cells`, run clean-5; taps and the slice's decaps are not in
-the sign-off's count):
+The placed cells by what put them there (`make report-cells`, A0 in run release-1; taps and the slice's decaps are
+not in the sign-off's count):
 
 | class | top | a slice |
 |---|---|---|
-| logic from synthesis | 27,399 | 18,953 |
+| logic from synthesis | 27,316 | 18,953 |
 | taps and end caps | 5,689 | 1,393 |
 | decaps | 0 | 10,731 |
 | tie cells | 516 | 94 |
-| clock tree | 1,302 | 216 |
-| hold cells | 3,551 | 1,440 |
+| clock tree | 1,061 | 216 |
+| hold cells | 2,666 | 1,440 |
 | port buffers | 1,049 | 967 |
-| repair buffers and rebuilt logic | 10,770 | 1,778 |
-| ECO cells | 3 | 0 |
+| repair buffers and rebuilt logic | 11,221 | 1,778 |
+| ECO cells | 0 | 0 |
 
-The placement's repair buffers of the top (9,698 of its 10,770), most of them on the 256-bit buses along the strip,
-are the largest added class; they were not reduced.
+The top's repair buffers, most of them on the 256-bit buses along the strip, are the largest added class; they were
+not reduced. Of the top's 2,666 hold cells, 1,084 serve port registers, 579 scan hops and 886 other registers.
 
 ### Worst paths at sign-off
 
-The slice's worst setup path (run clean-5, func mode, SS) is a reset input into the entry state, and its worst hold
-path a scan hop:
+The slice's worst setup path (run release-1, the same as in clean-5, func mode, SS) is a reset input into the entry
+state, and its worst hold path a scan hop:
 
     Startpoint: core_rst_n (input port clocked by core_clk)
     Endpoint: u_entries.mc_error[45]$_SDFFE_PP0P_
@@ -136,22 +134,23 @@ path a scan hop:
       0.1522   data required time
       0.0106   slack (MET)
 
-The top's worst setup path runs from `req_addr` through the slice-select fold into the request skid buffer, and its
-worst hold path is a scan hop between two write-data staging entries:
+A0's top (run release-1): the worst setup path runs from `req_addr` through the slice-select fold into the request
+skid buffer, and the worst hold path from a read-data input into its receive register:
 
-    Startpoint: req_addr[5] (input port clocked by core_clk)
+    Startpoint: req_addr[3] (input port clocked by core_clk)
     Endpoint: u_request_input.u_skid.count[0]$_DFF_P_
-      0.4757 ^ reference register clock, 0.9757 ^ input external delay (500 ps)
-      1.0687 ^ rebuffer13630/Y (BUFx3)
-      1.2718 v _35445_/Y (XOR2x2)                    (fold of the slice number)
-      1.4075 v u_request_input.u_skid.count[0]$_DFF_P_/D
-      1.4639   data required time
-      0.0564   slack (MET)
+      0.4521 ^ reference register clock, 0.9521 v input external delay (500 ps)
+      1.0919 v remap14634/Y (XOR2x1)
+      1.2331 ^ _35445_/Y (XOR2x2)                    (fold of the slice number)
+      1.3635 ^ u_request_input.u_skid.count[0]$_DFF_P_/D
+      1.4381   data required time
+      0.0745   slack (MET)
 
-    Startpoint: u_write_data_intake.g_staging[0].u_staging.g_entry[1].value[169]$_DFF_P_   (FF)
-    Endpoint: u_write_data_intake.g_staging[0].u_staging.g_entry[0].value[26]$_DFF_P_/SI
-      0.2751   data arrival time
-      0.0105   slack (MET)
+    Startpoint: mcrd_data[118] (input port clocked by mc_clk)                    (FF)
+    Endpoint: u_read_data_receiver.buffer_data[118]$_DFF_P_/D
+      0.1909   data arrival time
+      0.1861   data required time
+      0.0048   slack (MET)
 
 ## Documents
 
@@ -173,7 +172,7 @@ It runs the sign-off command's lock, design, bench and mutant checks at both lev
 placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), equivalence of the placed slice netlist with the RTL, the early sign-off of both levels and the
 floorplan and scan check of the placed slice. It prints `N passed, N failed`, and took 13 minutes on 8 threads in run
-ci-10 (commit 738c6b2).
+ci-12 (commit aacca8b).
 
 Other targets:
 
@@ -186,7 +185,8 @@ Other targets:
 | `make views` | the hand-off views of both levels in `build/views/A0` (`VIEWS_REVISION=B0 VIEWS_FROM=<B0's build folder>` for B0), then the LEF pin check and the check of the top's Liberty against flat timing |
 | `make top-floorplan-picture` | the floorplan picture at the top of this page, from the placed top |
 | `make checks` | the project's own checks: scan shift, reset from unknown, flat timing, clock tree, SLVT share, top floorplan, IR sum |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level, then the checks and the cell report (60 minutes with `SIGNOFF_THREADS=8` in run clean-5; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both revisions from a clean checkout to GDS, ECOs included: A0's levels with the whole sign-off of each, the checks and the cell report, then B0's levels in A0's frame with their whole sign-off, checks and the comparison of the revisions, then the hand-off views of both (135 minutes with `SIGNOFF_THREADS=8` in run release-1; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
+| `make release` | the sign-off's release bars (`signoff run --release`) at the four configurations, on what `make signoff` built |
 | `make report-cells` | the placed cells of each level by class, and the top's hold cells by the endpoints that they serve |
 | `make b0-src`, `make b0-sim`, `make b0-lint` | B0's sources (A0's with the patches in `eco/`) in `build/b0/src`, its bench runs and its lint |
 | `make b0-layout` | B0's two levels to GDS in A0's frame, in `build/b0/layout` (A0 must be built) |
