@@ -26,11 +26,12 @@ supply straps of M7 to M9 left out) and [`doc/images/ha_slice.png`](doc/images/h
 **Release 1.0 is commit aacca8b.** `make signoff SIGNOFF_THREADS=8 SIGNOFF_RECORD=--record` from a clean checkout
 of that commit (run release-1, 135 minutes) rebuilt both revisions at both levels to GDS, ECOs included, and gave
 **SIGNOFF PASS** at all four configurations: `ha_slice` (27 checks passed), `eider_ha` (28), `ha_slice_b0` (29)
-and `eider_ha_b0` (29). Every project check passed on both revisions (scan shift through all 34 chains, reset from
-unknown at both levels, flat timing across the levels in both modes and corners, the clock tree, the SLVT share,
-the top's floorplan and the IR sum), the comparison of the revisions found no difference, and the hand-off views of
-both revisions were built with their LEF pin checks passing. `make release`, which runs `signoff run --release` at each configuration on that build, has not finished yet. The figures below are from run release-1
-unless the table names another run.
+and `eider_ha_b0` (29). Every check of `make checks` passed on both revisions (scan shift through all 34 chains,
+reset from unknown at both levels, flat timing across the levels in both modes and corners, the clock tree, the
+SLVT share, the top's floorplan and the IR sum), the comparison of the revisions found no difference, and the
+hand-off views of both revisions were built with their LEF pin checks passing. `make release`, which runs
+`signoff run --release` at each configuration on that build, has not finished yet. The figures below are from run
+release-1 unless the table names another run.
 
 One step of that run failed: the check of A0's top Liberty view against flat timing, 6 of 42 arcs at the slow corner
 by up to 14.1 ps against 10 ps (B0's passed). The fault was the check's: it read the view's tables by hand. The
@@ -42,8 +43,8 @@ Closed:
 - A0 and B0 signed off at both levels from one clean checkout (run release-1). A0's RTL is frozen at 8b59195; B0's
   is A0's with the patch in `eco/`.
 - RTL of both levels, the testbench (twelve runs) and the reference model; the bench passes on both revisions,
-  mutants meet their bars (slice 26 of 30 and 19 of 20 on both revisions, top 28 of 30 and 20 of 20 on A0, 27 of 30 and 20 of 20 on B0)
-  and coverage is 100% (slice) and 99.6% lines, 99.2% branches (top).
+  mutants meet their bars (slice 26 of 30 and 19 of 20 on both revisions, top 28 of 30 and 20 of 20 on A0, 27 of
+  30 and 20 of 20 on B0) and coverage is 100% (slice) and 99.6% lines, 99.2% branches (top).
 - The protocol models (`make model`), A0's and B0's, both resets included, each counterexample a case in
   `tests/cases/`.
 - B0 (speculative-read cancel) as an ECO of A0: its design settled in the plan and the interface after two reviews
@@ -70,7 +71,8 @@ Open:
 Known weaknesses of the bench, not failures: seven mutants of A0 survive (five in the slice, two at the top), each
 argued in `runs/ci.rst` to change nothing that the specification defines at the block's ports, and the design review
 marks five findings (R6, R10, R11, R12 and M2) as only partly covered, each with the test that would be needed. No
-run sends a `CANCELLED` answer for which no `CANCEL` was sent (B7, documented only).
+run sends a `CANCELLED` answer for which no `CANCEL` was sent (B7, documented only). B0's three surviving top-level
+mutants (run release-1) were not examined one by one.
 
 ## Targets
 
