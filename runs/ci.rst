@@ -139,3 +139,8 @@ The seven survivors left change nothing that the specification defines at the bl
 
 The check neither proved nor set aside any of the seven, so all of them count as survivors. Both levels pass the
 check's bars, 26 of 30 and 14 of 20.
+
+On B0, run release-1's mutants check caught 26 of 30 and 19 of 20 at the slice and 27 of 30 and 20 of 20 at the
+top. The top's three survivors are faults of the list above: ``answer_ok`` inverted in the logic of ``mc_error`` in
+slice 1 (the slice's ``mc_error`` set by an ``OK`` answer), the core link's ``state == FLUSH`` with bit 0 stuck at 0
+(FLUSH no longer taking freed lines), and the inverted clock of next pointer 51 in slice 2.

@@ -72,7 +72,8 @@ Known weaknesses of the bench, not failures: seven mutants of A0 survive (five i
 argued in `runs/ci.rst` to change nothing that the specification defines at the block's ports, and the design review
 marks five findings (R6, R10, R11, R12 and M2) as only partly covered, each with the test that would be needed. No
 run sends a `CANCELLED` answer for which no `CANCEL` was sent (B7, documented only). B0's three surviving top-level
-mutants (run release-1) were not examined one by one.
+mutants in run release-1 are faults already argued for A0 in `runs/ci.rst`: the core link's FLUSH state, the
+inverted clock of next pointer 51 in slice 2, and an `OK` answer counted as an error in slice 1's `mc_error`.
 
 ## Targets
 
