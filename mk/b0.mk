@@ -116,7 +116,7 @@ b0-layout: $(B0_SRC)/.applied b0-frames
 # SIGN-OFF OF B0
 # B0 laid out in A0's frame, then the whole sign-off of each level, one at a time, the project's checks
 # on B0's layouts and the comparison of the two revisions. A0's layouts must stand (make signoff).
-B0_CHECK_VARS = CHECKS=$(B0_BUILD)/checks CHECK_BUILD=$(B0_LAYOUT) CHECK_SIGNOFF_NAMES="ha_slice_b0 eider_ha_b0" \
+B0_CHECK_VARS = CHECKS=$(B0_BUILD)/checks CHECK_BUILD=$(B0_LAYOUT) CHECK_SIGNOFF_NAMES="ha_slice_b0 eider_ha_b0" CHECK_REVISION=B0 \
 	CHECK_SLICE_DESIGN=designs/ha_slice_b0.json CHECK_TOP_DESIGN=designs/eider_ha_b0.json
 
 .PHONY: signoff-b0

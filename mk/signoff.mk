@@ -9,6 +9,7 @@ CHECK_BUILD := $(BUILD)
 CHECK_SIGNOFF_NAMES := ha_slice eider_ha
 CHECK_SLICE_DESIGN := designs/ha_slice.json
 CHECK_TOP_DESIGN := design.json
+CHECK_REVISION := A0
 SIGNOFF_THREADS := 4
 SIGNOFF_LEVELS := ha_slice eider_ha
 CHECK_SLICE_FINAL := $(CHECK_BUILD)/ha_slice/final
@@ -160,7 +161,7 @@ check-top-floorplan:
 	$(call require,$(CHECK_TOP_FINAL)/eider_ha.def $(CHECK_BUILD)/ha_slice/abstract/ha_slice.lef \
 		$(CHECK_BUILD)/ha_slice/reports/2_floorplan_area.txt)
 	@mkdir -p $(CHECKS)/floorplan
-	@CHECK_DEF=$(CHECK_TOP_FINAL)/eider_ha.def CHECK_BLOCK_LEF=$(CHECK_BUILD)/ha_slice/abstract/ha_slice.lef \
+	@CHECK_REVISION=$(CHECK_REVISION) CHECK_DEF=$(CHECK_TOP_FINAL)/eider_ha.def CHECK_BLOCK_LEF=$(CHECK_BUILD)/ha_slice/abstract/ha_slice.lef \
 		CHECK_BLOCK_FIGURES=$(CHECK_BUILD)/ha_slice/reports/2_floorplan_area.txt \
 		$(call layout,scripts/check_top_floorplan.tcl,$(CHECKS)/floorplan/eider_ha.log); \
 		status=$$?; sed -n '/^TOP FLOORPLAN CHECK/,$$p' $(CHECKS)/floorplan/eider_ha.log; \

@@ -781,3 +781,13 @@ slice's abstract are estimates.
      - -
      - -
      - 975069c
+   * - floorplan-b0-1 (make check-top-floorplan on release-1's A0 and B0 layouts, B0 measured)
+     - eider_ha A0, B0
+     - check only; A0 PASS (0.492, B0 projected 0.531); B0 FAIL, measured 0.497 against 54% within a point
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - after 975069c

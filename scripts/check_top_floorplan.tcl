@@ -48,21 +48,38 @@ set north_groups {
 set south_pins {core_clk mc_clk core_rst_n mc_rst_n scan_en scan_in* scan_out*}
 
 # PARTITION UTILIZATION AT THE START
-# A0 is the slice's scan netlist in the floorplan's core less the macros, B0 adds 8% logic.
+# The slice's scan netlist in the floorplan's core less the macros. On A0's layout B0 is A0 with 8%
+# more logic, as the specification sizes it; on B0's layout B0 is measured, to within a point of 54%.
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "A0"}]
 set figures [dict create]
 set channel [open $::env(CHECK_BLOCK_FIGURES)]
 foreach {name value} [read $channel] {
     dict set figures $name $value
 }
 close $channel
-set a0 [dict get $figures utilization]
-set b0 [expr {$a0 * $b0_growth}]
-if {$b0 > $b0_utilization_max + 0.0005} {
-    fault [format "slice B0 utilization %.3f is over %.2f" $b0 $b0_utilization_max]
-}
-lassign $a0_utilization_range low high
-if {$a0 < $low || $a0 > $high} {
-    fault [format "slice A0 utilization %.3f lies outside %.2f to %.2f" $a0 $low $high]
+set measured [dict get $figures utilization]
+switch -- $revision {
+    A0 {
+        set a0 $measured
+        set b0 [expr {$a0 * $b0_growth}]
+        set b0_kind projected
+        if {$b0 > $b0_utilization_max + 0.0005} {
+            fault [format "slice B0 utilization %.3f is over %.2f" $b0 $b0_utilization_max]
+        }
+        lassign $a0_utilization_range low high
+        if {$a0 < $low || $a0 > $high} {
+            fault [format "slice A0 utilization %.3f lies outside %.2f to %.2f" $a0 $low $high]
+        }
+    }
+    B0 {
+        set b0 $measured
+        set a0 [expr {$b0 / $b0_growth}]
+        set b0_kind measured
+        if {abs($b0 - $b0_utilization_max) > 0.01} {
+            fault [format "slice B0 utilization %.3f is not within a point of %.2f" $b0 $b0_utilization_max]
+        }
+    }
+    default { error "unknown revision $revision" }
 }
 
 # OUTLINE
@@ -205,8 +222,8 @@ if {!$wires} {
 }
 
 # VERDICT
-set report [format "slice A0 %.3f, B0 %.3f, channels %s um, die %.2f x %.2f um, %d north pins, %d routed nets" \
-    $a0 $b0 [join $channels {, }] [microns [$die dx]] [microns [$die dy]] [llength $north] $wires]
+set report [format "%s layout, slice A0 %.3f, B0 %.3f (%s), channels %s um, die %.2f x %.2f um, %d north pins, %d routed nets" \
+    $revision $a0 $b0 $b0_kind [join $channels {, }] [microns [$die dx]] [microns [$die dy]] [llength $north] $wires]
 if {[llength $faults]} {
     puts "TOP FLOORPLAN CHECK FAILED: $report"
     set faults [dict keys [dict create {*}[concat {*}[lmap line $faults { list $line 1 }]]]]
