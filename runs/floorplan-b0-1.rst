@@ -2,7 +2,7 @@
 Floorplan check measuring B0's utilization
 ==========================================
 
-Until commit 975069c the top's floorplan check judged B0's slice only through A0's: it took A0's start utilization
+Before commit d4c188e the top's floorplan check judged B0's slice only through A0's: it took A0's start utilization
 and projected B0 as A0 with the specification's 8% more logic. On B0's own layout it therefore read B0's figure as
 if it were A0's and passed. The check now takes the revision of the layout (``CHECK_REVISION``, which
 ``make signoff-b0`` sets to B0) and, on B0's layout, holds the measured start utilization to within a point of the

@@ -790,4 +790,4 @@ slice's abstract are estimates.
      - -
      - -
      - -
-     - after 975069c
+     - d4c188e

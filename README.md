@@ -66,7 +66,7 @@ Closed:
 Open:
 - B0's slice starts at 49.7% utilization against the specification's 54% for B0: B0's logic adds 0.8% of cells,
   not the 8% that the specification assumed, and logic may not be added to reach a size (design review, B6; listed
-  in `signoff/pending`). Since commit 975069c's successor the top floorplan check measures B0 on B0's layout and
+  in `signoff/pending`). Since commit d4c188e the top floorplan check measures B0 on B0's layout and
   fails on this figure (run floorplan-b0-1), so `make signoff` ends with B0's checks failed on it; run release-1
   used the earlier check, which judged B0 only as A0 plus 8%.
 
