@@ -327,9 +327,10 @@ worked and found the faults below. B5 and B7 are closed, and B6 stands as the ro
        49.6% against the specification's 54% for B0, which assumed 8% more logic. Logic may not be added to reach a
        size.
      - serious
-     - Open. The plan's B0 utilization of 53.1% is a projection with the specification's 8%, to be replaced by the
-       measured figure of B0's synthesis.
-     - None yet: the floorplan check on B0's placed slice
+     - Open. B0's synthesis adds 0.8% of cells, and B0 starts at 49.7% in A0's outline (run release-1). The
+       specification's figure for B0 rests on its 8% estimate; it stays listed in the pending list until settled.
+     - The top floorplan check on B0's layout, which measures B0's slice and fails at 49.7% against 54% within a
+       point (run floorplan-b0-1)
    * - B7
      - The slice's handling of a ``CANCELLED`` answer for which no ``CANCEL`` was sent (outside the protocol) differs
        between the plan's slice-boundary table and the interface's outcome table.
