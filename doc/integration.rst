@@ -207,8 +207,8 @@ an SRAM macro, and no figure below is an estimate.
 The model generator writes the clock-to-output arcs without the constraints' derate and the setup arcs with it. A
 timer that reads the view applies its own cell derate to the delay arcs, the clock tree path inside the view
 included, and none to the setup arcs (run views-3). The SoC must therefore time the view under a cell derate equal
-to the level's (0.95 early, 1.05 late). The check therefore reads the view as a timer does: it links the view alone
-under a wrapper with the level's clocks and cell derates and compares each arc so timed with flat timing.
+to the level's (0.95 early, 1.05 late). The check reads the view the same way: it links the view alone under a
+wrapper with the level's clocks and cell derates, and compares each arc so timed with flat timing.
 
 .. list-table:: Liberty view less flat timing in run views-4 (ps)
    :header-rows: 1
@@ -235,4 +235,5 @@ under a wrapper with the level's clocks and cell derates and compares each arc s
      - -2.0 to +0.2
 
 The slice's views come from the same model generator. The top's sign-off reads them, and flat timing across the
-levels agrees with it, but they were not compared arc by arc. Hold arcs of the top's inputs are not compared.
+levels came within 4 ps of that sign-off's worst setup and hold slack in run release-1 (A0: +70.6 against +74.5 ps,
++5.7 against +4.8 ps), but they were not compared arc by arc. Hold arcs of the top's inputs are not compared.
