@@ -117,5 +117,11 @@ frozen check found 0 changes of ports, pins, pin order and outline against A0's 
 Release bars
 ============
 
-``make release SIGNOFF_THREADS=8`` started in the same clone at 18:53, after ``make signoff``; its results are not
-in yet.
+``make release SIGNOFF_THREADS=8`` started in the same clone at 18:53, after ``make signoff``, and ran
+``signoff run --release`` at each configuration on that build, one at a time::
+
+  SIGNOFF PASS ha_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS eider_ha: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The record check now passes, against the runs/signoff.csv that ``make signoff`` wrote. B0's two configurations were
+still running when this was written.
