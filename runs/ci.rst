@@ -69,6 +69,14 @@ is as in CI. Times are on this machine, shared with other builds.
      - 7 passed, 0 failed, 13 minutes
      - Nothing. The top's clock tree and slice trim had changed, B0's bench had gained the reset-drain cases, and
        the clean-checkout release run was building beside it.
+   * - ci-13
+     - 419d49a
+     - 7 passed, 0 failed, 13 minutes
+     - Nothing. runs/signoff.csv had been renewed by run release-1, whose release bars ran beside it.
+   * - ci-14
+     - f61a4fb
+     - 7 passed, 0 failed, 14 minutes
+     - Nothing. The view and floorplan checks had changed, and B0's release bars ran beside it.
 
 Figures of the bench, the same in ci-3 and ci-4::
 

@@ -791,3 +791,23 @@ slice's abstract are estimates.
      - -
      - -
      - d4c188e
+   * - ci-13 (make ci, clean clone, 13 minutes)
+     - both
+     - CI: 7 passed, 0 failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 419d49a
+   * - ci-14 (make ci, clean clone, 14 minutes)
+     - both
+     - CI: 7 passed, 0 failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - f61a4fb

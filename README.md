@@ -177,8 +177,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off command's lock, design, bench and mutant checks at both levels, the slice's flow through global
 placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), equivalence of the placed slice netlist with the RTL, the early sign-off of both levels and the
-floorplan and scan check of the placed slice. It prints `N passed, N failed`, and took 13 minutes on 8 threads in run
-ci-12 (commit aacca8b).
+floorplan and scan check of the placed slice. It prints `N passed, N failed`, and took 14 minutes on 8 threads in run
+ci-14 (commit f61a4fb).
 
 Other targets:
 
