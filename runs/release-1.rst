@@ -122,6 +122,9 @@ Release bars
 
   SIGNOFF PASS ha_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS eider_ha: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS ha_slice_b0: 30 passed; not applicable: lock, antenna, rebuilt, levels
+  SIGNOFF PASS eider_ha_b0: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  RELEASE PASSED: every configuration
 
-The record check now passes, against the runs/signoff.csv that ``make signoff`` wrote. B0's two configurations were
-still running when this was written.
+The record check now passes, against the runs/signoff.csv that ``make signoff`` wrote. The release bars ran from
+18:53 to 20:52 (two hours); without the specification's lock beside the clone, the lock check reads N/A here too.

@@ -811,3 +811,13 @@ slice's abstract are estimates.
      - -
      - -
      - f61a4fb
+   * - release-1, release bars (make release in the same clone)
+     - all four
+     - SIGNOFF PASS ha_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults; SIGNOFF PASS eider_ha: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults; SIGNOFF PASS ha_slice_b0: 30 passed; not applicable: lock, antenna, rebuilt, levels; SIGNOFF PASS eider_ha_b0: 30 passed; not applicable: lock, antenna, rebuilt, faults
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - aacca8b

@@ -30,8 +30,8 @@ and `eider_ha_b0` (29). Every check of `make checks` passed on both revisions (s
 reset from unknown at both levels, flat timing across the levels in both modes and corners, the clock tree, the
 SLVT share, the top's floorplan and the IR sum), the comparison of the revisions found no difference, and the
 hand-off views of both revisions were built with their LEF pin checks passing. `make release`, which runs
-`signoff run --release` at each configuration on that build, gave SIGNOFF PASS at `ha_slice` and `eider_ha`; B0's
-two configurations were still running when this was written. The figures below are from run
+`signoff run --release` at each configuration on that build, then gave SIGNOFF PASS at all four as well
+(`RELEASE PASSED: every configuration`). The figures below are from run
 release-1 unless the table names another run.
 
 One step of that run failed: the check of A0's top Liberty view against flat timing, 6 of 42 arcs at the slow corner
