@@ -7,13 +7,20 @@ source $platform_dir/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 
 # OUTLINE
-# The width keeps four slices and their channels within the die. The height gives B0's cell area
-# 54% of the core less the macros.
+# The width keeps four slices and their channels within the die and the north pins at their pitch.
+# The row count is the one that starts B0's measured cells nearest 54% of the core less the macros.
 set die_width 90.0
-set core_rows 411
+set core_rows 390
 set margin_x 1.08
 set margin_y 2.16
 set die_height [expr {$core_rows * 0.27 + 2 * $margin_y}]
+
+# The north edge is raised to 0.09 um above a multiple of 0.192 um, so that in the top, where the
+# slice stands at 5.4 um, it lies 0.034 um above an M6 track and 0.006 um above an M4 track. With
+# the edge on an M4 track, the top reached 21 pins a slice from the M6 track 0.06 um below it, and
+# the via's enclosure ran 3 nm past the pin into the slice's obstruction.
+set edge_phase 0.09
+set die_height [expr {ceil(($die_height - $edge_phase) / 0.192 - 1e-6) * 0.192 + $edge_phase}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
