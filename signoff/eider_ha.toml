@@ -89,7 +89,7 @@ reason = "the reset synchronizers are on no scan chain, so shift sees the same t
 # POWER
 # The SoC feeds the block through points on its M9 straps (the integration notes' source model): each
 # rail has a point every 21.6 um across the die, on every second strap of the rail, and every 43.2 um
-# along it. The strap positions follow the floorplan of the 389.88 x 194.94 um die.
+# along it. The strap positions follow the floorplan of the 385.02 x 192.51 um die.
 [power]
 sources.VDD = [
     ["M9", 7.74, 10.8], ["M9", 7.74, 54.0], ["M9", 7.74, 97.2], ["M9", 7.74, 140.4], ["M9", 7.74, 183.6],

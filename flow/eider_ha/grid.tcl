@@ -12,10 +12,49 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 # M6 straps are twice the stock pitch apart, because the strip's east-west buses need the M6 tracks.
-# The offset puts the last pair 3 um below the core's north edge, where the port buffers and the
-# register files' clock buffers sit between the macros; with the last pair 9.5 um down they drew
-# their current over a single M5 strap.
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 6.513
+# No pair may lie within 1.8 um of the slices' pin landing strip or of the band above it, where the
+# slices' pin wires spread out. Of the offsets that keep clear, the one that brings the last pair
+# nearest 3 um below the core's north edge is taken, where the port buffers and the register files'
+# clock buffers sit between the macros; with the last pair 9.5 um down they drew their current over
+# a single M5 strap.
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 10.8
+set m6_pair [expr {2 * $m6_width + $m6_spacing}]
+set keep_low [expr {[microns $slice_top] - 0.3 - 1.8}]
+set keep_high [expr {[microns [lindex $band 3]] + 1.8}]
+set core_area [[ord::get_db_block] getCoreArea]
+set core_low [microns [$core_area yMin]]
+set core_high [microns [$core_area yMax]]
+set m6_offset ""
+set best_miss ""
+for {set step 0} {$step < 900} {incr step} {
+    set offset [expr {$step * 0.012}]
+    set clear 1
+    set last_top ""
+    for {set centre [expr {$core_low + $offset}]} {$centre - $m6_width / 2 + $m6_pair <= $core_high} \
+        {set centre [expr {$centre + $m6_pitch}]} {
+        set bottom [expr {$centre - $m6_width / 2}]
+        set top [expr {$bottom + $m6_pair}]
+        if {$top > $keep_low && $bottom < $keep_high} {
+            set clear 0
+            break
+        }
+        set last_top $top
+    }
+    if {!$clear || $last_top eq ""} continue
+    set miss [expr {abs($core_high - $last_top - 3.0)}]
+    if {$best_miss eq "" || $miss < $best_miss - 1e-6} {
+        set best_miss $miss
+        set m6_offset $offset
+        set m6_last_gap [expr {$core_high - $last_top}]
+    }
+}
+if {$m6_offset eq ""} {
+    error "no M6 strap offset keeps the pairs clear of the slices' pin edge"
+}
+puts [format "M6 strap offset %.3f um, last pair %.3f um below the core's north edge" $m6_offset $m6_last_gap]
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 # Each slice takes its current from its M6 straps into the M7 straps above, so these are 10.8 um
 # apart. Signals take about 6% of the M7 tracks.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
