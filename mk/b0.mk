@@ -1,4 +1,4 @@
-# Revision B0 on a patched copy of the frozen sources. None of these targets runs in ci.
+# Revision B0 on a patched copy of the frozen sources. Of these targets only b0-start-cells runs in ci.
 
 B0_BUILD := $(BUILD)/b0
 B0_SRC := $(B0_BUILD)/src
@@ -82,6 +82,20 @@ $(B0_TB)/verilator/$(B0_TB_TOP): $(B0_SRC)/.applied
 b0-sim: TB_BUILD := $(B0_TB)
 b0-sim: $(B0_TB)/verilator/$(B0_TB_TOP)
 	$(call tb_runs,$(B0_TB)/verilator/$(B0_TB_TOP) +cases=$(B0_SRC)/tests/cases,verilator)
+
+# START CELLS
+# B0's standard-cell area at the start of layout, from its synthesized slice with scan flops. The
+# floorplan checks of A0 measure B0's start utilization with it.
+B0_START_CELLS = $(B0_BUILD)/start/ha_slice_cells.txt
+
+.PHONY: b0-start-cells
+b0-start-cells: $(B0_SRC)/.applied
+	@$(MAKE) --no-print-directory BUILD=$(abspath $(B0_BUILD))/start \
+		SLICE_RTL="$(addprefix $(abspath $(B0_SRC))/,$(SLICE_RTL))" slice-synth
+	@FLOW_CORNERS=slow CHECK_NETLIST=$(B0_BUILD)/start/ha_slice/synth/ha_slice.v CHECK_START_CELLS=$(B0_START_CELLS) \
+		$(call layout,scripts/start_cells.tcl,$(B0_BUILD)/start/start_cells.log) \
+		|| { tail -n 20 $(B0_BUILD)/start/start_cells.log; exit 1; }
+	@grep -h '^START CELLS' $(B0_BUILD)/start/start_cells.log
 
 # LAYOUT
 # B0 is laid out in A0's frame. The flow's stages run on B0's netlists in a build folder of their own,

@@ -170,9 +170,9 @@ $(SLICE_BUILD)/5_eco.odb: $(SLICE_BUILD)/eco.stamp
 	$(call slice_layout,eco,slow fast)
 
 # placed slice and flow settings against the floorplan and scan targets
-slice-check-floorplan: $(SLICE_BUILD)/3_place.odb
+slice-check-floorplan: $(SLICE_BUILD)/3_place.odb b0-start-cells
 	@FLOW_CORNERS=slow FLOW_BUILD_DIR=$(abspath $(SLICE_BUILD)) CHECK_DB=$(SLICE_BUILD)/3_place.odb \
-		CHECK_FIGURES=$(SLICE_BUILD)/reports/2_floorplan_area.txt \
+		CHECK_FIGURES=$(SLICE_BUILD)/reports/2_floorplan_area.txt CHECK_B0_CELLS=$(B0_START_CELLS) \
 		$(call layout,scripts/check_floorplan.tcl,$(SLICE_LOGS)/check_floorplan.log); \
 		status=$$?; sed -n '/^FLOORPLAN CHECK/,$$p' $(SLICE_LOGS)/check_floorplan.log; exit $$status
 

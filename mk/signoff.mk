@@ -157,12 +157,13 @@ check-slvt:
 
 # FLOORPLAN OF THE TOP
 check-top-floorplan: FLOW_THREADS := $(SIGNOFF_THREADS)
-check-top-floorplan:
+check-top-floorplan: $(if $(filter A0,$(CHECK_REVISION)),b0-start-cells)
 	$(call require,$(CHECK_TOP_FINAL)/eider_ha.def $(CHECK_BUILD)/ha_slice/abstract/ha_slice.lef \
-		$(CHECK_BUILD)/ha_slice/reports/2_floorplan_area.txt)
+		$(CHECK_BUILD)/ha_slice/reports/2_floorplan_area.txt $(BUILD)/ha_slice/reports/2_floorplan_area.txt)
 	@mkdir -p $(CHECKS)/floorplan
 	@CHECK_REVISION=$(CHECK_REVISION) CHECK_DEF=$(CHECK_TOP_FINAL)/eider_ha.def CHECK_BLOCK_LEF=$(CHECK_BUILD)/ha_slice/abstract/ha_slice.lef \
 		CHECK_BLOCK_FIGURES=$(CHECK_BUILD)/ha_slice/reports/2_floorplan_area.txt \
+		CHECK_A0_FIGURES=$(BUILD)/ha_slice/reports/2_floorplan_area.txt CHECK_B0_CELLS=$(B0_START_CELLS) \
 		$(call layout,scripts/check_top_floorplan.tcl,$(CHECKS)/floorplan/eider_ha.log); \
 		status=$$?; sed -n '/^TOP FLOORPLAN CHECK/,$$p' $(CHECKS)/floorplan/eider_ha.log; \
 		grep -h '^Error' $(CHECKS)/floorplan/eider_ha.log; exit $$status

@@ -1,6 +1,6 @@
 # Holds a placed slice and the flow's settings to the floorplan and scan targets.
-# The environment names the placed database (CHECK_DB) and the floorplan's area figures
-# (CHECK_FIGURES). Exits 1 with the list of misses.
+# The environment names the placed database (CHECK_DB), the floorplan's area figures (CHECK_FIGURES)
+# and B0's standard-cell area at the start (CHECK_B0_CELLS). Exits 1 with the list of misses.
 source [file dirname [info script]]/../flow/ha_slice/setup.tcl
 set placed_db $::env(CHECK_DB)
 set floorplan_figures $::env(CHECK_FIGURES)
@@ -13,8 +13,8 @@ proc fault {text} {
 }
 
 # TARGETS
-set b0_growth 1.08
 set b0_utilization 0.54
+set b0_tolerance 0.0025            ;# about one row
 set placed_utilization_max 0.62     ;# room for the tree, hold buffers and B0's logic
 set pin_layers {M3 M5}
 set supply_pin_layers {M6}
@@ -39,16 +39,23 @@ set macro_faces {
 }
 
 # UTILIZATION
-# B0's cells are A0's scan netlist and 8%, in the floorplan's core less the macros.
-set figures [dict create]
-set channel [open $floorplan_figures]
-foreach {name value} [read $channel] {
-    dict set figures $name $value
+# B0 is measured: its synthesized cells with scan flops in A0's core less the macros, which B0 shares.
+proc read_figures {file} {
+    set figures [dict create]
+    set channel [open $file]
+    foreach {name value} [read $channel] {
+        dict set figures $name $value
+    }
+    close $channel
+    return $figures
 }
-close $channel
-set b0 [expr {[dict get $figures utilization] * $b0_growth}]
-if {$b0 > $b0_utilization + 0.0005} {
-    fault [format "B0 utilization %.3f is over %.2f" $b0 $b0_utilization]
+set figures [read_figures $floorplan_figures]
+set a0 [dict get $figures utilization]
+set b0_cells [dict get [read_figures $::env(CHECK_B0_CELLS)] cell_area]
+set b0 [expr {$b0_cells / ([dict get $figures core_area] - [dict get $figures macro_area])}]
+if {abs($b0 - $b0_utilization) > $b0_tolerance} {
+    fault [format "B0 starts at %.2f%%, not within %.2f point of %.0f%%" \
+        [expr {100 * $b0}] [expr {100 * $b0_tolerance}] [expr {100 * $b0_utilization}]]
 }
 set placed [dict get [area_figures] utilization]
 if {$placed > $placed_utilization_max} {
@@ -270,7 +277,8 @@ foreach net [$block getNets] {
 }
 
 # VERDICT
-set report [format "placed utilization %.3f, B0 utilization %.3f, %d scan flops on %d chains" $placed $b0 $flops $scan_chains]
+set report [format "start utilization A0 %.2f%%, B0 %.2f%% (measured), placed %.3f, %d scan flops on %d chains" \
+    [expr {100 * $a0}] [expr {100 * $b0}] $placed $flops $scan_chains]
 if {[llength $faults]} {
     puts "FLOORPLAN CHECK FAILED: $report"
     set faults [dict keys [dict create {*}[concat {*}[lmap line $faults { list $line 1 }]]]]

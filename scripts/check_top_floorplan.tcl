@@ -1,7 +1,9 @@
 # Holds the routed top to the floorplan targets: the slices' utilization at the start, the row of
-# slices and the channels between them, the outline, pin sides and order, and routing layers.
-# The environment names the LEFs (FLOW_LEFS and CHECK_BLOCK_LEF), the top's DEF (CHECK_DEF) and the
-# slice's floorplan figures (CHECK_BLOCK_FIGURES). Exits 1 with the list of misses.
+# slices and the channels between them, the outline, the M6 straps at the slices' pin edge, pin sides
+# and order, and routing layers. The environment names the LEFs (FLOW_LEFS and CHECK_BLOCK_LEF), the
+# top's DEF (CHECK_DEF), the revision (CHECK_REVISION), the floorplan figures of this revision's slice
+# (CHECK_BLOCK_FIGURES) and of A0's (CHECK_A0_FIGURES), and B0's standard-cell area at the start
+# (CHECK_B0_CELLS, read on A0's layout). Exits 1 with the list of misses.
 foreach lef [concat $::env(FLOW_LEFS) $::env(CHECK_BLOCK_LEF)] {
     read_lef $lef
 }
@@ -27,9 +29,10 @@ proc microns {dbu} {
 }
 
 # TARGETS
-set b0_growth 1.08
-set b0_utilization_max 0.54
-set a0_utilization_range {0.46 0.52}   ;# about four points under B0
+set b0_utilization 0.54
+set b0_tolerance 0.0025            ;# about one row
+set pin_strip 0.3                  ;# open to the top's wires at the slices' north edge
+set pin_band 3.24                  ;# twelve rows without cells above the slices
 set slice_master ha_slice
 set slice_count 4
 set channel_max 12.0
@@ -48,38 +51,36 @@ set north_groups {
 set south_pins {core_clk mc_clk core_rst_n mc_rst_n scan_en scan_in* scan_out*}
 
 # PARTITION UTILIZATION AT THE START
-# The slice's scan netlist in the floorplan's core less the macros. On A0's layout B0 is A0 with 8%
-# more logic, as the specification sizes it; on B0's layout B0 is measured, to within a point of 54%.
-set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "A0"}]
-set figures [dict create]
-set channel [open $::env(CHECK_BLOCK_FIGURES)]
-foreach {name value} [read $channel] {
-    dict set figures $name $value
+# The slice's standard cells with scan flops in the floorplan's core less the macros. B0 is measured:
+# on B0's layout from its own floorplan, on A0's layout from B0's synthesized cells in A0's core,
+# which B0 shares. A0 is printed as measured.
+proc read_figures {file} {
+    set figures [dict create]
+    set channel [open $file]
+    foreach {name value} [read $channel] {
+        dict set figures $name $value
+    }
+    close $channel
+    return $figures
 }
-close $channel
-set measured [dict get $figures utilization]
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "A0"}]
+set block_figures [read_figures $::env(CHECK_BLOCK_FIGURES)]
+set a0 [dict get [read_figures $::env(CHECK_A0_FIGURES)] utilization]
 switch -- $revision {
     A0 {
-        set a0 $measured
-        set b0 [expr {$a0 * $b0_growth}]
-        set b0_kind projected
-        if {$b0 > $b0_utilization_max + 0.0005} {
-            fault [format "slice B0 utilization %.3f is over %.2f" $b0 $b0_utilization_max]
-        }
-        lassign $a0_utilization_range low high
-        if {$a0 < $low || $a0 > $high} {
-            fault [format "slice A0 utilization %.3f lies outside %.2f to %.2f" $a0 $low $high]
-        }
+        set b0_cells [dict get [read_figures $::env(CHECK_B0_CELLS)] cell_area]
+        set b0 [expr {$b0_cells / ([dict get $block_figures core_area] - [dict get $block_figures macro_area])}]
+        set b0_kind "B0's cells in A0's core"
     }
     B0 {
-        set b0 $measured
-        set a0 [expr {$b0 / $b0_growth}]
-        set b0_kind measured
-        if {abs($b0 - $b0_utilization_max) > 0.01} {
-            fault [format "slice B0 utilization %.3f is not within a point of %.2f" $b0 $b0_utilization_max]
-        }
+        set b0 [dict get $block_figures utilization]
+        set b0_kind "B0's layout"
     }
     default { error "unknown revision $revision" }
+}
+if {abs($b0 - $b0_utilization) > $b0_tolerance} {
+    fault [format "slice B0 starts at %.2f%%, not within %.2f point of %.0f%%" \
+        [expr {100 * $b0}] [expr {100 * $b0_tolerance}] [expr {100 * $b0_utilization}]]
 }
 
 # OUTLINE
@@ -129,6 +130,39 @@ foreach inst $slices {
     if {[[$inst getBBox] yMin] - [$die yMin] > ([$die dy] / 4)} {
         fault "[$inst getName] does not stand along the south edge"
     }
+}
+
+# M6 STRAPS AT THE SLICES' PIN EDGE
+# No M6 supply wire lies over the strip where the top's wires reach the slices' north pins, or over
+# the band without cells above it.
+set slice_top [expr {[llength $slices] ? [[[lindex $slices 0] getBBox] yMax] : 0}]
+set keep_low [expr {$slice_top - round($pin_strip * [$block getDbUnitsPerMicron])}]
+set keep_high [expr {$slice_top + round($pin_band * [$block getDbUnitsPerMicron])}]
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_wires 0
+set m6_clearance ""
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m6} continue
+            incr m6_wires
+            if {[$box yMax] > $keep_low && [$box yMin] < $keep_high} {
+                fault [format "%s M6 strap at y %.3f to %.3f um lies over the slices' pin edge (%.3f to %.3f um)" \
+                    [$net getName] [microns [$box yMin]] [microns [$box yMax]] [microns $keep_low] [microns $keep_high]]
+                set gap 0
+            } else {
+                set gap [expr {max($keep_low - [$box yMax], [$box yMin] - $keep_high)}]
+            }
+            if {$m6_clearance eq "" || $gap < $m6_clearance} {
+                set m6_clearance $gap
+            }
+        }
+    }
+}
+if {!$m6_wires} {
+    fault "the top has no M6 supply strap"
+    set m6_clearance 0
 }
 
 # PINS
@@ -222,8 +256,9 @@ if {!$wires} {
 }
 
 # VERDICT
-set report [format "%s layout, slice A0 %.3f, B0 %.3f (%s), channels %s um, die %.2f x %.2f um, %d north pins, %d routed nets" \
-    $revision $a0 $b0 $b0_kind [join $channels {, }] [microns [$die dx]] [microns [$die dy]] [llength $north] $wires]
+set report [format "%s layout, slice start A0 %.2f%%, B0 %.2f%% (%s), channels %s um, die %.2f x %.2f um, M6 straps %.2f um clear of the pin edge, %d north pins, %d routed nets" \
+    $revision [expr {100 * $a0}] [expr {100 * $b0}] $b0_kind [join $channels {, }] [microns [$die dx]] [microns [$die dy]] \
+    [microns $m6_clearance] [llength $north] $wires]
 if {[llength $faults]} {
     puts "TOP FLOORPLAN CHECK FAILED: $report"
     set faults [dict keys [dict create {*}[concat {*}[lmap line $faults { list $line 1 }]]]]
