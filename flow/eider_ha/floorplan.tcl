@@ -24,9 +24,12 @@ set height [expr {max($south_channel + $slice_height + $strip_least, $width_leas
 set height [expr {ceil($height / $row - 1e-6) * $row}]
 set width [expr {2 * $height}]
 set strip [expr {$height - $south_channel - $slice_height}]
-set row_start [snap [expr {($width - $row_width) / 2}] $column]
-
 set core_space 0.54
+
+# The row of slices stands at the west edge of the core, so that the rows east of it run from the
+# south channel to the strip. Where no row lies beside the slices, the core's rows leave a gap over
+# their height, and the sign-off's placement check stops on an index error.
+set row_start [expr {ceil($core_space / $column - 1e-6) * $column}]
 initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list $core_space $core_space [expr {$width - $core_space}] [expr {$height - $core_space}]] \
     -site asap7sc7p5t
