@@ -8,6 +8,7 @@ VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_CORNERS := slow typical fast
 VIEWS_THREADS := 4
 VIEWS_LEVELS := ha_slice eider_ha
+VIEWS_MODES := func shift
 
 VIEWS_SLICE_FINAL := $(VIEWS_FROM)/ha_slice/final
 VIEWS_SLICE_ABSTRACT := $(VIEWS_FROM)/ha_slice/abstract
@@ -25,11 +26,11 @@ VIEWS_TOLERANCE_PS := 10
 VIEWS_OUTPUT_PORTS := req_ready snp_req_valid snp_req_addr[20] rsp_valid rsp_data[100] mcreq_valid mcwd_data[7]
 VIEWS_INPUT_PORTS := req_valid req_addr[20] snp_rsp_valid wb_data[100] rsp_ready mcrd_data[7] mcreq_ready
 
-.PHONY: views views-slice views-top views-check-pins views-check-timing
+.PHONY: views views-slice views-top views-sdc views-check-pins views-check-timing
 
 # The views are made first and listed, then both checks run; the target fails if either failed.
 views:
-	@$(MAKE) --no-print-directory views-slice views-top
+	@$(MAKE) --no-print-directory views-slice views-top views-sdc
 	@echo "views of $(VIEWS_REVISION) in $(VIEWS_DIR) (bytes):"
 	@cd $(VIEWS_DIR) && for level in $(VIEWS_LEVELS); do for file in $$level/*; do \
 	  printf '  %-36s %12s\n' $$file $$(stat -c %s $$file); done; done
@@ -51,7 +52,6 @@ views-slice:
 	@for corner in $(VIEWS_CORNERS); do \
 	  cp $(VIEWS_SLICE_ABSTRACT)/ha_slice_$$corner.lib $(VIEWS_SLICE_ABSTRACT)/ha_slice.$$corner.spef $(VIEWS_DIR)/ha_slice/; \
 	done
-	@cp constraints/ha_slice.func.sdc constraints/ha_slice.shift.sdc $(VIEWS_DIR)/ha_slice/
 	@echo "ha_slice: views copied"
 
 # TOP
@@ -62,7 +62,6 @@ views-top:
 		$(VIEWS_SLICE_ABSTRACT)/ha_slice.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SLICE_ABSTRACT)/ha_slice_$(corner).lib))
 	@mkdir -p $(VIEWS_DIR)/eider_ha $(VIEWS_WORK)/eider_ha
 	@cp $(VIEWS_TOP_FINAL)/eider_ha.gds $(VIEWS_TOP_FINAL)/eider_ha.v $(VIEWS_DIR)/eider_ha/
-	@cp constraints/eider_ha.func.sdc constraints/eider_ha.shift.sdc $(VIEWS_DIR)/eider_ha/
 	@for corner in $(VIEWS_CORNERS); do \
 	  echo "eider_ha: timing model and SPEF, $$corner"; \
 	  start=$$(date +%s); \
@@ -74,6 +73,30 @@ views-top:
 	    || { tail -n 30 $(VIEWS_WORK)/eider_ha/abstract_$$corner.log; exit 1; }; \
 	  echo "eider_ha: $$corner took $$(( $$(date +%s) - start )) s"; \
 	done
+
+# HAND-OFF SDC
+# Each level's constraints of each mode at each corner, with the mean clock arrivals measured on the
+# final layout in place of the sign-off helper, which the SoC's timer does not have. The layout is
+# timed on its SPEF of the views, the top on the slice's views as above, one corner a session.
+views_level_ha_slice = HANDOFF_LAYOUT=$(VIEWS_SLICE_FINAL)/ha_slice.def
+views_level_eider_ha = HANDOFF_LAYOUT=$(VIEWS_TOP_FINAL)/eider_ha.odb FLOW_LEFS="$(VIEWS_TOP_LEFS)" \
+	FLOW_LIBS_slow="$(call views_top_libs,slow)" FLOW_LIBS_typical="$(call views_top_libs,typical)" \
+	FLOW_LIBS_fast="$(call views_top_libs,fast)"
+
+views-sdc: FLOW_THREADS := $(VIEWS_THREADS)
+views-sdc:
+	$(call require,$(VIEWS_SLICE_FINAL)/ha_slice.def $(VIEWS_TOP_FINAL)/eider_ha.odb \
+		$(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(level)/$(level).$(corner).spef)))
+	@mkdir -p $(VIEWS_WORK)/sdc
+	@$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),for corner in $(VIEWS_CORNERS); do \
+	  log=$(VIEWS_WORK)/sdc/$(level).$(mode).$$corner.log; \
+	  rm -f $(VIEWS_DIR)/$(level)/$(level).$(mode).$$corner.sdc; \
+	  $(views_level_$(level)) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(VIEWS_DIR)/$(level)/$(level).$$corner.spef \
+	  HANDOFF_MODE=$(mode) HANDOFF_CONSTRAINTS=constraints/$(level).$(mode).sdc \
+	  HANDOFF_OUTPUT=$(VIEWS_DIR)/$(level)/$(level).$(mode).$$corner.sdc \
+	  $(call layout,scripts/handoff_sdc.tcl,$$log) || { tail -n 20 $$log; exit 1; }; \
+	  grep '^mean arrival' $$log | sed 's/^/$(level): /'; \
+	done;)) true
 
 # PINS
 # The LEF of each level against its DEF.
