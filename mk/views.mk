@@ -26,19 +26,22 @@ VIEWS_TOLERANCE_PS := 10
 VIEWS_OUTPUT_PORTS := req_ready snp_req_valid snp_req_addr[20] rsp_valid rsp_data[100] mcreq_valid mcwd_data[7]
 VIEWS_INPUT_PORTS := req_valid req_addr[20] snp_rsp_valid wb_data[100] rsp_ready mcrd_data[7] mcreq_ready
 
-.PHONY: views views-slice views-top views-sdc views-check-pins views-check-timing
+# Tolerance of the hand-off SDCs' port slacks against the project's constraints, in ps.
+VIEWS_SDC_TOLERANCE_PS := 1
 
-# The views are made first and listed, then both checks run; the target fails if either failed.
+.PHONY: views views-slice views-top views-sdc views-check-pins views-check-timing views-check-sdc
+
+# The views are made first and listed, then the checks run; the target fails if any failed.
 views:
 	@$(MAKE) --no-print-directory views-slice views-top views-sdc
 	@echo "views of $(VIEWS_REVISION) in $(VIEWS_DIR) (bytes):"
 	@cd $(VIEWS_DIR) && for level in $(VIEWS_LEVELS); do for file in $$level/*; do \
 	  printf '  %-36s %12s\n' $$file $$(stat -c %s $$file); done; done
-	@failed=""; for check in views-check-pins views-check-timing; do \
+	@failed=""; for check in views-check-pins views-check-timing views-check-sdc; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views of $(VIEWS_REVISION): checks failed:$$failed"; exit 1; fi; \
-	echo "views of $(VIEWS_REVISION): both checks passed"
+	echo "views of $(VIEWS_REVISION): all three checks passed"
 
 # SLICE
 # GDS and netlist from the final stage, LEF, Liberty and SPEF from the abstract. The extraction
@@ -136,3 +139,25 @@ views-check-timing:
 	  $(call layout,scripts/check_view_timing.tcl,$(VIEWS_WORK)/timing_$$corner.log) || failed=$$((failed + 1)); \
 	  grep -h -E '^(VIEW TIMING|Error)' $(VIEWS_WORK)/timing_$$corner.log || echo "view timing $$corner: no result"; \
 	done; test $$failed -eq 0
+
+# HAND-OFF SDC AGAINST THE PROJECT'S CONSTRAINTS
+# Each level, mode and corner timed once with the project's constraints and once with the hand-off
+# SDC, on the same layout and SPEF, and the worst setup and hold slack of every port compared.
+views-check-sdc: FLOW_THREADS := $(VIEWS_THREADS)
+views-check-sdc:
+	$(call require,$(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_DIR)/$(level)/$(level).$(corner).spef \
+		$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(level)/$(level).$(mode).$(corner).sdc))))
+	@mkdir -p $(VIEWS_WORK)/sdc
+	@failed=0; $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),for corner in $(VIEWS_CHECK_CORNERS); do \
+	  name=$(VIEWS_WORK)/sdc/$(level).$(mode).$$corner; \
+	  for constraints in project handoff; do \
+	    sdc=constraints/$(level).$(mode).sdc; \
+	    test $$constraints = project || sdc=$(VIEWS_DIR)/$(level)/$(level).$(mode).$$corner.sdc; \
+	    rm -f $$name.$$constraints.txt; \
+	    $(views_level_$(level)) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(VIEWS_DIR)/$(level)/$(level).$$corner.spef \
+	    HANDOFF_CONSTRAINTS=$$sdc HANDOFF_SLACKS=$$name.$$constraints.txt \
+	    $(call layout,scripts/port_slacks.tcl,$$name.$$constraints.log) || grep -h '^Error' $$name.$$constraints.log; \
+	  done; \
+	  tclsh scripts/compare_port_slacks.tcl "$(level) $(mode) $$corner" $$name.project.txt $$name.handoff.txt \
+	    $(VIEWS_SDC_TOLERANCE_PS) $$name.compare.txt || failed=$$((failed + 1)); \
+	done;)) test $$failed -eq 0
