@@ -141,7 +141,8 @@ the revision's built levels and never builds them: ``VIEWS_REVISION`` names the 
 ``VIEWS_FROM`` the build folder that holds its ``ha_slice`` and ``eider_ha`` folders, so that B0 is handed off
 with ``make views VIEWS_REVISION=B0 VIEWS_FROM=<B0's build folder>``; ``make signoff`` makes the views of both
 revisions. The figures below are those of run release-1 (the views of both revisions, built from aacca8b) and of
-run views-4 (the Liberty check on those views), except where another run is named.
+run views-4 (the Liberty check on those views), except where another run is named. The SDC figures come from run
+handoff-sdc-1, which made the SDCs and their check on release-1's build of both revisions.
 
 .. list-table:: Views of each level
    :header-rows: 1
@@ -177,21 +178,162 @@ run views-4 (the Liberty check on those views), except where another run is name
      - extracted from the routed database, one file for each corner
      - the top's against the final stage's SPEF: 37 of 3.6 million lines differ slightly in value (run views-1)
    * - SDC
-     - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - copied from ``constraints/``
-     - copies, with no check of their own (the sign-off's constraint checks read the same files)
+     - ``<level>.<mode>.<corner>.sdc``, for the modes ``func`` and ``shift`` and the three corners
+     - the project's constraints of the mode, with the mean clock arrivals measured on the final layout at the
+       corner written in as numbers (see below)
+     - the project's constraints: the worst setup and hold slack of every port, timed on the final layout at the
+       slow and fast corners (PASS for both revisions and both modes in handoff-sdc-1)
 
 The platform's extraction rules hold a single corner, so the three SPEF files of a level carry the same parasitics.
 The slice's three files are one extraction. The top is extracted once in each corner's session. In views-1 its typical and fast files
 and the final stage's SPEF each differ from the slow file in 37 of 3.6 million lines, slightly in value.
 
-Each SDC sources the sign-off helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which counts the port
-budgets from the registers' mean clock arrival. The SoC's timer must provide that procedure or replace the
-``-reference_pin`` it returns by the mean clock latency of the level.
-
 The Liberty views carry the SRAM macros' typical-only timing at every corner, so arcs through a register file or
 RAM are estimates. The timing model also leaves out path exceptions with ``-through`` or ``-to``, which the model
 generator warns may make the model too tight. Only the functional mode has a Liberty view.
+
+Hand-off SDC
+------------
+
+The project's constraints (``constraints/<level>.<mode>.sdc``) count every port budget from the mean clock arrival
+at the level's registers. They take it from ``at_mean_arrival`` of the sign-off helper, which finds the register
+nearest the mean on the layout being timed and returns it as a ``-reference_pin``. The SoC's timer has no such
+procedure, so the views carry one SDC for each level, mode and corner in which measured numbers take its place. Each
+is the project's file of that mode line for line, except that:
+
+- the helper is not sourced;
+- the mean arrival of each clock and its spread at that corner are set as numbers in ps;
+- each port delay is a plain delay against its clock, the project's budget counted from the clock's late or early
+  arrival.
+
+The timer reads a reference pin as the clock at that register, derated as every clock path is. The latest data
+therefore counts from the register's late arrival and the earliest data from its early arrival. The spread is half
+the difference between the two at the register nearest the mean, so the hand-off SDC counts as follows.
+
+.. list-table:: Port delays of the hand-off SDC
+   :header-rows: 1
+
+   * - Delay
+     - Project's constraints
+     - Hand-off SDC
+   * - input ``-max``
+     - budget after the reference register's late arrival
+     - budget + mean + spread
+   * - input ``-min``
+     - 0 after its early arrival
+     - mean - spread
+   * - output ``-max``
+     - budget before its early arrival
+     - budget - (mean - spread)
+   * - output ``-min``
+     - 0 before its late arrival
+     - -(mean + spread)
+
+``make views`` measures the numbers on the final layout with the views' SPEF of the corner, after the project's
+constraints of the mode have been read behind the built tree, one corner a session. The top is timed on the slice's
+views. The mean is taken over every register that the clock reaches on its rising edge, each midway between its
+early and late arrival. Macros (the slices, seen from the top) and clock gates are left out, as the helper leaves
+them out. The shift mode gave the same numbers as the functional mode in handoff-sdc-1.
+
+.. list-table:: Mean clock arrival and spread in run handoff-sdc-1 (ps)
+   :header-rows: 1
+
+   * - Revision, level and clock
+     - slow
+     - typical
+     - fast
+   * - A0 ``ha_slice``, ``core_clk``
+     - 250.41, 21.38
+     - 178.45, 14.77
+     - 137.85, 11.15
+   * - A0 ``eider_ha``, ``core_clk``
+     - 420.50, 29.89
+     - 300.57, 20.99
+     - 231.82, 15.68
+   * - A0 ``eider_ha``, ``mc_clk``
+     - 292.62, 20.30
+     - 209.83, 15.16
+     - 161.87, 11.06
+   * - B0 ``ha_slice``, ``core_clk``
+     - 280.60, 23.12
+     - 197.52, 16.13
+     - 150.84, 11.49
+   * - B0 ``eider_ha``, ``core_clk``
+     - 419.33, 30.52
+     - 298.50, 19.87
+     - 229.34, 15.57
+   * - B0 ``eider_ha``, ``mc_clk``
+     - 312.64, 20.76
+     - 224.06, 14.95
+     - 172.97, 11.39
+
+One part of the project's timing cannot be written as a number. At an output, the project's constraints capture on
+the reference register's clock path, which shares the upper part of the tree with the launching register's path, and the
+timer credits the clock reconvergence pessimism of the shared part. The hand-off SDC counts from the clock edge at
+the pin and earns no such credit. Its output slacks are therefore lower than the sign-off's by that credit, up to
+46 ps in the slice and 42 ps in the top at the slow corner. At inputs the timer gives no credit with either file, and
+the slacks agree. The hand-off SDCs are thus exact at inputs and conservative at outputs.
+
+``make views-check-sdc`` holds each hand-off SDC of the slow and fast corners to the project's constraints. It times
+the level twice, once with each file, on the same layout and SPEF, and reads the worst setup and hold slack of every
+port but the clock pins. Without the reconvergence credit, every slack must agree within 1 ps. With it, as the
+sign-off times, no hand-off slack may exceed the project's by more than 1 ps. The numbers are written to 0.01 ps, and
+the register nearest the mean lay at most 0.004 ps from it, so the two files should agree to about 0.01 ps. The
+tolerance of 1 ps leaves room for that and is still 20 times smaller than the error in a mean that the check was
+seen to catch. A port missing from either result, an unread line or a missing result fails the check, and so does
+``make views``.
+
+.. list-table:: Hand-off less project slack in run handoff-sdc-1 (ps), both modes alike
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Revision and corner
+     - Without the credit, largest difference
+     - With the credit, outputs
+   * - ``ha_slice``
+     - 984
+     - A0 slow
+     - 0.003
+     - -42.0 to -15.0
+   * - ``ha_slice``
+     - 984
+     - A0 fast
+     - 0.010
+     - -14.9 to -7.4
+   * - ``ha_slice``
+     - 984
+     - B0 slow
+     - 0.005
+     - -46.0 to -15.9
+   * - ``ha_slice``
+     - 984
+     - B0 fast
+     - 0.005
+     - -10.8 to -7.6
+   * - ``eider_ha``
+     - 1,338
+     - A0 slow
+     - 0.005
+     - -36.7 to 0.0
+   * - ``eider_ha``
+     - 1,338
+     - A0 fast
+     - 0.011
+     - -23.9 to 0.0
+   * - ``eider_ha``
+     - 1,338
+     - B0 slow
+     - 0.005
+     - -42.3 to 0.0
+   * - ``eider_ha``
+     - 1,338
+     - B0 fast
+     - 0.003
+     - -21.2 to 0.0
+
+The hand-off SDCs keep the project's Tcl (``foreach``, ``expr`` and ``get_ports -filter "direction == input"``),
+which the timer of the flow reads. A timer that takes plain SDC alone needs these lines expanded.
 
 Liberty against flat timing
 ---------------------------

@@ -821,3 +821,13 @@ slice's abstract are estimates.
      - -
      - -
      - aacca8b
+   * - handoff-sdc-1 (make views with the hand-off SDCs and their check, on release-1's build of A0 and B0)
+     - both, A0 and B0
+     - views only; all three checks PASS on both revisions; the hand-off SDCs match the project's constraints within 0.011 ps at every port without the clock reconvergence credit, and are lower by up to 46 ps at outputs with it; a mean 20 ps off fails
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fb58d1f

@@ -62,7 +62,8 @@ Closed:
   3%. The analysis counts each SRAM macro at its Liberty power plus the specification's estimate for it, so these
   figures bound the specification's case from above.
 - The hand-off views of both revisions (`make views`), with the LEF pin checks (release-1) and the top's Liberty
-  against flat timing (views-4) passing.
+  against flat timing (views-4) passing. Their SDCs stand alone, with the mean clock arrivals written in as numbers,
+  and give the project's port slacks within 0.011 ps, less the clock reconvergence credit at outputs (handoff-sdc-1).
 
 Open:
 - B0's slice starts at 49.7% utilization against the specification's 54% for B0: B0's logic adds 0.8% of cells,
@@ -188,7 +189,7 @@ Other targets:
 | `make model` | the two protocol models (outside CI; needs Debian's `rumur` and gcc) |
 | `make slice-final slice-abstract` | the slice to GDS and its LEF and per-corner Liberty views |
 | `make top-final` | the top to GDS, with the slices' views |
-| `make views` | the hand-off views of both levels in `build/views/A0` (`VIEWS_REVISION=B0 VIEWS_FROM=<B0's build folder>` for B0), then the LEF pin check and the check of the top's Liberty against flat timing |
+| `make views` | the hand-off views of both levels in `build/views/A0` (`VIEWS_REVISION=B0 VIEWS_FROM=<B0's build folder>` for B0), then the LEF pin check, the check of the top's Liberty against flat timing and the check of the hand-off SDCs' port slacks against the project's constraints |
 | `make top-floorplan-picture` | the floorplan picture at the top of this page, from the placed top |
 | `make checks` | the project's own checks: scan shift, reset from unknown, flat timing, clock tree, SLVT share, top floorplan, IR sum |
 | `make signoff` | both revisions from a clean checkout to GDS, ECOs included: A0's levels with the whole sign-off of each, the checks and the cell report, then B0's levels in A0's frame with their whole sign-off, checks and the comparison of the revisions, then the hand-off views of both (135 minutes with `SIGNOFF_THREADS=8` in run release-1; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
