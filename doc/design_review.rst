@@ -295,7 +295,7 @@ run by ``make model``, and Eider-HA plan, section Protocol models, gives their f
        expect ``MC_ERRORS`` without the ``CANCELLED`` answers (runs b0-bench-1, b0-signoff-1)
 
 A second review of the settled B0 documents, with the same inputs, confirmed the fixes of B1 to B4 on the cases it
-worked and found the faults below. B5 and B7 are closed, and B6 stands as the row gives it.
+worked and found the faults below. B5 and B7 are closed, and B6 is closed by release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -327,10 +327,10 @@ worked and found the faults below. B5 and B7 are closed, and B6 stands as the ro
        49.6% against the specification's 54% for B0, which assumed 8% more logic. Logic may not be added to reach a
        size.
      - serious
-     - Open. B0's synthesis adds 0.8% of cells, and B0 starts at 49.7% in A0's outline (run release-1). The
-       specification's figure for B0 rests on its 8% estimate; it stays listed in the pending list until settled.
-     - The top floorplan check on B0's layout, which measures B0's slice and fails at 49.7% against 54% within a
-       point (run floorplan-b0-1)
+     - Closed in release 1.1. B0 adds 0.96% of standard-cell area, and the slice outline is derived again from B0's
+       measured cells (390 rows, 90.00 x 109.722 um), where B0 starts at 54.07% and A0 at 53.56%. No logic is added.
+     - The floorplan checks, which measure B0 within 0.25 point of 54% on B0's layout and from B0's cells in A0's
+       core (run release-1-1). They failed on the outline of release 1.0 at 49.67% (record outline-1)
    * - B7
      - The slice's handling of a ``CANCELLED`` answer for which no ``CANCEL`` was sent (outside the protocol) differs
        between the plan's slice-boundary table and the interface's outcome table.
@@ -339,3 +339,63 @@ worked and found the faults below. B5 and B7 are closed, and B6 stands as the ro
        ``MC_ERRORS``. Both tables now say so, and the RTL is unchanged.
      - Documents only. No B0 run sends ``CANCELLED`` without a ``CANCEL``, since B0's memory-controller model
        answers error lines with ``ERROR`` or the reserved status
+
+Review of release 1.1
+=====================
+
+Release 1.1 derives the slice outline from B0's measured size. A review of the plan's change, given the
+requirements, the plan as released and the proposed outline goals, worked it through by reading and checked its
+arithmetic against a built A0 slice (cells 3,009.06 um2, macros 3,627.18 um2, core 9,743.61 um2). Clock balance,
+IR feed points, channels, scan and B0's frame were found to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - O1
+     - B0 is A0 plus 0.9% in a shared outline, so B0's 54% and A0's "about four points lower" cannot both hold: at
+       411 rows A0 is 49.2% and B0 49.7%, at 390 rows A0 is 53.6% and B0 54.0%. The README and the top floorplan
+       check still held A0 to 46% to 52%.
+     - serious
+     - B0's 54% is kept and A0's start is reported as measured (53.56%). A0's figure followed from the 8%
+       estimate, which the size as built corrects, and no logic is added. The plan (sections Slice outline and
+       Departures from the architecture) and the README say so, and A0's floorplan is frozen again at 1.1.
+     - The floorplan checks of release 1.1, which hold B0 within 0.25 point of 54% and print A0 (run release-1-1)
+   * - O2
+     - The floorplan checks projected B0 as A0 x 1.08, so at 390 rows the CI check would read 57.8% and fail, and
+       the top check would fail A0 against 46% to 52%.
+     - serious
+     - B0's start is measured, on B0's layout directly, and in CI and on A0's layout from B0's synthesized cells
+       with scan flops in A0's core (``make b0-start-cells``). The recording run renews the record file.
+     - The CI floorplan check and the top floorplan check on both revisions, each seen failing on the outline of
+       release 1.0 at 49.67% (record outline-1); runs/signoff.csv renewed by run release-1-1
+   * - O3
+     - A slice goal of 9,970 um2 would admit 394 rows, where B0 starts at 53.1%, and a tolerance of a point would
+       pass it.
+     - serious
+     - The specification's goals are a slice die of at most 9,900 um2 (391 rows) and a top die of at most
+       74,200 um2, and the project's checks hold B0 within 0.25 point of 54% on both sides.
+     - The sign-off's goal on ``die_area_um2`` at both levels (9,875 and 74,120 um2, run release-1-1); the floorplan
+       checks
+   * - O4
+     - The top's M6 strap pairs stood at a fixed offset, and at the new slice height one pair falls on the slices'
+       north pin edge, over the 0.3 um landing strip and inside the 3.24 um band kept free for the pins' wires.
+     - serious
+     - The offset is derived from the frame, so that every pair keeps 1.8 um clear of the strip and the band, and
+       the top floorplan check holds it (1.81 um in release 1.1).
+     - The top floorplan check, seen failing on the fixed offset of release 1.0 in the new frame (record
+       outline-1); the top's detailed route and the sign-off's routing and drc (run release-1-1)
+   * - O5
+     - Release 1.1 replaces the released frame: the die, the north pins, the slices, the south pins and one M9 strap
+       move or go, and the revision comparison only sets B0 against A0 of the same build.
+     - serious
+     - 1.1 replaces the hand-off views of both revisions, and the integration notes list every difference from 1.0
+       (die, pins by group, slice origins, straps, feed points) from the layout listing of both releases' final
+       layouts.
+     - ``make compare-releases`` on the final layouts of releases 1.0 and 1.1 (record release-diff-1)
+

@@ -861,33 +861,59 @@ slice's own abstract.
    * - Item
      - Size (um)
    * - Die
-     - 389.88 x 194.94
+     - 385.02 x 192.51
    * - Slice outline
-     - 90.00 x 115.29
+     - 90.00 x 109.722
    * - Channels between slices
      - 6.34
    * - South channel under the slices
      - 5.4
    * - Strip, from the slices' north edge to the die's
-     - 74.25
-   * - Side margin, from the die edge to the row of slices
-     - 5.18
+     - 77.388
+   * - West margin, from the die edge to the row of slices
+     - 0.864
+   * - East margin
+     - 5.148
+
+Release 1.0 had a die of 389.88 x 194.94 um and a slice outline of 90.00 x 115.29 um. The section `Slice outline`_
+gives the reason for the change.
 
 Slice outline
 -------------
 
-Utilization is standard-cell area over core area less macro area. The slice outline is set so that B0 reaches 54%,
-and B0's standard-cell area is taken as A0's scan netlist plus 8%. With A_m the macro area and A_0 the standard-cell
-area of A0, the slice needs a core area of::
+Utilization is standard-cell area over core area less macro area, with the standard cells taken at the start of
+layout (the synthesized netlist with scan flops). The slice outline is set so that B0 starts at 54%, the figure of
+Eider-HA requirements, section Targets. With A_m the macro area and A_B0 the standard-cell area of B0, the slice
+needs a core area of::
 
-  A_core = A_m + 1.08 * A_0 / 0.54
+  A_core = A_m + A_B0 / 0.54
 
-and A0 then starts at 50%. The slice is 90 um wide with a 1.08 um core margin on each side, and its core height is
-A_core over the 87.804 um core width (1,626 sites), rounded up to whole 0.27 um rows, plus a 2.16 um margin at top and
-bottom, where rows and M4 tracks meet. The outline is taken from the largest synthesis, A_0 = 3,056 um2 with
-A_m = 3,627 um2, which gives A_core = 9,740 um2, 411 rows and an outline of 90.00 x 115.29 um. By construction A0
-starts there at about 50% and B0 at 54%. Each row is 23.7 um2 of core. We keep the 411 rows for the frozen RTL, which
-the top's floorplan check measures at 49.2% for A0 and 53.1% for B0.
+The slice is 90 um wide with a 1.08 um core margin on each side, so its core is 87.804 um (1,626 sites) wide. Its
+core height is A_core over that width in whole 0.27 um rows, taking the row count that brings B0 nearest 54% rather
+than the one rounded up, plus a 2.16 um margin at top and bottom, where rows and M4 tracks meet. Each row is
+23.7 um2 of core, about 0.22 point of B0's utilization.
+
+Release 1.0 sized the outline for B0 as A0's scan netlist plus 8%, the estimate of the architecture, and took
+411 rows. B0 as built adds 28.9 um2 to A0's 3,009.1 um2 (0.96%), since its ``CANCEL`` carries the tag alone, and it
+started at 49.7% in that outline. A size estimate is corrected rather than padded, so release 1.1 derives the outline
+from B0's measured cells, A_B0 = 3,037.9 um2 and A_m = 3,627.2 um2, which give A_core = 9,253 um2. At 390 rows the
+core is 9,245.8 um2, B0 starts at 54.07% and A0 at 53.56%; at 391 rows B0 would start at 53.84%. No logic is added.
+
+The architecture places A0 about four points below B0. That figure follows from the 8% estimate: B0 is A0 plus
+0.96% in a shared outline, so the two cannot both hold, and we keep B0's 54% and report A0 as measured.
+
+The die height is 390 rows and the two margins, 109.62 um, raised to 109.722 um so that the north edge lies
+0.09 um above a multiple of 0.192 um. With the slice at 5.4 um in the top, the edge then lies 0.034 um above an M6
+track and 0.006 um above an M4 track of the top, as the 1.0 outline's did. At 109.62 um the edge fell on an M4 track,
+the top reached 21 pins of each slice through a via from the one M6 track inside the pin, 0.06 um below the edge,
+and the via's enclosure ran 3 nm past the pin into the slice's obstruction (207 violations after detailed
+routing). The outline is 9,875 um2, within the specification's 9,900 um2.
+
+We chose the shape at placement and global route (record outline-1). A slice of 90.00 x 109.62 um and one of
+89.00 x 110.70 um (394 rows, B0 at 54.15%) both placed and routed clean, with setup +75.9 and +90.6 ps after
+placement and +50.1 and +51.8 ps after global routing. The 90 um slice keeps the north pins at the pitch of release
+1.0, 2,187 places for 972 pins, and leaves the strip 77.4 um high, where the 89 um slice would give a die of about
+380 x 190 um with the strip at its least height of 74.0 um and no margin on the cut count.
 
 The slice's 972 functional pins sit on its north edge on M3 and M5, with eight empty places between groups. At one
 pin per two tracks the edge offers 2,187 places, so they use 44% of it.
@@ -902,13 +928,14 @@ meet, so that slice pins land on the top's tracks. The die is then::
   height = max(s + h_slice + h_strip, (3 * pitch + w + 2 * m) / 2)
 
 with the channel c = 6 um between slices, the south channel s = 5.4 um, the least side margin m = 3 um and h_strip
-the least strip height from the cut count below. The height is rounded up to whole rows. The row of slices is
-centred, and whatever the strip asks beyond the slices' own width goes into the side margins, so the channels stay
-at 6.34 um. The core is the die less 0.54 um on every side.
+the least strip height from the cut count below. The height is rounded up to whole rows. The channels stay at
+6.34 um. The core is the die less 0.54 um on every side.
 
-With w = 90 um, the row of slices alone would give a die of 385.0 x 192.5 um and a strip of 71.8 um. The cut count
-asks for 74.0 um, which becomes 74.25 um in whole rows, so the strip sets the height at 194.94 um and the die is
-389.88 x 194.94 um. The slices then stand 5.18 um from the west edge of the die.
+With w = 90 um the row of slices sets the die at 385.02 x 192.51 um (74,120 um2), and the strip is 77.388 um, above
+its least height of 74.0 um. The row of slices stands at the core's west edge, 0.864 um from the die edge, and the
+5.148 um east margin holds rows beside the slices. Centred, the row would have left no row over the slices' height,
+and the sign-off's placement check stopped on an index error over the gap in the core's rows. In release 1.0 the
+strip set the height, and the wider margins held such rows on both sides.
 
 The channels between slices are plain. They carry the clock, reset and scan wires of the top (about 30) on metal
 only, and the top's rows keep 3 um away from the slices on each side. The south channel holds 14 rows for the top's
@@ -1029,6 +1056,17 @@ its pins in the strip span the cut.
      - 271
      - 1,710 on 1,914
      - 89%
+   * - 77.39
+     - 385.02 x 192.51
+     - staging queues 0 and 1 held with it (built, release 1.1)
+     - 237
+     - 1,716 on 1,815
+     - 95%
+
+In release 1.1 the shorter slice leaves a strip of 77.39 um, since the row of slices sets the die, and the count
+passes at 95% of the usable tracks, about 57% of the free ones against the 60% allowed. The global route of the
+placement stage ends with 4 overflowing gcell edges (1 in release 1.0) and the full global route before detailed
+routing with none, so the strip holds at its new height (record outline-1).
 
 At 74.25 um, T(h) gives 1,709 usable tracks and the count finds 1,711. At 71.8 um the best placement misses by one
 wire, so we set the least strip height to 74.0 um, which rounds to the 74.25 um strip. That is 2.4 um more than the
@@ -1107,9 +1145,13 @@ Layers and power
 The slice routes on M1 to M6. Its grid has rails on M1 and M2 and straps on M5 and M6 at a 5.4 um pitch, and its M6
 straps are its supply pins. The slice keeps its own M6 wires 0.3 um clear of its north and south edges, because the
 top lands on the M5 pins there with vias whose M6 pads reach just inside the edge. The top routes signals on M1 to M7. Its grid has rails on M1 and M2 and straps on M5 and M6
-at a 10.8 um pitch where it has rows, twice the slice's pitch because the strip's buses need the M6 tracks. The last
-M6 pair lies 3 um below the core's north edge, so that the port buffers and clock buffers between the register files
-are near a strap. Straps on M7, M8 and M9 cover the whole die. The M7 straps, 10.8 um apart, join the slices' M6
+at a 10.8 um pitch where it has rows, twice the slice's pitch because the strip's buses need the M6 tracks. No M6 pair
+may lie within 1.8 um of the slices' pin strip (the last 0.3 um of each slice) or of the band above it, where the
+slices' pin wires spread out. The offset of the M6 straps is derived from the frame: of the offsets that keep clear,
+the flow takes the one that brings the last pair nearest 3 um below the core's north edge, so that the port buffers
+and clock buffers between the register files are near a strap. In release 1.1 that is an offset of 3.948 um, the
+pairs stand 1.81 um clear of the pin edge and the last pair 3.35 um below the core's edge. The fixed offset of
+release 1.0 (6.513 um) would put a pair over the pin edge of the new frame, and the top floorplan check fails on it. Straps on M7, M8 and M9 cover the whole die. The M7 straps, 10.8 um apart, join the slices' M6
 straps from above. M8 carries no signals, so its straps are 2 um wide (the layer's maximum) at a 7.2 um pitch. The M9
 straps, the block's supply pins, are 2 um wide (the widest that the rules allow) in pairs 10.8 um apart. The register files' supply pins are M4
 bars across the macro. Each register file has a grid of its own, with M5 straps at 1.08 um joined to the bars and to
@@ -1322,7 +1364,7 @@ Cancel request
 A ``CANCEL`` carries opcode 2, the tag of its ``READ`` and address 0. The memory controller finds the ``READ`` by its
 tag, which is unique while the ``READ`` is outstanding, so the address adds nothing. Carrying the line address would
 cost 16 x 34 flops a slice for the address of every outstanding ``READ``, 159 um2 as plain flops and 198 um2 as scan
-flops. That is most or all of the 241 um2 that the slice outline keeps for B0 (8% of the 3,009 um2 of cells that
+flops. That is most or all of the 241 um2 that the slice outline of release 1.0 kept for B0 (8% of the 3,009 um2 of cells that
 the floorplan check's 49.2% gives for A0), and the 0.9 points between B0's projected 53.1% and 54% are only
 55 um2. Reading the address from the tracker table instead would put the ``CANCEL`` in line for the table's one read
 port, which waiting heads, completions and line jobs already share. The top passes a ``CANCEL`` like a ``READ``: its arbiter needs no line for it, the sender keeps the tag of every
@@ -1430,8 +1472,8 @@ hexadecimal digits.
 Logic estimate
 --------------
 
-The slice outline keeps 8% of A0's standard-cell area for B0, 241 um2, and the top's floorplan check measures B0's
-projection at 53.1%. The design above needs far less. The estimate below is from the cell areas of the kit's
+The slice outline of release 1.0 kept 8% of A0's standard-cell area for B0, 241 um2, and the top's floorplan check
+then measured B0's projection at 53.1%. The design above needs far less. The estimate below is from the cell areas of the kit's
 libraries (0.3645 um2 for a scan flop, about 0.08 um2 for a small gate), before synthesis.
 
 .. list-table:: B0 logic in each slice (estimate)
@@ -1467,8 +1509,9 @@ gains a few gates in the answer steering and a changed constant. The 21 flops jo
 hold 880 or 881 flops each.
 
 Synthesis confirms the estimate: B0's slice has 19,881 cells against A0's 19,719 with the same settings, 21 more
-registers and 27.4 um2 more area, and B0's slice as laid out starts at 49.7% against A0's 49.2% (runs b0-bench-1
-and compare-2). The specification's 54% for B0 assumed the 8%, and is therefore not reached.
+registers and 27.4 um2 more area, and B0's slice as laid out started at 49.7% against A0's 49.2% in the outline of release 1.0 (runs b0-bench-1
+and compare-2). The specification's 54% for B0 assumed the 8%, so release 1.1 derives the outline from B0's measured
+cells, where B0 starts at 54.07%, as `Slice outline`_ shows.
 
 Layout as an ECO
 ----------------
@@ -1563,5 +1606,9 @@ The project refines Eider-HA architecture in these points:
   response mux under the ``rsp_`` pins. The RTL merges the line beats of slices 2 and 3 with the read-data buffer's
   data in a register beside the buffer, and the mux under the ``rsp_`` pins joins that one bus with the beats of
   slices 0 and 1, so the worst cut carries one response bus instead of three. The write-data beats of slices 0 and 1
-  share one bus register on their way to the central intake. The strip still needs 2.4 um more than the row of
-  slices gives, as `Strip height`_ shows, and the die grows from 385.0 x 192.5 um to 389.88 x 194.94 um.
+  share one bus register on their way to the central intake. In release 1.0 the strip needed 2.4 um more than the row of
+  slices gave, and the die grew from 385.0 x 192.5 um to 389.88 x 194.94 um. In release 1.1 the slice is shorter and
+  the row of slices sets the die at 385.02 x 192.51 um, as `Strip height`_ shows.
+- **A0's start utilization.** The architecture places A0 about four points below B0's 54%, a figure that follows
+  from its 8% estimate of B0's logic. B0 as built is A0 plus 0.96%, so A0 starts at 53.56% in B0's outline, as
+  `Slice outline`_ shows.
