@@ -189,8 +189,9 @@ def compare_areas(old, new, names):
         same = all(abs(p - q) < TOLERANCE for p, q in zip(a, b))
         changes += not same
         note = "same" if same else f"moved, width {b[2] - b[0] - (a[2] - a[0]):+.3f} height {b[3] - b[1] - (a[3] - a[1]):+.3f}"
-        lines.append(f"  {key:5s} {names[0]}: {' '.join(map(um, a))} ({size(a)})")
-        lines.append(f"  {'':5s} {names[1]}: {' '.join(map(um, b))} ({size(b)})  {note}")
+        width = max(map(len, names)) + 1
+        lines.append(f"  {key:5s} {names[0] + ':':{width}s} {' '.join(map(um, a))} ({size(a)})")
+        lines.append(f"  {'':5s} {names[1] + ':':{width}s} {' '.join(map(um, b))} ({size(b)})  {note}")
     return lines, changes
 
 
@@ -381,9 +382,9 @@ def compare_feed_points(old_points, new_points, old, new, names, sources):
         xs_b = sorted({point[1] for point in b})
         ys_a = sorted({point[2] for point in a})
         ys_b = sorted({point[2] for point in b})
-        lines.append(f"  {net}: {len(a)} points in {names[0]} ({len(xs_a)} x {len(ys_a)}, x {xs_a[0]} to {xs_a[-1]}, "
-                     f"y {ys_a[0]} to {ys_a[-1]}), {len(b)} in {names[1]} ({len(xs_b)} x {len(ys_b)}, "
-                     f"x {xs_b[0]} to {xs_b[-1]}, y {ys_b[0]} to {ys_b[-1]})")
+        for name, points, xs, ys in ((names[0], a, xs_a, ys_a), (names[1], b, xs_b, ys_b)):
+            lines.append(f"  {net} {name}: {len(points)} points, x at {len(xs)} places from {xs[0]} to {xs[-1]}, "
+                         f"y at {len(ys)} from {ys[0]} to {ys[-1]}")
         point_text = lambda points: positions([f"{p[0]} {p[1]} {p[2]}" for p in points])
         lines.append(f"    added: {point_text(added) if added else 'none'}")
         lines.append(f"    removed: {point_text(removed) if removed else 'none'}")
@@ -405,6 +406,8 @@ def main():
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
     names = arguments.names
+    if os.path.exists(arguments.report):
+        os.remove(arguments.report)
 
     try:
         listings = {
