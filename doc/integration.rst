@@ -237,3 +237,45 @@ wrapper with the level's clocks and cell derates, and compares each arc so timed
 The slice's views come from the same model generator. The top's sign-off reads them, and flat timing across the
 levels came within 4 ps of that sign-off's worst setup and hold slack in run release-1 (A0: +70.6 against +74.5 ps,
 +5.7 against +4.8 ps), but they were not compared arc by arc. Hold arcs of the top's inputs are not compared.
+
+
+Changes from release 1.0
+========================
+
+Release 1.1 replaces the hand-off views of both revisions of release 1.0 (commit aacca8b). It keeps the ports,
+protocols, layers, channels and scan chains, and it moves the frame: the slice and the die are smaller, so the north
+pins, the slices, the south pins and the top's supply straps move with them. An SoC floorplan or grid that was fitted
+to release 1.0 must be checked against every difference below.
+
+The differences are taken from the final layouts of both releases at both levels. ``make compare-releases
+RELEASE_FROM=<release 1.0's build folder>`` lists each final DEF in the layout tool (the top with its own build's
+slice abstract) and sums up the two listings by category:
+
+.. list-table:: Categories of the release comparison
+   :header-rows: 1
+
+   * - Category
+     - Compared
+   * - Die and core
+     - the rectangles of each level, with the change of width and height
+   * - North pins
+     - for each of the stop's groups at the top (``req_``, ``snp_req_`` with ``snp_rsp_``, ``wb_``, ``rsp_``,
+       ``mcreq_``, ``mcrd_``, ``mcwd_``) and each of the slice's own groups: the pin count, the first and last pin
+       centre along the edge, the largest move along the edge, and any pin added or removed or changed in order,
+       edge, layer or size
+   * - South pins
+     - the same for the clock, reset and scan pins
+   * - Macro origins
+     - origin, master and orientation of the slices ``u_slice0`` to ``u_slice3`` and every register file and RAM
+   * - Supply straps
+     - for each net, layer and kind: the straps and rails by centre line, the positions added and removed, and the
+       straps kept with another length; the M3 fill pieces and the vias by count
+   * - Power feed points
+     - the points of each rail in the top's sign-off configuration of each release, those added and removed, and
+       any point that lies on no M9 strap of its rail in its own release's layout
+
+The feed points are compared as well as the straps, because the points may stay where they are while the strap under
+one of them moves or goes.
+
+Not yet filled: the final layouts of release 1.1 have not been built, so the comparison has not been run against
+release 1.0 and this section gives no release 1.1 figures yet.
