@@ -208,9 +208,13 @@ def compare_pins(level, old, new, names):
             label = group_of(level, pin_base(key)) or "other"
             members[label][side].append(key)
 
-    lines.append(f"  {'':28s} {'pins':>9s} {'first x':>17s} {'last x':>17s}")
-    lines.append(f"  {'group':22s} {'edge':5s} {names[0]:>4s} {names[1]:>4s} {names[0]:>8s} {names[1]:>8s} "
-                 f"{names[0]:>8s} {names[1]:>8s}  largest move along the edge")
+    count_width = max(4, *map(len, names))
+    x_width = max(8, *map(len, names))
+    lines.append(f"  {'':28s} {'pins':>{2 * count_width + 1}s} {'first x':>{2 * x_width + 1}s} "
+                 f"{'last x':>{2 * x_width + 1}s}")
+    lines.append(f"  {'group':22s} {'edge':5s} {names[0]:>{count_width}s} {names[1]:>{count_width}s} "
+                 f"{names[0]:>{x_width}s} {names[1]:>{x_width}s} {names[0]:>{x_width}s} {names[1]:>{x_width}s}"
+                 f"  largest move along the edge")
     notes = []
     for edge, label, _ in PIN_GROUPS[level] + [("any", "other", ())]:
         keys_a, keys_b = members[label]
@@ -218,8 +222,8 @@ def compare_pins(level, old, new, names):
             continue
         xs_a = sorted((pin_centre(old["pins"][key])[0], key) for key in keys_a)
         xs_b = sorted((pin_centre(new["pins"][key])[0], key) for key in keys_b)
-        first = f"{xs_a[0][0]:8.3f} {xs_b[0][0]:8.3f}" if xs_a and xs_b else "-"
-        last = f"{xs_a[-1][0]:8.3f} {xs_b[-1][0]:8.3f}" if xs_a and xs_b else "-"
+        first = f"{xs_a[0][0]:{x_width}.3f} {xs_b[0][0]:{x_width}.3f}" if xs_a and xs_b else "-"
+        last = f"{xs_a[-1][0]:{x_width}.3f} {xs_b[-1][0]:{x_width}.3f}" if xs_a and xs_b else "-"
         common = sorted(set(keys_a) & set(keys_b))
         moves = []
         for key in common:
@@ -233,7 +237,8 @@ def compare_pins(level, old, new, names):
             move_text = f"{largest[1]:+.3f} ({pin_base(largest[2])}), {len(moved)} of {len(common)} moved"
         else:
             move_text = f"none of {len(common)}"
-        lines.append(f"  {label:22s} {edge:5s} {len(keys_a):4d} {len(keys_b):4d} {first:>17s} {last:>17s}  {move_text}")
+        lines.append(f"  {label:22s} {edge:5s} {len(keys_a):{count_width}d} {len(keys_b):{count_width}d} "
+                     f"{first:>{2 * x_width + 1}s} {last:>{2 * x_width + 1}s}  {move_text}")
         changes += bool(moved)
 
         only_a = sorted(set(keys_a) - set(keys_b))
@@ -267,7 +272,7 @@ def compare_pins(level, old, new, names):
         lines.append("  notes:")
         lines.extend(notes)
     else:
-        lines.append(f"  every group keeps its pins, their edge, layer, size and order")
+        lines.append("  no pin added, removed or reordered, and none changed in edge, layer or size")
     return lines, changes
 
 
@@ -318,7 +323,8 @@ def strap_table(listing):
 def compare_straps(old, new, names):
     straps_a, pieces_a = strap_table(old)
     straps_b, pieces_b = strap_table(new)
-    lines = [f"  {'net':4s} {'layer':5s} {'kind':9s} {names[0]:>5s} {names[1]:>5s}  added, removed and changed"]
+    width = max(5, *map(len, names))
+    lines = [f"  {'net':4s} {'layer':5s} {'kind':9s} {names[0]:>{width}s} {names[1]:>{width}s}  added, removed and changed"]
     changes = 0
     groups = sorted({key[:3] for key in straps_a} | {key[:3] for key in straps_b})
     for group in groups:
@@ -336,7 +342,7 @@ def compare_straps(old, new, names):
             parts.append(f"{len(changed)} kept with other extent or segments")
         changes += len(added) + len(removed) + bool(changed)
         text = "; ".join(parts) if parts else "same"
-        lines.append(f"  {group[0]:4s} {group[1]:5s} {group[2]:9s} {len(keys_a):5d} {len(keys_b):5d}  {text}")
+        lines.append(f"  {group[0]:4s} {group[1]:5s} {group[2]:9s} {len(keys_a):{width}d} {len(keys_b):{width}d}  {text}")
 
     groups = sorted({key[:3] for key in pieces_a} | {key[:3] for key in pieces_b})
     for group in groups:
@@ -346,7 +352,7 @@ def compare_straps(old, new, names):
         differing = sum(abs(pieces_a.get(key, 0) - pieces_b.get(key, 0)) for key in keys)
         changes += bool(differing)
         text = "same" if not differing else f"{differing} pieces differ"
-        lines.append(f"  {group[0]:4s} {group[1]:5s} {group[2]:9s} {count_a:5d} {count_b:5d}  pieces, {text}")
+        lines.append(f"  {group[0]:4s} {group[1]:5s} {group[2]:9s} {count_a:{width}d} {count_b:{width}d}  pieces, {text}")
 
     for net in SUPPLY_NETS:
         count_a = sum(number for key, number in old["vias"].items() if key[0] == net)
@@ -355,7 +361,7 @@ def compare_straps(old, new, names):
         types = [key[1] for key in sorted(keys) if old["vias"].get(key, 0) != new["vias"].get(key, 0)]
         changes += bool(types)
         text = "same count of every via type" if not types else f"count differs in {len(types)} via types"
-        lines.append(f"  {net:4s} {'vias':15s} {count_a:5d} {count_b:5d}  {text}")
+        lines.append(f"  {net:4s} {'vias':15s} {count_a:{width}d} {count_b:{width}d}  {text}")
     return lines, changes
 
 
