@@ -821,3 +821,13 @@ slice's abstract are estimates.
      - -
      - -
      - aacca8b
+   * - release-diff-1 (make compare-releases, release 1.0's A0 against its B0 and against changed copies)
+     - eider_ha + ha_slice
+     - check only; A0 against B0: 0 differences in every category; changed copies: the slice die, two moved pins, a moved slice, a removed M9 strap and changed feed points each reported; listings cut short or unreadable, a missing build and an unreadable DEF each fail
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0fcfe46

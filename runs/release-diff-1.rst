@@ -1,0 +1,121 @@
+=====================================
+Release comparison, first runs
+=====================================
+
+Release 1.1 moves the frame of both levels, and the integration notes must list every difference from release 1.0.
+The revision comparison cannot serve for this, because it fails on any difference and reports them record by
+record. ``make compare-releases`` lists the final DEF of each level of two builds in the layout tool (the earlier
+release's build named by ``RELEASE_FROM``, the current one by ``BUILD``, each top read with its own build's slice
+abstract) and sums up the listings by the categories that the notes need: die and core, north pins by group, south
+pins, macro and slice origins, supply straps by net and layer, and the top's power feed points from the sign-off
+configuration of each release (``RELEASE_FROM_POWER`` and ``RELEASE_POWER``, each a file or ``REVISION:PATH``). It
+writes ``build/checks/releases/releases.report`` and prints each category's count, with the lines of every category
+that differs. Differences never fail it. It fails when a file is missing, when the layout tool cannot read a DEF,
+and when a listing is cut short (its last line gives the record count), has a line that cannot be read or lists
+another level.
+
+All inputs were release 1.0's build of commit aacca8b, read in place, or copies and links in this build folder. Each
+run of the target took about 5 s (four listings and the summary).
+
+Release 1.0 A0 against release 1.0 B0
+=====================================
+
+B0 is laid out in A0's frame, so no category may differ. ``BUILD`` was a folder of links to B0's final DEFs and
+slice abstract, and B0's feed points were read from ``aacca8b:signoff/eider_ha_b0.toml``::
+
+  make compare-releases RELEASE_FROM=<release 1.0 build> BUILD=build/release-test/b0 \
+      RELEASE_FROM_NAME=1.0-A0 RELEASE_NAME=1.0-B0 RELEASE_POWER=aacca8b:signoff/eider_ha_b0.toml
+
+  ha_slice DIE AND CORE: 0 differences
+  ha_slice PINS BY GROUP (x of pin centres, um): 0 differences
+  ha_slice MACRO ORIGINS: 0 differences
+  ha_slice SUPPLY STRAPS BY LAYER: 0 differences
+  eider_ha DIE AND CORE: 0 differences
+  eider_ha PINS BY GROUP (x of pin centres, um): 0 differences
+  eider_ha MACRO ORIGINS: 0 differences
+  eider_ha SUPPLY STRAPS BY LAYER: 0 differences
+  eider_ha POWER FEED POINTS: 0 differences
+
+The report gives 985 slice pins in eleven groups and 1,340 top pins in ten, besides the supply pins of each level, 4 and 12
+macros, and the straps of every layer (for example 36 M9 straps of each rail at the top). The four listings are
+the same, line for line after the header, as the revision comparison's listings of release 1.0. All 90 feed points
+of each rail lie on an M9 strap of their rail in both layouts.
+
+Changed copies
+==============
+
+Copies of B0's final DEFs and of release 1.0's top configuration were changed by hand, in the ways that release 1.1
+is expected to differ:
+
+- slice: die height cut from 115.290 to 109.620 um with every north pin moved down by 5.670 um, and ``scan_in[0]``
+  moved 1.000 um east;
+- top: ``req_addr[3]`` moved 2.430 um west, ``u_slice3`` moved 4.860 um west, and the east M9 VDD strap at x
+  385.740 removed;
+- feed points: the VDD point at (374.94, 10.8) moved to (385.74, 10.8), onto the removed strap, and the VSS point at
+  (4.54, 183.6) removed.
+
+The target exits 0 and names every change:
+
+.. list-table:: Changed copies against release 1.0
+   :header-rows: 1
+
+   * - Change
+     - Report line
+   * - slice die
+     - ``moved, width +0.000 height -5.670``, the north pins still found on the north edge in their groups
+   * - ``scan_in[0]``
+     - first x of the scan group 12.540 and 13.540, ``+1.000 (scan_in[0]), 1 of 11 moved``
+   * - ``req_addr[3]``
+     - first x of ``req_`` 2.604 and 1.134, ``-2.430 (req_addr[3]), 1 of 86 moved`` and ``req_: order along the
+       edge changed for 4 pins``
+   * - ``u_slice3``
+     - origin 294.192 5.400 and 289.332 5.400, ``dx -4.860 dy +0.000``
+   * - east M9 VDD strap
+     - VDD M9 straps 36 and 35, ``removed at x 385.740``
+   * - feed points
+     - ``added: M9 385.74 10.8``, ``removed: M9 374.94 10.8``, ``off every VDD strap of tampered's layout: M9 385.74
+       10.8``, and for VSS ``89`` points and ``removed: M9 4.54 183.6``
+
+Nothing else was reported: 10 differences in all, the unchanged groups, macros and layers each reported as the same.
+
+Inputs that cannot be compared
+==============================
+
+Each of these ends with exit status 1 (the script) or 2 (make) and names the fault:
+
+.. list-table:: Failing inputs
+   :header-rows: 1
+
+   * - Input
+     - Output
+   * - top listing cut at 30,000 lines, no end line
+     - ``eider_ha.cut.list is cut short: no end line``
+   * - top listing cut at 20,000 lines, end line kept
+     - ``eider_ha.gap.list is cut short: 19999 records, the end line gives 59871``
+   * - a line of an unknown class in the slice listing
+     - ``ha_slice.unknown.list:6: unparsed line 'strap VDD M9 385.740'``
+   * - a pin line with a shape of three numbers
+     - ``ha_slice.bad.list:101: unparsed pin shape 'M5 12.5 0.000'``
+   * - the top's listing given as the slice's
+     - ``eider_ha.from.list: lists eider_ha, not ha_slice``
+   * - feed points from ``nosuchrevision:signoff/eider_ha.toml``
+     - ``fatal: invalid object name 'nosuchrevision'``
+   * - feed points from the slice's configuration, which has none
+     - ``signoff/ha_slice.toml: no [power] sources``
+   * - ``make compare-releases`` without ``RELEASE_FROM``
+     - ``RELEASE_FROM must name the build folder of release 1.0``
+   * - ``RELEASE_FROM`` a folder without layouts
+     - ``not built:`` with the three missing files
+   * - the slice DEF cut at 15 MB
+     - ``Error: layout_listing.tcl, 8 ODB-0421`` and ``no listing of .../ha_slice.def``
+
+The listing faults were given to the script directly, since the target writes its listings afresh on every run. A
+failed run removes the report of the run before it, so that no old report is read as new.
+
+Not done
+========
+
+Release 1.1 had not been built when these runs were made, so release 1.0 has not been compared with release 1.1,
+and the integration notes' section on the changes from release 1.0 is not yet filled. Signal wiring and
+standard-cell places are not compared. Straps are matched by centre line, so a strap that keeps its centre and
+changes width shows only as a strap kept with another extent, not as a move.
