@@ -107,7 +107,7 @@ Each of these ends with exit status 1 (the script) or 2 (make) and names the fau
    * - ``RELEASE_FROM`` a folder without layouts
      - ``not built:`` with the three missing files
    * - the slice DEF cut at 15 MB
-     - ``Error: layout_listing.tcl, 8 ODB-0421`` and ``no listing of .../ha_slice.def``
+     - the layout tool's error on reading the DEF, and ``no listing of .../ha_slice.def``
 
 The listing faults were given to the script directly, since the target writes its listings afresh on every run. A
 failed run removes the report of the run before it, so that no old report is read as new.
