@@ -102,6 +102,8 @@ Each of these ends with exit status 1 (the script) or 2 (make) and names the fau
      - ``fatal: invalid object name 'nosuchrevision'``
    * - feed points from the slice's configuration, which has none
      - ``signoff/ha_slice.toml: no [power] sources``
+   * - a feed point of two numbers in a copy of the top's configuration
+     - ``sources.VDD holds an entry that is not [layer, x, y]``
    * - ``make compare-releases`` without ``RELEASE_FROM``
      - ``RELEASE_FROM must name the build folder of release 1.0``
    * - ``RELEASE_FROM`` a folder without layouts

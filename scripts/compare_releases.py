@@ -135,7 +135,10 @@ def read_feed_points(source):
     for net in SUPPLY_NETS:
         if net not in power or not power[net]:
             raise InputError(f"{source}: no sources.{net}")
-        points[net] = {(layer, round(x, 3), round(y, 3)) for layer, x, y in power[net]}
+        try:
+            points[net] = {(layer, round(x, 3), round(y, 3)) for layer, x, y in power[net]}
+        except (TypeError, ValueError):
+            raise InputError(f"{source}: sources.{net} holds an entry that is not [layer, x, y]")
     return points
 
 
