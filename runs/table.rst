@@ -830,4 +830,4 @@ slice's abstract are estimates.
      - -
      - -
      - -
-     - 0fcfe46
+     - 6eb1343
