@@ -119,7 +119,8 @@ Power
 The block has one supply, VDD and VSS, and no power domains. The top carries its power on straps on M7, M8 and M9
 over the whole die, and its M7 straps join the slices' grids. The SoC feeds the block through points on the M9
 straps, and the block's IR-drop analysis models the SoC as ideal sources at those points, 21.6 um apart across the die
-and 43.2 um apart along the straps (90 a rail on the 389.88 x 194.94 um die). The M9 straps of each rail are 10.8 um
+and 43.2 um apart along the straps (90 a rail, the same points on release 1.1's 385.02 x 192.51 um die as on
+release 1.0's 389.88 x 194.94 um). The M9 straps of each rail are 10.8 um
 apart, so the points lie on every second strap. The 3% static drop allowed per rail is the block's own,
 from the M9 points to the cells, shared as 2.5% in the top and 0.5% in each slice. The drop of the SoC's grid above
 M9 is outside it.
@@ -277,5 +278,122 @@ slice abstract) and sums up the two listings by category:
 The feed points are compared as well as the straps, because the points may stay where they are while the strap under
 one of them moves or goes.
 
-Not yet filled: the final layouts of release 1.1 have not been built, so the comparison has not been run against
-release 1.0 and this section gives no release 1.1 figures yet.
+The figures below come from run release-diff-1, which compared release 1.0's build of aacca8b with the first
+build of release 1.1. A0 and B0 gave the same differences in every category, and in release 1.1 B0 still shows no
+difference from A0.
+
+Die and slice
+-------------
+
+.. list-table:: Die and core (um)
+   :header-rows: 1
+
+   * - Area
+     - Release 1.0
+     - Release 1.1
+   * - top die
+     - 389.88 x 194.94
+     - 385.02 x 192.51
+   * - top core
+     - 388.80 x 193.86, from (0.54, 0.54)
+     - 383.94 x 191.43, from (0.54, 0.54)
+   * - slice die
+     - 90.00 x 115.29
+     - 90.00 x 109.72
+   * - slice core
+     - 87.80 x 110.97, from (1.08, 2.16)
+     - 87.80 x 105.30, from (1.08, 2.16)
+
+The four slices keep their pitch of 96.336 um and their row at y = 5.400 um, and each moves 4.320 um west
+(``u_slice0`` from x = 5.184 to 0.864 um, ``u_slice3`` from 294.192 to 289.872 um). The register files of the
+read-data buffer move 3.02 to 3.89 um west and 2.448 um south, and those of the write-data buffer 3.89 to 4.75 um west
+and 2.400 um south. Inside the slice the bucket and tracker tables move 6.480 um south, and the two line-buffer RAMs
+keep their places.
+
+Pins
+----
+
+Every pin of the top keeps its name, edge, layer, size and order along its edge. The north pins move west by up to
+4.800 um, by less towards the west end of the edge, and none moves east:
+
+.. list-table:: North pins of the top by group (x of the pin centres, um)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - First x, 1.0 and 1.1
+     - Last x, 1.0 and 1.1
+     - Largest move
+   * - ``req_``
+     - 86
+     - 2.604, 2.604
+     - 28.620, 28.236
+     - -0.384 (75 pins moved)
+   * - ``snp_req_``, ``snp_rsp_``
+     - 62
+     - 28.716, 28.380
+     - 47.436, 46.908
+     - -0.528
+   * - ``wb_``
+     - 267
+     - 47.580, 47.004
+     - 128.508, 126.972
+     - -1.536
+   * - ``rsp_``
+     - 284
+     - 128.652, 127.068
+     - 214.764, 212.124
+     - -2.640
+   * - ``mcreq_``
+     - 44
+     - 214.908, 212.220
+     - 228.156, 225.276
+     - -2.880
+   * - ``mcrd_``
+     - 265
+     - 228.252, 225.420
+     - 308.604, 304.812
+     - -3.792
+   * - ``mcwd_``
+     - 259
+     - 308.748, 304.908
+     - 387.276, 382.476
+     - -4.800
+
+Every south pin moves exactly 4.320 um west with the slices: ``core_clk`` to x = 187.452 um, ``core_rst_n`` to
+189.180, ``scan_en`` to 190.812, ``mc_clk`` to 284.796 and ``mc_rst_n`` to 286.044, and the 68 scan data pins
+(13.404 to 375.852 um).
+
+The slice's own north pins, which only the top connects, keep their order and move by up to 0.768 um along the
+edge. 462 of them change layer between M3 and M5 (519 on M3 and 453 on M5 in release 1.0, 531 and 441 in release
+1.1). Its south pins keep their places.
+
+Supply straps and feed points
+-----------------------------
+
+.. list-table:: Supply straps of the top, per rail
+   :header-rows: 1
+
+   * - Layer
+     - Release 1.0 to 1.1
+   * - M9
+     - the east VDD strap (x = 385.74 um) is removed; the other 35 VDD and 36 VSS straps keep their x and now end
+       at y = 191.979 um in place of 194.409
+   * - M8
+     - the north VDD strap (y = 193.34 um) is removed; the other straps keep their y, and all but five VSS straps
+       end further west with the east edge
+   * - M7
+     - 38 straps of each rail keep their x; from x = 238 um east, over and between the register files and at the
+       east edge, 16 VDD and 15 VSS straps are replaced by 14 and 15 that follow the macros and the edge
+   * - M6
+     - every pair moves, since the strap offset is taken from the frame to keep the pairs off the slices' pin edge:
+       18 straps a rail in place of 19
+   * - M5
+     - 42 straps of each rail keep their x; from x = 237 um east the straps follow the register files (56 VDD and
+       55 VSS replaced by 53 and 54)
+   * - M1, M2
+     - four VDD and five VSS rails fewer at the north edge
+
+The power feed points of the top's sign-off configuration are the same 90 points a rail as in release 1.0 (VDD at
+x = 7.74 + 21.6 k um, VSS at x = 4.54 + 21.6 k um, and y = 10.8 + 43.2 k um in both). Every point lies on an M9
+strap of its own rail in the layouts of both releases. The removed east VDD strap carried no point.

@@ -14,8 +14,8 @@ that differs. Differences never fail it. It fails when a file is missing, when t
 and when a listing is cut short (its last line gives the record count), has a line that cannot be read or lists
 another level.
 
-All inputs were release 1.0's build of commit aacca8b, read in place, or copies and links in this build folder. Each
-run of the target took about 5 s (four listings and the summary).
+The inputs of the first three parts were release 1.0's build of commit aacca8b, read in place, or copies and links
+in this build folder. Each run of the target took about 5 s (four listings and the summary).
 
 Release 1.0 A0 against release 1.0 B0
 =====================================
@@ -114,10 +114,78 @@ Each of these ends with exit status 1 (the script) or 2 (make) and names the fau
 The listing faults were given to the script directly, since the target writes its listings afresh on every run. A
 failed run removes the report of the run before it, so that no old report is read as new.
 
+Release 1.0 against release 1.1
+===============================
+
+The first build of release 1.1 was read from the build folder named for it, with its final DEFs and slice abstracts
+of 20 December (A0's slice at 23:39 and top at 23:55, B0's at 23:58 and 00:05 on 21 December); the files were
+unchanged between the start and the end of the runs. Its feed points were read at cfa3141, the main line when the
+runs were made::
+
+  make compare-releases RELEASE_FROM=<release 1.0 build> BUILD=build/release-1.1/a0 \
+      RELEASE_POWER=cfa3141:signoff/eider_ha.toml
+
+  ha_slice DIE AND CORE: 2 differences
+  ha_slice PINS BY GROUP (x of pin centres, um): 16 differences
+  ha_slice MACRO ORIGINS: 2 differences
+  ha_slice SUPPLY STRAPS BY LAYER: 60 differences
+  eider_ha DIE AND CORE: 2 differences
+  eider_ha PINS BY GROUP (x of pin centres, um): 10 differences
+  eider_ha MACRO ORIGINS: 12 differences
+  eider_ha SUPPLY STRAPS BY LAYER: 388 differences
+  eider_ha POWER FEED POINTS: 0 differences
+
+Some lines of the report, as written::
+
+    die   1.0: 0.000 0.000 389.880 194.940 (389.88 x 194.94)
+          1.1: 0.000 0.000 385.020 192.510 (385.02 x 192.51)  moved, width -4.860 height -2.430
+    mcwd_                  north  259  259  308.748  304.908  387.276  382.476  -4.800 (mcwd_valid), 259 of 259 moved
+    clock                  south    2    2  191.772  187.452  289.116  284.796  -4.320 (mc_clk), 2 of 2 moved
+    u_slice0                                             ha_slice                     5.184 5.400 R0         0.864 5.400 R0  dx -4.320 dy +0.000
+    VDD  M9    STRIPE       36    35  removed at x 385.740; 35 kept with other extent or segments
+    VDD  M6    STRIPE       19    18  added at y 4.872, y 15.672, y 26.472, y 37.272, y 48.072, y 58.872, y 69.672, y 80.472 and 10 more; removed at y 2.896, y 7.437, y 18.237, y 29.037, y 39.837, y 50.637, y 61.437, y 72.237 and 11 more
+    the points are the same and every point lies on a strap of its rail in both layouts
+
+The same run on B0 of both releases (``RELEASE_FROM`` release 1.0's B0 layout folder, feed points from
+``eider_ha_b0.toml`` at aacca8b and cfa3141) gave a report that differs from A0's only in the folder and file names.
+Release 1.1's A0 against its own B0 gave 0 differences in every category, as in release 1.0. The integration notes'
+section on the changes from release 1.0 is filled from these reports.
+
+.. list-table:: Release 1.0 against release 1.1, main figures
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - top die (um)
+     - 389.88 x 194.94
+     - 385.02 x 192.51
+   * - slice die (um)
+     - 90.00 x 115.29
+     - 90.00 x 109.72
+   * - largest move of a north pin of the top (um)
+     - -
+     - -4.800 (``mcwd_valid``), none east
+   * - south pins and slices (um)
+     - -
+     - every one 4.320 west
+   * - M9 straps (VDD, VSS)
+     - 36, 36
+     - 35, 36 (VDD at x = 385.74 removed)
+   * - M8 straps (VDD, VSS)
+     - 27, 27
+     - 26, 27 (VDD at y = 193.34 removed)
+   * - M6 straps of the top (each rail)
+     - 19
+     - 18, all at new places
+   * - feed points (each rail)
+     - 90
+     - 90, the same, all on straps
+
 Not done
 ========
 
-Release 1.1 had not been built when these runs were made, so release 1.0 has not been compared with release 1.1,
-and the integration notes' section on the changes from release 1.0 is not yet filled. Signal wiring and
-standard-cell places are not compared. Straps are matched by centre line, so a strap that keeps its centre and
-changes width shows only as a strap kept with another extent, not as a move.
+Signal wiring and standard-cell places are not compared. Straps are matched by centre line, so a strap that keeps
+its centre and changes width shows only as a strap kept with another extent, not as a move. The commit that built
+release 1.1's layouts was not recorded with them, so the feed points were taken from the main line at the time of
+the run, whose power sources have not changed since release 1.0.

@@ -821,9 +821,9 @@ slice's abstract are estimates.
      - -
      - -
      - aacca8b
-   * - release-diff-1 (make compare-releases, release 1.0's A0 against its B0 and against changed copies)
+   * - release-diff-1 (make compare-releases, release 1.0's A0 against its B0, against changed copies and against release 1.1)
      - eider_ha + ha_slice
-     - check only; A0 against B0: 0 differences in every category; changed copies: the slice die, two moved pins, a moved slice, a removed M9 strap and changed feed points each reported; listings cut short or unreadable, a missing build and an unreadable DEF each fail
+     - check only; 1.0 A0 against B0: 0 differences in every category; changed copies: the slice die, two moved pins, a moved slice, a removed M9 strap and changed feed points each reported; listings cut short or unreadable, a missing build and an unreadable DEF each fail; 1.0 against 1.1 (A0, and B0 alike): die 385.02 x 192.51 um, slice 90.00 x 109.72 um, north pins up to 4.800 um west, slices and south pins 4.320 um west, east M9 VDD strap removed, feed points the same and all on straps
      - -
      - -
      - -
