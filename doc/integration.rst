@@ -243,8 +243,8 @@ levels came within 4 ps of that sign-off's worst setup and hold slack in run rel
 Changes from release 1.0
 ========================
 
-Release 1.1 replaces the hand-off views of both revisions of release 1.0 (commit aacca8b). It keeps the ports,
-protocols, layers, channels and scan chains, and it moves the frame: the slice and the die are smaller, so the north
+Release 1.1 replaces the hand-off views of both revisions of release 1.0 (commit aacca8b). Its ports and
+protocols are unchanged, and it moves the frame: the slice and the die are smaller, so the north
 pins, the slices, the south pins and the top's supply straps move with them. An SoC floorplan or grid that was fitted
 to release 1.0 must be checked against every difference below.
 
