@@ -23,7 +23,9 @@ read_port_budgets $func_sdc {estimate_parasitics -placement}
 
 # TIMING REPAIR
 # Hold is closed with 6 ps more than the constraints ask, for the blocks' flat timing at the top.
-set hold_margin 6
+# The margin is 10 ps, because sign-off's extraction read the input ports' hold paths 4 ps worse
+# than the flow's parasitics did.
+set hold_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

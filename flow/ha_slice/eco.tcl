@@ -5,7 +5,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $build_dir/reports
-set hold_margin 6
+set hold_margin 10
 
 # SIGN-OFF PARASITICS
 # The repair works on the parasitics that sign-off extracted from this database, one file a corner,

@@ -10,7 +10,7 @@ set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 set report_dir $build_dir/reports
-set hold_margin 6
+set hold_margin 10
 
 # M6 KEEP-OUT AT THE PIN EDGES
 # The top lands its wires on the north and south pins with a via whose M6 pad lies just inside the
