@@ -76,6 +76,8 @@ for {set round 0} {$round < 24} {incr round} {
     if {[tcl::mathfunc::min {*}$lateness] > $window} {
         set root [lmap pin [get_pins -of_objects [get_nets core_clk] -filter "direction == input"] { get_full_name $pin }]
         set root [lsearch -all -inline -not -glob $root slice_clock_*]
+        # The slices' delay buffers hang on the same net and must not wait with the registers.
+        set root [lsearch -all -inline -not -glob $root *_clock_delay*]
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $root] -buffer_name core_root_delay \
             -net_name core_root_delay
     } elseif {[tcl::mathfunc::min {*}$lateness] < -$window} {
