@@ -141,6 +141,15 @@ $(SLICE_BUILD)/final/$(SLICE).gds: $(SLICE_BUILD)/final.stamp
 	@rm -f $@
 	$(call slice_layout,final,slow fast)
 
+# picture of the final layout for the README
+.PHONY: slice-picture
+slice-picture: $(SLICE_BUILD)/final/$(SLICE).png
+
+$(SLICE_BUILD)/final/$(SLICE).png: $(SLICE_BUILD)/final/$(SLICE).gds
+	@PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(SLICE_BUILD)/final/$(SLICE).def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(SLICE_LOGS)/picture.log 2>&1 \
+		|| { tail -n 20 $(SLICE_LOGS)/picture.log; exit 1; }
+
 # one Liberty view a corner, each in a session of its own, and the LEF with the slow view
 slice-abstract: $(SLICE_BUILD)/abstract/$(SLICE).lef
 
