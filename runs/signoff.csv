@@ -2,19 +2,19 @@ name,figure,value
 eider_ha,bench_core_cycles_per_request,1
 eider_ha,bench_mc_cycles_per_read,2
 eider_ha,bench_spec_read_core_cycles,7
-eider_ha,cell_area_um2,7529.94
-eider_ha,core_area_um2,75372.8
-eider_ha,die_area_um2,76003.2
+eider_ha,cell_area_um2,7039.73
+eider_ha,core_area_um2,73497.6
+eider_ha,die_area_um2,74120.2
 eider_ha,excepted_endpoints,388
 eider_ha,exceptions,28
-eider_ha,hold_slack_ns,0.00484
+eider_ha,hold_slack_ns,0.010762
 eider_ha,max_delays_ns,8.472
 eider_ha,period_ns,1.111
-eider_ha,power_mw,192.01
-eider_ha,setup_slack_ns,0.074537
-eider_ha,synth_cells,27553
+eider_ha,power_mw,192.256
+eider_ha,setup_slack_ns,0.047181
+eider_ha,synth_cells,27616
 eider_ha,timed_endpoints,54160
-eider_ha,wire_length_um,787912
+eider_ha,wire_length_um,785418
 eider_ha_b0,bench_cancel_candidates,128
 eider_ha_b0,bench_cancels_effective,128
 eider_ha_b0,bench_cancels_sent,128
@@ -24,34 +24,34 @@ eider_ha_b0,bench_spec_read_core_cycles,7
 eider_ha_b0,cancels_beyond_candidates,0
 eider_ha_b0,cancels_effective_beyond_sent,0
 eider_ha_b0,candidates_not_cancelled,0
-eider_ha_b0,cell_area_um2,7204.04
-eider_ha_b0,core_area_um2,75372.8
-eider_ha_b0,die_area_um2,76003.2
+eider_ha_b0,cell_area_um2,7112.01
+eider_ha_b0,core_area_um2,73497.6
+eider_ha_b0,die_area_um2,74120.2
 eider_ha_b0,excepted_endpoints,388
 eider_ha_b0,exceptions,28
-eider_ha_b0,hold_slack_ns,0.011208
+eider_ha_b0,hold_slack_ns,0.008435
 eider_ha_b0,max_delays_ns,8.472
 eider_ha_b0,period_ns,1.111
-eider_ha_b0,power_mw,190.518
-eider_ha_b0,setup_slack_ns,0.075396
-eider_ha_b0,synth_cells,27561
+eider_ha_b0,power_mw,190.767
+eider_ha_b0,setup_slack_ns,0.047888
+eider_ha_b0,synth_cells,27572
 eider_ha_b0,timed_endpoints,54160
-eider_ha_b0,wire_length_um,800127
+eider_ha_b0,wire_length_um,787134
 ha_slice,bench_core_cycles_per_request,1
 ha_slice,bench_mc_cycles_per_read,2
 ha_slice,bench_spec_read_core_cycles,7
-ha_slice,cell_area_um2,3400
-ha_slice,core_area_um2,9743.61
-ha_slice,die_area_um2,10376.1
+ha_slice,cell_area_um2,3444.54
+ha_slice,core_area_um2,9245.76
+ha_slice,die_area_um2,9874.98
 ha_slice,excepted_endpoints,0
 ha_slice,exceptions,1
-ha_slice,hold_slack_ns,0.010579
+ha_slice,hold_slack_ns,0.007045
 ha_slice,period_ns,1.111
-ha_slice,power_mw,32.0546
-ha_slice,setup_slack_ns,0.091369
+ha_slice,power_mw,32.1965
+ha_slice,setup_slack_ns,0.050253
 ha_slice,synth_cells,19715
 ha_slice,timed_endpoints,25145
-ha_slice,wire_length_um,229939
+ha_slice,wire_length_um,227042
 ha_slice_b0,bench_cancel_candidates,128
 ha_slice_b0,bench_cancels_effective,128
 ha_slice_b0,bench_cancels_sent,128
@@ -61,15 +61,15 @@ ha_slice_b0,bench_spec_read_core_cycles,7
 ha_slice_b0,cancels_beyond_candidates,0
 ha_slice_b0,cancels_effective_beyond_sent,0
 ha_slice_b0,candidates_not_cancelled,0
-ha_slice_b0,cell_area_um2,3444.7
-ha_slice_b0,core_area_um2,9743.61
-ha_slice_b0,die_area_um2,10376.1
+ha_slice_b0,cell_area_um2,3453.16
+ha_slice_b0,core_area_um2,9245.76
+ha_slice_b0,die_area_um2,9874.98
 ha_slice_b0,excepted_endpoints,0
 ha_slice_b0,exceptions,1
-ha_slice_b0,hold_slack_ns,0.007675
+ha_slice_b0,hold_slack_ns,0.008048
 ha_slice_b0,period_ns,1.111
-ha_slice_b0,power_mw,31.9113
-ha_slice_b0,setup_slack_ns,0.08289
+ha_slice_b0,power_mw,31.988
+ha_slice_b0,setup_slack_ns,0.071119
 ha_slice_b0,synth_cells,19877
 ha_slice_b0,timed_endpoints,25250
-ha_slice_b0,wire_length_um,228165
+ha_slice_b0,wire_length_um,230317
