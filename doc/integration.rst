@@ -141,9 +141,16 @@ Hand-off
 the revision's built levels and never builds them: ``VIEWS_REVISION`` names the revision (A0 by default) and
 ``VIEWS_FROM`` the build folder that holds its ``ha_slice`` and ``eider_ha`` folders, so that B0 is handed off
 with ``make views VIEWS_REVISION=B0 VIEWS_FROM=<B0's build folder>``; ``make signoff`` makes the views of both
-revisions. The figures below are those of run release-1 (the views of both revisions, built from aacca8b) and of
-run views-4 (the Liberty check on those views), except where another run is named. The SDC figures come from run
-handoff-sdc-1, which made the SDCs and their check on release-1's build of both revisions.
+revisions.
+
+Release 1.1 replaces the views of release 1.0 for both revisions. Run release-1-1 made them from commit fc79531, and
+all three checks passed for both revisions: the LEF pin check (987 pins and 1,027 shapes of the slice, 1,342 pins and
+1,411 shapes of the top, no mismatch), the top's Liberty against flat timing (42 arcs within 10 ps at both corners)
+and the hand-off SDCs against the project's constraints (within 0.012 ps at every port without the reconvergence
+credit; with it, outputs lower by up to 25.8 ps in the slice and 42.4 ps in the top on A0, 19.5 ps and 36.3 ps on
+B0). The tables below give the detail of release 1.0's views: run release-1 (built from aacca8b), run views-4 (the
+Liberty check on those views) and run handoff-sdc-1, which made the SDCs and their check on release-1's build of both
+revisions. The mean clock arrivals of release 1.1 are written in its own SDC files.
 
 .. list-table:: Views of each level
    :header-rows: 1

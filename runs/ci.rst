@@ -77,6 +77,17 @@ is as in CI. Times are on this machine, shared with other builds.
      - f61a4fb
      - 7 passed, 0 failed, 14 minutes
      - Nothing. The view and floorplan checks had changed, and B0's release bars ran beside it.
+   * - ci-15
+     - 50c35fb
+     - 7 passed, 0 failed, 13 minutes
+     - Nothing. The slice outline of release 1.1, the M6 offset, the floorplan checks that measure B0 (the CI
+       check now synthesizes B0's slice for its cells) and the hand-off SDCs had changed, with a clean-checkout
+       sign-off run beside it.
+   * - ci-16
+     - 4c001aa
+     - 7 passed, 0 failed, 15 minutes
+     - Nothing. The slice's hold margin, the top's clock root and the records had changed, with the clean-checkout
+       sign-off of release 1.1 running beside it.
 
 Figures of the bench, the same in ci-3 and ci-4::
 

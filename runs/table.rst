@@ -841,3 +841,53 @@ slice's abstract are estimates.
      - -
      - -
      - 6eb1343
+   * - outline-1 (slice shapes 90.00 x 109.62 and 89.00 x 110.70 um, A0)
+     - ha_slice
+     - detailed route; both clean, 90 um kept
+     - +50.1 and +51.8 (global route)
+     - 0
+     - +9.8 and +11.1
+     - 47 and 46 gcells
+     - 0 and 0 router violations
+     - 9,245.8 and 9,237.2
+     - 02c2d00
+   * - outline-1 (top on the 109.62 um slice)
+     - eider_ha
+     - detailed route: 207 violations at the slices' M5 pins; fixed by the pin edge's track phase
+     - -
+     - -
+     - -
+     - -
+     - 207 router violations
+     - 73,498
+     - f556eca
+   * - outline-1 (top, slices at the core's west edge; first sign-off items)
+     - eider_ha
+     - final; sign-off placement, slack, routing, lvs, ir pass
+     - +39.9 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 4 edges at placement
+     - 0 router violations
+     - 73,498
+     - 1eca01a
+   * - outline-1 (slice whole sign-off, hold margin 6 ps)
+     - ha_slice
+     - sign-off: 28 passed, record failed (new outline against the old record)
+     - +71.1 (sign-off)
+     - 0
+     - +5.9 (sign-off), under the 6 ps kept for flat timing
+     - -
+     - pass
+     - 9,245.8
+     - cfa3141
+   * - release-1-1 (make signoff from a clean clone, A0 and B0)
+     - all four
+     - SIGNOFF PASS at all four; every project check on A0; on B0 all but the strip skew of the clock tree check (35.3 ps against 35)
+     - +50.3 / +47.2 (A0), +71.1 / +47.9 (B0), sign-off
+     - 0
+     - +7.0 / +10.8 (A0), +8.0 / +8.4 (B0), sign-off
+     - 4 and 2 edges at placement (top)
+     - pass
+     - 9,245.8 / 73,498
+     - fc79531
