@@ -149,3 +149,19 @@ slices' delay buffers are now left out of that list (commit fc79531), and the to
      - 0 after the ECO rounds (1 after routing)
 
 Not run here: the whole sign-off of the top on these layouts. Run release-1-1 gives the sign-off figures.
+
+B0's strip skew
+---------------
+
+Run release-1-1 left one figure of the project's clock tree check open on B0: the strip's registers spread 35.3 ps at
+the slow corner, against 35 ps. The working checkout reproduced it exactly (commit fc79531, ``make b0-layout``). The
+extremes are two gated subtrees::
+
+  early 424.40 ps  u_writeback_steer.u_skid.g_entry[1].payload[214]$_DFF_P_/CLK         (leaves of gate net _15250_)
+  late  459.74 ps  u_write_data_intake.g_staging[1].u_staging.g_entry[0].value[130]$_DFF_P_/CLK  (clkbuf_leaf_1__15274_)
+
+The tree builder reported the tree of core_clk at 35.7 ps of skew after building, with a bound of 30 ps that it
+counts as passed. A bound of 25 ps, tried on both revisions from the clock stage on, changed nothing on A0 and left
+B0 at 35.3 ps, with the register files now 14.6 ps early against 10 ps; it was not kept. The builder's bound is
+therefore no lever on this spread. Balancing the gated subtrees on extracted wires, as the slices are trimmed, was
+not tried in this session.
