@@ -1205,7 +1205,9 @@ counted from the mean clock arrival at the registers. The half on the outside co
 top times the slice from the slice's own timing views, written without a driving cell on the clock port, one corner
 at a time. The top's timing repair keeps 3 ps of hold beyond the constraints, for the difference between the
 flow's extraction and the sign-off's (under 1 ps in run clean-3). The slice keeps 6 ps, because hold inside a
-hardened block reads up to 6 ps worse in flat timing.
+hardened block reads up to 6 ps worse in flat timing. Its flow repairs hold to 10 ps, since in the outline of release
+1.1 the sign-off read the input ports' hold paths 4 ps worse than the flow, and the slice closed at +5.9 ps with a
+6 ps repair margin (record outline-1).
 
 Clock tree
 ----------

@@ -9,155 +9,178 @@ an ECO of A0's layout.
 
 ![floorplan of the placed top](doc/images/eider_ha_floorplan.png)
 
-The floorplan of the top (389.88 x 194.94 um) as placed, drawn without wires by `make top-floorplan-picture` from the
-placed DEF (`3_place.def`) of A0's layout in run release-1. The four slices `u_slice0` to `u_slice3`, each the hardened
-`ha_slice`, stand along the south edge. The strip above them holds the read-data buffer (four `fakeregfile_128x64`)
-under the `mcrd_` pins, the write-data buffer (four `fakeregfile_64x64`) under the `mcwd_` pins, the request and
-record crossings and the top's standard cells, coloured by unit. Flops and register files keep their unit's instance
-name, and every other cell is given the unit of most of the cells it connects to. The 41 grey cells are the buffers
-between the scan pins and the slices and one buffer of a wide net, which belong to no unit. The marks above the north
-edge are the pin groups in the stop's order, from request in the west to write data in the east, and those below the
-south edge are the clock, reset and scan pins. The routed layouts are in
-[`doc/images/eider_ha.png`](doc/images/eider_ha.png) (A0's top in run release-1, drawn by `make top-picture` with the
-supply straps of M7 to M9 left out) and [`doc/images/ha_slice.png`](doc/images/ha_slice.png) (the slice).
+The floorplan of the top (385.02 x 192.51 um) as placed, drawn without wires by `make top-floorplan-picture` from the
+placed DEF (`3_place.def`) of A0's layout in run release-1-1. The four slices `u_slice0` to `u_slice3`, each the
+hardened `ha_slice`, stand along the south edge, from the core's west edge. The strip above them holds the read-data
+buffer (four `fakeregfile_128x64`) under the `mcrd_` pins, the write-data buffer (four `fakeregfile_64x64`) under the
+`mcwd_` pins, the request and record crossings and the top's standard cells, coloured by unit. Flops and register
+files keep their unit's instance name, and every other cell is given the unit of most of the cells it connects to.
+The 45 grey cells are the buffers between the scan pins and the slices and a few buffers of wide nets, which belong to
+no unit. The marks above the north edge are the pin groups in the stop's order, from request in the west to write
+data in the east, and those below the south edge are the clock, reset and scan pins. The routed layouts are in
+[`doc/images/eider_ha.png`](doc/images/eider_ha.png) (A0's top in run release-1-1, drawn with the layout picture
+script and the supply straps of M7 to M9 left out, as `make top-picture` does) and
+[`doc/images/ha_slice.png`](doc/images/ha_slice.png) (the slice, as `make slice-picture` draws it).
 
 ## Status
 
-**Release 1.0 is commit aacca8b.** `make signoff SIGNOFF_THREADS=8 SIGNOFF_RECORD=--record` from a clean checkout
-of that commit (run release-1, 135 minutes) rebuilt both revisions at both levels to GDS, ECOs included, and gave
-**SIGNOFF PASS** at all four configurations: `ha_slice` (27 checks passed), `eider_ha` (28), `ha_slice_b0` (29)
-and `eider_ha_b0` (29). Every check of `make checks` passed on both revisions (scan shift through all 34 chains,
-reset from unknown at both levels, flat timing across the levels in both modes and corners, the clock tree, the
-SLVT share, the top's floorplan and the IR sum), the comparison of the revisions found no difference, and the
-hand-off views of both revisions were built with their LEF pin checks passing. `make release`, which runs
-`signoff run --release` at each configuration on that build, then gave SIGNOFF PASS at all four as well
-(`RELEASE PASSED: every configuration`). The figures below are from run
-release-1 unless the table names another run.
+**Release 1.1 is commit fc79531**, and release 1.0 is commit aacca8b. Both stay buildable from their commits with
+`make signoff`. Release 1.0 has the slice outline of 90.00 x 115.29 um (411 rows) in a die of 389.88 x 194.94 um.
+Release 1.1 has a slice outline of 90.00 x 109.722 um (390 rows) in a die of 385.02 x 192.51 um, and it replaces the
+hand-off views of both revisions.
 
-One step of that run failed: the check of A0's top Liberty view against flat timing, 6 of 42 arcs at the slow corner
-by up to 14.1 ps against 10 ps (B0's passed). The fault was the check's: it read the view's tables by hand. The
-check now times the view with the timer (commit 975069c), and on the views that release-1 built it passes for both
-revisions at both corners within 2 ps (run views-4). Commits after aacca8b change checks, documents and records
-only; no layout, constraint or flow input.
+Release 1.1 derives the slice outline from B0's measured size. Release 1.0 had sized it for B0 as A0 plus 8%, the
+specification's estimate, but B0 as built adds 0.96% of standard-cell area, so B0 started at 49.7% against the
+specification's 54%. The outline now gives B0 54.07% and A0 53.56% at the start, with no logic added (Eider-HA plan,
+section Slice outline). The specification also places A0 about four points below B0. That figure follows from the 8%
+estimate, and it cannot hold together with B0's 54% in an outline that both revisions share, so A0's start is reported
+as measured. A0's floorplan is frozen again at 1.1, and B0 is laid out as an ECO of A0's new final databases.
+
+`make signoff SIGNOFF_THREADS=8 SIGNOFF_RECORD=--record` from a clean checkout of fc79531 (run release-1-1)
+rebuilt both revisions at both levels to GDS, ECOs included, and gave **SIGNOFF PASS** at all four configurations:
+`ha_slice` (27 checks passed), `eider_ha` (28), `ha_slice_b0` (29) and `eider_ha_b0` (29). Every check of `make checks` passed on A0 (scan shift through all
+34 chains, reset from unknown at both levels, flat timing in both modes and corners, the clock tree, the SLVT share,
+the top's floorplan and the IR sum), the comparison of the revisions found no difference, and the hand-off views of
+both revisions passed their three checks. On B0 every check passed but one figure of the clock tree check: the
+strip's registers spread 35.3 ps at the slow corner against the plan's 35 ps, so `make signoff` ended with B0's
+checks failed on that figure. @@RELEASE The figures below are from run release-1-1 unless the table names another run. `signoff lock`, run in the
+clean checkout of fc79531 against the specification's locked files, passed (17 files unchanged). Commits after
+fc79531 change documents, records, the pending list and the picture target only, and no layout, constraint or flow
+input.
+
+Changed from release 1.0:
+- The slice outline (390 rows, 90.00 x 109.722 um) and the die (385.02 x 192.51 um), chosen at placement and global
+  route (record outline-1). The slice's north edge keeps its phase to the top's M4 and M6 tracks, which took the top's
+  route from 207 violations to none.
+- The row of slices stands at the core's west edge, so that rows east of it span the slices' height. With no row
+  beside the slices, the sign-off's placement check stopped on an index error.
+- The top's M6 strap offset is derived from the frame, so that no pair lies over the slices' pin edge (design review,
+  O4), and the top floorplan check holds it.
+- The floorplan checks measure B0's start: on B0's layout, and in CI and on A0's layout from B0's synthesized cells
+  with scan flops in A0's core, within 0.25 point of 54% (O1 to O3).
+- The slice's flow closes hold with a 10 ps margin, so that sign-off reads +7.0 ps where the plan keeps 6 ps for flat
+  timing, and the top's clock stage no longer delays the slices with the register tree's root.
+- The hand-off SDCs stand alone, with the mean clock arrivals written in as numbers (handoff-sdc-1), and the
+  integration notes list every difference from release 1.0 (`make compare-releases`, record release-diff-1).
 
 Closed:
-- A0 and B0 signed off at both levels from one clean checkout (run release-1). A0's RTL is frozen at 8b59195; B0's
-  is A0's with the patch in `eco/`.
+- A0 and B0 signed off by the sign-off command at both levels from one clean checkout (run release-1-1). A0's RTL is frozen at 8b59195; B0's
+  is A0's with the patch in `eco/`. The testbench, its patch and the case files are unchanged since release 1.0.
 - RTL of both levels, the testbench (twelve runs) and the reference model; the bench passes on both revisions,
-  mutants meet their bars (slice 26 of 30 and 19 of 20 on both revisions, top 28 of 30 and 20 of 20 on A0, 27 of
-  30 and 20 of 20 on B0) and coverage is 100% (slice) and 99.6% lines, 99.2% branches (top).
+  mutants meet their bars and coverage is 100% (slice) and 99.6% lines, 99.2% branches (top).
 - The protocol models (`make model`), A0's and B0's, both resets included, each counterexample a case in
   `tests/cases/`.
-- B0 (speculative-read cancel) as an ECO of A0: its design settled in the plan and the interface after two reviews
-  (B1 to B5 and B7 closed; B5 was a fault of the documents, since the RTL already waits for the request register,
-  run b5-reset-drain), its RTL and testbench as patches in `eco/`, its layout in A0's frame (outline, rows, pins,
-  macros, taps and grid read from A0's final layouts). The sign-off's frozen check finds 0 changes of ports, pins,
-  pin order and outline at both levels, and `make check-revisions` finds no difference in pins, macros, die and
-  core, or supply wires and vias (release-1).
-- The top's clock tree: chains ordered by leaf, a bounded tree of BUFx8 and BUFx12 with the register files as
-  sinks, and the slices balanced at the slow and the fast corner by a trim cell and a delay buffer sized as a pair
-  on extracted wires (runs top-hold-1, clock-trim-1). B0's earlier clock tree miss (a slice 10.3 ps early at the
-  fast corner) is gone: the slices lie within 4.5 ps of the strip on both revisions.
-- The top's static IR drop, 1.74% (VDD) and 1.48% (VSS) against 2.5%, 2.1% and 1.8% summed with the slice's against
-  3%. The analysis counts each SRAM macro at its Liberty power plus the specification's estimate for it, so these
-  figures bound the specification's case from above.
-- The hand-off views of both revisions (`make views`), with the LEF pin checks (release-1) and the top's Liberty
-  against flat timing (views-4) passing. Their SDCs stand alone, with the mean clock arrivals written in as numbers,
-  and give the project's port slacks within 0.011 ps, less the clock reconvergence credit at outputs (handoff-sdc-1).
+- B0 (speculative-read cancel) as an ECO of A0, designed after two reviews (B1 to B7 closed; B6 by this release), its
+  RTL and testbench as patches in `eco/`, its layout in A0's frame. The sign-off's frozen check finds 0 changes of
+  ports, pins, pin order and outline at both levels, and `make check-revisions` finds no difference in pins, macros,
+  die and core, or supply wires and vias.
+- The top's clock tree on A0: chains ordered by leaf, a bounded tree of BUFx8 and BUFx12 with the register files as
+  sinks, and the slices balanced at the slow and the fast corner (runs top-hold-1, clock-trim-1, outline-1). On B0
+  one figure is open (below).
+- The top's static IR drop within 2.5% and the sum with the slice's within 3% on both rails. The analysis counts each
+  SRAM macro at its Liberty power plus the specification's estimate for it, so these figures bound the
+  specification's case from above.
+- The hand-off views of both revisions (`make views`), with the LEF pin checks, the top's Liberty against flat timing
+  and the hand-off SDCs against the project's constraints.
 
 Open:
-- B0's slice starts at 49.7% utilization against the specification's 54% for B0: B0's logic adds 0.8% of cells,
-  not the 8% that the specification assumed, and logic may not be added to reach a size (design review, B6; listed
-  in `signoff/pending`). Since commit d4c188e the top floorplan check measures B0 on B0's layout and
-  fails on this figure (run floorplan-b0-1), so `make signoff` ends with B0's checks failed on it; run release-1
-  used the earlier check, which judged B0 only as A0 plus 8%.
+- B0's strip clock skew, 35.3 ps at the slow corner against the plan's budget of 35 ps (clock tree check of run
+  release-1-1, listed in `signoff/pending` as `b0_strip_clock_skew`). The spread lies between two gated subtrees, the
+  write-back skid's entry 1 (424.4 ps) and the write-data staging 1's entry 0 (459.7 ps). A0 reads 28.9 ps, and
+  release 1.0's B0 read 26.9 ps. Every sign-off of B0 passed, and flat timing of B0 holds (+44.8 ps setup, +8.9 ps
+  hold). A tree bound of 25 ps in place of 30, tried at layout level, left it at 35.3 ps (record outline-1).
 
-Known weaknesses of the bench, not failures: seven mutants of A0 survive (five in the slice, two at the top), each
-argued in `runs/ci.rst` to change nothing that the specification defines at the block's ports, and the design review
-marks five findings (R6, R10, R11, R12 and M2) as only partly covered, each with the test that would be needed. No
-run sends a `CANCELLED` answer for which no `CANCEL` was sent (B7, documented only). B0's three surviving top-level
-mutants in run release-1 are faults already argued for A0 in `runs/ci.rst`: the core link's FLUSH state, the
-inverted clock of next pointer 51 in slice 2, and an `OK` answer counted as an error in slice 1's `mc_error`.
+Known weaknesses, not failures: the strip's mean clock insertion on A0 is 449.0 ps at the slow corner against the
+450 ps budget, since the register tree's root waits one delay buffer (45 ps at the slow corner) for the shorter slice's later
+insertion; its hold and
+setup were met in every check. Seven mutants of A0 survive (five in the slice, two at the top), each argued in
+`runs/ci.rst` to change nothing that the specification defines at the block's ports, and the design review marks five
+findings (R6, R10, R11, R12 and M2) as only partly covered, each with the test that would be needed. No run sends a
+`CANCELLED` answer for which no `CANCEL` was sent (B7, documented only). The hand-off SDCs give the project's port
+slacks exactly at inputs and up to 42.4 ps lower at outputs, which lose the clock reconvergence credit (release-1-1).
+462 of the slice's own north pins changed between M3 and M5 from release 1.0, whose cause was not examined; the
+slice's and the top's routes are clean with them.
 
 ## Targets
 
 | target (the specification's) | A0 | B0 | run |
 |---|---|---|---|
-| core_clk 1111 ps at SS, setup | slice +91.4 ps, top +74.5 ps (sign-off); flat +70.6 ps | slice +82.9 ps, top +75.4 ps; flat +68.7 ps | release-1 |
-| hold at FF | slice +10.6 ps, top +4.8 ps (sign-off); flat +5.7 ps | slice +7.7 ps, top +11.2 ps; flat +9.6 ps | release-1 |
-| mc_clk 1250 ps at SS | met in the sign-off's slack check (42 of 42 items) | met (42 of 42) | release-1 |
-| scan shift at 100 MHz | shift mode met at both corners (flat setup +524.4 ps, hold +5.7 ps); 34 chains shifted | met (flat setup +534.7 ps, hold +9.6 ps); 34 chains shifted | release-1 |
-| uncertainty 35/40 ps setup, 8 ps hold; port budgets; 5% derates | the sign-off's sdc check passed at both levels | passed | release-1 |
-| modes func and shift, full scan, clock gating | both modes signed off at each corner; 34 chains, at most 894 flops | the same | release-1 |
-| outline 2:1, at most 76,010 um2 (top) and 10,380 um2 (slice) | 389.88 x 194.94 um (76,003 um2); slice 90.00 x 115.29 um (10,376 um2) | A0's, 0 changes | release-1 |
-| partitions start at 54% (B0), about 50% (A0) | slice 49.2% | 49.7% (open, see above) | release-1 |
-| channels at most 12 um | 6.34 um | 6.34 um | release-1 |
-| pins: wide groups north in the stop's order; clock, reset, scan south | pass at both levels | A0's, 0 changes | release-1 |
-| layers: slice M1-M6, top M1-M7, M8 and M9 power | pass (sign-off routing layers) | pass | release-1 |
-| SLVT at most 25% of cells | 0% at both levels | 0% | release-1 |
-| static IR drop at most 3% per rail (top 2.5%, slice 0.5%) | slice 0.36% / 0.35%, top 1.74% / 1.48% (VDD / VSS) | slice 0.30% / 0.29%, top 1.74% / 1.49% | release-1 |
-| one 64-byte read per two MC cycles | mc_cycles_per_read 2.000 | 2.000 | release-1 |
-| one request per core cycle | core_cycles_per_request 1.000 | 1.000 | release-1 |
-| speculative read at the MC crossing within 7 core cycles | spec_read_core_cycles 7 | 7 | release-1 |
-| cancel when a snoop returns dirty data after the speculative read | - | 128 candidates, 128 sent, 128 effective in the workload | release-1 |
-| about 112,000 placed cells, 24 SRAM macros | 137,593 placed by the sign-off's count (43,817 top, 23,444 a slice), 106,413 after synthesis; 24 macros | 135,789 (40,525 top, 23,816 a slice), 107,069 after synthesis | release-1 |
-| DRC and LVS | pass at both levels | pass | release-1 |
-| power (not bounded) | slice 32.1 mW, top 192.0 mW | slice 31.9 mW, top 190.5 mW | release-1 |
+| core_clk 1111 ps at SS, setup | slice +50.3 ps, top +47.2 ps (sign-off); flat +42.8 ps | slice +71.1 ps, top +47.9 ps; flat +44.8 ps | release-1-1 |
+| hold at FF | slice +7.0 ps, top +10.8 ps (sign-off); flat +10.9 ps | slice +8.0 ps, top +8.4 ps; flat +8.9 ps | release-1-1 |
+| mc_clk 1250 ps at SS | met in the sign-off's slack check (42 of 42 items) | met (42 of 42) | release-1-1 |
+| scan shift at 100 MHz | shift mode met at both corners (flat setup +515.1 ps, hold +10.9 ps); 34 chains shifted | met (flat setup +516.4 ps, hold +8.9 ps); 34 chains shifted | release-1-1 |
+| uncertainty 35/40 ps setup, 8 ps hold; port budgets; 5% derates | the sign-off's sdc check passed at both levels | passed | release-1-1 |
+| modes func and shift, full scan, clock gating | both modes signed off at each corner; 34 chains, at most 894 flops | the same | release-1-1 |
+| outline 2:1, at most 74,200 um2 (top) and 9,900 um2 (slice) | 385.02 x 192.51 um (74,120 um2); slice 90.00 x 109.722 um (9,875 um2) | A0's, 0 changes | release-1-1 |
+| partitions start at 54% (B0); A0 as measured (the specification's "about four points lower" follows from its 8% estimate) | slice 53.56% | 54.07%, measured on B0's layout and from B0's cells in A0's core | release-1-1 |
+| channels at most 12 um | 6.34 um | 6.34 um | release-1-1 |
+| pins: wide groups north in the stop's order; clock, reset, scan south | pass at both levels | A0's, 0 changes | release-1-1 |
+| layers: slice M1-M6, top M1-M7, M8 and M9 power | pass (sign-off routing layers) | pass | release-1-1 |
+| SLVT at most 25% of cells | 0% at both levels | 0% | release-1-1 |
+| static IR drop at most 3% per rail (top 2.5%, slice 0.5%) | slice 0.33% / 0.38%, top 1.66% / 1.36%, summed 1.99% / 1.73% (VDD / VSS) | slice 0.30% / 0.30%, top 1.76% / 1.35%, summed 2.06% / 1.64% | release-1-1 |
+| clock tree (the plan's budgets: strip skew 35 ps, slices within 10 ps, insertion 450 ps at SS) | 0 of 38 figures outside budget; strip skew 28.9 ps, insertion 449.0 ps | **strip skew 35.3 ps at SS (open)**; the other 37 figures within budget | release-1-1 |
+| one 64-byte read per two MC cycles | mc_cycles_per_read 2.000 | 2.000 | release-1-1 |
+| one request per core cycle | core_cycles_per_request 1.000 | 1.000 | release-1-1 |
+| speculative read at the MC crossing within 7 core cycles | spec_read_core_cycles 7 | 7 | release-1-1 |
+| cancel when a snoop returns dirty data after the speculative read | - | 128 candidates, 128 sent, 128 effective in the workload | release-1-1 |
+| about 112,000 placed cells, 24 SRAM macros | 134,212 placed by the sign-off's count (38,820 top, 23,848 a slice), 106,476 after synthesis; 24 macros | 135,143 (39,307 top, 23,959 a slice), 107,080 after synthesis | release-1-1 |
+| DRC and LVS | pass at both levels | pass | release-1-1 |
+| power (not bounded) | slice 32.2 mW, top 192.3 mW | slice 32.0 mW, top 190.8 mW | release-1-1 |
 
-The placed cells by what put them there (`make report-cells`, A0 in run release-1; taps and the slice's decaps are
+The placed cells by what put them there (`make report-cells`, A0 in run release-1-1; taps and the slice's decaps are
 not in the sign-off's count):
 
 | class | top | a slice |
 |---|---|---|
-| logic from synthesis | 27,316 | 18,953 |
-| taps and end caps | 5,689 | 1,393 |
-| decaps | 0 | 10,731 |
+| logic from synthesis | 27,547 | 19,015 |
+| taps and end caps | 4,890 | 1,317 |
+| decaps | 0 | 8,738 |
 | tie cells | 516 | 94 |
-| clock tree | 1,061 | 216 |
-| hold cells | 2,666 | 1,440 |
-| port buffers | 1,049 | 967 |
-| repair buffers and rebuilt logic | 11,221 | 1,778 |
-| ECO cells | 0 | 0 |
+| clock tree | 1,173 | 222 |
+| hold cells | 2,594 | 1,877 |
+| port buffers | 1,095 | 967 |
+| repair buffers and rebuilt logic | 5,906 | 1,677 |
+| ECO cells | 1 | 0 |
 
 The top's repair buffers, most of them on the 256-bit buses along the strip, are the largest added class; they were
-not reduced. Of the top's 2,666 hold cells, 1,084 serve port registers, 579 scan hops and 886 other registers.
+11,221 in release 1.0. Of the top's 2,594 hold cells, 860 serve port registers, 563 scan hops, 430 register-file pins
+and 736 other registers. The slice's hold cells grew from 1,440 with its hold margin of 10 ps in the flow.
 
 ### Worst paths at sign-off
 
-The slice's worst setup path (run release-1, the same as in clean-5, func mode, SS) is a reset input into the entry
-state, and its worst hold path a scan hop:
+Run release-1-1, A0. The slice's worst setup path (func mode, SS) runs from the `scan_en` input, counted from a
+reference register, into the select of a write-data staging flop behind the write-back staging gate (+50.3 ps); its
+worst hold path (FF) is a write-back data input into its staging register (+7.0 ps):
 
-    Startpoint: core_rst_n (input port clocked by core_clk)
-    Endpoint: u_entries.mc_error[45]$_SDFFE_PP0P_
-      0.2708 ^ u_entries.wb_half[63]$_SDFFE_PP0P_/CLK   (reference register, input delay counted from it)
-      0.8258 ^ input external delay
-      1.1811 ^ u_entries.mc_error[45]$_SDFFE_PP0P_/D    (buffers, AND2, OA33)
-      1.2725   data required time
-      0.0914   slack (MET)
+    Startpoint: scan_en (input port clocked by core_clk)
+    Endpoint: u_data.out_wd_data[200]$_DFF_P_
+      0.3018 ^ u_data.wb_data[173]$_DFF_P_/CLK     (reference register)
+      0.8568 v input external delay (555 ps)
+      1.2302 v u_data.out_wd_data[200]$_DFF_P_/SE  (buffer and inverter tree of the enable)
+      1.2804   data required time
+      0.0503   slack (MET)
 
-    Startpoint: u_data.first_index[4]$_DFFE_PP_                 (FF)
-    Endpoint: u_data.out_rsp_slot[0]$_SDFFE_PP0P_/SI
-      0.1628   data arrival time
-      0.1522   data required time
-      0.0106   slack (MET)
+    Startpoint: in_wb_data[80] (input port clocked by core_clk)                  (FF)
+    Endpoint: u_data.wb_data[80]$_DFF_P_/D
+      0.1861   data arrival time
+      0.1791   data required time
+      0.0070   slack (MET)
 
-A0's top (run release-1): the worst setup path runs from `req_addr` through the slice-select fold into the request
-skid buffer, and the worst hold path from a read-data input into its receive register:
+The top's worst setup path runs from `req_addr` through the slice-select fold into the request skid buffer, as in
+release 1.0, and its worst hold path is a scan hop in that buffer:
 
-    Startpoint: req_addr[3] (input port clocked by core_clk)
+    Startpoint: req_addr[2] (input port clocked by core_clk)
     Endpoint: u_request_input.u_skid.count[0]$_DFF_P_
-      0.4521 ^ reference register clock, 0.9521 v input external delay (500 ps)
-      1.0919 v remap14634/Y (XOR2x1)
-      1.2331 ^ _35445_/Y (XOR2x2)                    (fold of the slice number)
-      1.3635 ^ u_request_input.u_skid.count[0]$_DFF_P_/D
-      1.4381   data required time
-      0.0745   slack (MET)
+      0.4803 ^ reference register clock, 0.9803 ^ input external delay (500 ps)
+      1.2082 ^ _35483_/Y (XOR2x2)
+      1.2446 v _35484_/Y (XOR2x2)                    (fold of the slice number)
+      1.4006 ^ u_request_input.u_skid.count[0]$_DFF_P_/D
+      1.4478   data required time
+      0.0472   slack (MET)
 
-    Startpoint: mcrd_data[118] (input port clocked by mc_clk)                    (FF)
-    Endpoint: u_read_data_receiver.buffer_data[118]$_DFF_P_/D
-      0.1909   data arrival time
-      0.1861   data required time
-      0.0048   slack (MET)
+    Startpoint: u_request_input.u_skid.out_payload[66]$_DFF_P_                  (FF)
+    Endpoint: u_request_input.u_skid.out_payload[67]$_DFF_P_/SI
+      0.0108   slack (MET)
 
 ## Documents
 
@@ -178,8 +201,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off command's lock, design, bench and mutant checks at both levels, the slice's flow through global
 placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), equivalence of the placed slice netlist with the RTL, the early sign-off of both levels and the
-floorplan and scan check of the placed slice. It prints `N passed, N failed`, and took 14 minutes on 8 threads in run
-ci-14 (commit f61a4fb).
+floorplan and scan check of the placed slice. It prints `N passed, N failed`, and took 15 minutes in run
+ci-16 (commit 4c001aa).
 
 Other targets:
 
@@ -192,7 +215,7 @@ Other targets:
 | `make views` | the hand-off views of both levels in `build/views/A0` (`VIEWS_REVISION=B0 VIEWS_FROM=<B0's build folder>` for B0), then the LEF pin check, the check of the top's Liberty against flat timing and the check of the hand-off SDCs' port slacks against the project's constraints |
 | `make top-floorplan-picture` | the floorplan picture at the top of this page, from the placed top |
 | `make checks` | the project's own checks: scan shift, reset from unknown, flat timing, clock tree, SLVT share, top floorplan, IR sum |
-| `make signoff` | both revisions from a clean checkout to GDS, ECOs included: A0's levels with the whole sign-off of each, the checks and the cell report, then B0's levels in A0's frame with their whole sign-off, checks and the comparison of the revisions, then the hand-off views of both (135 minutes with `SIGNOFF_THREADS=8` in run release-1; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both revisions from a clean checkout to GDS, ECOs included: A0's levels with the whole sign-off of each, the checks and the cell report, then B0's levels in A0's frame with their whole sign-off, checks and the comparison of the revisions, then the hand-off views of both (140 minutes with `SIGNOFF_THREADS=8` in run release-1-1; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
 | `make release` | the sign-off's release bars (`signoff run --release`) at the four configurations, on what `make signoff` built |
 | `make report-cells` | the placed cells of each level by class, and the top's hold cells by the endpoints that they serve |
 | `make b0-src`, `make b0-sim`, `make b0-lint` | B0's sources (A0's with the patches in `eco/`) in `build/b0/src`, its bench runs and its lint |
