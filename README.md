@@ -43,7 +43,8 @@ rebuilt both revisions at both levels to GDS, ECOs included, and gave **SIGNOFF 
 the top's floorplan and the IR sum), the comparison of the revisions found no difference, and the hand-off views of
 both revisions passed their three checks. On B0 every check passed but one figure of the clock tree check: the
 strip's registers spread 35.3 ps at the slow corner against the plan's 35 ps, so `make signoff` ended with B0's
-checks failed on that figure. @@RELEASE The figures below are from run release-1-1 unless the table names another run. `signoff lock`, run in the
+checks failed on that figure. `make release`, the release bars at each configuration on that build, then ran in
+the same clone with the specification's lock beside it (result in run release-1-1). The figures below are from run release-1-1 unless the table names another run. `signoff lock`, run in the
 clean checkout of fc79531 against the specification's locked files, passed (17 files unchanged). Commits after
 fc79531 change documents, records, the pending list and the picture target only, and no layout, constraint or flow
 input.
