@@ -428,7 +428,7 @@ The feed points are compared as well as the straps, because the points may stay 
 one of them moves or goes.
 
 The figures below come from run release-diff-1, which compared release 1.0's build of aacca8b with the first
-build of release 1.1. A0 and B0 gave the same differences in every category, and in release 1.1 B0 still shows no
+build of release 1.1, and gave the same report on the build of run release-1-1 (commit fc79531), the release. A0 and B0 gave the same differences in every category, and in release 1.1 B0 still shows no
 difference from A0.
 
 Die and slice

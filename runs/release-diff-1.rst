@@ -189,3 +189,12 @@ Signal wiring and standard-cell places are not compared. Straps are matched by c
 its centre and changes width shows only as a strap kept with another extent, not as a move. The commit that built
 release 1.1's layouts was not recorded with them, so the feed points were taken from the main line at the time of
 the run, whose power sources have not changed since release 1.0.
+
+Repeated on the build of run release-1-1 (commit fc79531, the release), A0 against release-1's A0 and B0 against
+release-1's B0, from the working checkout at 41def29::
+
+  RELEASE COMPARISON 1.0 against 1.1: 492 differences (ha_slice die and core 2, ha_slice pins by group 16,
+    ha_slice macro origins 2, ha_slice supply straps by layer 60, eider_ha die and core 2, eider_ha pins by group 10,
+    eider_ha macro origins 12, eider_ha supply straps by layer 388, eider_ha power feed points 0)
+
+Both reports equal the ones above line for line, apart from the names of the build folders.
