@@ -165,3 +165,9 @@ counts as passed. A bound of 25 ps, tried on both revisions from the clock stage
 B0 at 35.3 ps, with the register files now 14.6 ps early against 10 ps; it was not kept. The builder's bound is
 therefore no lever on this spread. Balancing the gated subtrees on extracted wires, as the slices are trimmed, was
 not tried in this session.
+
+A probe on run release-1-1's B0 top, in memory and on its extracted wires, swapped the latest leaf buffer
+(``clkbuf_leaf_1__15274_``, BUFx8) for a BUFx12: the spread fell from 35.3 to 34.3 ps, and the next latest
+registers (the core reset synchronizer's leaf, 458.7 ps) then set it. Its parent buffer as a BUFx12 as well changed
+nothing more. The earliest subtree cannot be slowed the same way, since the tree keeps BUFx8 as its smallest cell in
+gated subtrees. Neither change was written into a database or tried through legalization and routing.
