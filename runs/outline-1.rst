@@ -171,3 +171,36 @@ A probe on run release-1-1's B0 top, in memory and on its extracted wires, swapp
 registers (the core reset synchronizer's leaf, 458.7 ps) then set it. Its parent buffer as a BUFx12 as well changed
 nothing more. The earliest subtree cannot be slowed the same way, since the tree keeps BUFx8 as its smallest cell in
 gated subtrees. Neither change was written into a database or tried through legalization and routing.
+
+Clock gate trim on extracted wires (commit after the release)
+-------------------------------------------------------------
+
+The top's ECO rounds now measure the strip's register spread on the extracted wires at every balance corner, and
+where it exceeds 33 ps (2 ps inside the budget), size the clock gate of the subtree that holds the earliest register
+among the ICG cells of the kit, keeping the size that lowers the spread most. A gate of another size or threshold
+changes that subtree alone. On a copy of B0's layout rebuilt in a scratch folder (the trim limit set to 30 ps
+there, so that it would act in both rounds), the first round read 35.3 ps, as run release-1-1 did, and tried the
+sizes::
+
+  clock gate u_writeback_steer.u_skid.g_entry\[1\].u_gate.u_icg as ICGx8DC_ASAP7_75t_L: strip spread 35.3 ps
+  clock gate u_writeback_steer.u_skid.g_entry\[1\].u_gate.u_icg as ICGx8DC_ASAP7_75t_R: strip spread 30.5 ps
+  clock gate u_writeback_steer.u_skid.g_entry\[1\].u_gate.u_icg as ICGx5_ASAP7_75t_L: strip spread 32.6 ps
+  clock gate u_writeback_steer.u_skid.g_entry\[1\].u_gate.u_icg as ICGx2_ASAP7_75t_R: strip spread 115.1 ps
+  clock gate u_writeback_steer.u_skid.g_entry\[1\].u_gate.u_icg kept as ICGx8DC_ASAP7_75t_R: strip spread 30.5 ps
+
+The RVT gate of the same size and footprint was kept, the ECO rerouted 30 changed cells' nets with no violation, and
+the second round found 30.3 ps and changed nothing. The project's checks on that layout::
+
+  CLOCK TREE PASS: eider_ha func slow, 0 of 38 figures outside budget        (strip skew 30.3 ps, was 35.3)
+  CLOCK TREE PASS: eider_ha func fast / shift slow / shift fast, 0 of 38 figures outside budget
+  FLAT TIMING PASS: eider_ha func slow, setup WNS 44.0 ps, hold WNS 29.7 ps   (44.8 and 29.7 in release-1-1)
+  FLAT TIMING PASS: eider_ha func fast, setup WNS 299.1 ps, hold WNS 8.9 ps
+
+A0 reads 28.8 ps in the flow's measure and is left as it is. Not run: a whole sign-off of either level with the
+trim, and ``make signoff`` from a clean clone; release 1.1 (fc79531) stands without it.
+
+The same B0 layout rebuilt in the working checkout, while a sign-off run loaded the machine, read 31.5 ps without any
+trim. Its A0 clock stage had given a slightly different tree from the clean run's on the same placement (the netlist
+after the clock stage differs; mc_clk's mean latency 318.7 against 318.5 ps), so the top's clock stage did not repeat
+exactly there, and B0's spread lies between about 31 and 35 ps from run to run. The trim is meant to hold it under
+the budget either way.

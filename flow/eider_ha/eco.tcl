@@ -27,9 +27,43 @@ foreach name $slice_names lates [slice_lates] {
     if {[farthest $lates] > $window} { set unbalanced 1 }
 }
 
+# STRIP CLOCK SPREAD ON EXTRACTED WIRES
+# The tree builder bounds the strip's spread at 30 ps on its estimates, and B0's extracted tree of release
+# 1.1 spread 35.3 ps against the plan's 35, between two gated subtrees. Where the spread comes within
+# 2 ps of the budget, the clock gate of the earliest subtree is sized down, which delays that subtree
+# alone, as far as the spread falls at every balance corner.
+set spread_limit 33.0
+proc strip_spread {} {
+    balance_parasitics
+    set spread 0
+    set earliest ""
+    dict for {corner pins} [::clock_arrival::sinks core_clk] {
+        set times [lsort -real -index 1 [lmap {pin time} $pins { list $pin $time }]]
+        set spread [expr {max($spread, [lindex $times end 1] - [lindex $times 0 1])}]
+        if {$earliest eq ""} {
+            set earliest [lindex $times 0 0]
+        }
+    }
+    list $spread $earliest
+}
+# The clock gate ahead of a register's clock pin, through the subtree's buffers.
+proc clock_gate_of {pin} {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    for {set hop 0} {$hop < 8 && $net ne "NULL"} {incr hop} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+lassign [strip_spread] spread earliest
+dict set before strip_spread_ps [format %.1f $spread]
+set skewed [expr {$spread > $spread_limit}]
+
 # Only the ends that miss are mended, to no margin. A database that misses nothing and whose slices
 # are balanced passes on as it is.
-set missed [expr {$electrical || [worst_slack -max] < 0 || [worst_slack -min] < 0 || $unbalanced}]
+set missed [expr {$electrical || [worst_slack -max] < 0 || [worst_slack -min] < 0 || $unbalanced || $skewed}]
 if {!$missed} {
     write_figures $report_dir/$to.txt [dict merge [dict create changed_cells 0] $before]
     save_stage $build_dir/$to
@@ -57,6 +91,26 @@ set states [cell_states]
 global_route -start_incremental
 if {$unbalanced} {
     trim_slices [expr {$round == 1}]
+}
+if {$skewed} {
+    set gate [clock_gate_of $earliest]
+    if {$gate ne ""} {
+        set best [list [[$gate getMaster] getName] $spread]
+        foreach size {8DC 6p67DC 5 4 3 2} {
+            foreach vt {L R} {
+                set cell ICGx${size}_ASAP7_75t_$vt
+                if {[[ord::get_db] findMaster $cell] eq "NULL"} continue
+                replace_cell [$gate getName] $cell
+                set trial [lindex [strip_spread] 0]
+                puts [format "clock gate %s as %s: strip spread %.1f ps" [$gate getName] $cell $trial]
+                if {$trial < [lindex $best 1] - 0.1} {
+                    set best [list $cell $trial]
+                }
+            }
+        }
+        replace_cell [$gate getName] [lindex $best 0]
+        puts [format "clock gate %s kept as %s: strip spread %.1f ps" [$gate getName] {*}$best]
+    }
 }
 # Only the limits are repaired: cures against crosstalk over the slices, which no limit asks for,
 # would buffer thousands of nets that the strip has no tracks for.
