@@ -46,8 +46,9 @@ strip's registers spread 35.3 ps at the slow corner against the plan's 35 ps, so
 checks failed on that figure. `make release`, the release bars at each configuration on that build, then ran in
 the same clone with the specification's lock beside it (result in run release-1-1). The figures below are from run release-1-1 unless the table names another run. `signoff lock`, run in the
 clean checkout of fc79531 against the specification's locked files, passed (17 files unchanged). Commits after
-fc79531 change documents, records, the pending list and the picture target only, and no layout, constraint or flow
-input.
+fc79531 change documents, records, the pending list and the picture target, and add one flow step: the clock gate
+trim of the top's ECO rounds (commit c1e608e), which release 1.1 does not have and which no whole sign-off has run
+yet.
 
 Changed from release 1.0:
 - The slice outline (390 rows, 90.00 x 109.722 um) and the die (385.02 x 192.51 um), chosen at placement and global
@@ -89,7 +90,11 @@ Open:
   release-1-1, listed in `signoff/pending` as `b0_strip_clock_skew`). The spread lies between two gated subtrees, the
   write-back skid's entry 1 (424.4 ps) and the write-data staging 1's entry 0 (459.7 ps). A0 reads 28.9 ps, and
   release 1.0's B0 read 26.9 ps. Every sign-off of B0 passed, and flat timing of B0 holds (+44.8 ps setup, +8.9 ps
-  hold). A tree bound of 25 ps in place of 30, tried at layout level, left it at 35.3 ps (record outline-1).
+  hold). A tree bound of 25 ps in place of 30, tried at layout level, left it at 35.3 ps. The top's ECO rounds at
+  main now size the clock gate of the earliest subtree where the spread exceeds 33 ps; on a rebuild of B0's layout
+  that read 35.3 ps it gave 30.3 ps with every clock tree figure in budget and flat timing unchanged (record
+  outline-1). That step has not been through a whole sign-off or `make signoff`, so the figure stays open for
+  release 1.1. The top's clock stage also did not repeat exactly in the working checkout, where B0 read 31.5 ps.
 
 Known weaknesses, not failures: the strip's mean clock insertion on A0 is 449.0 ps at the slow corner against the
 450 ps budget, since the register tree's root waits one delay buffer (45 ps at the slow corner) for the shorter slice's later
