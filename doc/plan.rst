@@ -1275,6 +1275,11 @@ strip's core registers spread over 19.3 ps at the slow corner, the slices lie 3.
 the register files 2.1 ps after, and the mean insertion delay is 446.7 ps at the slow corner and 243.2 ps at the
 fast (run top-hold-1). The first check of the tree, before these fixes, missed seven figures (run clock-report-1).
 
+In the outline of release 1.1, A0 meets every figure (strip spread 28.9 ps, mean insertion 449.0 ps at the slow
+corner), and B0's strip spread 35.3 ps between two gated subtrees (run release-1-1). The tree builder's bound is
+given on its estimates and does not hold the extracted tree, so the top's ECO rounds now measure the spread on the
+extracted wires and, above 33 ps, size the clock gate of the subtree with the earliest register (record outline-1).
+
 
 Verification
 ============
