@@ -88,6 +88,15 @@ is as in CI. Times are on this machine, shared with other builds.
      - 7 passed, 0 failed, 15 minutes
      - Nothing. The slice's hold margin, the top's clock root and the records had changed, with the clean-checkout
        sign-off of release 1.1 running beside it.
+   * - ci-17
+     - 41def29
+     - 7 passed, 0 failed, 13 minutes
+     - Nothing. Records and documents had changed, with release 1.1's release bars running beside it.
+   * - ci-18
+     - 84482a5
+     - 7 passed, 0 failed, 13 minutes
+     - Nothing. The top's ECO rounds had gained the clock gate trim, which the test command does not reach, with
+       B0's release bars running beside it.
 
 Figures of the bench, the same in ci-3 and ci-4::
 

@@ -207,8 +207,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off command's lock, design, bench and mutant checks at both levels, the slice's flow through global
 placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), equivalence of the placed slice netlist with the RTL, the early sign-off of both levels and the
-floorplan and scan check of the placed slice. It prints `N passed, N failed`, and took 15 minutes in run
-ci-16 (commit 4c001aa).
+floorplan and scan check of the placed slice. It prints `N passed, N failed`, and took 13 minutes in run
+ci-18 (commit 84482a5).
 
 Other targets:
 
