@@ -174,3 +174,20 @@ The hand-off views of both revisions passed their three checks. The hand-off SDC
 within 0.012 ps without the clock reconvergence credit, and with it were lower at outputs by up to 25.8 ps (slice)
 and 42.4 ps (top) on A0, and 19.5 ps and 36.3 ps on B0; the top's Liberty agreed with flat timing within 10 ps on all
 42 arcs at both corners on both revisions.
+
+Release bars
+============
+
+``make release SIGNOFF_THREADS=8`` started in the same clone at 03:05, after ``make signoff``, and ran
+``signoff run --release`` at each configuration on that build, one at a time. For this run the specification's lock
+was made visible beside the clone, so the lock check ran in every configuration::
+
+  SIGNOFF PASS ha_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS eider_ha: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS ha_slice_b0: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS eider_ha_b0: 31 passed; not applicable: antenna, rebuilt, faults
+  RELEASE PASSED: every configuration
+
+The lock and record checks passed at every configuration, the record against the runs/signoff.csv that
+``make signoff`` wrote. The release bars ran from 03:05 to 04:59. They do not run the project's own checks, so B0's
+strip skew above stays open.

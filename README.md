@@ -44,7 +44,9 @@ the top's floorplan and the IR sum), the comparison of the revisions found no di
 both revisions passed their three checks. On B0 every check passed but one figure of the clock tree check: the
 strip's registers spread 35.3 ps at the slow corner against the plan's 35 ps, so `make signoff` ended with B0's
 checks failed on that figure. `make release`, the release bars at each configuration on that build, then ran in
-the same clone with the specification's lock beside it (result in run release-1-1). The figures below are from run release-1-1 unless the table names another run. `signoff lock`, run in the
+the same clone with the specification's lock beside it and gave SIGNOFF PASS at all four (29, 30, 31 and 31 checks
+passed, the lock and record checks among them; `RELEASE PASSED: every configuration`). The release bars do not run
+the project's own checks. The figures below are from run release-1-1 unless the table names another run. `signoff lock`, run in the
 clean checkout of fc79531 against the specification's locked files, passed (17 files unchanged). Commits after
 fc79531 change documents, records, the pending list and the picture target, and add one flow step: the clock gate
 trim of the top's ECO rounds (commit c1e608e), which release 1.1 does not have and which no whole sign-off has run
