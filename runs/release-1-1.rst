@@ -189,5 +189,5 @@ was made visible beside the clone, so the lock check ran in every configuration:
   RELEASE PASSED: every configuration
 
 The lock and record checks passed at every configuration, the record against the runs/signoff.csv that
-``make signoff`` wrote. The release bars ran from 03:05 to 04:59. They do not run the project's own checks, so B0's
+``make signoff`` wrote. The release bars ran from 03:05 to 04:57. They do not run the project's own checks, so B0's
 strip skew above stays open.

@@ -891,3 +891,13 @@ slice's abstract are estimates.
      - pass
      - 9,245.8 / 73,498
      - fc79531
+   * - release-1-1 (make release, the release bars on that build, the lock beside the clone)
+     - all four
+     - SIGNOFF PASS ha_slice (29), eider_ha (30), ha_slice_b0 (31), eider_ha_b0 (31); RELEASE PASSED
+     - -
+     - -
+     - -
+     - -
+     - pass
+     - -
+     - fc79531
