@@ -515,7 +515,12 @@ Every south pin moves exactly 4.320 um west with the slices: ``core_clk`` to x =
 
 The slice's own north pins, which only the top connects, keep their order and move by up to 0.768 um along the
 edge. 462 of them change layer between M3 and M5 (519 on M3 and 453 on M5 in release 1.0, 531 and 441 in release
-1.1). Its south pins keep their places.
+1.1). The floorplan spreads the pins evenly, in order, over the free slots of both layers together (every second
+track, less the tracks beside supply straps and over macros near the edge), and the slots of the two layers
+alternate along the edge. ``make slice-edge-slots`` counts them on each release's floorplan: 918 on M3 and 786 on
+M5 in release 1.0, 923 and 790 in release 1.1. With nine more slots the spread's step grows, so pins move by up to
+a few slots towards the east, and a pin moved by one slot stands on the other layer. Its south pins keep their
+places.
 
 Supply straps and feed points
 -----------------------------

@@ -204,3 +204,10 @@ slice-early-def: $(SLICE_BUILD)/3_place.def
 
 $(SLICE_BUILD)/3_place.def: $(SLICE_BUILD)/3_place.odb
 	@test -f $@
+
+.PHONY: slice-edge-slots
+# pin slots of the north edge by layer, and the pins on each (the cause of pins changing layer
+# between outlines)
+slice-edge-slots: $(SLICE_BUILD)/2_floorplan.odb
+	@SLOTS_DB=$< $(call layout,scripts/edge_slots.tcl,$(SLICE_LOGS)/edge_slots.log); \
+		status=$$?; grep '^EDGE SLOTS' $(SLICE_LOGS)/edge_slots.log || tail -n 5 $(SLICE_LOGS)/edge_slots.log; exit $$status

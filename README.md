@@ -106,8 +106,10 @@ setup were met in every check. Seven mutants of A0 survive (five in the slice, t
 findings (R6, R10, R11, R12 and M2) as only partly covered, each with the test that would be needed. No run sends a
 `CANCELLED` answer for which no `CANCEL` was sent (B7, documented only). The hand-off SDCs give the project's port
 slacks exactly at inputs and up to 42.4 ps lower at outputs, which lose the clock reconvergence credit (release-1-1).
-462 of the slice's own north pins changed between M3 and M5 from release 1.0, whose cause was not examined; the
-slice's and the top's routes are clean with them.
+462 of the slice's own north pins changed between M3 and M5 from release 1.0. `make slice-edge-slots` reads the
+cause: the pins are spread evenly over the free slots of both layers, and 1.1's floorplan has 1,713 of them against
+1.0's 1,704, so most pins move by a few slots and land on the other layer; the slice's and the top's routes are clean
+with them.
 
 ## Targets
 
