@@ -198,3 +198,24 @@ release-1's B0, from the working checkout at 41def29::
     eider_ha macro origins 12, eider_ha supply straps by layer 388, eider_ha power feed points 0)
 
 Both reports equal the ones above line for line, apart from the names of the build folders.
+
+Pins that change layer
+======================
+
+The comparison groups pins by prefix and reports the x of their centres; the layers were counted apart. The 462
+slice pins that change between M3 and M5 were traced with ``make slice-edge-slots`` (commit 6932dd1), which counts
+the free pin slots of the north edge by layer as the floorplan's pin placement finds them. It ran on the slice's
+floorplan at main and, with the same script copied in, on a floorplan rebuilt from release 1.0's commit aacca8b
+(``make slice-floorplan``, 21 December)::
+
+  release 1.0:  EDGE SLOTS M3: 918 free slots, 519 north pins
+                EDGE SLOTS M5: 786 free slots, 453 north pins
+                EDGE SLOTS total: 1704
+  release 1.1:  EDGE SLOTS M3: 923 free slots, 531 north pins
+                EDGE SLOTS M5: 790 free slots, 441 north pins
+                EDGE SLOTS total: 1713
+
+The pins are spread evenly, in order, over the slots of both layers together, whose tracks alternate along the edge.
+Nine more slots lengthen the spread's step, so pins move by a few slots towards the east, and a pin moved by one
+slot stands on the other layer. Both releases route clean with their pins. The script fails when the database
+cannot be read (tried on a missing file).
