@@ -97,6 +97,10 @@ is as in CI. Times are on this machine, shared with other builds.
      - 7 passed, 0 failed, 13 minutes
      - Nothing. The top's ECO rounds had gained the clock gate trim, which the test command does not reach, with
        B0's release bars running beside it.
+   * - ci-19
+     - 4457cae
+     - 7 passed, 0 failed, 13 minutes
+     - Nothing. Records of release 1.1's release bars had changed.
 
 Figures of the bench, the same in ci-3 and ci-4::
 
