@@ -29,14 +29,14 @@ eider_ha_b0,core_area_um2,73497.6
 eider_ha_b0,die_area_um2,74120.2
 eider_ha_b0,excepted_endpoints,388
 eider_ha_b0,exceptions,28
-eider_ha_b0,hold_slack_ns,0.008435
+eider_ha_b0,hold_slack_ns,0.008436
 eider_ha_b0,max_delays_ns,8.472
 eider_ha_b0,period_ns,1.111
 eider_ha_b0,power_mw,190.767
-eider_ha_b0,setup_slack_ns,0.047888
+eider_ha_b0,setup_slack_ns,0.049849
 eider_ha_b0,synth_cells,27572
 eider_ha_b0,timed_endpoints,54160
-eider_ha_b0,wire_length_um,787134
+eider_ha_b0,wire_length_um,787137
 ha_slice,bench_core_cycles_per_request,1
 ha_slice,bench_mc_cycles_per_read,2
 ha_slice,bench_spec_read_core_cycles,7
