@@ -399,3 +399,7 @@ IR feed points, channels, scan and B0's frame were found to hold.
        layouts.
      - ``make compare-releases`` on the final layouts of releases 1.0 and 1.1 (record release-diff-1)
 
+Release 1.1.1 (commit 4457cae, run release-1-1-1) repeated the checks named above from one clean checkout, with every
+project check passing on both revisions, and ``make compare-releases`` found no difference from release 1.1 in the
+categories of O5.
+

@@ -152,6 +152,11 @@ B0). The tables below give the detail of release 1.0's views: run release-1 (bui
 Liberty check on those views) and run handoff-sdc-1, which made the SDCs and their check on release-1's build of both
 revisions. The mean clock arrivals of release 1.1 are written in its own SDC files.
 
+Release 1.1.1 replaces B0's views of release 1.1; A0's are the same. Run release-1-1-1 made them from commit 4457cae,
+and all three checks passed for both revisions, with the same pin and Liberty figures. B0's hand-off SDCs match the
+project's port slacks within 0.009 ps without the reconvergence credit; with it, outputs are lower by up to 19.5 ps in
+the slice and 54.7 ps in the top at the slow corner (36.3 ps in release 1.1).
+
 .. list-table:: Views of each level
    :header-rows: 1
 
@@ -388,6 +393,16 @@ The slice's views come from the same model generator. The top's sign-off reads t
 levels came within 4 ps of that sign-off's worst setup and hold slack in run release-1 (A0: +70.6 against +74.5 ps,
 +5.7 against +4.8 ps), but they were not compared arc by arc. Hold arcs of the top's inputs are not compared.
 
+
+Changes from release 1.1
+========================
+
+Release 1.1.1 changes no port, pin, macro, strap, feed point or outline of release 1.1. ``make compare-releases`` on
+the final layouts of run release-1-1 and run release-1-1-1 found 0 differences in every category, for A0 against A0
+and for B0 against B0 (record release-1-1-1). A0's final DEFs are the same file. In B0's top one clock gate, of the
+write-back skid's entry 1, is the RVT cell of the same size in place of the LVT one, the 16 fillers beside it follow
+its threshold voltage, and 371 nets are routed anew; B0's clock insertion and port timing move accordingly, and its
+Liberty and SDC views are replaced.
 
 Changes from release 1.0
 ========================

@@ -1278,7 +1278,11 @@ fast (run top-hold-1). The first check of the tree, before these fixes, missed s
 In the outline of release 1.1, A0 meets every figure (strip spread 28.9 ps, mean insertion 449.0 ps at the slow
 corner), and B0's strip spread 35.3 ps between two gated subtrees (run release-1-1). The tree builder's bound is
 given on its estimates and does not hold the extracted tree, so the top's ECO rounds now measure the spread on the
-extracted wires and, above 33 ps, size the clock gate of the subtree with the earliest register (record outline-1).
+extracted wires and, above 33 ps, try the clock gate of the subtree with the earliest register in each size and
+threshold voltage and keep the one that gives the least spread (record outline-1). In release 1.1.1 that kept B0's
+gate of the write-back skid's entry 1 at its size in RVT in place of LVT, and every figure is met on both revisions:
+B0's strip spread 30.3 ps and its mean insertion 444.0 ps at the slow corner, 28.0 ps and 236.8 ps at the fast (run
+release-1-1-1).
 
 
 Verification

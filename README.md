@@ -24,10 +24,28 @@ script and the supply straps of M7 to M9 left out, as `make top-picture` does) a
 
 ## Status
 
-**Release 1.1 is commit fc79531**, and release 1.0 is commit aacca8b. Both stay buildable from their commits with
-`make signoff`. Release 1.0 has the slice outline of 90.00 x 115.29 um (411 rows) in a die of 389.88 x 194.94 um.
-Release 1.1 has a slice outline of 90.00 x 109.722 um (390 rows) in a die of 385.02 x 192.51 um, and it replaces the
-hand-off views of both revisions.
+**Release 1.1.1 is commit 4457cae.** Release 1.1 is commit fc79531, and release 1.0 is commit aacca8b. Each stays
+buildable from its commit with `make signoff`. Release 1.0 has the slice outline of 90.00 x 115.29 um (411 rows) in a
+die of 389.88 x 194.94 um. Releases 1.1 and 1.1.1 have a slice outline of 90.00 x 109.722 um (390 rows) in a die of
+385.02 x 192.51 um; 1.1 replaced the hand-off views of both revisions, and 1.1.1 replaces B0's. Release 1.1.1 is
+release 1.1 with one flow step more, the clock gate trim of the top's ECO rounds (commit c1e608e), which closed the
+one project check figure that release 1.1 missed on B0 (the strip's clock skew). A0's layouts of 1.1.1 equal 1.1's;
+B0's top differs in the threshold voltage of one clock gate, the 16 fillers beside it and the wiring of 371 nets
+(record release-1-1-1).
+
+`make signoff SIGNOFF_THREADS=8 SIGNOFF_RECORD=--record` from a clean checkout of 4457cae (run release-1-1-1, 123
+minutes, with the specification's lock beside the clone) rebuilt both revisions at both levels to GDS, ECOs
+included, and gave **SIGNOFF PASS** at all four configurations: `ha_slice` (28 checks passed), `eider_ha` (29),
+`ha_slice_b0` (30) and `eider_ha_b0` (30), the lock check among them. Every check of `make checks` passed on both
+revisions (scan shift through all 34 chains, reset from unknown at both levels, flat timing in both modes and
+corners, the clock tree with 0 of 38 figures outside budget, the SLVT share, the top's floorplan and the IR sum), the
+comparison of the revisions found no difference, and the hand-off views of both revisions passed their three checks:
+`SIGN-OFF PASSED: every level and check of both revisions`. The figures below are from run release-1-1-1 unless the
+table names another run. `signoff lock` passes in the working checkout at main.
+
+Release 1.1 (run release-1-1, from a clean checkout of fc79531) gave SIGNOFF PASS at all four configurations and its
+release bars passed, but on B0 the strip's registers spread 35.3 ps at the slow corner against the plan's 35 ps, so
+its `make signoff` ended failed on that one figure of the project's clock tree check.
 
 Release 1.1 derives the slice outline from B0's measured size. Release 1.0 had sized it for B0 as A0 plus 8%, the
 specification's estimate, but B0 as built adds 0.96% of standard-cell area, so B0 started at 49.7% against the
@@ -36,23 +54,13 @@ section Slice outline). The specification also places A0 about four points below
 estimate, and it cannot hold together with B0's 54% in an outline that both revisions share, so A0's start is reported
 as measured. A0's floorplan is frozen again at 1.1, and B0 is laid out as an ECO of A0's new final databases.
 
-`make signoff SIGNOFF_THREADS=8 SIGNOFF_RECORD=--record` from a clean checkout of fc79531 (run release-1-1)
-rebuilt both revisions at both levels to GDS, ECOs included, and gave **SIGNOFF PASS** at all four configurations:
-`ha_slice` (27 checks passed), `eider_ha` (28), `ha_slice_b0` (29) and `eider_ha_b0` (29). Every check of `make checks` passed on A0 (scan shift through all
-34 chains, reset from unknown at both levels, flat timing in both modes and corners, the clock tree, the SLVT share,
-the top's floorplan and the IR sum), the comparison of the revisions found no difference, and the hand-off views of
-both revisions passed their three checks. On B0 every check passed but one figure of the clock tree check: the
-strip's registers spread 35.3 ps at the slow corner against the plan's 35 ps, so `make signoff` ended with B0's
-checks failed on that figure. `make release`, the release bars at each configuration on that build, then ran in
-the same clone with the specification's lock beside it and gave SIGNOFF PASS at all four (29, 30, 31 and 31 checks
-passed, the lock and record checks among them; `RELEASE PASSED: every configuration`). The release bars do not run
-the project's own checks. The figures below are from run release-1-1 unless the table names another run. `signoff lock`, run in the
-clean checkout of fc79531 against the specification's locked files, passed (17 files unchanged). Commits after
-fc79531 change documents, records, the pending list and the picture target, and add one flow step: the clock gate
-trim of the top's ECO rounds (commit c1e608e), which release 1.1 does not have and which no whole sign-off has run
-yet.
+Changed from release 1.1 in release 1.1.1:
+- The top's ECO rounds read the strip's clock spread on extracted wires, and above 33 ps try the clock gate of the
+  earliest gated subtree in each size and threshold voltage and keep the one with the least spread. On B0 it kept the
+  write-back skid's entry 1 gate at its size in RVT, and the spread fell from 35.3 to 30.3 ps (Eider-HA plan, section
+  Clock tree). A0 reads 28.9 ps and is unchanged.
 
-Changed from release 1.0:
+Changed from release 1.0 in release 1.1:
 - The slice outline (390 rows, 90.00 x 109.722 um) and the die (385.02 x 192.51 um), chosen at placement and global
   route (record outline-1). The slice's north edge keeps its phase to the top's M4 and M6 tracks, which took the top's
   route from 207 violations to none.
@@ -68,35 +76,28 @@ Changed from release 1.0:
   integration notes list every difference from release 1.0 (`make compare-releases`, record release-diff-1).
 
 Closed:
-- A0 and B0 signed off by the sign-off command at both levels from one clean checkout (run release-1-1). A0's RTL is frozen at 8b59195; B0's
+- A0 and B0 signed off by the sign-off command at both levels, with every project check passing, from one clean
+  checkout (run release-1-1-1). A0's RTL is frozen at 8b59195; B0's
   is A0's with the patch in `eco/`. The testbench, its patch and the case files are unchanged since release 1.0.
 - RTL of both levels, the testbench (twelve runs) and the reference model; the bench passes on both revisions,
   mutants meet their bars and coverage is 100% (slice) and 99.6% lines, 99.2% branches (top).
 - The protocol models (`make model`), A0's and B0's, both resets included, each counterexample a case in
   `tests/cases/`.
-- B0 (speculative-read cancel) as an ECO of A0, designed after two reviews (B1 to B7 closed; B6 by this release), its
+- B0 (speculative-read cancel) as an ECO of A0, designed after two reviews (B1 to B7 closed; B6 by release 1.1), its
   RTL and testbench as patches in `eco/`, its layout in A0's frame. The sign-off's frozen check finds 0 changes of
   ports, pins, pin order and outline at both levels, and `make check-revisions` finds no difference in pins, macros,
   die and core, or supply wires and vias.
-- The top's clock tree on A0: chains ordered by leaf, a bounded tree of BUFx8 and BUFx12 with the register files as
-  sinks, and the slices balanced at the slow and the fast corner (runs top-hold-1, clock-trim-1, outline-1). On B0
-  one figure is open (below).
+- The top's clock tree on both revisions: chains ordered by leaf, a bounded tree of BUFx8 and BUFx12 with the
+  register files as sinks, the slices balanced at the slow and the fast corner, and the clock gate trim on extracted
+  wires (runs top-hold-1, clock-trim-1, outline-1, release-1-1-1).
 - The top's static IR drop within 2.5% and the sum with the slice's within 3% on both rails. The analysis counts each
   SRAM macro at its Liberty power plus the specification's estimate for it, so these figures bound the
   specification's case from above.
 - The hand-off views of both revisions (`make views`), with the LEF pin checks, the top's Liberty against flat timing
   and the hand-off SDCs against the project's constraints.
 
-Open:
-- B0's strip clock skew, 35.3 ps at the slow corner against the plan's budget of 35 ps (clock tree check of run
-  release-1-1, listed in `signoff/pending` as `b0_strip_clock_skew`). The spread lies between two gated subtrees, the
-  write-back skid's entry 1 (424.4 ps) and the write-data staging 1's entry 0 (459.7 ps). A0 reads 28.9 ps, and
-  release 1.0's B0 read 26.9 ps. Every sign-off of B0 passed, and flat timing of B0 holds (+44.8 ps setup, +8.9 ps
-  hold). A tree bound of 25 ps in place of 30, tried at layout level, left it at 35.3 ps. The top's ECO rounds at
-  main now size the clock gate of the earliest subtree where the spread exceeds 33 ps; on a rebuild of B0's layout
-  that read 35.3 ps it gave 30.3 ps with every clock tree figure in budget and flat timing unchanged (record
-  outline-1). That step has not been through a whole sign-off or `make signoff`, so the figure stays open for
-  release 1.1. The top's clock stage also did not repeat exactly in the working checkout, where B0 read 31.5 ps.
+Open: nothing of the specification's targets or the project's checks at release 1.1.1. The items below are
+weaknesses that pass their checks.
 
 Known weaknesses, not failures: the strip's mean clock insertion on A0 is 449.0 ps at the slow corner against the
 450 ps budget, since the register tree's root waits one delay buffer (45 ps at the slow corner) for the shorter slice's later
@@ -105,7 +106,9 @@ setup were met in every check. Seven mutants of A0 survive (five in the slice, t
 `runs/ci.rst` to change nothing that the specification defines at the block's ports, and the design review marks five
 findings (R6, R10, R11, R12 and M2) as only partly covered, each with the test that would be needed. No run sends a
 `CANCELLED` answer for which no `CANCEL` was sent (B7, documented only). The hand-off SDCs give the project's port
-slacks exactly at inputs and up to 42.4 ps lower at outputs, which lose the clock reconvergence credit (release-1-1).
+slacks exactly at inputs and lower at outputs, which lose the clock reconvergence credit: by up to 42.4 ps on A0 and
+54.7 ps on B0 at the slow corner (release-1-1-1; B0 read 36.3 ps in release 1.1, and the port behind that figure was
+not read).
 462 of the slice's own north pins changed between M3 and M5 from release 1.0. `make slice-edge-slots` reads the
 cause: the pins are spread evenly over the free slots of both layers, and 1.1's floorplan has 1,713 of them against
 1.0's 1,704, so most pins move by a few slots and land on the other layer; the slice's and the top's routes are clean
@@ -115,29 +118,29 @@ with them.
 
 | target (the specification's) | A0 | B0 | run |
 |---|---|---|---|
-| core_clk 1111 ps at SS, setup | slice +50.3 ps, top +47.2 ps (sign-off); flat +42.8 ps | slice +71.1 ps, top +47.9 ps; flat +44.8 ps | release-1-1 |
-| hold at FF | slice +7.0 ps, top +10.8 ps (sign-off); flat +10.9 ps | slice +8.0 ps, top +8.4 ps; flat +8.9 ps | release-1-1 |
-| mc_clk 1250 ps at SS | met in the sign-off's slack check (42 of 42 items) | met (42 of 42) | release-1-1 |
-| scan shift at 100 MHz | shift mode met at both corners (flat setup +515.1 ps, hold +10.9 ps); 34 chains shifted | met (flat setup +516.4 ps, hold +8.9 ps); 34 chains shifted | release-1-1 |
-| uncertainty 35/40 ps setup, 8 ps hold; port budgets; 5% derates | the sign-off's sdc check passed at both levels | passed | release-1-1 |
-| modes func and shift, full scan, clock gating | both modes signed off at each corner; 34 chains, at most 894 flops | the same | release-1-1 |
-| outline 2:1, at most 74,200 um2 (top) and 9,900 um2 (slice) | 385.02 x 192.51 um (74,120 um2); slice 90.00 x 109.722 um (9,875 um2) | A0's, 0 changes | release-1-1 |
-| partitions start at 54% (B0); A0 as measured (the specification's "about four points lower" follows from its 8% estimate) | slice 53.56% | 54.07%, measured on B0's layout and from B0's cells in A0's core | release-1-1 |
-| channels at most 12 um | 6.34 um | 6.34 um | release-1-1 |
-| pins: wide groups north in the stop's order; clock, reset, scan south | pass at both levels | A0's, 0 changes | release-1-1 |
-| layers: slice M1-M6, top M1-M7, M8 and M9 power | pass (sign-off routing layers) | pass | release-1-1 |
-| SLVT at most 25% of cells | 0% at both levels | 0% | release-1-1 |
-| static IR drop at most 3% per rail (top 2.5%, slice 0.5%) | slice 0.33% / 0.38%, top 1.66% / 1.36%, summed 1.99% / 1.73% (VDD / VSS) | slice 0.30% / 0.30%, top 1.76% / 1.35%, summed 2.06% / 1.64% | release-1-1 |
-| clock tree (the plan's budgets: strip skew 35 ps, slices within 10 ps, insertion 450 ps at SS) | 0 of 38 figures outside budget; strip skew 28.9 ps, insertion 449.0 ps | **strip skew 35.3 ps at SS (open)**; the other 37 figures within budget | release-1-1 |
-| one 64-byte read per two MC cycles | mc_cycles_per_read 2.000 | 2.000 | release-1-1 |
-| one request per core cycle | core_cycles_per_request 1.000 | 1.000 | release-1-1 |
-| speculative read at the MC crossing within 7 core cycles | spec_read_core_cycles 7 | 7 | release-1-1 |
-| cancel when a snoop returns dirty data after the speculative read | - | 128 candidates, 128 sent, 128 effective in the workload | release-1-1 |
-| about 112,000 placed cells, 24 SRAM macros | 134,212 placed by the sign-off's count (38,820 top, 23,848 a slice), 106,476 after synthesis; 24 macros | 135,143 (39,307 top, 23,959 a slice), 107,080 after synthesis | release-1-1 |
-| DRC and LVS | pass at both levels | pass | release-1-1 |
-| power (not bounded) | slice 32.2 mW, top 192.3 mW | slice 32.0 mW, top 190.8 mW | release-1-1 |
+| core_clk 1111 ps at SS, setup | slice +50.3 ps, top +47.2 ps (sign-off); flat +42.8 ps | slice +71.1 ps, top +49.8 ps; flat +44.0 ps | release-1-1-1 |
+| hold at FF | slice +7.0 ps, top +10.8 ps (sign-off); flat +10.9 ps | slice +8.0 ps, top +8.4 ps; flat +8.9 ps | release-1-1-1 |
+| mc_clk 1250 ps at SS | met in the sign-off's slack check (42 of 42 items) | met (42 of 42) | release-1-1-1 |
+| scan shift at 100 MHz | shift mode met at both corners (flat setup +515.1 ps, hold +10.9 ps); 34 chains shifted | met (flat setup +516.4 ps, hold +8.9 ps); 34 chains shifted | release-1-1-1 |
+| uncertainty 35/40 ps setup, 8 ps hold; port budgets; 5% derates | the sign-off's sdc check passed at both levels | passed | release-1-1-1 |
+| modes func and shift, full scan, clock gating | both modes signed off at each corner; 34 chains, at most 894 flops | the same | release-1-1-1 |
+| outline 2:1, at most 74,200 um2 (top) and 9,900 um2 (slice) | 385.02 x 192.51 um (74,120 um2); slice 90.00 x 109.722 um (9,875 um2) | A0's, 0 changes | release-1-1-1 |
+| partitions start at 54% (B0); A0 as measured (the specification's "about four points lower" follows from its 8% estimate) | slice 53.56% | 54.07%, measured on B0's layout and from B0's cells in A0's core | release-1-1-1 |
+| channels at most 12 um | 6.34 um | 6.34 um | release-1-1-1 |
+| pins: wide groups north in the stop's order; clock, reset, scan south | pass at both levels | A0's, 0 changes | release-1-1-1 |
+| layers: slice M1-M6, top M1-M7, M8 and M9 power | pass (sign-off routing layers) | pass | release-1-1-1 |
+| SLVT at most 25% of cells | 0% at both levels | 0% | release-1-1-1 |
+| static IR drop at most 3% per rail (top 2.5%, slice 0.5%) | slice 0.33% / 0.38%, top 1.66% / 1.36%, summed 1.99% / 1.73% (VDD / VSS) | slice 0.30% / 0.30%, top 1.76% / 1.35%, summed 2.06% / 1.64% | release-1-1-1 |
+| clock tree (the plan's budgets: strip skew 35 ps, slices within 10 ps, insertion 450 ps at SS) | 0 of 38 figures outside budget; strip skew 28.9 ps, insertion 449.0 ps | 0 of 38 figures outside budget; strip skew 30.3 ps, insertion 444.0 ps | release-1-1-1 |
+| one 64-byte read per two MC cycles | mc_cycles_per_read 2.000 | 2.000 | release-1-1-1 |
+| one request per core cycle | core_cycles_per_request 1.000 | 1.000 | release-1-1-1 |
+| speculative read at the MC crossing within 7 core cycles | spec_read_core_cycles 7 | 7 | release-1-1-1 |
+| cancel when a snoop returns dirty data after the speculative read | - | 128 candidates, 128 sent, 128 effective in the workload | release-1-1-1 |
+| about 112,000 placed cells, 24 SRAM macros | 134,212 placed by the sign-off's count (38,820 top, 23,848 a slice), 106,476 after synthesis; 24 macros | 135,143 (39,307 top, 23,959 a slice), 107,080 after synthesis | release-1-1-1 |
+| DRC and LVS | pass at both levels | pass | release-1-1-1 |
+| power (not bounded) | slice 32.2 mW, top 192.3 mW | slice 32.0 mW, top 190.8 mW | release-1-1-1 |
 
-The placed cells by what put them there (`make report-cells`, A0 in run release-1-1; taps and the slice's decaps are
+The placed cells by what put them there (`make report-cells`, A0 in run release-1-1-1, the same as in release-1-1; taps and the slice's decaps are
 not in the sign-off's count):
 
 | class | top | a slice |
@@ -158,7 +161,7 @@ and 736 other registers. The slice's hold cells grew from 1,440 with its hold ma
 
 ### Worst paths at sign-off
 
-Run release-1-1, A0. The slice's worst setup path (func mode, SS) runs from the `scan_en` input, counted from a
+Run release-1-1, A0, whose layouts run release-1-1-1 repeated byte for byte. The slice's worst setup path (func mode, SS) runs from the `scan_en` input, counted from a
 reference register, into the select of a write-data staging flop behind the write-back staging gate (+50.3 ps); its
 worst hold path (FF) is a write-back data input into its staging register (+7.0 ps):
 
@@ -212,7 +215,7 @@ It runs the sign-off command's lock, design, bench and mutant checks at both lev
 placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), equivalence of the placed slice netlist with the RTL, the early sign-off of both levels and the
 floorplan and scan check of the placed slice. It prints `N passed, N failed`, and took 13 minutes in run
-ci-18 (commit 84482a5).
+ci-19 (commit 4457cae).
 
 Other targets:
 
@@ -225,7 +228,7 @@ Other targets:
 | `make views` | the hand-off views of both levels in `build/views/A0` (`VIEWS_REVISION=B0 VIEWS_FROM=<B0's build folder>` for B0), then the LEF pin check, the check of the top's Liberty against flat timing and the check of the hand-off SDCs' port slacks against the project's constraints |
 | `make top-floorplan-picture` | the floorplan picture at the top of this page, from the placed top |
 | `make checks` | the project's own checks: scan shift, reset from unknown, flat timing, clock tree, SLVT share, top floorplan, IR sum |
-| `make signoff` | both revisions from a clean checkout to GDS, ECOs included: A0's levels with the whole sign-off of each, the checks and the cell report, then B0's levels in A0's frame with their whole sign-off, checks and the comparison of the revisions, then the hand-off views of both (140 minutes with `SIGNOFF_THREADS=8` in run release-1-1; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both revisions from a clean checkout to GDS, ECOs included: A0's levels with the whole sign-off of each, the checks and the cell report, then B0's levels in A0's frame with their whole sign-off, checks and the comparison of the revisions, then the hand-off views of both (123 minutes with `SIGNOFF_THREADS=8` in run release-1-1-1; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
 | `make release` | the sign-off's release bars (`signoff run --release`) at the four configurations, on what `make signoff` built |
 | `make report-cells` | the placed cells of each level by class, and the top's hold cells by the endpoints that they serve |
 | `make b0-src`, `make b0-sim`, `make b0-lint` | B0's sources (A0's with the patches in `eco/`) in `build/b0/src`, its bench runs and its lint |
