@@ -155,7 +155,7 @@ revisions. The mean clock arrivals of release 1.1 are written in its own SDC fil
 Release 1.1.1 replaces B0's views of release 1.1; A0's are the same. Run release-1-1-1 made them from commit 4457cae,
 and all three checks passed for both revisions, with the same pin and Liberty figures. B0's hand-off SDCs match the
 project's port slacks within 0.009 ps without the reconvergence credit; with it, outputs are lower by up to 19.5 ps in
-the slice and 54.7 ps in the top at the slow corner (36.3 ps in release 1.1).
+the slice and 54.7 ps in the top at the slow corner (at ``scan_out[25]``; 36.3 ps in release 1.1).
 
 .. list-table:: Views of each level
    :header-rows: 1

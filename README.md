@@ -107,8 +107,8 @@ setup were met in every check. Seven mutants of A0 survive (five in the slice, t
 findings (R6, R10, R11, R12 and M2) as only partly covered, each with the test that would be needed. No run sends a
 `CANCELLED` answer for which no `CANCEL` was sent (B7, documented only). The hand-off SDCs give the project's port
 slacks exactly at inputs and lower at outputs, which lose the clock reconvergence credit: by up to 42.4 ps on A0 and
-54.7 ps on B0 at the slow corner (release-1-1-1; B0 read 36.3 ps in release 1.1, and the port behind that figure was
-not read).
+54.7 ps on B0 at the slow corner (release-1-1-1, at B0's `scan_out[25]`; the next B0 ports lie at 43.2 ps, and
+B0 read 36.3 ps in release 1.1; why that one scan output moved was not read).
 462 of the slice's own north pins changed between M3 and M5 from release 1.0. `make slice-edge-slots` reads the
 cause: the pins are spread evenly over the free slots of both layers, and 1.1's floorplan has 1,713 of them against
 1.0's 1,704, so most pins move by a few slots and land on the other layer; the slice's and the top's routes are clean
