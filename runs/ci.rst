@@ -101,6 +101,11 @@ is as in CI. Times are on this machine, shared with other builds.
      - 4457cae
      - 7 passed, 0 failed, 13 minutes
      - Nothing. Records of release 1.1's release bars had changed.
+   * - ci-20
+     - 955cac6
+     - 7 passed, 0 failed, 12 minutes
+     - Nothing. The pending list had been emptied and make slice-edge-slots added, with release 1.1.1's release
+       bars running beside it.
 
 Figures of the bench, the same in ci-3 and ci-4::
 
