@@ -235,6 +235,7 @@ Other targets:
 | `make b0-layout` | B0's two levels to GDS in A0's frame, in `build/b0/layout` (A0 must be built) |
 | `make check-revisions` | the comparison of A0's and B0's final layouts: pins, macros, die and core, supply wires and vias |
 | `make compare-releases RELEASE_FROM=<build folder>` | the differences of this build's final layouts from an earlier release's at both levels (die and core, pins by group, macro origins, supply straps by layer, and the power feed points of the top's sign-off configuration in each release, `RELEASE_FROM_POWER` and `RELEASE_POWER`, a file or `REVISION:PATH`) in `build/checks/releases`; differences never fail it, a missing file or a listing cut short or unreadable does |
+| `make slice-edge-slots` | the free pin slots of the slice's north edge by layer and the pins on each, from its floorplan |
 | `make signoff-b0` | B0's layout, the whole sign-off of both B0 levels, the project's checks on B0 and the comparison |
 
 `build/` holds every result. Link it to a folder under `/var/cache` to keep results between checkouts; each stage
