@@ -901,3 +901,23 @@ slice's abstract are estimates.
      - pass
      - -
      - fc79531
+   * - release-1-1-1 (make signoff from a clean clone, A0 and B0, the lock beside the clone)
+     - all four
+     - SIGNOFF PASS ha_slice (28), eider_ha (29), ha_slice_b0 (30), eider_ha_b0 (30); every project check on both revisions; SIGN-OFF PASSED
+     - +50.3 / +47.2 (A0), +71.1 / +49.8 (B0), sign-off
+     - 0
+     - +7.0 / +10.8 (A0), +8.0 / +8.4 (B0), sign-off
+     - the same placement as release-1-1
+     - pass
+     - 9,245.8 / 73,498
+     - 4457cae
+   * - release-1-1-1 (make release, the release bars on that build, the lock beside the clone)
+     - all four
+     - SIGNOFF PASS ha_slice (29), eider_ha (30), ha_slice_b0 (31), eider_ha_b0 (31); RELEASE PASSED
+     - -
+     - -
+     - -
+     - -
+     - pass
+     - -
+     - 4457cae

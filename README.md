@@ -40,8 +40,10 @@ included, and gave **SIGNOFF PASS** at all four configurations: `ha_slice` (28 c
 revisions (scan shift through all 34 chains, reset from unknown at both levels, flat timing in both modes and
 corners, the clock tree with 0 of 38 figures outside budget, the SLVT share, the top's floorplan and the IR sum), the
 comparison of the revisions found no difference, and the hand-off views of both revisions passed their three checks:
-`SIGN-OFF PASSED: every level and check of both revisions`. The figures below are from run release-1-1-1 unless the
-table names another run. `signoff lock` passes in the working checkout at main.
+`SIGN-OFF PASSED: every level and check of both revisions`. `make release`, the release bars at each configuration
+on that build, then ran in the same clone and gave SIGNOFF PASS at all four (29, 30, 31 and 31 checks passed, the
+lock and record checks among them; `RELEASE PASSED: every configuration`). The figures below are from run
+release-1-1-1 unless the table names another run. `signoff lock` passes in the working checkout at main.
 
 Release 1.1 (run release-1-1, from a clean checkout of fc79531) gave SIGNOFF PASS at all four configurations and its
 release bars passed, but on B0 the strip's registers spread 35.3 ps at the slow corner against the plan's 35 ps, so
