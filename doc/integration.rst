@@ -152,10 +152,11 @@ B0). The tables below give the detail of release 1.0's views: run release-1 (bui
 Liberty check on those views) and run handoff-sdc-1, which made the SDCs and their check on release-1's build of both
 revisions. The mean clock arrivals of release 1.1 are written in its own SDC files.
 
-Release 1.1.1 replaces B0's views of release 1.1; A0's are the same. Run release-1-1-1 made them from commit 4457cae,
-and all three checks passed for both revisions, with the same pin and Liberty figures. B0's hand-off SDCs match the
-project's port slacks within 0.009 ps without the reconvergence credit; with it, outputs are lower by up to 19.5 ps in
-the slice and 54.7 ps in the top at the slow corner (at ``scan_out[25]``; 36.3 ps in release 1.1).
+Release 1.1.1 replaces B0's views of release 1.1; A0's are the same. Run release-1-1-1 made them from commit
+4457cae, and all three checks passed for both revisions, with the same pin and Liberty figures. B0's hand-off SDCs
+match the project's port slacks within 0.009 ps without the reconvergence credit; with it, outputs are lower by up
+to 19.5 ps in the slice and 54.7 ps in the top at the slow corner (at ``scan_out[25]``, against 36.3 ps in release
+1.1). Why that one scan output moved was not read.
 
 .. list-table:: Views of each level
    :header-rows: 1
@@ -394,23 +395,85 @@ levels came within 4 ps of that sign-off's worst setup and hold slack in run rel
 +5.7 against +4.8 ps), but they were not compared arc by arc. Hold arcs of the top's inputs are not compared.
 
 
-Changes from release 1.1
+Changes between releases
 ========================
 
-Release 1.1.1 changes no port, pin, macro, strap, feed point or outline of release 1.1. ``make compare-releases`` on
-the final layouts of run release-1-1 and run release-1-1-1 found 0 differences in every category, for A0 against A0
-and for B0 against B0 (record release-1-1-1). A0's final DEFs are the same file. In B0's top one clock gate, of the
-write-back skid's entry 1, is the RVT cell of the same size in place of the LVT one, the 16 fillers beside it follow
-its threshold voltage, and 371 nets are routed anew; B0's clock insertion and port timing move accordingly, and its
-Liberty and SDC views are replaced.
+Every release is built from its commit by ``make signoff`` and stays buildable from it. Its hand-off views replace
+those of the releases named in the last column.
 
-Changes from release 1.0
-========================
+.. list-table:: Releases
+   :header-rows: 1
 
-Release 1.1 replaces the hand-off views of both revisions of release 1.0 (commit aacca8b). Its ports and
-protocols are unchanged, and it moves the frame: the slice and the die are smaller, so the north
-pins, the slices, the south pins and the top's supply straps move with them. An SoC floorplan or grid that was fitted
-to release 1.0 must be checked against every difference below.
+   * - Release
+     - Commit
+     - Sign-off run
+     - Slice outline and die (um)
+     - Views replaced
+   * - 1.0
+     - aacca8b
+     - release-1
+     - 90.00 x 115.29 (411 rows), die 389.88 x 194.94
+     - none, the first hand-off
+   * - 1.1
+     - fc79531
+     - release-1-1
+     - 90.00 x 109.722 (390 rows), die 385.02 x 192.51
+     - both revisions of 1.0
+   * - 1.1.1
+     - 4457cae
+     - release-1-1-1
+     - as release 1.1
+     - B0's of 1.1, A0's being the same
+
+Release 1.2 keeps A0 and B0 at 900 MHz as in release 1.1.1 and adds a speed grade, B0's RTL laid out again for a
+1000 ps core clock in B0's frame, with sign-off configurations ``ha_slice_1ghz`` and ``eider_ha_1ghz``. Its changes
+are given here once it is built.
+
+Release 1.0
+-----------
+
+Release 1.0 holds A0 and B0. A0's RTL is frozen at commit 8b59195, and B0 is A0's RTL with the patch in ``eco/``,
+laid out as an ECO of A0's final databases in A0's frame. The slice outline was sized for B0 as A0's scan netlist
+plus 8%, the specification's estimate of B0's logic, so that B0 would start at 54%. The testbench,
+B0's bench patch and the case files have not changed since this release.
+
+Run release-1 (``make signoff`` from a clean checkout of aacca8b, 135 minutes) gave SIGNOFF PASS at all four
+configurations, with every project check passing on both revisions and no difference between the revisions. It ended
+failed on one step, the check of A0's top Liberty view against flat timing, which was a fault of the check. Run
+views-4 replaced the check, and the replacement passes on those views for both revisions.
+
+Release 1.1
+-----------
+
+Release 1.1 derives the slice outline from B0's measured size. B0 as built adds 0.96% of standard-cell area to A0,
+because its ``CANCEL`` carries the tag alone, so in release 1.0's outline B0 started at 49.7% against the
+specification's 54%. A size estimate is corrected rather than padded, so the outline is set again from B0's cells,
+and no logic is added. B0 starts at 54.07% and A0 at 53.56% (Eider-HA plan, section Slice outline). The
+specification's figure for A0, about four points below B0, follows from the 8% estimate and cannot hold together
+with B0's 54% in an outline that both revisions share, so A0's start is reported as measured. A0 is laid out again in
+the new frame and its floorplan is frozen again, and B0 is an ECO of A0's new final databases.
+
+These changes came with the outline:
+
+- The slice outline and the die, chosen at placement and global route (record outline-1). The slice's north edge
+  keeps its phase to the top's M4 and M6 tracks, which took the top's route from 207 violations to none.
+- The row of slices stands at the core's west edge, so that rows east of it span the slices' height. With no row
+  beside the slices, the sign-off's placement check stopped on an index error.
+- The top's M6 strap offset is derived from the frame, so that no pair lies over the slices' pin edge (Eider-HA
+  design review, O4), and the top floorplan check holds it.
+- The floorplan checks measure B0's start on B0's layout, and in CI and on A0's layout from B0's synthesized cells
+  with scan flops in A0's core. It must lie within 0.25 point of 54% (O1 to O3).
+- The slice's flow closes hold with a 10 ps margin, so that sign-off reads +7.0 ps where the plan keeps 6 ps for flat
+  timing, and the top's clock stage no longer delays the slices with the register tree's root.
+- The hand-off SDCs stand alone, with the mean clock arrivals written in as numbers (run handoff-sdc-1).
+
+Run release-1-1 (``make signoff`` from a clean checkout of fc79531) gave SIGNOFF PASS at all four configurations,
+and its release bars passed. On B0 the strip's registers spread 35.3 ps at the slow corner against the plan's 35 ps,
+so its ``make signoff`` ended failed on that one figure of the project's clock tree check.
+
+The ports and protocols are unchanged from release 1.0, but the frame moves: the slice and the die are smaller, so
+the north pins, the slices, the south pins and the top's supply straps move with them. An SoC floorplan or grid that
+was fitted to release 1.0 must be checked against every difference below.
 
 The differences are taken from the final layouts of both releases at both levels. ``make compare-releases
 RELEASE_FROM=<release 1.0's build folder>`` lists each final DEF in the layout tool (the top with its own build's
@@ -447,7 +510,7 @@ build of release 1.1, and gave the same report on the build of run release-1-1 (
 difference from A0.
 
 Die and slice
--------------
+~~~~~~~~~~~~~
 
 .. list-table:: Die and core (um)
    :header-rows: 1
@@ -475,7 +538,7 @@ and 2.400 um south. Inside the slice the bucket and tracker tables move 6.480 um
 keep their places.
 
 Pins
-----
+~~~~
 
 Every pin of the top keeps its name, edge, layer, size and order along its edge. The north pins move west by up to
 4.800 um, by less towards the west end of the edge, and none moves east:
@@ -538,7 +601,7 @@ a few slots towards the east, and a pin moved by one slot stands on the other la
 places.
 
 Supply straps and feed points
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Supply straps of the top, per rail
    :header-rows: 1
@@ -566,3 +629,48 @@ Supply straps and feed points
 The power feed points of the top's sign-off configuration are the same 90 points a rail as in release 1.0 (VDD at
 x = 7.74 + 21.6 k um, VSS at x = 4.54 + 21.6 k um, and y = 10.8 + 43.2 k um in both). Every point lies on an M9
 strap of its own rail in the layouts of both releases. The removed east VDD strap carried no point.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is release 1.1 with one flow step more, which closes the one figure that release 1.1 missed on B0, the
+strip's clock skew. The top's ECO rounds read the strip's clock spread on extracted wires, and above 33 ps they try
+the clock gate of the earliest gated subtree in each size and threshold voltage and keep the one with the least
+spread (commit c1e608e, Eider-HA plan, section Clock tree). On B0 it kept the write-back skid's entry 1 gate at its
+size in RVT, and the spread fell from 35.3 to 30.3 ps. A0 reads 28.9 ps, below the point at which the trim acts, and
+is unchanged.
+
+Run release-1-1-1 (``make signoff`` from a clean checkout of 4457cae, 123 minutes at 8 threads, with the
+specification's lock beside the clone) gave SIGNOFF PASS at every configuration:
+
+.. list-table:: Sign-off of run release-1-1-1
+   :header-rows: 1
+
+   * - Configuration
+     - Checks passed, ``make signoff``
+     - Checks passed, ``make release``
+   * - ``ha_slice``
+     - 28
+     - 29
+   * - ``eider_ha``
+     - 29
+     - 30
+   * - ``ha_slice_b0``
+     - 30
+     - 31
+   * - ``eider_ha_b0``
+     - 30
+     - 31
+
+Every check of ``make checks`` passed on both revisions: scan shift through all 34 chains, reset from unknown at both
+levels, flat timing in both modes and corners, the clock tree with 0 of 38 figures outside budget, the SLVT share, the
+top's floorplan and the IR sum. The comparison of the revisions found no difference, and the hand-off views of both
+revisions passed their three checks. The release bars include the lock and record checks. Coverage was 100% of lines
+and branches in B0's slice, and 99.6% of lines and 99.2% of branches in the top of each revision.
+
+Release 1.1.1 changes no port, pin, macro, strap, feed point or outline of release 1.1. ``make compare-releases`` on
+the final layouts of run release-1-1 and run release-1-1-1 found 0 differences in every category, for A0 against A0
+and for B0 against B0 (record release-1-1-1). A0's final DEFs are the same file. In B0's top one clock gate, of the
+write-back skid's entry 1, is the RVT cell of the same size in place of the LVT one, the 16 fillers beside it follow
+its threshold voltage, and 371 nets are routed anew; B0's clock insertion and port timing move accordingly, and its
+Liberty and SDC views are replaced.

@@ -1171,6 +1171,50 @@ notes describe. Note that the sign-off configuration adds these estimates to the
 gives under the workload (2.6 mW for a ``fakeram7_64x256`` and 4.7 to 5.0 mW for a register file), so the analysis
 takes about 6 to 7.5 mW per macro, more than the estimates.
 
+Placed cells
+------------
+
+``make report-cells`` sorts the placed cells of each level by what put them there. The figures are A0's in run
+release-1-1-1, the same as in run release-1-1. Taps and the slice's decaps are not in the sign-off's cell count.
+
+.. list-table:: Placed cells of A0 by class
+   :header-rows: 1
+
+   * - Class
+     - Top
+     - A slice
+   * - Logic from synthesis
+     - 27,547
+     - 19,015
+   * - Taps and end caps
+     - 4,890
+     - 1,317
+   * - Decaps
+     - 0
+     - 8,738
+   * - Tie cells
+     - 516
+     - 94
+   * - Clock tree
+     - 1,173
+     - 222
+   * - Hold cells
+     - 2,594
+     - 1,877
+   * - Port buffers
+     - 1,095
+     - 967
+   * - Repair buffers and rebuilt logic
+     - 5,906
+     - 1,677
+   * - ECO cells
+     - 1
+     - 0
+
+The top's repair buffers, most of them on the 256-bit buses along the strip, are the largest added class. They were
+11,221 in release 1.0. Of the top's 2,594 hold cells, 860 serve port registers, 563 scan hops, 430 register-file pins
+and 736 other registers. The slice's hold cells grew from 1,440 when its flow took a hold margin of 10 ps.
+
 
 Timing budgets
 ==============
@@ -1276,13 +1320,14 @@ the register files 2.1 ps after, and the mean insertion delay is 446.7 ps at the
 fast (run top-hold-1). The first check of the tree, before these fixes, missed seven figures (run clock-report-1).
 
 In the outline of release 1.1, A0 meets every figure (strip spread 28.9 ps, mean insertion 449.0 ps at the slow
-corner), and B0's strip spread 35.3 ps between two gated subtrees (run release-1-1). The tree builder's bound is
-given on its estimates and does not hold the extracted tree, so the top's ECO rounds now measure the spread on the
-extracted wires and, above 33 ps, try the clock gate of the subtree with the earliest register in each size and
-threshold voltage and keep the one that gives the least spread (record outline-1). In release 1.1.1 that kept B0's
-gate of the write-back skid's entry 1 at its size in RVT in place of LVT, and every figure is met on both revisions:
-B0's strip spread 30.3 ps and its mean insertion 444.0 ps at the slow corner, 28.0 ps and 236.8 ps at the fast (run
-release-1-1-1).
+corner, 1 ps inside the budget because the register tree's root waits one delay buffer of 45 ps for the shorter
+slice's later insertion), and B0's strip spread 35.3 ps between two gated subtrees (run release-1-1). The tree
+builder's bound is given on its estimates and does not hold the extracted tree, so the top's ECO rounds now measure
+the spread on the extracted wires and, above 33 ps, try the clock gate of the subtree with the earliest register in
+each size and threshold voltage and keep the one that gives the least spread (record outline-1). In release 1.1.1
+that kept B0's gate of the write-back skid's entry 1 at its size in RVT in place of LVT, and every figure is met on
+both revisions: B0's strip spread 30.3 ps and its mean insertion 444.0 ps at the slow corner, 28.0 ps and 236.8 ps
+at the fast (run release-1-1-1).
 
 
 Verification
