@@ -1063,10 +1063,12 @@ its pins in the strip span the cut.
      - 1,716 on 1,815
      - 95%
 
-In release 1.1 the shorter slice leaves a strip of 77.39 um, since the row of slices sets the die, and the count
-passes at 95% of the usable tracks, about 57% of the free ones against the 60% allowed. The global route of the
-placement stage ends with 4 overflowing gcell edges (1 in release 1.0) and the full global route before detailed
-routing with none, so the strip holds at its new height (record outline-1).
+In releases 1.1 and 1.1.1 the shorter slice leaves a strip of 77.39 um, since the row of slices sets the die. Its
+worst cut carries 1,716 wires on 1,815 usable tracks, 95% (record outline-1, on the placed top of that frame). Runs
+release-1-1 and release-1-1-1 did not repeat the count. The usable tracks are already the 60% share of the free
+tracks that the count allows, so the cut uses about 57% of its free tracks and leaves 5% of the usable ones. The
+global route of the placement stage ends with 4 overflowing gcell edges (1 in release 1.0) and the full global route
+before detailed routing with none, so the strip holds at its new height (record outline-1).
 
 At 74.25 um, T(h) gives 1,709 usable tracks and the count finds 1,711. At 71.8 um the best placement misses by one
 wire, so we set the least strip height to 74.0 um, which rounds to the 74.25 um strip. That is 2.4 um more than the
@@ -1083,6 +1085,15 @@ register needs no region, because the placer puts it beside the read-data buffer
 macro together with the queues of slices 2 and 3, it made every cut worse (119% to 137% at 74.25 to 80.19 um),
 since the queues' read muxes and the logic between them stayed on both sides of the macro column and slice 2's
 response pins lie under that macro.
+
+The margin of 5% is small against what placement alone moves. Shifting the region of the write-data bus register by
+5 to 10 um raised the worst cut of the 71.82 um strip from 100.1% to between 103% and 118%.
+
+The 1 GHz grade is laid out in B0's frame, where the strip cannot be made taller, so the remedy for an overflowing
+strip in Eider-HA architecture, section Floorplan, is not open to it. The grade keeps B0's placement regions of the
+strip (the write-data bus register with the staging queues of slices 0 and 1), runs the cut count after placement
+and stops there if the worst cut exceeds 100% of the usable tracks. A remedy must keep the frame, for example by
+keeping repair buffers off the busiest cut, moving registers or changing the layers that the buses use.
 
 Placement in the strip
 ----------------------
