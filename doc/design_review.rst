@@ -8,12 +8,13 @@ design's own hazards. Findings R1 to R15 came from that review and were fixed in
 refinements of Eider-HA interface and Eider-HA plan, section Departures from the architecture, were reviewed the same
 way, and gave findings P1 to P5. The protocol models found M1 and M2. Revision B0's cancel was reviewed the same way
 before its RTL was written, from the requirements, the plan and the interface as they stood at A0's RTL freeze, and
-gave findings B1 to B4.
+gave findings B1 to B4. The outline of release 1.1 gave findings O1 to O5, and the 1 GHz grade of release 1.2 gave
+G1 to G5.
 
 The last column names what covers each finding: a run of the testbench (``make sim``) with its case files from
 ``tests/cases``, a run of ``make model``, a check of ``make checks``, or a sign-off figure with the run in Table of
 runs that gave it. Where no test catches the failing case in full, the cell starts with "partly" and says what is
-missing.
+missing. Where the run that covers a finding has not been made yet, the cell starts with "open".
 
 Review of the architecture
 ==========================
@@ -403,3 +404,68 @@ Release 1.1.1 (commit 4457cae, run release-1-1-1) repeated the checks named abov
 project check passing on both revisions, and ``make compare-releases`` found no difference from release 1.1 in the
 categories of O5.
 
+
+Review of release 1.2
+=====================
+
+Release 1.2 adds a speed grade, B0's RTL laid out again for a 1000 ps core clock in B0's frame and signed off as
+``ha_slice_1ghz`` and ``eider_ha_1ghz``. A review of the plan for the grade, given the requirements, the whole plan,
+the README of release 1.1.1 and B0's sign-off configurations, worked it through by reading. The crossings' depths at
+1000 ps against 1250 ps, the shares of the budgets, the scaled macro power and the IR estimate (B0's summed 2.06%
+becoming about 2.3%) held. The crossings' ``set_max_delay`` into the synchronizers is derived from the core period and
+must be derived again for 1000 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The first plan of the grade cut the stop's port budgets in proportion to the period, to 450 and 405 ps. The
+       budget is the stop's clock-to-output and wire, which stay the same at a shorter period, and no other figure
+       was given for the faster part. Every mesh port would have handed 45 to 50 ps of the stop's time to the block.
+       The top's ``req_addr`` path, +47.2 ps on A0 at 1111 ps, comes to about -64 ps with the specification's
+       500 ps, where the plan showed -14 ps.
+     - serious
+     - The grade keeps the specification's external delays in picoseconds, and its limits carry them unchanged.
+     - open: the sign-off's sdc and port checks at ``eider_ha_1ghz``
+   * - G2
+     - The strip cannot grow in B0's frozen frame, yet the architecture's remedy for an overflowing strip is a
+       taller one. Its worst cut already carries 1,716 wires on 1,815 usable tracks (95%, record outline-1), and
+       moving one placement region by 5 to 10 um once raised a cut by 3 to 18 points.
+     - serious
+     - The grade keeps B0's placement regions of the strip, counts the cuts after placement and stops there if the
+       worst exceeds 100%. Any remedy keeps the frame (repair buffers off the busiest cut, register positions,
+       layer use), as Eider-HA plan, section Strip height, says.
+     - open: the cut count after the grade's placement and its global route overflow, in record grade-place-1
+   * - G3
+     - The plan put the loss against release 1.1.1 at 50 to 61 ps and took its examples from A0. A core port path or
+       a path between core registers loses 111 ps, and a slice port path 56 ps, while the grade is B0, whose slice
+       reads +71.1 ps. The slice's functional constraints also time ``scan_en`` as a port, where the top holds it at
+       0 by case analysis.
+     - serious
+     - The losses are corrected, and B0's paths are listed by class at the grade's first placement. The grade's
+       slice constraints hold ``scan_en`` at 0 as the top's do, with the reason written.
+     - open: record grade-place-1 with B0's paths by class, and the sign-off's sdc check at
+       ``ha_slice_1ghz``
+   * - G4
+     - The plan reported the grade's start as measured. The grade is B0's RTL, and a synthesis at a 10% shorter
+       period would likely add more than the 14 um2 a slice (0.25 point) that the window around 54% allows.
+     - serious
+     - The grade starts from B0's synthesized netlist with its scan flops, at B0's 54.07%. A synthesis of its own is
+       allowed only if the slice still starts within 0.25 point of 54%. Speed comes after placement, threshold swaps
+       first, since they keep the footprint in this kit.
+     - open: the floorplan checks on the grade's layout
+   * - G5
+     - SLVT offered to synthesis would not stay on setup-critical paths. Synthesis has no placement and no control of
+       the share, and would spend SLVT wherever its estimate gains. Every SLVT cell also shortens hold paths at FF,
+       where hold repair already takes 1,877 cells a slice and 2,594 in the top (A0, run release-1-1-1).
+     - medium
+     - SLVT enters only as setup repair after placement and after the clock tree, on endpoints with negative slack,
+       and its share is read at every stage. Hold repair uses RVT cells.
+     - open: the SLVT share check on the grade at both levels, and the share at each stage in the grade's
+       run records
