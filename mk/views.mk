@@ -29,7 +29,7 @@ VIEWS_INPUT_PORTS := req_valid req_addr[20] snp_rsp_valid wb_data[100] rsp_ready
 # Tolerance of the hand-off SDCs' port slacks against the project's constraints, in ps.
 VIEWS_SDC_TOLERANCE_PS := 1
 
-.PHONY: views views-slice views-top views-sdc views-check-pins views-check-timing views-check-sdc
+.PHONY: views views-slice views-top views-sdc views-check-pins views-check-timing views-check-sdc views-port-crpr
 
 # The views are made first and listed, then the checks run; the target fails if any failed.
 views:
@@ -161,3 +161,23 @@ views-check-sdc:
 	  tclsh scripts/compare_port_slacks.tcl "$(level) $(mode) $$corner" $$name.project.txt $$name.handoff.txt \
 	    $(VIEWS_SDC_TOLERANCE_PS) $$name.compare.txt || failed=$$((failed + 1)); \
 	done;)) test $$failed -eq 0
+
+# RECONVERGENCE CREDIT AT ONE PORT
+# The worst setup and hold paths to CRPR_PORT with their whole clock paths, timed with the project's
+# constraints as views-check-sdc times them, and the pin where the launch and capture paths part.
+CRPR_PORT ?= scan_out[25]
+CRPR_LEVEL ?= eider_ha
+CRPR_MODE ?= shift
+CRPR_DIR := $(BUILD)/port-crpr/$(VIEWS_REVISION)
+
+views-port-crpr: FLOW_THREADS := $(VIEWS_THREADS)
+views-port-crpr:
+	$(call require,$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_DIR)/$(CRPR_LEVEL)/$(CRPR_LEVEL).$(corner).spef))
+	@mkdir -p $(CRPR_DIR)
+	@failed=0; for corner in $(VIEWS_CHECK_CORNERS); do \
+	  log='$(CRPR_DIR)/$(CRPR_LEVEL).$(CRPR_MODE).'$$corner.'$(subst [,_,$(subst ],,$(CRPR_PORT)))'.log; \
+	  $(views_level_$(CRPR_LEVEL)) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(VIEWS_DIR)/$(CRPR_LEVEL)/$(CRPR_LEVEL).$$corner.spef \
+	  HANDOFF_CONSTRAINTS=constraints/$(CRPR_LEVEL).$(CRPR_MODE).sdc CRPR_PORT='$(CRPR_PORT)' \
+	  $(call layout,scripts/port_crpr.tcl,$$log) || { grep -h '^Error' $$log; failed=$$((failed + 1)); continue; }; \
+	  echo "$(CRPR_LEVEL) $(CRPR_MODE) $$corner: $$log"; grep -E '^(LAUNCH|REFERENCE|COMMON) ' $$log | sed 's/^/  /'; \
+	done; test $$failed -eq 0
