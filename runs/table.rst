@@ -921,3 +921,13 @@ slice's abstract are estimates.
      - pass
      - -
      - 4457cae
+   * - crpr-scan-out-1 (make views-port-crpr at ``scan_out[25]`` of B0's top, release 1.1's and 1.1.1's builds, func and shift, SS and FF)
+     - eider_ha B0
+     - check only; the credit grew from 20.650 to 54.711 ps at SS because the reference register of the port budgets moved from ``u_request_input.u_skid.g_entry[1].payload[78]`` to ``u_response_mux.g_queue[2].u_queue.g_entry[0].value[199]``, which shares its clock gate with the launching register ``value[260]``; the hand-off SDC stays conservative
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1f25cd3
