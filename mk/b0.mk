@@ -83,6 +83,14 @@ b0-sim: TB_BUILD := $(B0_TB)
 b0-sim: $(B0_TB)/verilator/$(B0_TB_TOP)
 	$(call tb_runs,$(B0_TB)/verilator/$(B0_TB_TOP) +cases=$(B0_SRC)/tests/cases,verilator)
 
+# The 1 GHz grade runs the same bench with core_clk at 1000 ps and mc_clk at 1250 ps, logs apart.
+.PHONY: b0-sim-1ghz
+
+b0-sim-1ghz: TB_BUILD := $(B0_BUILD)/tb-1ghz
+b0-sim-1ghz: TB_PERIOD_NS := 1.0
+b0-sim-1ghz: $(B0_TB)/verilator/$(B0_TB_TOP)
+	$(call tb_runs,$(B0_TB)/verilator/$(B0_TB_TOP) +cases=$(B0_SRC)/tests/cases +mc_period_ns=1.25,verilator)
+
 # START CELLS
 # B0's standard-cell area at the start of layout, from its synthesized slice with scan flops. The
 # floorplan checks of A0 measure B0's start utilization with it.
