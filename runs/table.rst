@@ -931,3 +931,14 @@ slice's abstract are estimates.
      - -
      - -
      - 1f25cd3
+   * - grade-bench-1 (make b0-sim and make b0-sim-1ghz)
+     - eider_ha B0, 1 GHz grade
+     - bench: 12 of 12 runs pass at 1000 / 1250 ps as at 1111 / 1250 ps; mc_cycles_per_read 2.000,
+       core_cycles_per_request 1.000, spec_read_core_cycles 7, cancels 128 of 128; no crossing assertion fires
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1f917e7 and the b0-sim-1ghz target
