@@ -132,8 +132,8 @@ through its own ``ha_reset_sync``.
    * - reset handshake (``core_request``; ``mc_ack``, ``mc_ready``)
      - both
      - levels
-     - nothing to overflow (levels without storage), and the 2-bit MC state counts only after three equal
-       samples
+     - nothing to overflow (levels without storage), and the MC side's idle code counts only after three
+       equal samples
    * - ``core_rst_n``, ``mc_rst_n``
      - pin to domain
      - levels
@@ -142,7 +142,8 @@ through its own ``ha_reset_sync``.
 Normal operation, with both domains running:
 
 - The request FIFO is the one whose writer is faster at the grade. The arbiter can write one word per core cycle
-  (1.0 ns) and the MC side reads one per 1.25 ns, so the FIFO can fill, and it does under backpressure on ``mcreq_``.
+  (1.0 ns) and the MC side reads one per 1.25 ns, so the FIFO can fill under backpressure on ``mcreq_``
+  (not measured).
   The write is taken only when ``write_full`` is low, so it cannot overflow. The DRAM needs one ``READ`` per two
   MC cycles, half of what the MC side drains.
 - The answer-record FIFO cannot fill while ``core_clk`` is the faster clock. The MC side writes at most one record
@@ -174,8 +175,9 @@ and 2.5 ns and stopped on the assertion at 3.0, 4.0 and 10.0 ns::
 
   [13636000] %Error: eider_ha.sv:535: Assertion failed in eider_ha_tb.dut.record_room: 'assert' failed.
 
-``out_of_order``, ``random`` and ``workload`` passed at 2.5, 4.0 and 10.0 ns (the first two also at 25 ns),
-because their answers follow reads that are at least one core cycle apart. At 25 ns ``config`` and ``mc_reset``
+``out_of_order``, ``random`` and ``workload`` passed at 2.5, 4.0 and 10.0 ns (the first two also at 25 ns), and
+``mc_reset`` at 4.0 and 10.0 ns, most likely because their answers follow reads that leave at least one core
+cycle apart. At 25 ns ``config`` and ``mc_reset``
 failed with 5 mismatches against the reference model. We did not look into that, since it is far outside the
 interface's clock rule.
 
