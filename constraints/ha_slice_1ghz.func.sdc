@@ -12,7 +12,7 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # are timed as they run in the top. The layout flow sets FLOW_SCAN_EN_FREE and leaves the enable free instead: its
 # hold repair must see the shift paths, and the timing views that it writes must keep the scan arcs for the top's
 # shift mode.
-if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
+if {![info exists ::env(FLOW_SCAN_EN_FREE)] || $::env(FLOW_SCAN_EN_FREE) eq ""} {
     set_case_analysis 0 [get_ports scan_en]
 }
 

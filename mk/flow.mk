@@ -7,9 +7,9 @@ PLATFORM_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 FLOW_VTS := RVT LVT
 MACRO_NAMES := fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64
 
-# Liberty of one corner (SS, TT or FF) for every threshold voltage in use, then the macros, whose
-# typical views stand for every corner.
-corner_libs = $(foreach vt,$(FLOW_VTS), \
+# Liberty of one corner (SS, TT or FF) for every threshold voltage in use (or those given), then the
+# macros, whose typical views stand for every corner.
+corner_libs = $(foreach vt,$(or $(2),$(FLOW_VTS)), \
 	$(PLATFORM_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(PLATFORM_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
 	$(PLATFORM_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -36,6 +36,13 @@ FLOW_THREADS := 8
 EQUIVALENCE_BUDGET_S := 3600
 export FLOW_LEFS FLOW_GDS FLOW_LIBS_slow FLOW_LIBS_typical FLOW_LIBS_fast FLOW_DONT_USE FLOW_THREADS
 
+# A speed grade sets, on make's command line, which exports them to the stages: FLOW_SETUP_ONLY_CELLS
+# (cells that only setup repair may choose), FLOW_HOLD_BARRED_CELLS (cells that hold repair may not),
+# FLOW_SCAN_EN_FREE (the scan enable left free in its layout constraints), FLOW_PLACE_HOOK (a script of
+# placement regions of its own for the top) and FLOW_CLOCK_VT (the threshold voltage of the top's
+# register trees). The released revisions set none of them.
+FLOW_CELL_RULES = $(strip $(FLOW_DONT_USE) $(FLOW_SETUP_ONLY_CELLS) $(FLOW_HOLD_BARRED_CELLS) $(FLOW_SCAN_EN_FREE) $(FLOW_CLOCK_VT))
+
 # CONTENT STAMPS
 # $(call stamp,file,inputs,settings): rewrites the stamp only when the inputs' content or the
 # settings differ from the last run, so that a stage behind it runs only then.
@@ -61,7 +68,7 @@ SLICE_LOGS := $(SLICE_BUILD)/logs
 define slice_layout
 	@mkdir -p $(SLICE_LOGS)
 	@echo "$(SLICE): $(strip $(1) $(3))"
-	@start=$$(date +%s); $(4) FLOW_CORNERS="$(2)" FLOW_BUILD_DIR=$(abspath $(SLICE_BUILD)) $(call layout,flow/$(SLICE)/$(1).tcl,$(SLICE_LOGS)/$(1)$(if $(3),_$(3)).log) \
+	@start=$$(date +%s); $(4) FLOW_CORNERS="$(2)" FLOW_BUILD_DIR=$(abspath $(SLICE_BUILD)) FLOW_FUNC_SDC=$(abspath $(SLICE_FUNC_SDC)) $(call layout,flow/$(SLICE)/$(1).tcl,$(SLICE_LOGS)/$(1)$(if $(3),_$(3)).log) \
 		|| { tail -n 30 $(SLICE_LOGS)/$(1)$(if $(3),_$(3)).log; exit 1; }; \
 		echo "$(SLICE): $(strip $(1) $(3)) took $$(( $$(date +%s) - start )) s"
 endef
@@ -73,8 +80,11 @@ endef
 SLICE_ROUTED ?= 5_route
 export FLOW_ROUTED := $(SLICE_ROUTED)
 
-# synthesis
+# synthesis, or for a speed grade a copy of an earlier build's netlist (SLICE_SYNTH_FROM names its folder)
+SLICE_SYNTH_FROM ?=
 slice-synth: $(SLICE_BUILD)/synth/$(SLICE).v
+
+ifeq ($(SLICE_SYNTH_FROM),)
 
 $(SLICE_BUILD)/synth.stamp: FORCE
 	$(call stamp,$@,$(SLICE_RTL) $(SLICE_FUNC_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(FLOW_LEFS) $(DONT_USE_CELLS))
@@ -88,6 +98,12 @@ $(SLICE_BUILD)/synth/$(SLICE).v: $(SLICE_BUILD)/synth.stamp
 		echo "$(SLICE): synthesis took $$(( $$(date +%s) - start )) s"
 	@rm -rf $(SLICE_BUILD)/synth && mv $(SLICE_BUILD)/synth.new $(SLICE_BUILD)/synth
 
+else
+$(SLICE_BUILD)/synth/$(SLICE).v: $(SLICE_SYNTH_FROM)/$(SLICE).v
+	@echo "$(SLICE): netlist of $(SLICE_SYNTH_FROM)"
+	@rm -rf $(SLICE_BUILD)/synth && mkdir -p $(SLICE_BUILD) && cp -r $(SLICE_SYNTH_FROM) $(SLICE_BUILD)/synth
+endif
+
 # floorplan: outline, macros, taps, grid, pins, scan flops. An ECO revision takes its frame from an
 # earlier revision's final layout instead (SLICE_FLOORPLAN names its script, SLICE_FRAME that frame).
 SLICE_FLOORPLAN ?= floorplan
@@ -95,7 +111,7 @@ SLICE_FRAME ?=
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 
 $(SLICE_BUILD)/floorplan.stamp: $(SLICE_BUILD)/synth/$(SLICE).v $(SLICE_FRAME) FORCE
-	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/$(SLICE_FLOORPLAN).tcl $(SLICE_FRAME),$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_DONT_USE))
+	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/$(SLICE_FLOORPLAN).tcl $(SLICE_FRAME),$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_CELL_RULES))
 
 $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/floorplan.stamp
 	@rm -f $@
@@ -105,7 +121,7 @@ $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/floorplan.stamp
 slice-place: $(SLICE_BUILD)/3_place.odb
 
 $(SLICE_BUILD)/place.stamp: $(SLICE_BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/place.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_DONT_USE))
+	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/place.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_CELL_RULES))
 
 $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/place.stamp
 	@rm -f $@
@@ -115,7 +131,7 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/place.stamp
 slice-cts: $(SLICE_BUILD)/4_cts.odb
 
 $(SLICE_BUILD)/cts.stamp: $(SLICE_BUILD)/3_place.odb FORCE
-	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/clock.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_LIBS_fast) $(FLOW_DONT_USE))
+	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/clock.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_LIBS_fast) $(FLOW_CELL_RULES))
 
 $(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/cts.stamp
 	@rm -f $@
@@ -125,7 +141,7 @@ $(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/cts.stamp
 slice-route: $(SLICE_BUILD)/5_route.odb
 
 $(SLICE_BUILD)/route.stamp: $(SLICE_BUILD)/4_cts.odb FORCE
-	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/route.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_LIBS_fast) $(FLOW_DONT_USE))
+	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/route.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_LIBS_fast) $(FLOW_CELL_RULES))
 
 $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/route.stamp
 	@rm -f $@
@@ -154,7 +170,7 @@ $(SLICE_BUILD)/final/$(SLICE).png: $(SLICE_BUILD)/final/$(SLICE).gds
 slice-abstract: $(SLICE_BUILD)/abstract/$(SLICE).lef
 
 $(SLICE_BUILD)/abstract.stamp: $(SLICE_BUILD)/$(SLICE_ROUTED).odb FORCE
-	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/abstract.tcl,$(SLICE_ROUTED) $(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_LIBS_typical) $(FLOW_LIBS_fast))
+	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/abstract.tcl,$(SLICE_ROUTED) $(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_LIBS_typical) $(strip $(FLOW_LIBS_fast) $(FLOW_SCAN_EN_FREE)))
 
 $(SLICE_BUILD)/abstract/$(SLICE).lef: $(SLICE_BUILD)/abstract.stamp
 	@rm -f $@
@@ -172,7 +188,7 @@ slice-eco: $(SLICE_BUILD)/5_eco.odb
 	@$(MAKE) --no-print-directory SLICE_ROUTED=5_eco slice-final slice-abstract
 
 $(SLICE_BUILD)/eco.stamp: $(SLICE_BUILD)/5_route.odb FORCE
-	$(call stamp,$@,$< $(FLOW_ECO_SPEF_slow) $(FLOW_ECO_SPEF_fast) $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/eco.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_LIBS_fast) $(FLOW_DONT_USE))
+	$(call stamp,$@,$< $(FLOW_ECO_SPEF_slow) $(FLOW_ECO_SPEF_fast) $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/eco.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow) $(FLOW_LIBS_fast) $(FLOW_CELL_RULES))
 
 $(SLICE_BUILD)/5_eco.odb: $(SLICE_BUILD)/eco.stamp
 	@rm -f $@

@@ -32,7 +32,7 @@ TOP_LIBS_fast := $(FLOW_LIBS_fast) $(SLICE_LIB_fast)
 define top_layout
 	@mkdir -p $(TOP_LOGS)
 	@echo "$(TOP): $(1)"
-	@start=$$(date +%s); $(3) FLOW_CORNERS="$(2)" FLOW_BUILD_DIR=$(abspath $(TOP_BUILD)) FLOW_LEFS="$(TOP_LEFS)" \
+	@start=$$(date +%s); $(3) FLOW_CORNERS="$(2)" FLOW_BUILD_DIR=$(abspath $(TOP_BUILD)) FLOW_FUNC_SDC=$(abspath $(TOP_FUNC_SDC)) FLOW_LEFS="$(TOP_LEFS)" \
 		FLOW_LIBS_slow="$(TOP_LIBS_slow)" FLOW_LIBS_typical="$(TOP_LIBS_typical)" FLOW_LIBS_fast="$(TOP_LIBS_fast)" \
 		SLICE_INSERTION="$(SLICE_INSERTION)" SLICE_INSERTION_FAST="$(SLICE_INSERTION_FAST)" $(call layout,flow/$(TOP)/$(1).tcl,$(TOP_LOGS)/$(1)$(4).log) \
 		|| { tail -n 30 $(TOP_LOGS)/$(1)$(4).log; exit 1; }; \
@@ -50,6 +50,10 @@ TOP_DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
 # synthesis, the slices as black boxes: by their slow view, or, before the slice has views, by the
 # ports of their RTL, which serves the early sign-off of the synthesized top
 top-synth: $(TOP_BUILD)/synth/$(TOP).v
+
+# A speed grade copies an earlier build's netlist instead (TOP_SYNTH_FROM names its folder).
+TOP_SYNTH_FROM ?=
+ifeq ($(TOP_SYNTH_FROM),)
 
 ifneq ($(wildcard $(SLICE_LIB_slow)),)
 TOP_SYNTH_RTL := $(TOP_RTL)
@@ -81,6 +85,12 @@ $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth.stamp
 		echo "$(TOP): synthesis took $$(( $$(date +%s) - start )) s"
 	@rm -rf $(TOP_BUILD)/synth && mv $(TOP_BUILD)/synth.new $(TOP_BUILD)/synth
 
+else
+$(TOP_BUILD)/synth/$(TOP).v: $(TOP_SYNTH_FROM)/$(TOP).v
+	@echo "$(TOP): netlist of $(TOP_SYNTH_FROM)"
+	@rm -rf $(TOP_BUILD)/synth && mkdir -p $(TOP_BUILD) && cp -r $(TOP_SYNTH_FROM) $(TOP_BUILD)/synth
+endif
+
 # floorplan: outline from the slices and the strip, slices and register files, pins, taps, grid, scan
 # flops. An ECO revision takes its frame from an earlier revision's final layout instead.
 TOP_FLOORPLAN ?= floorplan
@@ -88,7 +98,7 @@ TOP_FRAME ?=
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth/$(TOP).v $(SLICE_LEF) $(TOP_FRAME) FORCE
-	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/$(TOP_FLOORPLAN).tcl flow/$(TOP)/grid.tcl $(SLICE_LEF) $(SLICE_LIB_slow) $(TOP_FRAME),$(TOP_LEFS) $(TOP_LIBS_slow) $(FLOW_DONT_USE))
+	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/$(TOP_FLOORPLAN).tcl flow/$(TOP)/grid.tcl $(SLICE_LEF) $(SLICE_LIB_slow) $(TOP_FRAME),$(TOP_LEFS) $(TOP_LIBS_slow) $(FLOW_CELL_RULES))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 	@rm -f $@
@@ -98,7 +108,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 top-place: $(TOP_BUILD)/3_place.odb
 
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/place.tcl $(SLICE_LIB_slow),$(TOP_LEFS) $(TOP_LIBS_slow) $(FLOW_DONT_USE) $(SLICE_INSERTION))
+	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/place.tcl $(SLICE_LIB_slow) $(FLOW_PLACE_HOOK),$(TOP_LEFS) $(TOP_LIBS_slow) $(FLOW_CELL_RULES) $(SLICE_INSERTION))
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
 	@rm -f $@
@@ -108,7 +118,7 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
 top-cts: $(TOP_BUILD)/4_cts.odb
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_place.odb FORCE
-	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/clock.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast),$(TOP_LEFS) $(TOP_LIBS_slow) $(TOP_LIBS_fast) $(FLOW_DONT_USE) $(SLICE_INSERTION) $(SLICE_INSERTION_FAST))
+	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/clock.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast),$(TOP_LEFS) $(TOP_LIBS_slow) $(TOP_LIBS_fast) $(FLOW_CELL_RULES) $(SLICE_INSERTION) $(SLICE_INSERTION_FAST))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	@rm -f $@
@@ -118,7 +128,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 top-route: $(TOP_BUILD)/5_route.odb
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/route.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast),$(TOP_LEFS) $(TOP_LIBS_slow) $(TOP_LIBS_fast) $(FLOW_DONT_USE))
+	$(call stamp,$@,$< $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/route.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast),$(TOP_LEFS) $(TOP_LIBS_slow) $(TOP_LIBS_fast) $(FLOW_CELL_RULES))
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 	@rm -f $@
@@ -130,7 +140,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 top-eco: $(TOP_BUILD)/5_eco.odb
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb FORCE
-	$(call stamp,$@,$< $(TOP_BUILD)/5_route.spef $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/eco.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast),$(TOP_LEFS) $(TOP_LIBS_slow) $(TOP_LIBS_fast) $(FLOW_DONT_USE))
+	$(call stamp,$@,$< $(TOP_BUILD)/5_route.spef $(TOP_FUNC_SDC) $(TOP_FLOW) flow/$(TOP)/eco.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast),$(TOP_LEFS) $(TOP_LIBS_slow) $(TOP_LIBS_fast) $(FLOW_CELL_RULES))
 
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.stamp
 	@rm -f $@ $(TOP_BUILD)/5_eco1.odb

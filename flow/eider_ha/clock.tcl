@@ -28,8 +28,10 @@ foreach inst [instances_of ha_slice] {
 # builder spends skew on setup, and the strip's registers spread over 80 ps; the plan's clock tree
 # budget allows 35. A BUFx4 inside a gated subtree gave its leaves a 60 ps edge and left B0's write-data
 # staging registers 30 ps behind the strip's earliest, so the tree uses BUFx8 and BUFx12 alone.
-set clock_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R -sink_clustering_size 16 \
+# A speed grade may build the register trees of another threshold voltage (FLOW_CLOCK_VT).
+set clock_vt [expr {[info exists ::env(FLOW_CLOCK_VT)] && $::env(FLOW_CLOCK_VT) ne "" ? $::env(FLOW_CLOCK_VT) : "R"}]
+set clock_buffers [list BUFx8_ASAP7_75t_$clock_vt BUFx12_ASAP7_75t_$clock_vt]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_$clock_vt -sink_clustering_size 16 \
     -sink_clustering_max_diameter 30 -max_skew 30
 set ::clock_tree_built 1
 
@@ -101,9 +103,9 @@ detailed_placement
 # The constraints are read again, so that the port budgets count from the tree's mean arrival.
 read_sdc_strictly $func_sdc
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_setup -setup_margin 0
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 check_macro_placement $report_dir/4_cts_placement.rpt
 
@@ -129,5 +131,6 @@ report_clock_skew > $report_dir/4_cts_skew.rpt
 report_checks -path_delay min_max -group_path_count 5 -format full_clock > $report_dir/4_cts_paths.rpt
 check_constraints $report_dir/4_cts_constraints.rpt $accepted_warnings
 
+write_vt_share $report_dir/4_cts_vt.txt
 save_stage $build_dir/4_cts
 write_def $build_dir/4_cts.def

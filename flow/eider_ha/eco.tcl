@@ -117,11 +117,11 @@ if {$skewed} {
 set_signoff_parts -noise_cures 0
 repair_design
 if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0 -skip_cell_moves
+    repair_setup -setup_margin 0 -skip_cell_moves
 }
 if {[worst_slack -min] < 0} {
     unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin 0 -skip_cell_moves
+    repair_hold -hold_margin 0 -skip_cell_moves
 }
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -175,6 +175,7 @@ if {$violations > $violations_left} {
     error "$violations routing violations are left after the ECO, see $report_dir/${to}_drc.rpt"
 }
 check_macro_placement $report_dir/${to}_placement.rpt
+write_vt_share $report_dir/${to}_vt.txt
 save_stage $build_dir/$to
 
 # TIMING AFTER THE ECO

@@ -91,6 +91,11 @@ puts "write_bus: [hold_in_region write_bus [expr {$buffer_west - [dbu 40.0]}] [e
     u_write_data_intake.bus_* {u_write_data_intake.g_staging\\\[[01]\\\].*}
 }] cells"
 
+# A speed grade's own placement regions.
+if {[info exists ::env(FLOW_PLACE_HOOK)] && $::env(FLOW_PLACE_HOOK) ne ""} {
+    source $::env(FLOW_PLACE_HOOK)
+}
+
 # FIRST PLACEMENT
 # Only to give the scan flops their places for the chain order.
 global_placement -density $place_density
@@ -126,7 +131,7 @@ detailed_placement
 
 # SETUP REPAIR
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_setup -setup_margin 0
 detailed_placement
 check_macro_placement $report_dir/3_place_placement.rpt
 
@@ -173,6 +178,7 @@ close $file
 check_constraints $report_dir/3_place_constraints.rpt $accepted_warnings
 check_supplies $supply_nets $report_dir
 
+write_vt_share $report_dir/3_place_vt.txt
 save_stage $build_dir/3_place
 write_def $build_dir/3_place.def
 

@@ -25,9 +25,9 @@ set balance_parasitics {estimate_parasitics -global_routing}
 trim_slices
 read_port_budgets $func_sdc {estimate_parasitics -global_routing}
 
-repair_timing -setup -setup_margin 0
+repair_setup -setup_margin 0
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 global_route -end_incremental
 
@@ -53,6 +53,7 @@ if {$violations > $violations_left} {
     error "$violations routing violations are left, see $report_dir/5_route_drc.rpt"
 }
 check_macro_placement $report_dir/5_route_placement.rpt
+write_vt_share $report_dir/5_route_vt.txt
 save_stage $build_dir/5_route
 
 # TIMING ON EXTRACTED WIRES

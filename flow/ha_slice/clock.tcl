@@ -26,8 +26,8 @@ read_port_budgets $func_sdc {estimate_parasitics -placement}
 # The margin is 10 ps, because sign-off's extraction read the input ports' hold paths 4 ps worse
 # than the flow's parasitics did.
 set hold_margin 10
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_setup
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
@@ -41,4 +41,5 @@ write_figures $report_dir/4_cts_timing.txt [dict create \
     hold_wns_ps [worst_slack -min] hold_tns_ps [total_negative_slack -min]]
 
 check_constraints $report_dir/4_cts_constraints.rpt
+write_vt_share $report_dir/4_cts_vt.txt
 save_stage $build_dir/4_cts

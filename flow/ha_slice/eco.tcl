@@ -33,8 +33,8 @@ foreach net [$block getNets] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_setup
+repair_hold -hold_margin $hold_margin
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -101,4 +101,5 @@ if {$violations} {
     write_db $build_dir/5_eco.failed.odb
     error "$violations routing violations are left after the ECO, see $report_dir/5_eco_drc.rpt"
 }
+write_vt_share $report_dir/5_eco_vt.txt
 save_stage $build_dir/5_eco

@@ -36,6 +36,14 @@ repair_design
 detailed_placement
 improve_placement
 
+# SETUP REPAIR
+# Only for a speed grade, whose setup-only cells enter here as threshold swaps on the failing ends.
+if {[llength [env_patterns FLOW_SETUP_ONLY_CELLS]]} {
+    estimate_parasitics -placement
+    repair_setup
+    detailed_placement
+}
+
 # TIMING AT THE SLOW CORNER
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 200 -format end > $report_dir/3_place_ends.rpt
@@ -50,5 +58,6 @@ check_constraints $report_dir/3_place_constraints.rpt
 check_macro_placement $report_dir/3_place_placement.rpt
 check_supplies $supply_nets $report_dir
 
+write_vt_share $report_dir/3_place_vt.txt
 save_stage $build_dir/3_place
 write_def $build_dir/3_place.def

@@ -31,8 +31,8 @@ read_port_budgets $func_sdc {estimate_parasitics -global_routing}
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_setup
+repair_hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -59,4 +59,5 @@ if {$violations} {
     write_db $build_dir/5_route.failed.odb
     error "$violations routing violations are left, see $report_dir/5_route_drc.rpt"
 }
+write_vt_share $report_dir/5_route_vt.txt
 save_stage $build_dir/5_route

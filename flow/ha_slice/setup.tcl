@@ -3,7 +3,7 @@ set flow_dir [file normalize [file dirname [info script]]/..]
 set root_dir [file dirname $flow_dir]
 set build_dir [expr {[info exists ::env(FLOW_BUILD_DIR)] ? $::env(FLOW_BUILD_DIR) : "$root_dir/build/$design"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set func_sdc $root_dir/constraints/$design.func.sdc
+set func_sdc [expr {[info exists ::env(FLOW_FUNC_SDC)] ? $::env(FLOW_FUNC_SDC) : "$root_dir/constraints/$design.func.sdc"}]
 
 foreach script {lib/design lib/floorplan lib/checks scan/swap scan/stitch} {
     source $flow_dir/$script.tcl

@@ -103,3 +103,54 @@ proc matches_any {name patterns} {
     }
     return 0
 }
+
+# TIMING REPAIR
+# A speed grade may name cells that only setup repair can choose (FLOW_SETUP_ONLY_CELLS) and cells
+# that hold repair must not choose (FLOW_HOLD_BARRED_CELLS). Without them both are plain repairs.
+proc env_patterns {name} {
+    expr {[info exists ::env($name)] ? $::env($name) : {}}
+}
+
+proc repair_setup {args} {
+    set only [env_patterns FLOW_SETUP_ONLY_CELLS]
+    if {[llength $only]} {
+        # The platform's bars hold among those cells too.
+        unset_dont_use [get_lib_cells $only]
+        set_dont_use [lmap pattern $::env(FLOW_DONT_USE) { expr {$pattern in $only ? [continue] : $pattern} }]
+    }
+    repair_timing -setup {*}$args
+    if {[llength $only]} {
+        set_dont_use [get_lib_cells $only]
+    }
+}
+
+proc repair_hold {args} {
+    set barred [env_patterns FLOW_HOLD_BARRED_CELLS]
+    if {[llength $barred]} {
+        set_dont_use [get_lib_cells $barred]
+    }
+    repair_timing -hold {*}$args
+    if {[llength $barred]} {
+        unset_dont_use [get_lib_cells $barred]
+        set_dont_use $::env(FLOW_DONT_USE)
+    }
+}
+
+# Standard cells by threshold voltage, taps and fillers left out, with the SLVT share.
+proc write_vt_share {file} {
+    set counts [dict create R 0 L 0 SL 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]
+                || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+            continue
+        }
+        if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+            dict incr counts $vt
+        }
+    }
+    set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+    set share [expr {$total ? 100.0 * [dict get $counts SL] / $total : 0.0}]
+    write_figures $file [dict create cells $total rvt [dict get $counts R] lvt [dict get $counts L] \
+        slvt [dict get $counts SL] slvt_pct [format %.2f $share]]
+}
