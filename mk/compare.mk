@@ -4,6 +4,8 @@
 
 REVISION_A0 ?= $(BUILD)
 REVISION_B0 ?= $(BUILD)/b0/layout
+# labels of the two builds in the report; the 1 GHz grade is compared with B0 the same way
+REVISION_LABELS ?= A0 B0
 REVISION_CHECKS = $(CHECKS)/revisions
 
 .PHONY: check-revisions check-revisions-slice check-revisions-top
@@ -18,8 +20,8 @@ define list_revision
 endef
 
 # $(call compare_revision,level)
-compare_revision = @tclsh scripts/compare_revisions.tcl $(1) A0 $(REVISION_CHECKS)/$(1).a0.list \
-	B0 $(REVISION_CHECKS)/$(1).b0.list $(REVISION_CHECKS)/$(1).report
+compare_revision = @tclsh scripts/compare_revisions.tcl $(1) $(word 1,$(REVISION_LABELS)) $(REVISION_CHECKS)/$(1).a0.list \
+	$(word 2,$(REVISION_LABELS)) $(REVISION_CHECKS)/$(1).b0.list $(REVISION_CHECKS)/$(1).report
 
 # Every level runs, and the target fails if any failed.
 check-revisions:

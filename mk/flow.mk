@@ -39,8 +39,8 @@ export FLOW_LEFS FLOW_GDS FLOW_LIBS_slow FLOW_LIBS_typical FLOW_LIBS_fast FLOW_D
 # A speed grade sets, on make's command line, which exports them to the stages: FLOW_SETUP_ONLY_CELLS
 # (cells that only setup repair may choose), FLOW_HOLD_BARRED_CELLS (cells that hold repair may not),
 # FLOW_SCAN_EN_FREE (the scan enable left free in its layout constraints), FLOW_PLACE_HOOK (a script of
-# placement regions of its own for the top) and FLOW_CLOCK_VT (the threshold voltage of the top's
-# register trees). The released revisions set none of them.
+# placement regions of its own for the top) and FLOW_CLOCK_VT (the threshold voltage of the clock
+# trees of both levels). The released revisions set none of them.
 FLOW_CELL_RULES = $(strip $(FLOW_DONT_USE) $(FLOW_SETUP_ONLY_CELLS) $(FLOW_HOLD_BARRED_CELLS) $(FLOW_SCAN_EN_FREE) $(FLOW_CLOCK_VT))
 
 # CONTENT STAMPS

@@ -102,8 +102,8 @@ signoff-grade:
 	  { $(call signoff_whole,$$name); } || failed="$$failed $$name-signoff"; \
 	done; \
 	$(MAKE) --no-print-directory $(GRADE_CHECK_VARS) checks || failed="$$failed grade-checks"; \
-	$(MAKE) --no-print-directory CHECKS=$(GRADE_BUILD)/checks REVISION_A0=$(B0_LAYOUT) REVISION_B0=$(GRADE_LAYOUT) \
-	  REVISION_LABELS="B0 B0_1GHZ" check-revisions || failed="$$failed grade-against-b0"; \
+	$(MAKE) --no-print-directory FLOW_VTS="$(GRADE_VTS)" CHECKS=$(GRADE_BUILD)/checks REVISION_A0=$(B0_LAYOUT) \
+	  REVISION_B0=$(GRADE_LAYOUT) REVISION_LABELS="B0 B0_1GHZ" check-revisions || failed="$$failed grade-against-b0"; \
 	if [ -n "$$failed" ]; then echo "GRADE SIGN-OFF FAILED:$$failed"; exit 1; fi; \
 	echo "GRADE SIGN-OFF PASSED: every level and check"
 

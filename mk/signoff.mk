@@ -16,6 +16,8 @@ CHECK_SLICE_FINAL := $(CHECK_BUILD)/ha_slice/final
 CHECK_TOP_BUILD := $(CHECK_BUILD)/eider_ha
 CHECK_TOP_FINAL := $(CHECK_TOP_BUILD)/final
 CHECK_SLICE_COPIES := 4
+# the top's constraints, as constraints/NAME.MODE.sdc
+CHECK_TOP_CONSTRAINTS := eider_ha
 
 # $(call require,files): stops with the missing files named
 require = @missing=""; for file in $(1); do test -f $$file || missing="$$missing $$file"; done; \
@@ -108,7 +110,7 @@ check-flat-timing:
 		$(CHECK_SLICE_FINAL)/ha_slice.v $(CHECK_SLICE_FINAL)/ha_slice.spef)
 	@mkdir -p $(CHECKS)/flat
 	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  CHECK_TOP=eider_ha CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=constraints/eider_ha.$$mode.sdc \
+	  CHECK_TOP=eider_ha CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=constraints/$(CHECK_TOP_CONSTRAINTS).$$mode.sdc \
 	  CHECK_NETLIST=$(CHECK_TOP_FINAL)/eider_ha.v CHECK_SPEF=$(CHECK_TOP_FINAL)/eider_ha.spef \
 	  CHECK_BLOCK_NETLIST=$(CHECK_SLICE_FINAL)/ha_slice.v CHECK_BLOCK_SPEF=$(CHECK_SLICE_FINAL)/ha_slice.spef \
 	  CHECK_BLOCK_INSTANCES="$$(seq -f 'u_slice%g' 0 $$(( $(CHECK_SLICE_COPIES) - 1 )))" \
@@ -131,7 +133,7 @@ check-clock-tree:
 		$(CHECK_SLICE_FINAL)/ha_slice.v $(CHECK_SLICE_FINAL)/ha_slice.spef)
 	@mkdir -p $(CHECKS)/clock
 	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  CHECK_TOP=eider_ha CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=constraints/eider_ha.$$mode.sdc \
+	  CHECK_TOP=eider_ha CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=constraints/$(CHECK_TOP_CONSTRAINTS).$$mode.sdc \
 	  CHECK_NETLIST=$(CHECK_TOP_FINAL)/eider_ha.v CHECK_SPEF=$(CHECK_TOP_FINAL)/eider_ha.spef \
 	  CHECK_BLOCK_NETLIST=$(CHECK_SLICE_FINAL)/ha_slice.v CHECK_BLOCK_SPEF=$(CHECK_SLICE_FINAL)/ha_slice.spef \
 	  CHECK_BLOCK_INSTANCES="$$(seq -f 'u_slice%g' 0 $$(( $(CHECK_SLICE_COPIES) - 1 )))" \
@@ -224,15 +226,18 @@ signoff:
 	$(MAKE) --no-print-directory SLICE_ROUTED=$$routed report-cells || failed="$$failed report-cells"; \
 	echo "=== revision B0"; \
 	$(MAKE) --no-print-directory signoff-b0 || failed="$$failed b0"; \
+	echo "=== 1 GHz grade of B0"; \
+	$(MAKE) --no-print-directory signoff-grade || failed="$$failed grade"; \
 	echo "=== hand-off views"; \
 	$(MAKE) --no-print-directory views VIEWS_REVISION=A0 || failed="$$failed views-A0"; \
 	$(MAKE) --no-print-directory views VIEWS_REVISION=B0 VIEWS_FROM=$(B0_LAYOUT) || failed="$$failed views-B0"; \
+	$(MAKE) --no-print-directory views-grade || failed="$$failed views-B0_1GHZ"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
-	echo "SIGN-OFF PASSED: every level and check of both revisions"
+	echo "SIGN-OFF PASSED: every level and check of both revisions and the 1 GHz grade"
 
 # RELEASE
 # The sign-off's release bars at every configuration, on what make signoff has built; it builds nothing.
-RELEASE_NAMES := ha_slice eider_ha ha_slice_b0 eider_ha_b0
+RELEASE_NAMES := ha_slice eider_ha ha_slice_b0 eider_ha_b0 ha_slice_1ghz eider_ha_1ghz
 
 release:
 	@mkdir -p $(CHECKS)

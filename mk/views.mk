@@ -29,6 +29,10 @@ VIEWS_INPUT_PORTS := req_valid req_addr[20] snp_rsp_valid wb_data[100] rsp_ready
 # Tolerance of the hand-off SDCs' port slacks against the project's constraints, in ps.
 VIEWS_SDC_TOLERANCE_PS := 1
 
+# A speed grade's own constraints (constraints/LEVEL_TAG.MODE.sdc) where it has them, else the released ones.
+VIEWS_CONSTRAINTS_TAG ?=
+views_constraints = $(firstword $(wildcard constraints/$(1)$(VIEWS_CONSTRAINTS_TAG).$(2).sdc) constraints/$(1).$(2).sdc)
+
 .PHONY: views views-slice views-top views-sdc views-check-pins views-check-timing views-check-sdc views-port-crpr
 
 # The views are made first and listed, then the checks run; the target fails if any failed.
@@ -69,6 +73,7 @@ views-top:
 	  echo "eider_ha: timing model and SPEF, $$corner"; \
 	  start=$$(date +%s); \
 	  FLOW_CORNERS=$$corner FLOW_BUILD_DIR=$(abspath $(VIEWS_TOP_BUILD)) FLOW_LEFS="$(VIEWS_TOP_LEFS)" \
+	  FLOW_FUNC_SDC=$(abspath $(call views_constraints,eider_ha,func)) \
 	  FLOW_LIBS_slow="$(call views_top_libs,slow)" FLOW_LIBS_typical="$(call views_top_libs,typical)" \
 	  FLOW_LIBS_fast="$(call views_top_libs,fast)" \
 	  VIEWS_DIR=$(abspath $(VIEWS_DIR))/eider_ha VIEWS_WORK=$(abspath $(VIEWS_WORK))/eider_ha \
@@ -95,7 +100,7 @@ views-sdc:
 	  log=$(VIEWS_WORK)/sdc/$(level).$(mode).$$corner.log; \
 	  rm -f $(VIEWS_DIR)/$(level)/$(level).$(mode).$$corner.sdc; \
 	  $(views_level_$(level)) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(VIEWS_DIR)/$(level)/$(level).$$corner.spef \
-	  HANDOFF_MODE=$(mode) HANDOFF_CONSTRAINTS=constraints/$(level).$(mode).sdc \
+	  HANDOFF_MODE=$(mode) HANDOFF_CONSTRAINTS=$(call views_constraints,$(level),$(mode)) \
 	  HANDOFF_OUTPUT=$(VIEWS_DIR)/$(level)/$(level).$(mode).$$corner.sdc \
 	  $(call layout,scripts/handoff_sdc.tcl,$$log) || { tail -n 20 $$log; exit 1; }; \
 	  grep '^mean arrival' $$log | sed 's/^/$(level): /'; \
@@ -151,7 +156,7 @@ views-check-sdc:
 	@failed=0; $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),for corner in $(VIEWS_CHECK_CORNERS); do \
 	  name=$(VIEWS_WORK)/sdc/$(level).$(mode).$$corner; \
 	  for constraints in project handoff; do \
-	    sdc=constraints/$(level).$(mode).sdc; \
+	    sdc=$(call views_constraints,$(level),$(mode)); \
 	    test $$constraints = project || sdc=$(VIEWS_DIR)/$(level)/$(level).$(mode).$$corner.sdc; \
 	    rm -f $$name.$$constraints.txt; \
 	    $(views_level_$(level)) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(VIEWS_DIR)/$(level)/$(level).$$corner.spef \
@@ -177,7 +182,7 @@ views-port-crpr:
 	@failed=0; for corner in $(VIEWS_CHECK_CORNERS); do \
 	  log='$(CRPR_DIR)/$(CRPR_LEVEL).$(CRPR_MODE).'$$corner.'$(subst [,_,$(subst ],,$(CRPR_PORT)))'.log; \
 	  $(views_level_$(CRPR_LEVEL)) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(VIEWS_DIR)/$(CRPR_LEVEL)/$(CRPR_LEVEL).$$corner.spef \
-	  HANDOFF_CONSTRAINTS=constraints/$(CRPR_LEVEL).$(CRPR_MODE).sdc CRPR_PORT='$(CRPR_PORT)' \
+	  HANDOFF_CONSTRAINTS=$(call views_constraints,$(CRPR_LEVEL),$(CRPR_MODE)) CRPR_PORT='$(CRPR_PORT)' \
 	  $(call layout,scripts/port_crpr.tcl,$$log) || { grep -h '^Error' $$log; failed=$$((failed + 1)); continue; }; \
 	  echo "$(CRPR_LEVEL) $(CRPR_MODE) $$corner: $$log"; grep -E '^(LAUNCH|REFERENCE|COMMON) ' $$log | sed 's/^/  /'; \
 	done; test $$failed -eq 0

@@ -72,9 +72,9 @@ switch -- $revision {
         set b0 [expr {$b0_cells / ([dict get $block_figures core_area] - [dict get $block_figures macro_area])}]
         set b0_kind "B0's cells in A0's core"
     }
-    B0 {
+    B0 - B0_1GHZ {
         set b0 [dict get $block_figures utilization]
-        set b0_kind "B0's layout"
+        set b0_kind "$revision's layout"
     }
     default { error "unknown revision $revision" }
 }

@@ -12,9 +12,12 @@ set report_dir $build_dir/reports
 # layers, which is nearly three times as resistive. The skew bound keeps the port registers near
 # the mean arrival that the port budgets count from.
 set_wire_rc -clock -layer M5
+# A speed grade may build the tree of another threshold voltage (FLOW_CLOCK_VT), the same as the top's,
+# so that the slices' registers keep their place against the strip's at both corners.
+set clock_vt [expr {[info exists ::env(FLOW_CLOCK_VT)] && $::env(FLOW_CLOCK_VT) ne "" ? $::env(FLOW_CLOCK_VT) : "R"}]
 clock_tree_synthesis \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -root_buf BUFx12f_ASAP7_75t_R \
+    -buf_list [lmap size {4 6f 8 12f} { expr {"BUFx${size}_ASAP7_75t_$clock_vt"} }] \
+    -root_buf BUFx12f_ASAP7_75t_$clock_vt \
     -max_skew 25
 
 # PORT BUDGETS BEHIND THE TREE
