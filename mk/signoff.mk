@@ -192,8 +192,8 @@ checks:
 # SIGN-OFF OF EVERY LEVEL
 # Builds each level to GDS, the slice first since the top reads its views, and runs the whole
 # sign-off of each, one at a time, then the checks; then the same for revision B0 in A0's frame with
-# the comparison of the revisions, and the hand-off views of both. Every step runs, and the target
-# fails if any failed. With SLICE_ECO=1 the slice's routed database is signed off for its parasitics first and
+# the comparison of the revisions, and for the 1 GHz grade in B0's frame with its comparison with B0,
+# and the hand-off views of all three. Every step runs, and the target fails if any failed. With SLICE_ECO=1 the slice's routed database is signed off for its parasitics first and
 # then goes through an ECO round. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SLICE_ECO ?=
 SIGNOFF_RECORD ?=
