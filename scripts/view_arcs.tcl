@@ -75,7 +75,14 @@ set channel [open $::env(CHECK_SDC)]
 set constraints [read $channel]
 close $channel
 set clocks {}
-foreach {line name period port} [regexp -all -inline -line {^create_clock -name (\w+) -period ([0-9.]+) \[get_ports (\w+)\]} $constraints] {
+set numbers {}
+foreach {line name value} [regexp -all -inline -line {^set (\w+) ([0-9.]+)\s*$} $constraints] {
+    dict set numbers $name $value
+}
+foreach {line name period port} [regexp -all -inline -line {^create_clock -name (\w+) -period (\$?[\w.]+) \[get_ports (\w+)\]} $constraints] {
+    if {[string index $period 0] eq "\$"} {
+        set period [dict get $numbers [string range $period 1 end]]
+    }
     create_clock -name $name -period $period [get_ports $port]
     lappend clocks $name
 }
