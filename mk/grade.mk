@@ -125,3 +125,14 @@ grade-cut-count:
 	    CUT_REPORT=$$report $(call layout,scripts/cut_count.tcl,$$report.log); \
 	  echo "$$stage: $$(tail -n 1 $$report)"; \
 	done
+
+# POWER BESIDE B0
+# Each level's power from its sign-off run (the bench's workload at TT), and the part of it that the
+# cells and the macros' views give, split into internal, switching and leakage, with the leakage by
+# threshold voltage, for B0 and the grade.
+.PHONY: grade-power
+grade-power:
+	@failed=0; for name in ha_slice_b0 ha_slice_1ghz eider_ha_b0 eider_ha_1ghz; do \
+	  echo "$$name: sign-off power with the macro estimates $$(grep -o '"power_mw": [0-9.]*' $(BUILD)/signoff/$$name/report.json | cut -d' ' -f2) mW"; \
+	  tclsh scripts/power_split.tcl $$name $(BUILD)/signoff/$$name/power/instances.tsv || failed=1; \
+	done; test $$failed -eq 0
