@@ -1648,6 +1648,43 @@ Every ``CANCEL`` of every run is also checked against the rules of the interface
 model. B0's sign-off configurations hold these goals, and they passed in run b0-signoff-1.
 
 
+The 1 GHz grade
+===============
+
+The grade is revision B0 laid out again for a 1000 ps ``core_clk``, so that the SoC can take a faster part in the
+same footprint. ``mc_clk`` stays at 1250 ps and scan shift at 10 ns. The grade adds no logic: its flow starts from
+B0's synthesized netlists with their scan flops (``make grade-layout``), so the slice starts at B0's 54.07%, and
+reads B0's final layout of each level for outline, rows, pins, macros, taps, obstructions and supply grid. Every
+standard cell is placed and routed anew, and the comparison with B0 must find no difference in pins, macros, die and
+core, or supply wires and vias.
+
+Constraints. The grade's constraints set the core period once in each file and derive every bound from it. The
+specification's external delays stay in picoseconds, because the stop's clock-to-output and wire do not shrink with
+the period. Each slice port still gives half the core period to each side, 500 ps. A pointer into a synchronizer
+has nine tenths of a core period (900 ps; 1,000 ps of 1,111 in the released constraints), a FIFO word one period of
+its reading clock, and a reset pin one core period. The grade's slice holds ``scan_en`` at 0 in functional mode as
+the top does. Its layout flow leaves the enable free, so that hold repair sees the shift paths and the slice's
+timing views keep the scan arcs that the top's shift mode reads.
+
+Threshold voltages. Setup repair may choose SLVT cells after placement, after the tree, on the global routes and in
+the ECO rounds, always on endpoints with negative slack, and the platform's bars on weak cells hold among them. Hold
+repair uses RVT cells alone. Every stage writes its share of SLVT cells (``reports/*_vt.txt``). Both levels' clock
+trees are built from LVT buffers (``FLOW_CLOCK_VT``), for the reset bound below. The slice's tree must be of the
+same threshold voltage as the top's: with RVT slices under an LVT strip the slices moved 23 ps against the strip
+from the slow to the fast corner, and two of them missed the 10 ps budget at each corner (record grade-place-1).
+
+Reset synchronizers. A reset pin's 500 ps budget counts from the register at the mean clock arrival, and its bound of
+one period ignores clock latency. With B0's RVT tree (474 ps to the strip's registers) only 26 ps were left at
+1000 ps for the wire from the south-edge pin, the buffers and the synchronizer's recovery time. The LVT trees bring
+the strip's registers to about 300 ps, and the two synchronizers are held at the foot of the strip right above
+their pins (``flow/grade/top_place.tcl``). Held beside the pins in the south channel instead, they drew the register
+tree down to the die's edge and added 30 ps to every register's latency.
+
+Strip. The strip cannot grow in the frozen frame. The grade keeps B0's placement regions, and its flow counts the
+cuts after placement and stops there if the worst cut exceeds its usable tracks (`Strip height`_). The grade's worst
+cut used 91% of them at placement and 92% on the final layout (record grade-place-1).
+
+
 Departures from the architecture
 ================================
 

@@ -194,3 +194,8 @@ Not checked
   with ``core_clk`` at 1.0 ns.
 - The crossings' maximum delays were not derived again for 1000 ps here. The functional constraints bound the
   record FIFO's words and the reset pins at 1,111 ps and the synchronizer inputs at 1,000 ps.
+
+The grade's configurations and constraints came later (commit be42381). They run the same bench through the
+sign-off at ``+period_ns=1.0``, and the grade's constraints bound the synchronizer inputs at 900 ps, the record
+FIFO's words and the reset pins at 1,000 ps (Eider-HA plan, section The 1 GHz grade). Record release-1-2 gives the
+sign-off's bench, coverage, mutant and gate-level results of the grade.

@@ -942,3 +942,63 @@ slice's abstract are estimates.
      - -
      - -
      - 1f917e7 and the b0-sim-1ghz target
+   * - grade-place-1 (make grade-path-classes on B0's layouts with the grade's constraints)
+     - ha_slice B0, eider_ha B0
+     - check only; at 1000 ps B0's slice registers miss by up to 43.3 ps on 182 endpoints and its macro reads by 16.7 ps, the top's request inputs by 64.8 ps through the slice-select fold
+     - -43.3 / -64.8 (routed, SS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1f917e7 (B0) and be42381 (constraints)
+   * - grade-1 (first layout of the grade)
+     - ha_slice, eider_ha 1 GHz
+     - slice to GDS; top stopped in the tree stage (ODB-0372) on an output buffer that setup repair had made an SLVT HB1xp67, once the platform's bars were lifted with SLVT's
+     - +63.2 (slice, flow)
+     - 0
+     - +1.3 (slice, flow)
+     - 0 at placement: cut 93%
+     - -
+     - 9,245.8 / 73,498
+     - working tree after be42381
+   * - grade-2 (bars kept in setup repair)
+     - ha_slice, eider_ha 1 GHz
+     - both to GDS; top's ``req_opcode[1]`` behind three hold buffers into a register clocked 82 ps early; reset bound -21.9 ps with the synchronizers 145 um from the pin behind a 474 ps tree
+     - +102.9 / -8.0 (flow)
+     - -46.0 (top)
+     - +10.0 / +8.5 (flow)
+     - 0
+     - -
+     - 9,245.8 / 73,498
+     - working tree after be42381
+   * - grade-3 (reset synchronizers in the south channel beside their pins)
+     - eider_ha 1 GHz
+     - to GDS; reset +0.1 ps, but the tree reached down to the synchronizers and the mean register latency rose to 497 ps at the tree stage
+     - +28.0 (flow)
+     - 0
+     - +10.6 (flow)
+     - 0
+     - -
+     - 73,498
+     - working tree after be42381
+   * - grade-4 (LVT register trees at the top, synchronizers at the strip's foot)
+     - eider_ha 1 GHz
+     - to GDS; mean latency 351 ps, reset +84.4 ps; flat timing +20.9 / +8.5 ps, scan shift 34 chains, reset from unknown, SLVT and top floorplan checks passed; clock tree check failed on slices 1 and 2 (12.1 and 11.5 ps late at SS, 11.0 and 10.6 ps early at FF, budget 10 ps)
+     - +24.4 (flow)
+     - 0
+     - +11.2 (flow)
+     - 0 at placement: cut 94%
+     - -
+     - 73,498
+     - working tree after be42381
+   * - grade-5 (the slice's tree in LVT as well)
+     - ha_slice, eider_ha 1 GHz
+     - both to GDS; clock tree check 0 of 38 outside budget in both modes at both corners, strip insertion 295.1 ps; comparison with B0 0 differences; views' three checks passed
+     - +28.7 / +32.0 (flow)
+     - 0
+     - +5.6 / +9.6 (flow)
+     - 0 at placement: cut 91%, final 92%
+     - -
+     - 9,245.8 / 73,498
+     - 87d7473
