@@ -122,7 +122,10 @@ check of the placed slice. It prints `N passed, N failed` (13 minutes in run ci-
 | `make model` | the protocol models (outside CI, with `rumur` and gcc) |
 | `make slice-final slice-abstract`, `make top-final` | the slice to GDS with its views, then the top |
 | `make checks` | the project's checks (scan, reset, flat timing, clock tree, SLVT, floorplan, IR sum) |
-| `make signoff` | both revisions from a clean checkout to GDS, with sign-off, checks and views (`make signoff-b0` for B0 alone) |
+| `make signoff` | both revisions and the 1 GHz grade from a clean checkout to GDS, with sign-off, checks and views (`make signoff-b0` for B0 alone, `make signoff-grade` for the grade) |
+| `make grade-layout`, `make views-grade` | the grade to GDS in B0's frame (B0 first), and its hand-off views |
+| `make grade-path-classes`, `make grade-cut-count`, `make grade-power` | worst path of each class at 1000 ps (B0 and the grade), the strip's cut count, power beside B0's |
+| `make b0-sim-1ghz` | B0's bench at a 1000 ps core clock |
 | `make release` | the sign-off's release bars on what `make signoff` built |
 | `make views`, `make check-revisions`, `make compare-releases` | hand-off views, A0 against B0, against an earlier release |
 
@@ -132,7 +135,8 @@ is redone when the content of its inputs changes.
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges every check of the sign-off (its configurations are
-`signoff/ha_slice.toml` and `signoff/eider_ha.toml` for A0 and `signoff/*_b0.toml` for B0, with the specification's limits in `signoff/*.limits.toml`).
+`signoff/ha_slice.toml` and `signoff/eider_ha.toml` for A0, `signoff/*_b0.toml` for B0 and `signoff/*_1ghz.toml` for the
+1 GHz grade, with the specification's limits in `signoff/*.limits.toml`).
 Synthesis, layout, simulation and equivalence checking run on the tools listed with their versions in
 `tools/README.rst`; everything that names them is in `tools/`. OpenROAD draws the routed layout pictures and
 KLayout's Python module the floorplan picture, Verilator builds the bench for the sign-off command, and the ASAP7
