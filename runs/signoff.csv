@@ -15,6 +15,28 @@ eider_ha,setup_slack_ns,0.047181
 eider_ha,synth_cells,27616
 eider_ha,timed_endpoints,54160
 eider_ha,wire_length_um,785418
+eider_ha_1ghz,bench_cancel_candidates,128
+eider_ha_1ghz,bench_cancels_effective,128
+eider_ha_1ghz,bench_cancels_sent,128
+eider_ha_1ghz,bench_core_cycles_per_request,1
+eider_ha_1ghz,bench_mc_cycles_per_read,2
+eider_ha_1ghz,bench_spec_read_core_cycles,7
+eider_ha_1ghz,cancels_beyond_candidates,0
+eider_ha_1ghz,cancels_effective_beyond_sent,0
+eider_ha_1ghz,candidates_not_cancelled,0
+eider_ha_1ghz,cell_area_um2,7000.59
+eider_ha_1ghz,core_area_um2,73497.6
+eider_ha_1ghz,die_area_um2,74120.2
+eider_ha_1ghz,excepted_endpoints,388
+eider_ha_1ghz,exceptions,28
+eider_ha_1ghz,hold_slack_ns,0.006523
+eider_ha_1ghz,max_delays_ns,8.15
+eider_ha_1ghz,period_ns,1
+eider_ha_1ghz,power_mw,208.085
+eider_ha_1ghz,setup_slack_ns,0.03586
+eider_ha_1ghz,synth_cells,27572
+eider_ha_1ghz,timed_endpoints,54160
+eider_ha_1ghz,wire_length_um,788206
 eider_ha_b0,bench_cancel_candidates,128
 eider_ha_b0,bench_cancels_effective,128
 eider_ha_b0,bench_cancels_sent,128
@@ -52,6 +74,27 @@ ha_slice,setup_slack_ns,0.050253
 ha_slice,synth_cells,19715
 ha_slice,timed_endpoints,25145
 ha_slice,wire_length_um,227042
+ha_slice_1ghz,bench_cancel_candidates,128
+ha_slice_1ghz,bench_cancels_effective,128
+ha_slice_1ghz,bench_cancels_sent,128
+ha_slice_1ghz,bench_core_cycles_per_request,1
+ha_slice_1ghz,bench_mc_cycles_per_read,2
+ha_slice_1ghz,bench_spec_read_core_cycles,7
+ha_slice_1ghz,cancels_beyond_candidates,0
+ha_slice_1ghz,cancels_effective_beyond_sent,0
+ha_slice_1ghz,candidates_not_cancelled,0
+ha_slice_1ghz,cell_area_um2,3383.2
+ha_slice_1ghz,core_area_um2,9245.76
+ha_slice_1ghz,die_area_um2,9874.98
+ha_slice_1ghz,excepted_endpoints,0
+ha_slice_1ghz,exceptions,2
+ha_slice_1ghz,hold_slack_ns,0.007905
+ha_slice_1ghz,period_ns,1
+ha_slice_1ghz,power_mw,35.1613
+ha_slice_1ghz,setup_slack_ns,0.033421
+ha_slice_1ghz,synth_cells,19877
+ha_slice_1ghz,timed_endpoints,20690
+ha_slice_1ghz,wire_length_um,228640
 ha_slice_b0,bench_cancel_candidates,128
 ha_slice_b0,bench_cancels_effective,128
 ha_slice_b0,bench_cancels_sent,128
