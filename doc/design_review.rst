@@ -432,7 +432,8 @@ must be derived again for 1000 ps.
        500 ps, where the plan showed -14 ps.
      - serious
      - The grade keeps the specification's external delays in picoseconds, and its limits carry them unchanged.
-     - open: the sign-off's sdc and port checks at ``eider_ha_1ghz``
+     - run release-1-2: the sign-off's sdc check at ``eider_ha_1ghz`` (21 of 21) against the limits, which carry the
+       specification's budgets; the grade's top meets them at +35.9 ps, its worst path being this ``req_addr`` fold
    * - G2
      - The strip cannot grow in B0's frozen frame, yet the architecture's remedy for an overflowing strip is a
        taller one. Its worst cut already carries 1,716 wires on 1,815 usable tracks (95%, record outline-1), and
@@ -441,7 +442,8 @@ must be derived again for 1000 ps.
      - The grade keeps B0's placement regions of the strip, counts the cuts after placement and stops there if the
        worst exceeds 100%. Any remedy keeps the frame (repair buffers off the busiest cut, register positions,
        layer use), as Eider-HA plan, section Strip height, says.
-     - open: the cut count after the grade's placement and its global route overflow, in record grade-place-1
+     - the cut count in the grade's flow (91% at placement, 92% on the final layout, run release-1-2 and record
+       grade-place-1), and no global route overflow
    * - G3
      - The plan put the loss against release 1.1.1 at 50 to 61 ps and took its examples from A0. A core port path or
        a path between core registers loses 111 ps, and a slice port path 56 ps, while the grade is B0, whose slice
@@ -450,8 +452,8 @@ must be derived again for 1000 ps.
      - serious
      - The losses are corrected, and B0's paths are listed by class at the grade's first placement. The grade's
        slice constraints hold ``scan_en`` at 0 as the top's do, with the reason written.
-     - open: record grade-place-1 with B0's paths by class, and the sign-off's sdc check at
-       ``ha_slice_1ghz``
+     - record grade-place-1 with B0's paths by class at 1000 ps, and the sign-off's sdc check at ``ha_slice_1ghz``
+       (20 of 20, run release-1-2)
    * - G4
      - The plan reported the grade's start as measured. The grade is B0's RTL, and a synthesis at a 10% shorter
        period would likely add more than the 14 um2 a slice (0.25 point) that the window around 54% allows.
@@ -459,7 +461,8 @@ must be derived again for 1000 ps.
      - The grade starts from B0's synthesized netlist with its scan flops, at B0's 54.07%. A synthesis of its own is
        allowed only if the slice still starts within 0.25 point of 54%. Speed comes after placement, threshold swaps
        first, since they keep the footprint in this kit.
-     - open: the floorplan checks on the grade's layout
+     - the top floorplan check on the grade's layout (start 54.07%, run release-1-2) and the sign-off's frozen
+       check against B0's layouts at both levels
    * - G5
      - SLVT offered to synthesis would not stay on setup-critical paths. Synthesis has no placement and no control of
        the share, and would spend SLVT wherever its estimate gains. Every SLVT cell also shortens hold paths at FF,
@@ -467,5 +470,8 @@ must be derived again for 1000 ps.
      - medium
      - SLVT enters only as setup repair after placement and after the clock tree, on endpoints with negative slack,
        and its share is read at every stage. Hold repair uses RVT cells.
-     - open: the SLVT share check on the grade at both levels, and the share at each stage in the grade's
-       run records
+     - the SLVT share check on the grade (slice 1.3%, top 1.5%, run release-1-2), and the share at each stage in
+       record grade-place-1
+
+Release 1.2 (commit 9ef9e95, run release-1-2) ran every check named for G1 to G5 from one clean checkout, with SIGNOFF
+PASS at both grade configurations and every project check passing on the grade.

@@ -141,7 +141,7 @@ Hand-off
 the revision's built levels and never builds them: ``VIEWS_REVISION`` names the revision (A0 by default) and
 ``VIEWS_FROM`` the build folder that holds its ``ha_slice`` and ``eider_ha`` folders, so that B0 is handed off
 with ``make views VIEWS_REVISION=B0 VIEWS_FROM=<B0's build folder>``; ``make signoff`` makes the views of both
-revisions.
+revisions and of the 1 GHz grade (``build/views/B0_1GHZ``).
 
 Release 1.1 replaces the views of release 1.0 for both revisions. Run release-1-1 made them from commit fc79531, and
 all three checks passed for both revisions: the LEF pin check (987 pins and 1,027 shapes of the slice, 1,342 pins and
@@ -395,6 +395,136 @@ levels came within 4 ps of that sign-off's worst setup and hold slack in run rel
 +5.7 against +4.8 ps), but they were not compared arc by arc. Hold arcs of the top's inputs are not compared.
 
 
+The 1 GHz grade
+===============
+
+Release 1.2 adds a speed grade of revision B0 for an SoC whose ``core_clk`` runs at 1 GHz. It is B0's RTL and B0's
+synthesized netlists, placed and routed again for a 1000 ps core clock in B0's frame, so that the SoC can take either
+part in the same place. Its sign-off configurations are ``ha_slice_1ghz`` and ``eider_ha_1ghz``, and ``make
+views-grade`` writes its hand-off views into ``build/views/B0_1GHZ``, made as the views of the other revisions are
+(see `Hand-off`_). The figures in this section are from run release-1-2 (commit 9ef9e95) unless another run is named.
+
+What stays as in B0
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - The grade
+     - How it was checked
+   * - Footprint
+     - die 385.02 x 192.51 um, slice 90.00 x 109.722 um, the slices at B0's origins
+     - the revision comparison of run release-1-2 against B0: 0 differences in die and core at both levels
+   * - Pins
+     - every pin of B0 with the same name, direction, layer, shape and position, in the same order
+     - the same comparison: 0 differences in the 987 pins of the slice and the 1,342 of the top; the sign-off's
+       frozen check against B0's final layouts at both levels
+   * - Macros
+     - the 24 SRAM macros and the four slices at B0's origins and orientations
+     - the same comparison: 0 differences in macro origins
+   * - Supply grid and feed points
+     - B0's straps and vias on every layer, the same 90 feed points a rail on M9
+     - the same comparison: 0 differences in the supply wires and vias of both levels; the grade's sign-off
+       configuration feeds the same points
+   * - Port budgets
+     - the specification's external delays in ps, as for A0 and B0 (Eider-HA interface, section Ports)
+     - the sign-off's sdc check at ``eider_ha_1ghz``
+   * - ``mc_clk``, scan and resets
+     - ``mc_clk`` at 1250 ps, 34 chains on the same pins shifting at 10 ns, the same reset behaviour
+     - the project's scan shift and reset checks on the grade
+   * - Function
+     - B0's RTL unchanged; at ``core_clk`` 1000 ps one request per core cycle, one 64-byte read per two MC cycles, the
+       speculative read at the MC crossing at the 7th core edge
+     - the sign-off's bench and equivalence checks at both grade configurations
+
+What differs
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - B0
+     - The grade
+   * - ``core_clk`` period
+     - 1111 ps
+     - 1000 ps; the grade is signed off at 1000 ps only
+   * - Clock trees
+     - RVT buffers; strip registers at 444.0 ps (SS) and 236.8 ps (FF), slices' registers at 236.5 ps (SS)
+     - LVT buffers at both levels; strip registers at 295.1 ps (SS) and 175.7 ps (FF), slices' registers at
+       181.7 ps (SS); ``mc_clk`` registers at 201.2 ps (SS) against 295.7 ps
+   * - SLVT cells
+     - 0% at both levels
+     - slice 310 of 23,665 cells (1.3%), top 568 of 38,189 (1.5%); limit 25%
+   * - Power at sign-off, slice / top (bench workload at TT, with the macro estimates)
+     - 32.0 / 190.8 mW
+     - 35.2 / 208.1 mW
+   * - Liberty and hand-off SDC
+     - B0's views
+     - the grade's own views; B0's may not stand in for them (below)
+
+Clock. The grade's clock trees are built from LVT buffers at both levels, where B0's are RVT. A shorter tree leaves
+more of the period to the reset pins, whose bound is one core period counted without clock latency, and the two
+reset synchronizers stand at the foot of the strip right above their pins (Eider-HA plan, section The 1 GHz grade).
+The slices' tree is LVT as well, because slices with RVT trees under an LVT strip moved 23 ps against the strip
+between the slow and the fast corner (record grade-place-1). The SoC sees the change in the clock arrival at the
+block's registers, which the grade's Liberty views and hand-off SDCs carry.
+
+Power. The grade draws more than B0 at the same workload and corner: its clock is faster and its SLVT cells and
+LVT trees leak more. ``make grade-power`` splits each level's sign-off power into what the cells and the macro views
+give and the leakage by threshold voltage . The cells and macro views of the grade's slice draw 21.66 mW against B0's 19.99 mW and
+those of the top 49.44 against 46.81 mW, mostly internal power of the faster clock. The SLVT cells leak 5.4 uW in a
+slice and 9.6 uW in the top at TT, under 2% of each level's leakage, which the macros' views dominate. The IR-drop analysis scales the specification's macro
+estimates to 1 GHz (4.5, 2.8 and 1.7 mW a macro) and gives a summed static drop of 2.29% on VDD and 1.81% on VSS (top 1.96% and 1.48%, slice 0.33% and 0.33%), within the 3% per rail.
+
+SLVT. Setup repair alone chose SLVT cells, on endpoints with negative slack, after placement, after the tree and in
+the ECO rounds; hold repair took RVT cells only. The share is read after every stage. It was highest after the slice's tree (2.46%) and
+at the top's placement (1.94%), and ended at 1.31% and 1.49% (record grade-place-1). Each SLVT cell has the same
+footprint as its RVT twin, so the share changes no placement.
+
+Liberty timing and constraints. Every arc of the grade's Liberty views differs from B0's, since every cell is placed
+again and its trees are faster, so the SoC must time the grade with its own views and hand-off SDCs. The SDCs are
+written from the grade's constraints (``constraints/*_1ghz.*.sdc``), which set the core period once and derive every
+bound from it: a synchronizer input 900 ps, a FIFO word and a reset pin one core period, the slice ports half of it.
+The port budgets at the block's pins stay the specification's. The grade's views passed the same three checks as B0's: the LEF pins (987 pins of the slice
+and 1,342 of the top, 0 mismatches), the top's Liberty against flat timing (42 arcs within 10 ps at the slow and
+fast corners) and the hand-off SDCs against the grade's constraints (within 0.007 ps at every port without the
+reconvergence credit).
+
+.. list-table:: Mean clock arrival and spread written into the grade's hand-off SDCs (ps), run release-1-2
+   :header-rows: 1
+
+   * - Level and clock
+     - slow
+     - fast
+   * - ``ha_slice``, ``core_clk``
+     - 181.69, 16.20
+     - 108.92, 8.75
+   * - ``eider_ha``, ``core_clk``
+     - 295.06, 21.81
+     - 175.71, 12.65
+   * - ``eider_ha``, ``mc_clk``
+     - 201.24, 16.14
+     - 124.84, 9.28
+
+Reconvergence credit. B0's ``scan_out[25]`` lost 54.7 ps against the project's constraints in release 1.1.1, where
+release 1.1 showed 20.6 ps. Record crpr-scan-out-1 traced it: the project's constraints count every port budget
+from the register whose clock arrival lies nearest the mean, and at an output that register ends the capture clock
+path, so the credit is the late less the early arrival at the last pin that both clock paths share. Release 1.1.1's
+clock gate trim moved the mean by 0.4 ps, and the choice moved to a register behind the same clock gate as the
+register that drives ``scan_out[25]``, so the two paths part 357 ps into the tree instead of 153 ps. The credit is
+the project's constraints' own: it does not exist for the SoC, whose clock meets the block at the pin, and the
+hand-off SDC, which earns none, is lower than the sign-off by that much and stays on the safe side. The grade's outputs carry the same kind of credit, by the same mechanism, but less of it. In
+the grade the ``mc_clk`` reference register at the slow corner is ``u_write_data_sender.mcwd_data[10]`` itself, so
+at ``mcwd_data[10]`` launch and capture share the whole clock path and the credit is the whole late less early
+arrival at that register, 32.3 ps; the other ``mcwd_data`` outputs follow at 32.1 ps, ``req_ready`` has 24.1 ps and
+``scan_out[25]`` 16.7 ps. The hand-off SDC of the grade's top is therefore lower than the sign-off by up to 32.3 ps
+at the slow corner and 13.2 ps at the fast one, and the slice's by up to 25.0 and 13.6 ps; at inputs the two agree.
+An SoC that times the grade with its hand-off SDC sees these outputs up to that much later than the block's
+sign-off did, on the safe side.
+
+
 Changes between releases
 ========================
 
@@ -424,10 +554,29 @@ those of the releases named in the last column.
      - release-1-1-1
      - as release 1.1
      - B0's of 1.1, A0's being the same
+   * - 1.2
+     - 9ef9e95
+     - release-1-2
+     - as release 1.1
+     - none; the grade's views are new
 
-Release 1.2 keeps A0 and B0 at 900 MHz as in release 1.1.1 and adds a speed grade, B0's RTL laid out again for a
-1000 ps core clock in B0's frame, with sign-off configurations ``ha_slice_1ghz`` and ``eider_ha_1ghz``. Its changes
-are given here once it is built.
+Release 1.2
+-----------
+
+Release 1.2 keeps A0 and B0 at 900 MHz as in release 1.1.1 and adds a speed grade of B0 for a 1000 ps core clock in
+B0's frame, with sign-off configurations ``ha_slice_1ghz`` and ``eider_ha_1ghz`` (`The 1 GHz grade`_). The grade
+has constraints of its own, with the period set once in each file (``constraints/*_1ghz.*.sdc``), and its flow
+starts from B0's synthesized netlists and B0's final layouts. What the flow adds for it is used by the grade alone,
+and A0's and B0's flow settings, constraints and layouts are unchanged: setup repair may take SLVT cells on failing
+endpoints while hold repair keeps to RVT, both levels' clock trees can be built in LVT, a placement hook holds the
+reset synchronizers at the strip's foot, and the strip's cuts are counted after placement.
+
+Run release-1-2 (``make signoff`` from a clean checkout of 9ef9e95, with the specification's lock beside the clone)
+gave SIGNOFF PASS at all six configurations, every project check passed on A0, B0 and the grade, the grade showed
+no difference from B0 in die, core, pins, macros or supply wires and vias, and the hand-off views of all three
+passed their checks. A0's and B0's layouts are byte for byte those of release 1.1.1 built from 4457cae on the same
+machine, but for the date fields of the tops' GDS. Their views were made again from those layouts and their checks
+gave release 1.1.1's figures; the view files themselves were not compared with 1.1.1's.
 
 Release 1.0
 -----------

@@ -106,6 +106,15 @@ is as in CI. Times are on this machine, shared with other builds.
      - 7 passed, 0 failed, 12 minutes
      - Nothing. The pending list had been emptied and make slice-edge-slots added, with release 1.1.1's release
        bars running beside it.
+   * - ci-21
+     - c49d7f9
+     - no result
+     - Cut off when its machine was shut down, after its first steps had passed.
+   * - ci-22
+     - 9ef9e95
+     - 7 passed, 0 failed, 13 minutes
+     - Nothing. The 1 GHz grade's configurations, constraints and flow had been added, which the test command does not
+       build, with run release-1-2 running beside it.
 
 Figures of the bench, the same in ci-3 and ci-4::
 

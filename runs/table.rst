@@ -1002,3 +1002,23 @@ slice's abstract are estimates.
      - -
      - 9,245.8 / 73,498
      - 87d7473
+   * - release-1-2 (make signoff from a clean clone, A0, B0 and the 1 GHz grade, the lock beside the clone)
+     - all six
+     - SIGNOFF PASS ha_slice (28), eider_ha (29), ha_slice_b0 (30), eider_ha_b0 (30), ha_slice_1ghz (30), eider_ha_1ghz (30); every project check on A0, B0 and the grade; grade against B0 0 differences; views of all three passed; SIGN-OFF PASSED
+     - +50.3 / +47.2 (A0), +71.1 / +49.8 (B0), +33.4 / +35.9 (grade), sign-off
+     - 0
+     - +7.0 / +10.8 (A0), +8.0 / +8.4 (B0), +7.9 / +6.5 (grade), sign-off
+     - grade: cut 91% at placement, 92% final; no overflow
+     - pass
+     - 9,245.8 / 73,498
+     - 9ef9e95
+   * - release-1-1-1 rebuilt (the layouts alone of commit 4457cae in a clean clone, on the machine of run release-1-2)
+     - A0, B0
+     - final DEFs, netlists, slice GDS and views byte for byte those of run release-1-2; the tops' GDS differ in 231 and 230 date fields only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4457cae

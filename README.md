@@ -5,56 +5,58 @@ the interconnect stop on the 900 MHz core clock, tracks up to 256 of them in fou
 the caches, reads DRAM speculatively and returns data on the response channel. The memory-controller side runs on its
 own 800 MHz clock. It is built in ASAP7 as a top level, `eider_ha`, with one hardened partition, the slice `ha_slice`,
 placed four times, and 24 SRAM macros. It comes in two revisions: A0, and B0, which adds speculative-read cancel as
-an ECO of A0's layout.
+an ECO of A0's layout. B0 also comes as a speed grade for a 1 GHz core clock, in the same footprint and pins.
 
 ![floorplan of the placed top](doc/images/eider_ha_floorplan.png)
 
 A0's placed top (385.02 x 192.51 um, run release-1-1). The four slices stand along the south edge, and the strip
 above them holds the read-data and write-data buffers under their pins and the top's cells, coloured by unit. The
-routed layouts are in `doc/images/eider_ha.png` and `doc/images/ha_slice.png`.
+routed layouts are in `doc/images/eider_ha.png` and `doc/images/ha_slice.png`, and the grade's routed top in
+`doc/images/eider_ha_1ghz.png`.
 
 ## Status
 
-Release 1.1.1 is commit 4457cae. `make signoff` from a clean checkout (run release-1-1-1) gave **SIGNOFF PASS** at
-all four configurations (`ha_slice`, `eider_ha`, `ha_slice_b0`, `eider_ha_b0`), every project check passed on both
-revisions, the revisions showed no difference, and the hand-off views passed their checks. `make release` on that
-build gave SIGNOFF PASS at all four. Eider-HA integration notes, section Changes between releases, gives what changed
-in each release and why.
+Release 1.2 is commit 9ef9e95. It keeps A0 and B0 at 900 MHz and adds a 1 GHz speed grade of B0, B0's netlists laid
+out again for a 1000 ps core clock in B0's frame (configurations `ha_slice_1ghz` and `eider_ha_1ghz`). `make signoff`
+from a clean checkout (run release-1-2) gave **SIGNOFF PASS** at all six configurations; every project check passed on
+A0, B0 and the grade; B0 showed no difference from A0, nor the grade from B0; and the hand-off views of all three
+passed their checks. A0's and B0's layouts repeat release 1.1.1 byte for byte but for GDS date fields. `make release` on that build passed at A0's two configurations; at B0's and the grade's it had not ended when
+this was written (record release-1-2).
+Eider-HA integration notes, section Changes between releases, gives what changed in each release and why, and its
+section The 1 GHz grade what the grade means for the SoC.
 
-Release 1.2 adds a speed grade, B0's RTL laid out again for a 1 GHz core clock in B0's frame (sign-off
-configurations `ha_slice_1ghz` and `eider_ha_1ghz`). The grade is open: it has not been built yet.
-
-Weaknesses that pass their checks: A0's strip insertion is 449.0 ps against the 450 ps budget, seven mutants of A0
-survive (argued in `runs/ci.rst`), five review findings are only partly covered, and the hand-off SDCs are up to
-54.7 ps conservative at outputs.
+Weaknesses that pass their checks: A0's strip insertion is 449.0 ps against the 450 ps budget; seven mutants of A0
+survive (argued in `runs/ci.rst`), and the grade's slice leaves one control mutant more than B0's (93, untraced); five
+review findings are only partly covered; the hand-off SDCs are up to 54.7 ps (B0) and 32.3 ps (grade) conservative at
+outputs.
 
 ## Targets
 
-Figures of A0 and B0 are from run release-1-1-1 (commit 4457cae), setup at SS and hold at FF.
+Figures are from run release-1-2 (commit 9ef9e95), setup at SS and hold at FF; A0 and B0 repeat run release-1-1-1.
 
 | target (the specification's) | A0 | B0 | B0 at 1 GHz |
 |---|---|---|---|
-| core_clk setup (1111 ps, 1000 ps for the grade) | slice +50.3 ps, top +47.2 ps, flat +42.8 ps | slice +71.1 ps, top +49.8 ps, flat +44.0 ps | pending |
-| hold | slice +7.0 ps, top +10.8 ps, flat +10.9 ps | slice +8.0 ps, top +8.4 ps, flat +8.9 ps | pending |
-| mc_clk 1250 ps | 42 of 42 slack items met | 42 of 42 | pending |
-| scan shift at 100 MHz | flat setup +515.1 ps, hold +10.9 ps; 34 chains shifted | +516.4 ps, +8.9 ps; 34 chains | pending |
-| uncertainty, port budgets, derates | sdc check passed at both levels | passed | pending |
-| modes func and shift, full scan, clock gating | both modes at each corner; 34 chains, at most 894 flops | the same | pending |
-| outline 2:1, top at most 74,200 um2, slice at most 9,900 um2 | 385.02 x 192.51 um (74,120 um2); slice 90.00 x 109.722 um (9,875 um2) | A0's, 0 changes | pending |
-| slice start at 54% (B0); A0 as measured | 53.56% | 54.07% | pending |
-| channels at most 12 um | 6.34 um | 6.34 um | pending |
-| wide pins north in the stop's order; clock, reset, scan south | pass at both levels | A0's, 0 changes | pending |
-| layers: slice M1-M6, top M1-M7, M8 and M9 power | pass | pass | pending |
-| SLVT at most 25% of cells | 0% at both levels | 0% | pending |
-| static IR drop at most 3% per rail (top 2.5%, slice 0.5%), VDD / VSS | slice 0.33 / 0.38%, top 1.66 / 1.36%, sum 1.99 / 1.73% | slice 0.30 / 0.30%, top 1.76 / 1.35%, sum 2.06 / 1.64% | pending |
-| clock tree (strip skew 35 ps, slices within 10 ps, insertion 450 ps) | 0 of 38 outside; skew 28.9 ps, insertion 449.0 ps | 0 of 38; 30.3 ps, 444.0 ps | pending |
-| one 64-byte read per two MC cycles | 2.000 | 2.000 | pending |
-| one request per core cycle | 1.000 | 1.000 | pending |
-| speculative read at the MC crossing within 7 core cycles | 7 | 7 | pending |
-| cancel on a dirty snoop after the speculative read | - | 128 of 128 candidates sent and effective | pending |
-| about 112,000 placed cells, 24 SRAM macros | 134,212 (top 38,820, slice 23,848); 24 | 135,143 (39,307, 23,959); 24 | pending |
-| DRC and LVS | pass at both levels | pass | pending |
-| power (not bounded) | slice 32.2 mW, top 192.3 mW | slice 32.0 mW, top 190.8 mW | pending |
+| core_clk setup (1111 ps, 1000 ps for the grade) | slice +50.3 ps, top +47.2 ps, flat +42.8 ps | slice +71.1 ps, top +49.8 ps, flat +44.0 ps | slice +33.4 ps, top +35.9 ps, flat +31.2 ps |
+| hold | slice +7.0 ps, top +10.8 ps, flat +10.9 ps | slice +8.0 ps, top +8.4 ps, flat +8.9 ps | slice +7.9 ps, top +6.5 ps, flat +7.2 ps |
+| mc_clk 1250 ps | 42 of 42 slack items met | 42 of 42 | 42 of 42 |
+| scan shift at 100 MHz | flat setup +515.1 ps, hold +10.9 ps; 34 chains shifted | +516.4 ps, +8.9 ps; 34 chains | +401.4 ps, +7.2 ps; 34 chains |
+| uncertainty, port budgets, derates | sdc check passed at both levels | passed | passed, the specification's budgets in ps |
+| modes func and shift, full scan, clock gating | both modes at each corner; 34 chains, at most 894 flops | the same | the same |
+| outline 2:1, top at most 74,200 um2, slice at most 9,900 um2 | 385.02 x 192.51 um (74,120 um2); slice 90.00 x 109.722 um (9,875 um2) | A0's, 0 changes | B0's, 0 changes |
+| slice start at 54% (B0); A0 as measured | 53.56% | 54.07% | 54.07% (B0's netlist) |
+| channels at most 12 um | 6.34 um | 6.34 um | 6.34 um |
+| wide pins north in the stop's order; clock, reset, scan south | pass at both levels | A0's, 0 changes | B0's, 0 changes |
+| layers: slice M1-M6, top M1-M7, M8 and M9 power | pass | pass | pass |
+| SLVT at most 25% of cells | 0% at both levels | 0% | slice 1.3%, top 1.5% |
+| static IR drop at most 3% per rail (top 2.5%, slice 0.5%), VDD / VSS | slice 0.33 / 0.38%, top 1.66 / 1.36%, sum 1.99 / 1.73% | slice 0.30 / 0.30%, top 1.76 / 1.35%, sum 2.06 / 1.64% | slice 0.33 / 0.33%, top 1.96 / 1.48%, sum 2.29 / 1.81% (macro estimates at 1 GHz) |
+| clock tree (strip skew 35 ps, slices within 10 ps, insertion 450 ps) | 0 of 38 outside; skew 28.9 ps, insertion 449.0 ps | 0 of 38; 30.3 ps, 444.0 ps | 0 of 38; 22.8 ps, 295.1 ps |
+| one 64-byte read per two MC cycles | 2.000 | 2.000 | 2.000 |
+| one request per core cycle | 1.000 | 1.000 | 1.000 |
+| speculative read at the MC crossing within 7 core cycles | 7 | 7 | 7 |
+| cancel on a dirty snoop after the speculative read | - | 128 of 128 candidates sent and effective | 128 of 128 |
+| about 112,000 placed cells, 24 SRAM macros | 134,212 (top 38,820, slice 23,848); 24 | 135,143 (39,307, 23,959); 24 | 132,849 (38,189, 23,665); 24 |
+| DRC and LVS | pass at both levels | pass | pass |
+| power (not bounded) | slice 32.2 mW, top 192.3 mW | slice 32.0 mW, top 190.8 mW | slice 35.2 mW, top 208.1 mW |
 
 Eider-HA plan, section Placed cells, gives the cells by what put them there.
 
@@ -101,6 +103,30 @@ Run release-1-1-1. The top's paths are of the same classes as A0's, and the slic
       1.4124 ^ u_request_input.u_skid.count[0]$_DFF_P_/D
       0.0498   slack (MET)
 
+#### The 1 GHz grade
+
+Run release-1-2. The slice's setup path is B0's bucket hash, and the top's the slice-select fold, now in SLVT cells.
+
+| level | check | path | slack |
+|---|---|---|---|
+| slice | setup | `in_req_addr[30]` through three hold buffers and the bucket hash into `u_ingress.g_entry[0].fields[1]` | +33.4 ps |
+| slice | hold | `in_wb_data[97]` into `u_data.wb_data[97]` | +7.9 ps |
+| top | setup | `req_addr[5]` through the slice-select fold into `u_request_input.u_skid.count[0]` | +35.9 ps |
+| top | hold | `mcrd_data[184]` into `u_read_data_receiver.buffer_data[184]` (`mc_clk`) | +6.5 ps |
+
+    Startpoint: in_req_addr[30] (input port clocked by core_clk)
+      0.6990 v input external delay (500 ps after the reference register)
+      0.7987 v hold5076/Y (BUFx4_ASAP7_75t_R)        (third of three hold buffers)
+      1.0203 v _23847_/SN (FAx1_ASAP7_75t_R)         (bucket hash)
+      1.0782 v u_ingress.g_entry[0].fields[1]$_DFF_P_/D
+      0.0334   slack (MET)
+
+    Startpoint: req_addr[5] (input port clocked by core_clk)
+      0.8160 v input external delay (500 ps after the reference register)
+      0.9142 v _35491_/SN (FAx1_ASAP7_75t_SL)        (fold of the slice number)
+      1.1617 ^ u_request_input.u_skid.count[0]$_DFF_P_/D
+      0.0359   slack (MET)
+
 ## Documents
 
 `doc/` holds Eider-HA interface, Eider-HA plan, Eider-HA design review and Eider-HA integration notes. `runs/`
@@ -114,7 +140,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's lock, design, bench and mutant checks at both levels, the slice's flow through global
 placement, equivalence of its netlist with the RTL, the early sign-off of both levels and the floorplan and scan
-check of the placed slice. It prints `N passed, N failed` (13 minutes in run ci-19, commit 4457cae).
+check of the placed slice. It prints `N passed, N failed` (13 minutes in run ci-22, commit 9ef9e95).
 
 | target | what it does |
 |---|---|
