@@ -115,6 +115,11 @@ is as in CI. Times are on this machine, shared with other builds.
      - 7 passed, 0 failed, 13 minutes
      - Nothing. The 1 GHz grade's configurations, constraints and flow had been added, which the test command does not
        build, with run release-1-2 running beside it.
+   * - ci-23
+     - 63c3287
+     - 7 passed, 0 failed, 13 minutes
+     - Nothing. Release 1.2's records and the GDS comparison script had been added, with release 1.2's release bars
+       running beside it.
 
 Figures of the bench, the same in ci-3 and ci-4::
 

@@ -284,8 +284,18 @@ target waits while another whole sign-off runs, so no two ran at once:
     RELEASE PASSED: every configuration
 
 - The grade, ``make release RELEASE_NAMES="ha_slice_1ghz eider_ha_1ghz" SIGNOFF_THREADS=8``, from 15:45, once
-  ``make signoff`` had run the grade's checks, and B0, ``make release RELEASE_NAMES="ha_slice_b0 eider_ha_b0"
-  SIGNOFF_THREADS=14``, queued behind it: not ended when this was written.
+  ``make signoff`` had run the grade's checks, to 16:52, with run ci-23 beside it::
+
+    SIGNOFF PASS ha_slice_1ghz: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS eider_ha_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+    RELEASE PASSED: every configuration
+
+- B0, ``make release RELEASE_NAMES="ha_slice_b0 eider_ha_b0" SIGNOFF_THREADS=14``, queued behind the grade's and
+  started at 16:53, on a machine with nothing else running: not ended when this was written.
+
+The lock and record checks passed at every configuration that ended, the record against the ``runs/signoff.csv``
+that ``make signoff`` wrote. ``signoff lock`` passed in the clone at 9ef9e95 with the lock beside it (LOCK PASS, 19
+files, no pending row).
 
 
 Not checked here
