@@ -574,7 +574,8 @@ reset synchronizers at the strip's foot, and the strip's cuts are counted after 
 Run release-1-2 (``make signoff`` from a clean checkout of 9ef9e95, with the specification's lock beside the clone)
 gave SIGNOFF PASS at all six configurations, every project check passed on A0, B0 and the grade, the grade showed
 no difference from B0 in die, core, pins, macros or supply wires and vias, and the hand-off views of all three
-passed their checks. A0's and B0's layouts are byte for byte those of release 1.1.1 built from 4457cae on the same
+passed their checks. ``make release`` on that build passed at all six configurations. A0's and B0's layouts are
+byte for byte those of release 1.1.1 built from 4457cae on the same
 machine, but for the date fields of the tops' GDS. Their views were made again from those layouts and their checks
 gave release 1.1.1's figures; the view files themselves were not compared with 1.1.1's.
 

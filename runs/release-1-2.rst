@@ -291,9 +291,13 @@ target waits while another whole sign-off runs, so no two ran at once:
     RELEASE PASSED: every configuration
 
 - B0, ``make release RELEASE_NAMES="ha_slice_b0 eider_ha_b0" SIGNOFF_THREADS=14``, queued behind the grade's and
-  started at 16:53, on a machine with nothing else running: not ended when this was written.
+  from 16:53 to 17:41, with nothing else running::
 
-The lock and record checks passed at every configuration that ended, the record against the ``runs/signoff.csv``
+    SIGNOFF PASS ha_slice_b0: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS eider_ha_b0: 31 passed; not applicable: antenna, rebuilt, faults
+    RELEASE PASSED: every configuration
+
+The lock and record checks passed at all six configurations, the record against the ``runs/signoff.csv``
 that ``make signoff`` wrote. ``signoff lock`` passed in the clone at 9ef9e95 with the lock beside it (LOCK PASS, 19
 files, no pending row).
 

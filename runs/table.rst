@@ -1024,7 +1024,7 @@ slice's abstract are estimates.
      - 4457cae
    * - release-1-2 (make release, the release bars on that build, the lock beside the clone, in three calls)
      - all six
-     - SIGNOFF PASS ha_slice (29), eider_ha (30), ha_slice_1ghz (31), eider_ha_1ghz (31); RELEASE PASSED for A0 and the grade; B0's call not ended when recorded
+     - SIGNOFF PASS ha_slice (29), eider_ha (30), ha_slice_b0 (31), eider_ha_b0 (31), ha_slice_1ghz (31), eider_ha_1ghz (31); RELEASE PASSED in each call
      - -
      - -
      - -

@@ -20,8 +20,7 @@ Release 1.2 is commit 9ef9e95. It keeps A0 and B0 at 900 MHz and adds a 1 GHz sp
 out again for a 1000 ps core clock in B0's frame (configurations `ha_slice_1ghz` and `eider_ha_1ghz`). `make signoff`
 from a clean checkout (run release-1-2) gave **SIGNOFF PASS** at all six configurations; every project check passed on
 A0, B0 and the grade; B0 showed no difference from A0, nor the grade from B0; and the hand-off views of all three
-passed their checks. A0's and B0's layouts repeat release 1.1.1 byte for byte but for GDS date fields. `make release` on that build passed at A0's and the grade's four configurations; at B0's two it had not ended
-when this was written (record release-1-2).
+passed their checks. A0's and B0's layouts repeat release 1.1.1 byte for byte but for GDS date fields. `make release` on that build passed at all six configurations, and `signoff lock` at 9ef9e95.
 Eider-HA integration notes, section Changes between releases, gives what changed in each release and why, and its
 section The 1 GHz grade what the grade means for the SoC.
 
