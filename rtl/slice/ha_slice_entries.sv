@@ -339,11 +339,40 @@ module ha_slice_entries
   logic               fetch_valid;
   logic [ENTRY_W-1:0] fetch_landing;
 
+  // Round robin, as at issue: entries after the last one queued go first.
+  logic [ENTRY_W-1:0] last_comp;
+  logic [ENTRIES-1:0] comp_want_upper;
+  logic               comp_upper_found;
+  logic [ENTRY_W-1:0] comp_upper_index;
+  logic [ENTRY_W-1:0] comp_lower_index;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      comp_want_upper[i] = comp_want[i] && ENTRY_W'(i) > last_comp;
+    end
+  end
+
+  ha_slice_first_set #(.WIDTH(ENTRIES)) u_comp_pick_upper (
+    .bits (comp_want_upper),
+    .found(comp_upper_found),
+    .index(comp_upper_index)
+  );
+
   ha_slice_first_set #(.WIDTH(ENTRIES)) u_comp_pick (
     .bits (comp_want),
     .found(comp_pick),
-    .index(comp_pick_index)
+    .index(comp_lower_index)
   );
+
+  assign comp_pick_index = comp_upper_found ? comp_upper_index : comp_lower_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_comp <= '1;
+    end else if (comp_load) begin
+      last_comp <= comp_pick_index;
+    end
+  end
 
   assign fetch_request = pick_valid && !fetch_valid && !comp_valid;
   assign fetch_index = pick_index;

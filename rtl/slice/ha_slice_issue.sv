@@ -80,11 +80,41 @@ module ha_slice_issue
   logic               slow_unique;
   logic               slow_forward;
 
+  // Heads after the last one picked go first, so that a head of a high index is not passed over while
+  // low entries are freed and taken again.
+  logic [ENTRY_W-1:0] last_pick;
+  logic [ENTRIES-1:0] ready_upper;
+  logic               upper_found;
+  logic [ENTRY_W-1:0] upper_index;
+  logic [ENTRY_W-1:0] lower_index;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      ready_upper[i] = ready[i] && ENTRY_W'(i) > last_pick;
+    end
+  end
+
+  ha_slice_first_set #(.WIDTH(ENTRIES)) u_pick_upper (
+    .bits (ready_upper),
+    .found(upper_found),
+    .index(upper_index)
+  );
+
   ha_slice_first_set #(.WIDTH(ENTRIES)) u_pick (
     .bits (ready),
     .found(pick_found),
-    .index(pick_next)
+    .index(lower_index)
   );
+
+  assign pick_next = upper_found ? upper_index : lower_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_pick <= '1;
+    end else if (slow_pick) begin
+      last_pick <= pick_next;
+    end
+  end
 
   assign slow_pick = pick_found && !pick_valid;
   assign slow_pick_index = pick_next;

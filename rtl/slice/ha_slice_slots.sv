@@ -66,16 +66,19 @@ module ha_slice_slots
       answered <= '0;
     end else begin
       for (int s = 0; s < SLICE_SLOTS; s++) begin
-        if (mc_down) begin
-          busy[s] <= 1'b0;
-          answered[s] <= 1'b0;
-        end else if (alloc && next_slot == SLICE_SLOT_W'(s)) begin
+        if (alloc && !mc_down && next_slot == SLICE_SLOT_W'(s)) begin
           busy[s] <= 1'b1;
           answered[s] <= 1'b0;
         end else begin
           if (answer_valid && answer_in_slot == SLICE_SLOT_W'(s)) begin
             busy[s] <= !answer_drop;
             answered[s] <= !answer_drop;
+          end
+
+          // An answered slot keeps its data words through an MC reset until its owner is done with them,
+          // because a slot transfer may still wait in the top's response queue. Only unanswered slots are freed.
+          if (mc_down && !answered[s]) begin
+            busy[s] <= 1'b0;
           end
           if (srsp_frees && answered[s] && owner[s] == srsp_index) begin
             busy[s] <= 1'b0;
