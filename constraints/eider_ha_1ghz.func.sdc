@@ -97,9 +97,9 @@ set_output_delay {*}$mc -min 0 [get_ports "scan_out\[$mc_chain\]"]
 
 # RESETS
 # Each reset asserts asynchronously and is released through its domain's two-flop synchronizer. The pins carry the
-# default budget of their domain. The bound replaces the recovery check on every path from the pin: counted from the
-# clock edge that the budget counts from, it leaves the core period less the pin's budget for the wire to the
-# synchronizer.
+# default budget of their domain. The bound replaces the recovery check on every path from the pin. The budget
+# counts from the mean clock arrival at the registers (about 300 ps at SS), while the bound ignores clock latency, so
+# the wire to the synchronizer has 1000 - 300 - 500 ps less the recovery time, about 180 ps.
 set_input_delay {*}$core -max 500 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_input_delay {*}$mc -max 500 [get_ports mc_rst_n]
