@@ -58,9 +58,14 @@ Clocks and resets
 
 ``core_clk`` is the stop's clock and ``mc_clk`` the memory controller's. The block assumes no phase relation between
 them. It does assume that ``core_clk`` is no slower than ``mc_clk``, for the reason given in Eider-HA interface,
-section Ports. Both pins are on the south edge, and each feeds its own clock tree inside the block. The port budgets
-of Eider-HA interface, section Ports, assume that the clock at each pin is aligned with the clock of the neighbour's
-flops on that channel.
+section Ports. Both pins are on the south edge, and each feeds its own clock tree inside the block.
+
+The port budgets of Eider-HA interface, section Ports, count from the mean clock arrival at the block's registers,
+as the constraints and the hand-off SDC do (see `Hand-off SDC`_). The neighbours' flops on each channel must
+therefore be clocked together with the block's registers, so each clock must reach its pin early by the block's
+insertion delay, which is the hand-off SDC's mean arrival of that clock at each corner. An SoC that aligns the pins
+with the neighbours' flops instead loses that delay, about 420 ps of ``core_clk`` at the slow corner on A0 and B0,
+from every output budget and from the hold margin at every input.
 
 Both resets are active low and may be asserted at any time without regard to either clock. Both clocks must run
 while either reset is asserted, for the length that Eider-HA interface, section Resets, requires. The two resets may

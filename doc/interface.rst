@@ -194,11 +194,12 @@ Request channel
 Every accepted request gets exactly one response, unless a core-domain reset intervenes. The block does not check ``req_src`` or ``req_txn`` and
 returns them unchanged.
 
-Requests are taken in order. The slice of a read or writeback is a fold of its line address (below), and a
-request waits at the input while its slice has no room, so it holds back the requests behind it, configuration
-requests included. ``req_ready`` is low only then, or during a reset. A slice has room while it has a free tracker
-entry and a free place in its ingress queue, so with requests spread over the slices the block accepts one
-request per core cycle.
+Requests are taken in order. The slice of a read or writeback is a fold of its line address (below), and a request
+waits at the input while its slice has no room, so it holds back the requests behind it, configuration requests
+included. A configuration request or reserved opcode also waits while four earlier ones wait in the configuration
+unit for their turn on ``rsp_``. ``req_ready`` is low only then, or during a reset. A slice has room while it has a
+free tracker entry and a free place in its ingress queue, so with requests spread over the slices the block accepts
+one request per core cycle.
 
 The slice of a line is the XOR of the seventeen 2-bit groups of its address (``addr[1:0] ^ addr[3:2] ^ ... ^
 addr[33:32]``). Within a slice, requests are sorted into 512 buckets by the 9-bit value
@@ -310,10 +311,11 @@ Writeback data channel
 The channel carries the line of a ``DIRTY`` snoop and the line of a writeback. A line is two transfers, beat 0 then
 beat 1, with the same HTID and status. Idle cycles may separate them, but no beat of another line may come between
 them. A line for a read follows the snoop of that read and may come before or after the ``DIRTY`` message, and its
-status is always ``DATA``. A line for a writeback follows the ``WB_GRANT`` of that writeback. Its status is ``STALE`` when a snoop has taken the line from
-the cache since the cache sent the writeback request, and ``DATA`` otherwise. A ``STALE`` line still has two beats,
-and its data is ignored. A ``STALE`` status on the line of a read is outside the protocol, and the block takes the
-line as ``DATA``.
+status is always ``DATA``. A line for a writeback follows the ``WB_GRANT`` of that writeback. Its status is
+``STALE`` when a snoop has taken the line from the cache since the cache sent the writeback request, and ``DATA``
+otherwise. A ``STALE`` line still has two beats, and its data is ignored. A ``STALE`` status on the line of a read
+is outside the protocol, and the block takes the line as ``DATA`` for the response and the ``WRITE``, but does not
+forward it.
 
 ``wb_ready`` is low only while the slice of the beat waiting at the input has no room for it, or during a reset.
 Beats are taken in order, so a beat for a slice without room holds back the beats behind it.
@@ -590,8 +592,8 @@ controller, or at once for ``STALE``. The next request of the bucket may then pr
 Forwarding
 ----------
 
-A line taken into the block from ``wb_`` (a ``DATA`` writeback or a ``DIRTY`` snoop) can serve the next request of
-its bucket, if that request is a read of the same line. Such a read sends its snoop as usual but no ``READ``. On
+A line taken into the block from ``wb_`` (a ``DATA`` writeback or a ``DIRTY`` snoop) serves the next request of its
+bucket, if that request is a read of the same line. Such a read sends its snoop as usual but no ``READ``. On
 ``CLEAN`` its response carries the held line. On ``DIRTY`` its response carries the new line from ``wb_``, which is
 also written to DRAM as for any dirty read. A line is forwarded to that one read only, and only when the read is already waiting in the bucket
 when its predecessor finishes its part. A read that is not the immediate successor, that arrives after the bucket
@@ -648,13 +650,14 @@ and changes nothing.
      -
      -
 
-``REQUESTS`` counts a read or writeback when it leaves the request input for its slice. A configuration request
-acts when the configuration unit takes it, which may be some cycles after it left the input. A ``CFG_RD`` of
-``REQUESTS`` therefore counts every read and writeback accepted before it, and may also count those accepted after
-it up to the cycle of its ``CFG_DATA``. When no request is accepted in that interval, the count is exact. A clearing
-write clears the count at the same point. Configuration requests and reserved opcodes are not counted.
-``MC_ERRORS`` and ``LOST_WRITES`` count events that are not ordered with the request channel. When a clearing write
-and an increment of the same register fall in the same cycle, the write wins and the increment is lost.
+``REQUESTS`` counts a read or writeback when it leaves the request input for its slice. A configuration request acts
+when the configuration unit takes it, which may be some cycles after it left the input. A ``CFG_RD`` of ``REQUESTS``
+therefore counts every read and writeback accepted before it, and may also count those accepted after it up to the
+cycle of its ``CFG_DATA``. When no request is accepted in that interval, the count is exact. A clearing write clears
+the count at the same point. Configuration requests and reserved opcodes are not counted. ``MC_ERRORS`` and
+``LOST_WRITES`` count events that are not ordered with the request channel. An answer is counted in ``MC_ERRORS``
+within 8 ``core_clk`` cycles of its beat on ``mcrd_``. When a clearing write and an increment of the same register
+fall in the same cycle, the write wins and the increment is lost.
 
 
 Where requests meet
@@ -672,7 +675,7 @@ Requests of one bucket are served one after the other in their order of acceptan
 
 As a result, the snoop of a later request to a line never overtakes the data of an earlier requester, and a later
 ``READ`` of a line never reaches ``mcreq_`` ahead of an earlier ``WRITE`` of it. Requests to different lines of one
-bucket are serialized too, although nothing requires it, and a testbench must not depend on their order.
+bucket are serialized too, although nothing requires it.
 Requests in different buckets or slices are independent, and the order of their transfers on every channel is free.
 
 Tracker entries and slots
@@ -805,13 +808,14 @@ Core-domain reset alone
 -----------------------
 
 ``core_rst_n`` clears every tracker entry, slot, queue, credit and configuration register of the core domain. All
-transactions are forgotten and get no response. The memory-controller side keeps running. It sends no request that
-it has not yet started on ``mcreq_``. A request already offered on ``mcreq_`` stays offered until it is accepted,
-and every ``WRITE`` accepted on ``mcreq_`` still gets its line on ``mcwd_``. Answers to the ``READ`` requests
-accepted before the reset keep arriving on ``mcrd_`` and are discarded. A testbench must therefore accept each
-request issued before the reset either in full (a ``WRITE`` with its line) or not at all. Answers that are discarded
-are not counted in ``MC_ERRORS``. After the reset, a line holds the data of its last ``WRITE`` accepted on ``mcreq_``,
-or its earlier DRAM data if there was none. Modified lines in the caches are lost with the stop.
+transactions are forgotten and get no response. The memory-controller side keeps running. It starts no request on
+``mcreq_`` after the fourth ``mc_clk`` edge that follows the assertion. A request already offered on ``mcreq_``
+stays offered until it is accepted, and every ``WRITE`` accepted on ``mcreq_`` still gets its line on ``mcwd_``.
+Answers to the ``READ`` requests accepted before the reset keep arriving on ``mcrd_`` and are discarded. A testbench
+must therefore accept each request issued before the reset either in full (a ``WRITE`` with its line) or not at all.
+Answers that are discarded are not counted in ``MC_ERRORS``. After the reset, a line holds the data of its last
+``WRITE`` accepted on ``mcreq_``, or its earlier DRAM data if there was none. Modified lines in the caches are lost
+with the stop.
 
 A ``CANCEL`` (B0) is treated like any other request. One already offered on ``mcreq_`` stays offered until it is
 accepted, and the others are dropped. A ``READ`` from before the reset may therefore be answered ``CANCELLED``, and
@@ -840,6 +844,8 @@ Reads in flight at the reset, and reads issued while the crossings are held, are
   line or ``ERROR``. Which one is free, because it depends on whether the answer crossed before the core side saw
   the reset.
 
+An ``ERROR`` answer shortly before the reset may be left out of ``MC_ERRORS``.
+
 Every read still gets exactly one response, and a ``DATA_*`` response always carries the right line. Entries are
 freed only after their own snoop response, ``wb_`` line and ``COMP_ACK``, as in normal operation.
 
@@ -850,9 +856,9 @@ lines taken on ``wb_`` less the number of ``WRITE`` requests whose line fully tr
 holds only while no dirty line is inside the block. A line stays inside from its ``wb_`` transfer until its ``WRITE``
 and both beats have transferred, which can take some cycles after the writeback or read has otherwise finished.
 
-After ``mc_rst_n`` is released and the crossings are realigned, ``READ`` requests are sent again. A request accepted
-on ``req_`` in the first cycle after the release is served normally, and it gets ``ERROR`` only when its ``READ``
-is issued before the realignment ends.
+The crossings are realigned at most 20 ``core_clk`` cycles after ``mc_rst_n`` is released, and ``READ`` requests are
+sent again. A request accepted on ``req_`` in the first cycle after the release is served normally, and it gets
+``ERROR`` only when its ``READ`` is issued before the realignment ends.
 
 From revision B0 on, the reset drops every ``CANCEL`` that has not been accepted on ``mcreq_``, and none is sent
 later for a ``READ`` sent before the reset. After the realignment a ``CANCEL`` names only a ``READ`` sent since, so
@@ -882,8 +888,8 @@ by the run named in the table.
    * - ``mc_cycles_per_read``
      - ``workload``
      - at most 2.0
-     - The ``mc_clk`` cycles from the last beat of the first line to the last beat of the last line of 1,025
-       consecutive lines answered at ``mcrd_``, divided by 1,024
+     - The ``mc_clk`` cycles from the last beat of the first line to the last beat of the last line of any 1,025
+       consecutive lines answered at ``mcrd_`` while the workload keeps reads offered, divided by 1,024
    * - ``core_cycles_per_request``
      - ``workload``
      - at most 1.0

@@ -738,6 +738,15 @@ cycle, and the core side takes one record a ``core_clk`` cycle. The FIFO is ther
 1,250 ps). With two-beat answers alone the bound would be twice the ``mc_clk`` period. At a 2.5 ns ``core_clk``
 against a 0.7 ns ``mc_clk``, six of 32 seeds of the ``out_of_order`` run overflowed the FIFO and lost records.
 
+The memory controller ends at most one answer in an ``mc_clk`` cycle, so the record FIFO's write pointer moves at
+most one place in a core cycle, and the core side reads a record in the cycle in which its pointer shows. Records
+therefore do not queue there while the core side is in RUN. An ``ERROR`` answer reaches ``MC_ERRORS`` at the third
+core edge after the first one that samples its record's pointer: the synchronizer's second stage, the answer
+steering register, then the counter. From its beat on ``mcrd_`` that takes one ``mc_clk`` period for the input
+register and the record write, the crossing's wire (at most 1,000 ps, 900 ps in the grade) and a core period to the
+first sample, and three core periods. That is 6.0 core cycles at 1,111 ps and 6.2 at 1,000 ps, and the interface
+gives 8.
+
 Pointers and the levels of the reset link cross in Gray code or as single bits through ``ha_sync``, two flops
 without reset. Data in flops or macros is read only after the pointer that covers it has crossed, so no data bit is
 sampled while it changes. Paths between the domains end only at synchronizers or at data qualified this way, and
@@ -797,6 +806,13 @@ taken then is counted and its answer awaited like the others. ``req_ready`` and 
 core side has reached RUN for the first time since its reset, so a read accepted after the release never takes the
 tag of a ``READ`` that is still offered.
 
+The core side lowers its request at the first core edge after ``core_rst_n`` falls. The memory-controller side reads
+the crossing only while its synchronizer still shows the request, so the last request that it reads is loaded into
+the ``mcreq_`` flops at the second ``mc_clk`` edge that samples the request low. Because a core period is shorter
+than an ``mc_clk`` period, that is the third ``mc_clk`` edge after the assertion in the RTL. The interface gives the
+fourth, which leaves an edge for the synchronizer's first sample and for the wires from the pin and across the
+crossing.
+
 Memory-controller reset alone
 -----------------------------
 
@@ -807,6 +823,23 @@ leaving FLUSH, every line handed to the crossing and not reported sent on ``mcwd
 freed. FLUSH first waits until the freed-line counts, which the memory-controller reset does not clear, have been
 read, so that a line that left ``mcwd_`` before the reset is not counted. The outcome at the ports is given in
 Eider-HA interface, section Memory-controller reset alone.
+
+The crossings are realigned, and ``in_mc_down`` falls, at most 20 core cycles after ``mc_rst_n`` is released. The
+core side is in IDLE with its request low by the release, because it leaves FLUSH within eight core cycles of seeing
+the memory-controller state fall, and the reset lasts at least 8 ``mc_clk`` edges. The handshake then takes these
+steps:
+
+#. The memory-controller side leaves RESET for IDLE at the third ``mc_clk`` edge after the release, two edges for
+   its reset synchronizer and one for the state.
+#. The core side sees the idle code at the second core edge after that and enters REQUEST at the fifth, after three
+   equal samples.
+#. The memory-controller side sees the request and enters RUN at the third ``mc_clk`` edge after it rises.
+#. The core side sees the ack and enters RUN at the third core edge after that.
+
+That is six ``mc_clk`` periods and eight core periods, each first sample counted a whole period after the change it
+takes. The wire from the pin and those of the three crossings of the link each add less than a core period under
+the constraints. The sum is 20.8 ns, or 18.8 cycles, at a 1,111 ps ``core_clk`` and 19.5 ns, or 19.5 cycles, at the
+grade's 1,000 ps.
 
 Integration
 -----------
