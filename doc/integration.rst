@@ -83,7 +83,8 @@ be released in either order. The SoC must reset each neighbour with the block's 
        new transaction
    * - ``mc_rst_n``
      - the memory controller
-     - the block reuses every tag after the reset, and a late answer would land in a new read
+     - the block reuses the tag of every unanswered ``READ`` after the reset, and a late answer would land in a new
+       read
 
 A core-domain reset alone may leave the memory controller working on reads and writes of the block, and may leave a
 request offered on ``mcreq_``. The block keeps that request offered until it is accepted, takes the answers and sends

@@ -199,7 +199,9 @@ waits at the input while its slice has no room, so it holds back the requests be
 included. A configuration request or reserved opcode also waits while four earlier ones wait in the configuration
 unit for their turn on ``rsp_``. ``req_ready`` is low only then, or during a reset. A slice has room while it has a
 free tracker entry and a free place in its ingress queue, so with requests spread over the slices the block accepts
-one request per core cycle.
+one request per core cycle. A slice with room takes one request per core cycle, except in a cycle in which a
+completion enters its bucket pipeline. A request whose bucket differs only in bits 1 and 0 from the bucket of the
+request or completion that entered the pipeline in the cycle before also waits one cycle.
 
 The slice of a line is the XOR of the seventeen 2-bit groups of its address (``addr[1:0] ^ addr[3:2] ^ ... ^
 addr[33:32]``). Within a slice, requests are sorted into 512 buckets by the 9-bit value
@@ -436,8 +438,9 @@ Memory-controller request channel
 
 A ``READ`` carries a tag, which is the slot of the read-data buffer that its answer fills. Bits 5 and 4 of the tag
 are the slice number and bits 3 to 0 the slot within the slice, so each slice owns 16 tags. A tag is never
-outstanding twice. It is used again only after the answer to its previous ``READ`` has arrived in full and the
-block has finished with the data.
+outstanding twice. It is used again only after the answer to its previous ``READ`` has arrived in full and the block
+has finished with the data, or after the realignment that follows a memory-controller reset, when the block had not
+taken that answer before the reset (see `Memory-controller reset alone`_).
 
 The requests of one slice reach ``mcreq_`` in the order in which the slice issued them. Requests of different
 slices interleave in any order.
@@ -677,6 +680,7 @@ As a result, the snoop of a later request to a line never overtakes the data of 
 ``READ`` of a line never reaches ``mcreq_`` ahead of an earlier ``WRITE`` of it. Requests to different lines of one
 bucket are serialized too, although nothing requires it.
 Requests in different buckets or slices are independent, and the order of their transfers on every channel is free.
+Within a slice, requests waiting to start and entries waiting to complete are each served round robin.
 
 Tracker entries and slots
 -------------------------
@@ -689,10 +693,15 @@ receives it has taken or dropped the line. So a snoop response, a ``wb_`` line, 
 memory-controller answer that belongs to an HTID always belongs to the transaction that holds it, and a late answer
 never lands in a new transaction.
 
-A tag follows the same rule at the memory controller. It is used for a new ``READ`` only after the previous
-``READ`` with that tag has been answered and the block no longer needs its data, which is after the ``COMP_ACK`` of
-the read whose response used the data, or at once for an answer that is dropped or is ``ERROR``. A ``CANCEL`` for
-the previous ``READ`` reaches ``mcreq_`` before the new ``READ`` or not at all.
+An entry is free again, and can take a new request of its slice, at most 1,600 ``core_clk`` cycles after the last of
+these events, counting an event at the ports from its transfer. The bound holds whatever the readies of the
+channels, and most of it is the wait behind the other entries of the slice and their work.
+
+A tag follows the same rule at the memory controller. It is used for a new ``READ`` only after the previous ``READ``
+with that tag has been answered and the block no longer needs its data, which is after the ``COMP_ACK`` of the read
+whose response used the data, or at once for an answer that is dropped or is ``ERROR``. A memory-controller reset
+adds one case, given in `Memory-controller request channel`_. A ``CANCEL`` for the previous ``READ`` reaches
+``mcreq_`` before the new ``READ`` or not at all.
 
 Snoop response, writeback data and memory-controller answer
 -----------------------------------------------------------
@@ -847,7 +856,10 @@ Reads in flight at the reset, and reads issued while the crossings are held, are
 An ``ERROR`` answer shortly before the reset may be left out of ``MC_ERRORS``.
 
 Every read still gets exactly one response, and a ``DATA_*`` response always carries the right line. Entries are
-freed only after their own snoop response, ``wb_`` line and ``COMP_ACK``, as in normal operation.
+freed only after their own snoop response, ``wb_`` line and ``COMP_ACK``, as in normal operation. The reset frees
+the tag of every ``READ`` whose answer the block has not taken, and a new ``READ`` may take it after the
+realignment. A tag whose answer was taken stays held until the ``COMP_ACK`` or ``DIRTY`` of its read, as at other
+times.
 
 A dirty line (from a ``DATA`` writeback or a ``DIRTY`` snoop) is lost when its ``WRITE`` and both beats of its line
 have not all transferred before the reset, or when it reaches the crossing while the crossings are held. Every lost

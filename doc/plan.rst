@@ -81,8 +81,8 @@ A slice tracks up to 64 transactions, one per tracker entry. It contains these u
 - **Bucket pipeline** (``ha_slice_bucket``). Two stages, S0 and S1, one operation a cycle, shared by new requests
   and completions (see `Bucket pipeline`_). It holds the bucket table, one ``fakeregfile_128x64`` with four 16-bit
   buckets a word, the 512 bucket valid flops and the 64 six-bit next pointers in flops.
-- **Issue** (``ha_slice_issue``). A round-robin picker over the entries that are ready to issue, and the snoop and
-  memory-controller request egress.
+- **Issue** (``ha_slice_issue``). A round-robin picker over the entries that are ready to issue, in which the entry
+  after the last one picked goes first, and the snoop and memory-controller request egress.
 - **Slots** (``ha_slice_slots``). The free list of the slice's 16 tags and, for each, the entry that owns it. From
   B0 on it also holds a cancel flag per tag (see `Revision B0`_).
 - **Data** (``ha_slice_data``). The line buffer, two ``fakeram7_64x256`` with beat 0 in one and beat 1 in the
@@ -97,8 +97,11 @@ completion operation when its part is done, as Eider-HA interface, section Same 
 returns to the free list once its completion has passed the bucket pipeline, its answer has arrived and its line is
 no longer held for a successor.
 
-The slice frees a tag when its answer is dropped, at an ``ERROR`` answer, while the memory-controller side is down,
-or at the ``COMP_ACK`` of the read that used its data, by which time the top has sent both beats.
+The slice frees a tag when its answer is dropped, at an ``ERROR`` answer, or at the ``COMP_ACK`` of the read that
+used its data, by which time the top has sent both beats. While the memory-controller side is down it also frees
+every tag whose answer has not arrived, because the memory controller has forgotten that ``READ``. A tag whose
+answer has arrived is held through the reset until its owner's ``COMP_ACK`` or ``DIRTY``, as at other times, because
+a slot transfer in the top's response queue may still have to read the tag's words of the read-data buffer.
 
 Tracker size
 ------------
@@ -129,10 +132,11 @@ Pipelines
 Bucket pipeline
 ---------------
 
-**S0 (select).** A completion is taken first, from the entries that ask for one, lowest index first. Otherwise the
-ingress head is taken when a free entry exists. The bucket table is read at word ``bucket[8:2]``. For a request,
-the request fields are written into the tracker table at the index from the free list. The bucket of this operation
-is compared with the bucket of the operation now in S1, and the result is registered as ``hit``.
+**S0 (select).** A completion is taken first. The entries that ask for one are picked round robin, the entry after
+the last one picked first, as the line jobs of `Data paths`_ are. Otherwise the ingress head is taken when a free
+entry exists. The bucket table is read at word ``bucket[8:2]``. For a request, the request fields are written into
+the tracker table at the index from the free list. The bucket of this operation is compared with the bucket of the
+operation now in S1, and the result is registered as ``hit``.
 
 **S1 (resolve).** The 16-bit bucket field (head in bits 5 to 0, tail in bits 11 to 6) comes from the macro, or from
 the result of the previous operation when ``hit`` is set. The valid bit comes from the flops, bypassed in the same
@@ -151,7 +155,7 @@ an append is seen by a completion of the old tail in the next cycle through a by
 S0 waits one cycle when its bucket is another bucket of the same macro word as the operation in S1, because its read
 would meet S1's masked write to that word. The macros' result for a read and a write of one word in one edge is
 therefore never used. For random buckets the bubble costs fewer than one cycle in 128. Only one completion of a chain can
-be pending at a time, so taking completions by index keeps the order within every chain.
+be pending at a time, so the order of the completion pick cannot change the order within a chain.
 
 A completion reads its entry's address from the tracker table before it enters S0, so completions enter at most one
 in three cycles. The tracker table's read port is shared with waiting heads and with the response and write jobs of
@@ -162,9 +166,9 @@ Issue
 -----
 
 Heads never wait in the bucket pipeline. A head that cannot issue sets its ready-to-issue flop and waits in the
-tracker, so ingress goes on at one request a cycle. The picker sends one entry a cycle when the slice holds what the
-entry needs: a snoop credit and a memory-controller request credit for a read, a free tag unless the read is
-forwarded, and a response credit for a writeback. A waiting entry's fields are read from the tracker table.
+tracker, so ingress goes on at one request a cycle. The picker sends one entry a cycle, round robin, when the slice
+holds what the entry needs: a snoop credit and a memory-controller request credit for a read, a free tag unless the
+read is forwarded, and a response credit for a writeback. A waiting entry's fields are read from the tracker table.
 
 A successor whose predecessor holds a line reads the predecessor's address from the tracker table before it issues,
 and takes the line only if the addresses are equal. Otherwise it sends its own ``READ`` and the line is released at
@@ -241,6 +245,31 @@ buffer's port.
 DRAM data stays in the top. When a clean read's answer has arrived, the slice sends a slot transfer and the response
 mux reads the two beats from the read-data buffer at one beat a core cycle. The response channel thus moves 1.125
 times the subchannel's line rate.
+
+Entry release
+-------------
+
+An entry is free again at most 1,600 core cycles after the last event of its transaction, the bound that Eider-HA
+interface, section Tracker entries and slots, gives. A ``COMP_ACK`` sets its entry's flag at the second core edge
+after its transfer on ``snp_rsp_`` (the top's steering register, then the slice's input register). A last ``wb_``
+beat does the same, a few cycles later when it waits in the top for its slice's credit, and a write launch sets its
+flag at once. From the flag an entry alone needs seven edges at most: the completion pick, the tracker read, the
+completion register, S0 (one more edge when it waits for a neighbouring bucket), S1, which sets ``comp_done``, and
+the clearing of ``busy``. The completion pick is round robin, so at most the 63 other entries of the slice complete
+first, and each holds the completion path for three cycles, or four with the wait in S0. That makes
+2 + 7 + 63 x 4 = 261 cycles.
+
+Completions also wait for the tracker table's port while the data engine holds a job. A launch holds the port for
+its own cycle, a line read for the cycle after it, and a job picked on credits that the launch has just spent for one
+more. A ``wb_`` beat, a ``READ`` or a ``CANCEL`` can each stop one picked job, which costs a cycle. One transaction
+thus holds the port for at most seven cycles, a writeback with its grant, its line write and two beats, or a dirty
+read with its ``READ``, its ``CANCEL``, its line job and two beats. During the wait each other index carries at most
+three transactions in turn, because the round robin completes it once at most and only a transaction that completed
+before the wait frees without it. The 189 transactions hold the port for at most 1,323 cycles, 1,584 cycles in all,
+and the interface's 1,600 leaves room for a last ``wb_`` beat's wait for its credit.
+The channels' readies cannot lengthen the wait, because a job whose credits are missing is not picked and so leaves
+the port free. An entry that has completed and waits only for its answer, or for its successor to take or drop its
+line, is free at the edge after that event reaches it, within 16 cycles of an answer's last beat on ``mcrd_``.
 
 
 Protocol models
@@ -1550,11 +1579,12 @@ therefore finds the answer taken, and the interface takes 16 cycles to leave roo
 Cancel flags at reset
 ---------------------
 
-- **Memory-controller reset alone.** While ``in_mc_down`` is 1 the slots unit frees every tag, as in A0, and clears
-  every flag, and no ``CANCEL`` leaves. A ``CANCEL`` that left in the cycles before ``in_mc_down`` rose reaches the top
-  while its core side is out of RUN, and the top drops it with every other queued request. After the realignment no
-  flag is set for a ``READ`` from before the reset, because its tag was freed, and a ``DIRTY`` of the old owner does
-  not match a new owner of the tag, which is always another entry.
+- **Memory-controller reset alone.** While ``in_mc_down`` is 1 the slots unit frees every unanswered tag, as in A0,
+  and clears every flag, and no ``CANCEL`` leaves. A ``CANCEL`` that left in the cycles before ``in_mc_down`` rose
+  reaches the top while its core side is out of RUN, and the top drops it with every other queued request. After the
+  realignment no flag is set for a ``READ`` from before the reset, because an unanswered tag was freed and an
+  answered one had its flag cleared by its answer. A ``DIRTY`` of the old owner of a freed tag does not match a new
+  owner of the tag, which is always another entry.
 - **Core-domain reset alone.** The flags clear with the slice. The memory-controller side keeps a ``CANCEL`` already
   offered on ``mcreq_`` until it is taken, drops the rest, and counts a ``CANCELLED`` answer as the end of its
   ``READ`` in the drain. It goes IDLE only once the ``CANCEL`` has left its output register, as for a ``READ`` or a
