@@ -258,8 +258,8 @@ run by ``make model``, and Eider-HA plan, section Protocol models, gives their f
        a ``CLEAN`` read after the release takes tag 3 and the stale ``CANCEL`` removes its ``READ``. If the tag waits
        for the ``CANCEL`` instead, it never frees, and after 16 resets the slice issues no reads.
      - serious
-     - A memory-controller reset frees every tag and clears every cancel flag, so no ``CANCEL`` not yet passed on
-       survives it, and allocating a tag clears its flag.
+     - A memory-controller reset frees every unanswered tag and clears every cancel flag, so no ``CANCEL`` not yet
+       passed on survives it, and allocating a tag clears its flag. A flag is only ever set on an unanswered tag.
      - ``model`` (B0 with both resets, pass in 177 s; counterexample 8 with the fix switched off, 3,575,272 states).
        B0's ``config`` run, whose case ``cancel_mc_reset.hex`` holds a ``CANCEL`` over an MC-only reset with a read
        in the first cycle after and a clean read that must get data (run b0-bench-1)

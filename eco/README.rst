@@ -75,7 +75,7 @@ side is down. A core-domain reset clears it with the slice.
 The tag release rule of A0 is unchanged. A tag whose owner saw ``DIRTY`` frees at its answer record, and that record
 also clears the flag, so no tag is freed while a ``CANCEL`` is still owed. A ``CANCEL`` that has left the slice stays
 ahead of any later ``READ`` of its tag, because the slice's request queue in the top, the arbiter and the request
-crossing all keep the slice's order. The MC-side reset frees every tag and clears every flag, and the top drops a
+crossing all keep the slice's order. The MC-side reset frees every unanswered tag and clears every flag, and the top drops a
 ``CANCEL`` that left the slice just before.
 
 There is no queue of ``CANCEL`` requests and no address is kept for them. The flags are the queue: a candidate
