@@ -110,7 +110,7 @@ module ha_config
 
   ha_fifo #(
     .WIDTH (RESPONSE_W),
-    .DEPTH (REQ_CREDITS)
+    .DEPTH (CFG_CREDITS)
   ) u_responses (
     .clk         (clk),
     .rst_n       (rst_n),

@@ -54,7 +54,8 @@ module ha_request_input
   ha_steer_skid #(
     .WIDTH   (PAYLOAD_W),
     .TARGETS (SLICES + 1),
-    .CREDITS (REQ_CREDITS)
+    .CREDITS (REQ_CREDITS),
+    .LAST_CREDITS (CFG_CREDITS)
   ) u_skid (
     .clk           (clk),
     .rst_n         (rst_n),

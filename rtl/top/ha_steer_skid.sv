@@ -2,7 +2,8 @@
 module ha_steer_skid #(
   parameter int WIDTH = 8,
   parameter int TARGETS = 4,
-  parameter int CREDITS = 4
+  parameter int CREDITS = 4,
+  parameter int LAST_CREDITS = CREDITS                      // the last target's own count
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -147,16 +148,18 @@ module ha_steer_skid #(
   // count, and a target has a credit only while it holds more than the one being spent. The count
   // is a thermometer code (bit i set while more than i credits are held).
   for (genvar t = 0; t < TARGETS; t++) begin : g_credit
-    logic [CREDITS-1:0] credits;
-    logic [CREDITS-1:0] kept;
+    localparam int HELD = (t == TARGETS - 1) ? LAST_CREDITS : CREDITS;
 
-    assign kept = credit_returned[t] ? {credits[CREDITS-2:0], 1'b1} : credits;
+    logic [HELD-1:0] credits;
+    logic [HELD-1:0] kept;
+
+    assign kept = credit_returned[t] ? {credits[HELD-2:0], 1'b1} : credits;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credits <= '1;
       end else if (out_valid[t]) begin
-        credits <= {1'b0, kept[CREDITS-1:1]};
+        credits <= {1'b0, kept[HELD-1:1]};
       end else begin
         credits <= kept;
       end
