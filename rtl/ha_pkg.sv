@@ -23,13 +23,15 @@ package ha_pkg;
   localparam int WD_WINDOW = 8;                             // a slice sends at most two out_wd beats in any WD_WINDOW cycles
 
   // CREDITS OF THE TOP-SLICE CHANNELS (queue depth on the receiving side)
-  // A request or wb_ credit is back at the top five cycles after it was spent (output flop, slice register,
-  // credit flop, credit register, count), so five keep one transfer a cycle going.
+  // A credit is back at its sender five cycles after it was spent (output flop, receiving register or queue,
+  // credit flop, credit register, count), so five keep one transfer a cycle going. A response credit takes six,
+  // since a launch reaches the egress flop two cycles later. Responses keep four credits, which still fill rsp_
+  // with two-beat slot transfers, and one slice alone sends its grants and line beats at four in six cycles.
   localparam int REQ_CREDITS = 5;                           // slice ingress FIFO, held by the top
   localparam int CFG_CREDITS = 4;                           // configuration unit's queue, held by the top
   localparam int WB_CREDITS = 5;                            // wb_ beats into a slice, held by the top
-  localparam int SNP_CREDITS = 4;                           // top snoop queue of each slice, held by the slice
-  localparam int MCREQ_CREDITS = 4;                         // top MC request queue of each slice, held by the slice
+  localparam int SNP_CREDITS = 5;                           // top snoop queue of each slice, held by the slice
+  localparam int MCREQ_CREDITS = 5;                         // top MC request queue of each slice, held by the slice
   localparam int RSP_CREDITS = 4;                           // top response queue of each slice (transfers), held by the slice
 
   // SLICE RESPONSE TRANSFER KINDS (slice to top)

@@ -18,6 +18,14 @@ module ha_fifo #(
 
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int COUNT_W = INDEX_W + 1;
+  localparam bit WRAPS = (DEPTH & (DEPTH - 1)) == 0;        // a power of two wraps by itself
+
+  function automatic logic [INDEX_W-1:0] after(input logic [INDEX_W-1:0] index);
+    if (!WRAPS && index == INDEX_W'(DEPTH - 1)) begin
+      return '0;
+    end
+    return index + INDEX_W'(1);
+  endfunction
 
   logic [COUNT_W-1:0] count;
   logic [COUNT_W-1:0] count_up;
@@ -38,10 +46,10 @@ module ha_fifo #(
       count <= '0;
     end else begin
       if (push) begin
-        write_index <= write_index + INDEX_W'(1);
+        write_index <= after(write_index);
       end
       if (pop) begin
-        read_index <= read_index + INDEX_W'(1);
+        read_index <= after(read_index);
       end
       if (push && !pop) begin
         count <= count_up;

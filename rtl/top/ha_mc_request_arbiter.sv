@@ -38,6 +38,22 @@ module ha_mc_request_arbiter
   localparam int POINTER_W = $clog2(DEPTH) + 1;
   localparam int LINE_W = $clog2(SLICE_WDB_LINES);
   localparam int LINES_W = LINE_W + 1;
+  localparam bit WRAPS = (DEPTH & (DEPTH - 1)) == 0;        // a power of two wraps by itself
+
+  // A pointer is a lap bit above the entry index.
+  function automatic logic [POINTER_W-1:0] advanced(input logic [POINTER_W-1:0] pointer);
+    if (!WRAPS && pointer[POINTER_W-2:0] == (POINTER_W-1)'(DEPTH - 1)) begin
+      return {~pointer[POINTER_W-1], (POINTER_W-1)'(0)};
+    end
+    return pointer + POINTER_W'(1);
+  endfunction
+
+  function automatic logic [POINTER_W-1:0] filled(input logic [POINTER_W-1:0] write, input logic [POINTER_W-1:0] read);
+    if (WRAPS || write[POINTER_W-1] == read[POINTER_W-1]) begin
+      return write - read;
+    end
+    return write - read - POINTER_W'((1 << (POINTER_W - 1)) - DEPTH);
+  endfunction
 
   function automatic logic [3:0] gray_of(input logic [3:0] binary);
     return binary ^ (binary >> 1);
@@ -77,8 +93,8 @@ module ha_mc_request_arbiter
     logic [POINTER_W-1:0] lost_count;
     logic [ENTRY_W-1:0]   entry [DEPTH];
 
-    assign write_next = write_pointer + POINTER_W'(slice_valid[s]);
-    assign read_next = read_pointer + POINTER_W'(drop[s] || forward[s]);
+    assign write_next = slice_valid[s] ? advanced(write_pointer) : write_pointer;
+    assign read_next = (drop[s] || forward[s]) ? advanced(read_pointer) : read_pointer;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -89,7 +105,7 @@ module ha_mc_request_arbiter
         write_pointer <= write_next;
         read_pointer <= read_next;
         if (!run) begin
-          lost_count <= write_next - read_next;
+          lost_count <= filled(write_next, read_next);
         end else begin
           lost_count <= lost_count - POINTER_W'(drop[s]);
         end
