@@ -59,7 +59,7 @@ Review of the architecture
      - The top sees a slice's ready two cycles late. With one free entry and three requests in consecutive cycles,
        two arrive at a full slice and are lost. The same happens after a reset if the slice leaves it later.
      - serious
-     - Credits on every top-slice channel, a 4-entry ingress FIFO, and no credit returned before the slice is out
+     - Credits on every top-slice channel, a 5-entry ingress FIFO, and no credit returned before the slice is out
        of reset.
      - ``full_slice``: 100 reads back to back into slice 0 with their snoops held, of which 64 to 72 must be taken
        and the rest held off by ``req_ready``, then slice 1 kept full while its entries free one at a time.

@@ -70,7 +70,7 @@ Slice
 
 A slice tracks up to 64 transactions, one per tracker entry. It contains these units:
 
-- **Ingress** (``ha_slice_ingress``). A 4-entry FIFO whose head sits in a register of its own. The bucket hash is
+- **Ingress** (``ha_slice_ingress``). A 5-entry FIFO whose head sits in a register of its own. The bucket hash is
   taken on the way in, so the bucket pipeline starts from a register. A credit returns to the top each time the head
   leaves.
 - **Entries** (``ha_slice_entries``). The free list, the per-entry state flops (ready to issue, snoop result, beats
@@ -546,6 +546,14 @@ arrive two cycles late, and every channel that can back up is credit based. The 
 to the receiver's queue depth, spends one credit per transfer and gets one back per one-cycle pulse on the credit
 port. A slice returns no credit before it is out of reset.
 
+A credit is back at its sender five cycles after it was spent: the sender's output flop, the receiving register or
+queue, the credit flop, the sender's credit register and its count. Five credits therefore keep one transfer a cycle
+going on the request, writeback-beat, snoop and memory-controller request channels. A response credit takes six
+cycles, because a launch reaches the slice's egress flop two cycles after it is decided. The response channel keeps
+four credits. They still keep ``rsp_`` full with two-beat slot transfers, but one slice alone sends its one-beat
+responses and line beats at four in six cycles. Six credits would add six-place queues of 286-bit transfers to the
+top, about 2,300 flops that its scan chains have no room for.
+
 .. list-table:: Credits of the top-slice channels
    :header-rows: 1
 
@@ -555,19 +563,19 @@ port. A slice returns no credit before it is out of reset.
      - Receiving queue
    * - Request
      - top
-     - 4
+     - 5
      - slice ingress FIFO
    * - Writeback beats
      - top
-     - 4
-     - slice writeback intake
+     - 5
+     - slice writeback intake, which writes each beat to the line buffer in the next cycle
    * - Snoop request
      - slice
-     - 4
+     - 5
      - top snoop queue of the slice
    * - Memory-controller request
      - slice
-     - 4
+     - 5
      - top request queue of the slice
    * - Response transfers
      - slice
