@@ -8,10 +8,11 @@ set_dont_use $::env(FLOW_DONT_USE)
 
 # OUTLINE
 # The width keeps four slices and their channels within the die and the north pins at their pitch.
-# The row count is the one that starts B0's measured cells nearest 54% of the core less the macros.
+# The die cannot grow past the specification's 9,900 um2, so the side margins of 14 sites and the row
+# count together start B0's measured cells nearest 54% of the core less the macros.
 set die_width 90.0
 set core_rows 390
-set margin_x 1.08
+set margin_x 0.756
 set margin_y 2.16
 set die_height [expr {$core_rows * 0.27 + 2 * $margin_y}]
 
