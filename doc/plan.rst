@@ -958,16 +958,21 @@ needs a core area of::
 
   A_core = A_m + A_B0 / 0.54
 
-The slice is 90 um wide with a 1.08 um core margin on each side, so its core is 87.804 um (1,626 sites) wide. Its
-core height is A_core over that width in whole 0.27 um rows, taking the row count that brings B0 nearest 54% rather
-than the one rounded up, plus a 2.16 um margin at top and bottom, where rows and M4 tracks meet. Each row is
-23.7 um2 of core, about 0.22 point of B0's utilization.
+The slice is 90 um wide with a 0.756 um core margin (14 sites) on each side, so its core is 88.488 um (1,638 sites)
+wide. Its core height is A_core over that width in whole 0.27 um rows, taking the row count that brings B0 nearest
+54% rather than the one rounded up, plus a 2.16 um margin at top and bottom, where rows and M4 tracks meet. Each row
+is 23.9 um2 of core, about 0.23 point of B0's utilization.
 
 Release 1.0 sized the outline for B0 as A0's scan netlist plus 8%, the estimate of the architecture, and took
 411 rows. B0 as built adds 28.9 um2 to A0's 3,009.1 um2 (0.96%), since its ``CANCEL`` carries the tag alone, and it
 started at 49.7% in that outline. A size estimate is corrected rather than padded, so release 1.1 derives the outline
 from B0's measured cells, A_B0 = 3,037.9 um2 and A_m = 3,627.2 um2, which give A_core = 9,253 um2. At 390 rows the
 core is 9,245.8 um2, B0 starts at 54.07% and A0 at 53.56%; at 391 rows B0 would start at 53.84%. No logic is added.
+
+The mends of the memory-controller reset's tag rule, the round-robin picks and the five-credit loops bring B0 to
+A_B0 = 3,075.9 um2, which starts at 54.75% in that core, outside 0.25 point of 54%. The outline cannot grow more than
+one row within 9,900 um2 (54.52%), so the side margins shrink from 20 sites to 14 instead. The core is then 88.488 x
+105.3 um (9,314.0 um2), B0 starts at 54.09% and A0 at 54.75%.
 
 The architecture places A0 about four points below B0. That figure follows from the 8% estimate: B0 is A0 plus
 0.96% in a shared outline, so the two cannot both hold, and we keep B0's 54% and report A0 as measured.
