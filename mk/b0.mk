@@ -113,7 +113,7 @@ B0_LAYOUT := $(B0_BUILD)/layout
 B0_FRAMES := $(B0_BUILD)/frames
 B0_LAYOUT_VARS = BUILD=$(abspath $(B0_LAYOUT)) \
 	SLICE_RTL="$(addprefix $(abspath $(B0_SRC))/,$(SLICE_RTL))" TOP_RTL="$(addprefix $(abspath $(B0_SRC))/,$(TOP_RTL))" \
-	SLICE_FLOORPLAN=b0_floorplan TOP_FLOORPLAN=b0_floorplan \
+	SLICE_FLOORPLAN=b0_floorplan TOP_FLOORPLAN=b0_floorplan SLICE_ROUTED=5_swap \
 	SLICE_FRAME=$(abspath $(B0_FRAMES))/ha_slice.def TOP_FRAME=$(abspath $(B0_FRAMES))/eider_ha.def
 
 .PHONY: b0-frames b0-layout

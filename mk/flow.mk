@@ -178,6 +178,15 @@ $(SLICE_BUILD)/abstract/$(SLICE).lef: $(SLICE_BUILD)/abstract.stamp
 	$(call slice_layout,abstract,fast,fast)
 	$(call slice_layout,abstract,slow,slow)
 
+# macro clock leaves of the routed slice in LVT, for a revision whose RAMs the tree hangs late; the cells
+# keep their footprint, so the routing stands
+$(SLICE_BUILD)/swap.stamp: $(SLICE_BUILD)/5_route.odb FORCE
+	$(call stamp,$@,$< $(SLICE_FUNC_SDC) $(SLICE_FLOW) flow/$(SLICE)/clock_swap.tcl,$(FLOW_LEFS) $(FLOW_LIBS_slow))
+
+$(SLICE_BUILD)/5_swap.odb: $(SLICE_BUILD)/swap.stamp
+	@rm -f $@
+	$(call slice_layout,clock_swap,slow)
+
 # ECO round on the routed slice: setup and hold repair on sign-off's parasitics, then incremental
 # global and detailed route of the changed nets; the final stage and the views follow from it
 SLICE_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(SLICE)/parasitics
