@@ -566,6 +566,27 @@ those of the releases named in the last column.
      - as release 1.1
      - none; the grade's views are new
 
+After release 1.2
+-----------------
+
+Three defects of release 1.2, seen at the ports of both revisions and of the grade, are mended in the RTL of A0 and
+B0, and A0, B0 and the grade are laid out again. No release has been made of this state.
+
+- A read whose ``READ`` was answered ``OK`` shortly before a memory-controller reset could deliver another read's
+  line, because the reset freed its tag while the data still waited to leave. An answered tag is now held through
+  the reset until its owner's ``COMP_ACK`` or ``DIRTY``, and only unanswered tags are freed.
+- Under sustained load a request whose bucket was free could wait without bound to start, and an entry to complete.
+  Both picks are now round robin (Eider-HA interface, sections Same line and same bucket and Tracker entries and
+  slots).
+- A slice took four requests and four ``wb_`` beats in five cycles. The request, writeback-beat, snoop and
+  memory-controller request channels between the top and a slice now carry five credits, so a slice takes one
+  request and one ``wb_`` beat a core cycle (Eider-HA interface, section Request channel).
+
+The die, the slice outline, the pins and the macros are unchanged. The slice's core is 0.648 um wider inside the same
+outline, so that B0, which the mends grow by 38 um2 of cells, still starts at 54% (54.09%). B0's slice takes a
+routed stage that puts its two RAMs' clock leaf buffers in LVT cells of the same footprint. The reset-pin bound's
+comments in the constraints give its margin as it is, and the constraints themselves are unchanged.
+
 Release 1.2
 -----------
 
@@ -590,8 +611,7 @@ Release 1.0
 
 Release 1.0 holds A0 and B0. A0's RTL is frozen at commit 8b59195, and B0 is A0's RTL with the patch in ``eco/``,
 laid out as an ECO of A0's final databases in A0's frame. The slice outline was sized for B0 as A0's scan netlist
-plus 8%, the specification's estimate of B0's logic, so that B0 would start at 54%. The testbench,
-B0's bench patch and the case files have not changed since this release.
+plus 8%, the specification's estimate of B0's logic, so that B0 would start at 54%.
 
 Run release-1 (``make signoff`` from a clean checkout of aacca8b, 135 minutes) gave SIGNOFF PASS at all four
 configurations, with every project check passing on both revisions and no difference between the revisions. It ended
