@@ -120,6 +120,12 @@ is as in CI. Times are on this machine, shared with other builds.
      - 7 passed, 0 failed, 13 minutes
      - Nothing. Release 1.2's records and the GDS comparison script had been added, with release 1.2's release bars
        running beside it.
+   * - ci-24
+     - 5da2532
+     - 7 passed, 0 failed, 18 minutes
+     - Nothing. The RTL mends, the three new bench checks and the wider slice core had been added, with run mend-1's
+       sign-offs running beside it on eight other threads. The slice's mutants check left survivors 13, 19, 21, 24
+       and 108 (record mend-1).
 
 Figures of the bench, the same in ci-3 and ci-4::
 
