@@ -1032,3 +1032,53 @@ slice's abstract are estimates.
      - pass
      - -
      - 9ef9e95
+   * - mend-1 layout-1 (make grade-layout, the mended RTL in release 1.2's outline)
+     - A0, B0, grade
+     - final; flow slack at SS / FF, slice and top; the top floorplan check fails, B0 starts at 54.75%
+     - A0 +67.8 / +41.4, B0 +32.5 / +50.1, grade +35.8 / +21.5 (flow final)
+     - 0
+     - A0 +10.9 / +8.9, B0 +10.5 / +5.8, grade +10.4 / +6.5 (flow final)
+     - 0
+     - router 0
+     - 9,245.8 / 73,498
+     - 7a96fc6
+   * - mend-1 layout-2 (slice core margins of 14 sites)
+     - A0, B0, grade
+     - final; every project check passes on A0 and the grade; B0's clock tree check fails, its RAMs 10.2 ps after the slice's registers at SS
+     - A0 +65.1 / +42.7, B0 +50.8 / +75.2, grade +30.7 / +45.2 (flow final)
+     - 0
+     - A0 +7.2 / +4.5, B0 +11.1 / +8.8, grade +12.1 / +7.2 (flow final)
+     - 0
+     - router 0
+     - 9,314.0 / 73,498
+     - c7446a4
+   * - mend-1 layout-3 (B0's RAM clock leaves in LVT on the routed slice, B0's top and the grade's top again)
+     - B0, grade
+     - final; every project check passes on B0 and the grade
+     - B0 +50.8 / +85.1, grade +30.7 / +33.5 (flow final)
+     - 0
+     - B0 +11.1 / +7.6, grade +12.1 / +8.3 (flow final)
+     - 0
+     - router 0
+     - 9,314.0 / 73,498
+     - c67e298
+   * - ci-24 (.ci/run in a clean clone, empty home folder, beside run mend-1)
+     - both
+     - 7 passed, 0 failed, 18 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5da2532
+   * - mend-1 (whole sign-off of each level, one at a time, with --record, on the working build)
+     - all six
+     - SIGNOFF PASS ha_slice (28), eider_ha (29), ha_slice_b0 (30), eider_ha_b0 (30), ha_slice_1ghz (30), eider_ha_1ghz (30); every project check, the revision comparisons and the views passed
+     - A0 +71.2 / +60.5, B0 +60.2 / +89.7, grade +43.9 / +40.5 (sign-off, func SS)
+     - 0
+     - A0 +9.1 / +5.1, B0 +9.6 / +6.7, grade +9.8 / +8.3 (sign-off, func FF)
+     - 0
+     - pass
+     - 9,314.0 / 73,498
+     - 5da2532
