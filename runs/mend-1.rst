@@ -138,5 +138,31 @@ Simulation
 Not done
 ========
 
-- ``make signoff`` from a clean checkout and ``make release`` were not run on this state in this run.
+- ``make release`` was not run on this state; ``make signoff`` from a clean clone is run clean-6, below.
 - The grade is signed off at 1000 ps only.
+
+Run clean-6: the same state from a clean clone
+==============================================
+
+Commit f49c15b, which holds this record's earlier sections, was cloned into an empty folder under /var/cache on a
+machine with no earlier build, with the specification's lock made visible beside the clone, and ``make signoff
+SIGNOFF_THREADS=8 SIGNOFF_RECORD=--record`` ran there with an empty home folder from 09:15 to 11:44 on 22 December
+(149 minutes). It built A0, B0 and the grade to GDS, signed off each level whole, ran every project check, the
+revision comparisons and the hand-off views, and ended with ``SIGN-OFF PASSED: every level and check of both
+revisions and the 1 GHz grade``::
+
+  SIGNOFF PASS ha_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS eider_ha: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS ha_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF PASS eider_ha_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS ha_slice_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF PASS eider_ha_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The ``runs/signoff.csv`` that it wrote is byte for byte the one that run mend-1 wrote, so every figure that the
+sign-off records (slack, power, cells, areas, bench figures) repeated. A0's slice reported the same mutant
+survivors, 13, 19, 21, 24 and 108. Survivor 24 inverts the compare of entry 53 alone (``6'h35 > last_pick`` in the
+netlist that the check mutates): entry 53 is then passed over while the last pick lies below it, and picked next
+once a higher entry has been picked, so its wait stays bounded (longest start wait 722 core cycles in the four-slice
+load, against the bound of 4000) and only the order changes. The bench checks the bound, not the order of starts;
+an order check at the ports would need each entry's readiness, which waits on tags and credits that the ports show
+only in part, and was not written. ``make release`` was not run.

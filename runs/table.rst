@@ -1082,3 +1082,13 @@ slice's abstract are estimates.
      - pass
      - 9,314.0 / 73,498
      - 5da2532
+   * - clean-6 (make signoff in a clean clone, empty home folder, the specification's lock beside it)
+     - all six
+     - SIGN-OFF PASSED: every level and check of both revisions and the 1 GHz grade, 149 minutes; runs/signoff.csv the same as mend-1's
+     - A0 +71.2 / +60.5, B0 +60.2 / +89.7, grade +43.9 / +40.5 (sign-off, func SS)
+     - 0
+     - A0 +9.1 / +5.1, B0 +9.6 / +6.7, grade +9.8 / +8.3 (sign-off, func FF)
+     - 0
+     - pass
+     - 9,314.0 / 73,498
+     - f49c15b

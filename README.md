@@ -27,15 +27,16 @@ starts at 54%, and B0's routed slice puts its RAMs' clock leaf buffers in LVT.
 A0, B0 and the grade were laid out again and each level was signed off whole, one at a time, on the working build at
 commit 5da2532 (run mend-1): **SIGNOFF PASS** at all six configurations. Every project check passed on A0, B0 and
 the grade, the revision comparisons (B0 against A0, the grade against B0) found 0 differences, and the hand-off views
-of all three passed their checks. This state is not a release: `make signoff` from a clean checkout and `make
-release` have not been run on it. Release 1.2 (commit 9ef9e95) is the last release, signed off by run release-1-2.
+of all three passed their checks. `make signoff` from a clean clone of commit f49c15b (run clean-6, record mend-1)
+passed again at every level and check and wrote the same `runs/signoff.csv`. This state is not a release: `make
+release` has not been run on it. Release 1.2 (commit 9ef9e95) is the last release, signed off by run release-1-2.
 Eider-HA integration notes, section Changes between releases, gives what changed after release 1.2 and in each
 release.
 
 Weaknesses that pass their checks:
 
 - Mutants that survive: at the slice 13, 19, 21 and 108 of A0, argued in `runs/ci.rst`, and 24, one index of the issue
-  picker's round-robin mask, which no bench check sees (record mend-1); at the top 1, 7 and 21, argued there, and
+  picker's round-robin mask (entry 53's compare), which keeps its wait bounded and changes only the order, which no bench check sees (record mend-1); at the top 1, 7 and 21, argued there, and
   102 (a slice's MC request credit count) and 110 (the bucket pipeline's `last_head`), not traced. B0 leaves the same
   kinds, and 94 at its slice (a compare in the cancel flags), not traced. The grade leaves B0's survivors at both levels.
 - The response channel between a slice and the top keeps four credits on its six-cycle loop, so one slice alone sends
