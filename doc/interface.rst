@@ -868,9 +868,10 @@ lines taken on ``wb_`` less the number of ``WRITE`` requests whose line fully tr
 holds only while no dirty line is inside the block. A line stays inside from its ``wb_`` transfer until its ``WRITE``
 and both beats have transferred, which can take some cycles after the writeback or read has otherwise finished.
 
-The crossings are realigned at most 20 ``core_clk`` cycles after ``mc_rst_n`` is released, and ``READ`` requests are
-sent again. A request accepted on ``req_`` in the first cycle after the release is served normally, and it gets
-``ERROR`` only when its ``READ`` is issued before the realignment ends.
+The crossings are realigned at most six ``mc_clk`` periods and twelve ``core_clk`` periods after ``mc_rst_n`` is
+released, which is under 20 ``core_clk`` cycles at 1111 ps and at 1000 ps, and ``READ`` requests are sent again. A
+request accepted on ``req_`` in the first cycle after the release is served normally, and it gets ``ERROR`` only when
+its ``READ`` is issued before the realignment ends.
 
 From revision B0 on, the reset drops every ``CANCEL`` that has not been accepted on ``mcreq_``, and none is sent
 later for a ``READ`` sent before the reset. After the realignment a ``CANCEL`` names only a ``READ`` sent since, so

@@ -861,10 +861,10 @@ freed. FLUSH first waits until the freed-line counts, which the memory-controlle
 read, so that a line that left ``mcwd_`` before the reset is not counted. The outcome at the ports is given in
 Eider-HA interface, section Memory-controller reset alone.
 
-The crossings are realigned, and ``in_mc_down`` falls, at most 20 core cycles after ``mc_rst_n`` is released. The
-core side is in IDLE with its request low by the release, because it leaves FLUSH within eight core cycles of seeing
-the memory-controller state fall, and the reset lasts at least 8 ``mc_clk`` edges. The handshake then takes these
-steps:
+The crossings are realigned, and ``in_mc_down`` falls, at most six ``mc_clk`` periods and twelve core periods after
+``mc_rst_n`` is released, which is under 20 core cycles at 1,111 ps and at 1,000 ps. The core side is in IDLE with
+its request low by the release, because it leaves FLUSH within eight core cycles of seeing the memory-controller state
+fall, and the reset lasts at least 8 ``mc_clk`` edges. The handshake then takes these steps:
 
 #. The memory-controller side leaves RESET for IDLE at the third ``mc_clk`` edge after the release, two edges for
    its reset synchronizer and one for the state.
@@ -874,9 +874,9 @@ steps:
 #. The core side sees the ack and enters RUN at the third core edge after that.
 
 That is six ``mc_clk`` periods and eight core periods, each first sample counted a whole period after the change it
-takes. The wire from the pin and those of the three crossings of the link each add less than a core period under
-the constraints. The sum is 20.8 ns, or 18.8 cycles, at a 1,111 ps ``core_clk`` and 19.5 ns, or 19.5 cycles, at the
-grade's 1,000 ps.
+takes. The wire from the pin and those of the three crossings of the link each add less than a core period under the
+constraints, four core periods in all. The sum is 20.8 ns, or 18.8 cycles, at a 1,111 ps ``core_clk`` and 19.5 ns, or
+19.5 cycles, at the grade's 1,000 ps.
 
 Integration
 -----------
