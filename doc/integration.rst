@@ -587,6 +587,10 @@ outline, so that B0, which the mends grow by 38 um2 of cells, still starts at 54
 routed stage that puts its two RAMs' clock leaf buffers in LVT cells of the same footprint. The reset-pin bound's
 comments in the constraints give its margin as it is, and the constraints themselves are unchanged.
 
+The bound on the realignment after a memory-controller reset is stated in the periods of each clock, six ``mc_clk``
+periods and twelve ``core_clk`` periods, which is under 20 ``core_clk`` cycles at 1111 ps and at 1000 ps (Eider-HA
+interface, section Memory-controller reset alone). The block's behaviour is unchanged.
+
 Release 1.2
 -----------
 
