@@ -99,7 +99,11 @@ $(SLICE_BUILD)/synth/$(SLICE).v: $(SLICE_BUILD)/synth.stamp
 	@rm -rf $(SLICE_BUILD)/synth && mv $(SLICE_BUILD)/synth.new $(SLICE_BUILD)/synth
 
 else
-$(SLICE_BUILD)/synth/$(SLICE).v: $(SLICE_SYNTH_FROM)/$(SLICE).v
+# The copy is redone when the content of the earlier build's folder changes, not its dates.
+$(SLICE_BUILD)/synth.stamp: $(SLICE_SYNTH_FROM)/$(SLICE).v FORCE
+	$(call stamp,$@,$(wildcard $(SLICE_SYNTH_FROM)/*),copy of $(SLICE_SYNTH_FROM))
+
+$(SLICE_BUILD)/synth/$(SLICE).v: $(SLICE_BUILD)/synth.stamp
 	@echo "$(SLICE): netlist of $(SLICE_SYNTH_FROM)"
 	@rm -rf $(SLICE_BUILD)/synth && mkdir -p $(SLICE_BUILD) && cp -r $(SLICE_SYNTH_FROM) $(SLICE_BUILD)/synth
 endif

@@ -86,7 +86,11 @@ $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth.stamp
 	@rm -rf $(TOP_BUILD)/synth && mv $(TOP_BUILD)/synth.new $(TOP_BUILD)/synth
 
 else
-$(TOP_BUILD)/synth/$(TOP).v: $(TOP_SYNTH_FROM)/$(TOP).v
+# The copy is redone when the content of the earlier build's folder changes, not its dates.
+$(TOP_BUILD)/synth.stamp: $(TOP_SYNTH_FROM)/$(TOP).v FORCE
+	$(call stamp,$@,$(wildcard $(TOP_SYNTH_FROM)/*),copy of $(TOP_SYNTH_FROM))
+
+$(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth.stamp
 	@echo "$(TOP): netlist of $(TOP_SYNTH_FROM)"
 	@rm -rf $(TOP_BUILD)/synth && mkdir -p $(TOP_BUILD) && cp -r $(TOP_SYNTH_FROM) $(TOP_BUILD)/synth
 endif
