@@ -101,7 +101,7 @@ $(SLICE_BUILD)/synth/$(SLICE).v: $(SLICE_BUILD)/synth.stamp
 else
 # The copy is redone when the content of the earlier build's folder changes, not its dates.
 $(SLICE_BUILD)/synth.stamp: $(SLICE_SYNTH_FROM)/$(SLICE).v FORCE
-	$(call stamp,$@,$(wildcard $(SLICE_SYNTH_FROM)/*),copy of $(SLICE_SYNTH_FROM))
+	$(call stamp,$@,$(shell find $(SLICE_SYNTH_FROM) -type f),copy of $(SLICE_SYNTH_FROM))
 
 $(SLICE_BUILD)/synth/$(SLICE).v: $(SLICE_BUILD)/synth.stamp
 	@echo "$(SLICE): netlist of $(SLICE_SYNTH_FROM)"

@@ -88,7 +88,7 @@ $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth.stamp
 else
 # The copy is redone when the content of the earlier build's folder changes, not its dates.
 $(TOP_BUILD)/synth.stamp: $(TOP_SYNTH_FROM)/$(TOP).v FORCE
-	$(call stamp,$@,$(wildcard $(TOP_SYNTH_FROM)/*),copy of $(TOP_SYNTH_FROM))
+	$(call stamp,$@,$(shell find $(TOP_SYNTH_FROM) -type f),copy of $(TOP_SYNTH_FROM))
 
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth.stamp
 	@echo "$(TOP): netlist of $(TOP_SYNTH_FROM)"
