@@ -12,12 +12,12 @@ TB_CASES := $(wildcard tests/cases/*.hex)
 TB_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # One word per run: the plusargs with ':' for the space between them. The sign-off takes the first twelve,
-# in which full_slice, mc_reset and random end with the ingress rate, the MC reset data and the start checks
-# under load. The last three runs repeat those phases alone.
+# in which full_slice, forward, mc_reset and random end with the ingress rate, the held MC requests, the MC
+# reset data and the start checks under load. The last four runs repeat those phases alone.
 TB_RUNS ?= test=workload:seed=1 test=latency:seed=2 test=chains:seed=3 test=out_of_order:seed=4 \
 	test=full_slice:seed=5 test=forward:seed=6 test=snoop_orders:seed=7 test=core_reset:seed=8 \
 	test=mc_reset:seed=9 test=config:seed=10 test=random:seed=11 test=entries:seed=12 \
-	test=mc_reset_data:seed=13 test=starvation:seed=14 test=ingress_rate:seed=15
+	test=mc_reset_data:seed=13 test=starvation:seed=14 test=ingress_rate:seed=15 test=request_backlog:seed=16
 TB_PERIOD_NS := 1.111
 
 # run each entry of TB_RUNS with $(1), a command that takes the plusargs; print one line a run
