@@ -165,9 +165,14 @@ Testbench patch
   and not in ``MC_ERRORS``, and expects the B0 value in ``ID``;
 - the ``workload`` run gains the cancel phase and prints ``cancel_candidates``, ``cancels_sent`` and
   ``cancels_effective``;
-- a new test, ``cancel``, played at the end of the ``config`` run, plays the four ``cancel_*.hex`` cases, sweeps
+- a new test, ``cancel``, played at the end of the ``config`` run, plays the six ``cancel_*.hex`` cases, sweeps
   the ``DIRTY`` around the ``READ``'s acceptance and around its answer in every slice, and ends with random
   traffic that has dirty snoops.
+- ``cancel_owed_low_tags.hex`` and ``cancel_owed_high_tags.hex`` give slice 0 all 16 tags, eight of them to reads
+  whose snoops return ``DIRTY`` while ``mcreq_ready`` is low and the slice has spent its last request credit. The
+  MC answers the slice's clean reads while the eight ``CANCEL`` requests wait, and each of them must still be
+  accepted once ``mcreq_ready`` rises and its ``READ`` answered ``CANCELLED``. The two cases put the owed
+  ``CANCEL`` requests on tags 0 to 7 and 8 to 15, and check the tags.
 - the ``core_reset`` run plays three more cases, ``core_reset_read_offered.hex``, ``core_reset_write_offered.hex``
   and ``core_reset_cancel_offered.hex``, in which a ``READ``, a ``WRITE`` or a ``CANCEL`` is offered on ``mcreq_``
   with ``mcreq_ready`` low over a core-domain reset and a read to the same slice follows in the first cycle after
@@ -178,8 +183,10 @@ Testbench patch
 Case files gain action ``C`` (``mc_rst_n`` alone for the ``mc_clk`` cycles in bits 7 to 0, then the next step in
 the first core cycle after the release), action ``D`` (selector 0 waits for a ``CANCEL`` of the line's ``READ``
 for 16 times bits 7 to 0 core cycles, 1 and 2 expect the answer ``CANCELLED`` or data, 3 reads the register in
-bits 7 to 0) and, under action ``7``, selector 5 (the line's ``READ`` offered on ``mcreq_``), 6 (its answer
-begun), 7 (a ``WRITE`` of the line offered) and 8 (a ``CANCEL`` of the line's ``READ`` offered).
+bits 7 to 0, 4 expects the line's ``READ`` to carry the tag of its slice in bits 7 to 0), under action ``1``
+selector 4 (a line of the slice in bits 7 to 0 whose bucket no other such line of the case uses) and, under
+action ``7``, selector 5 (the line's ``READ`` offered on ``mcreq_``), 6 (its answer begun), 7 (a ``WRITE`` of the
+line offered) and 8 (a ``CANCEL`` of the line's ``READ`` offered).
 
 ``make b0-tb-patch`` makes the patch from an edited copy (by default ``build/b0/src``, which ``make b0-src``
 replaces): edit ``tb/`` and ``tests/`` there, then run it before the next ``b0-src``.
