@@ -578,10 +578,12 @@ Every ``CANCEL`` meets these rules, which a testbench can check at the ports:
   beat of the ``READ``'s answer on ``mcrd_`` (its only beat, for a one-beat answer).
 - It does not come for a ``READ`` sent before a memory-controller reset (see `Memory-controller reset alone`_).
 
-Whether a read that meets these rules sends a ``CANCEL`` is free. The block gives up a ``CANCEL`` that still waits
-for room on its way to ``mcreq_`` when the ``READ``'s answer arrives, and a ``CANCEL`` already on its way may reach
-``mcreq_`` after the answer, which the memory controller then ignores. A forwarded read sends no ``READ`` and no
-``CANCEL``. Whatever the answer, the read's response carries the ``wb_`` line and the line is written to DRAM.
+Whether a read that meets these rules sends a ``CANCEL`` depends on when its ``DIRTY`` and the ``READ``'s answer reach
+the block. A ``CANCEL`` that waits for room on its way to ``mcreq_`` is given up only when the answer of its own
+``READ`` arrives, or at a memory-controller reset. Otherwise it is offered once there is room, whatever other answers
+arrive meanwhile. A ``CANCEL`` already on its way may reach ``mcreq_`` after the answer, which the memory controller
+then ignores. A forwarded read sends no ``READ`` and no ``CANCEL``. Whatever the answer, the read's response carries the
+``wb_`` line and the line is written to DRAM.
 
 Writebacks
 ----------
