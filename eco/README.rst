@@ -17,7 +17,7 @@ applies them to a copy in ``build/b0/src``.
      - ``make b0-patch`` from an edited copy of ``rtl/``
    * - ``b0-tb.patch``
      - ``tb/`` and ``tests/``
-     - written by hand, applied after the RTL patch when present
+     - ``make b0-tb-patch`` from an edited copy of ``tb/`` and ``tests/``, applied after the RTL patch
 
 ``b0-rtl.patch`` is a generated file. To change it, we run ``make b0-src``, edit ``build/b0/src/rtl``, and run
 ``make b0-patch``, which writes the unified diff of ``rtl/`` against that copy with ``a/`` and ``b/`` prefixes, so
