@@ -591,6 +591,9 @@ The bound on the realignment after a memory-controller reset is stated in the pe
 periods and twelve ``core_clk`` periods, which is under 20 ``core_clk`` cycles at 1111 ps and at 1000 ps (Eider-HA
 interface, section Memory-controller reset alone). The block's behaviour is unchanged.
 
+Eider-HA interface, section Speculative-read cancel, states when a ``CANCEL`` that waits for room is given up: at
+its own ``READ``'s answer or a memory-controller reset, and at no other answer. The block's behaviour is unchanged.
+
 Release 1.2
 -----------
 

@@ -1452,7 +1452,9 @@ Eider-HA interface, section Ports, allows.
      - R4
    * - ``forward``
      - Counterexamples 3 and 5 as case files, writeback then read of a line under long ``rsp_`` stalls, reads
-       behind a dirty read, ``READ`` requests behind the ``WRITE`` of their line with ``mcwd_ready`` low
+       behind a dirty read, ``READ`` requests behind the ``WRITE`` of their line with ``mcwd_ready`` low, then reads
+       and dirty lines in every slice behind ``mcreq_ready`` held low for 400 cycles, until each slice's MC request
+       queue is full
      - R5, P3
    * - ``snoop_orders``
      - Counterexample 1, every order of snoop response, dirty line and answer for normal and ``ERROR`` lines,

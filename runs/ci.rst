@@ -126,6 +126,11 @@ is as in CI. Times are on this machine, shared with other builds.
      - Nothing. The RTL mends, the three new bench checks and the wider slice core had been added, with run mend-1's
        sign-offs running beside it on eight other threads. The slice's mutants check left survivors 13, 19, 21, 24
        and 108 (record mend-1).
+   * - ci-25
+     - b700865
+     - 7 passed, 0 failed, 14 minutes
+     - Nothing. The realignment bound had been restated in the documents. The mutant survivors were those of run
+       mend-1 at both levels (record bench-8).
 
 Figures of the bench, the same in ci-3 and ci-4::
 

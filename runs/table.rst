@@ -1092,3 +1092,33 @@ slice's abstract are estimates.
      - pass
      - 9,314.0 / 73,498
      - f49c15b
+   * - ci-25 (.ci/run in a clean clone, empty home folder)
+     - both
+     - 7 passed, 0 failed, 14 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - b700865
+   * - base-7 (make signoff on a new build folder, layouts included, record bench-8)
+     - all six
+     - SIGN-OFF PASSED: every level and check of both revisions and the 1 GHz grade, 148 minutes; runs/signoff.csv the same as mend-1's
+     - A0 +71.2 / +60.5, B0 +60.2 / +89.7, grade +43.9 / +40.5 (sign-off, func SS)
+     - 0
+     - A0 +9.1 / +5.1, B0 +9.6 / +6.7, grade +9.8 / +8.3 (sign-off, func FF)
+     - 0
+     - pass
+     - 9,314.0 / 73,498
+     - 367388b
+   * - bench-8 (the six sign-offs with the new bench checks on base-7's layouts, record bench-8)
+     - all six
+     - BENCH8_TABLE
+     - A0 +71.2 / +60.5, B0 +60.2 / +89.7, grade +43.9 / +40.5 (sign-off, func SS)
+     - 0
+     - A0 +9.1 / +5.1, B0 +9.6 / +6.7, grade +9.8 / +8.3 (sign-off, func FF)
+     - 0
+     - pass
+     - 9,314.0 / 73,498
+     - 28a7df2

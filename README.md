@@ -28,17 +28,23 @@ A0, B0 and the grade were laid out again and each level was signed off whole, on
 commit 5da2532 (run mend-1): **SIGNOFF PASS** at all six configurations. Every project check passed on A0, B0 and
 the grade, the revision comparisons (B0 against A0, the grade against B0) found 0 differences, and the hand-off views
 of all three passed their checks. `make signoff` from a clean clone of commit f49c15b (run clean-6, record mend-1)
-passed again at every level and check and wrote the same `runs/signoff.csv`. This state is not a release: `make
-release` has not been run on it. Release 1.2 (commit 9ef9e95) is the last release, signed off by run release-1-2.
-Eider-HA integration notes, section Changes between releases, gives what changed after release 1.2 and in each
-release.
+and on a new build folder at commit 367388b (run base-7, record bench-8) passed again at every level and check and
+wrote the same `runs/signoff.csv`. The bench then gained checks for two mutant survivors (record bench-8), and the
+six sign-offs ran again with it on run base-7's layouts at commit 28a7df2 (run bench-8): BENCH8_STATUS. This state
+is not a release: `make release` has not been run on it. Release 1.2 (commit 9ef9e95) is the last release, signed
+off by run release-1-2. Eider-HA integration notes, section Changes between releases, gives what changed after
+release 1.2 and in each release.
 
 Weaknesses that pass their checks:
 
-- Mutants that survive: at the slice 13, 19, 21 and 108 of A0, argued in `runs/ci.rst`, and 24, one index of the issue
-  picker's round-robin mask (entry 53's compare), which keeps its wait bounded and changes only the order, which no bench check sees (record mend-1); at the top 1, 7 and 21, argued there, and
-  102 (a slice's MC request credit count) and 110 (the bucket pipeline's `last_head`), not traced. B0 leaves the same
-  kinds, and 94 at its slice (a compare in the cancel flags), not traced. The grade leaves B0's survivors at both levels.
+- Mutants that survive: at the slice 13, 19, 21 and 108 of A0, argued in `runs/ci.rst`, and 24, one index of the
+  issue picker's round-robin mask, which keeps its wait bounded and changes only the order, which no bench check sees
+  (record mend-1); at the top 1, 7 and 21, argued there, and 110, the enable of the bucket pipeline's `last_head`,
+  which no output depends on (record bench-8). B0 leaves the same kinds. The grade leaves B0's survivors at both
+  levels. Top survivor 102 and B0 slice survivor 94 are caught since run bench-8.
+- The bucket table's head field and `last_head` are written and never read by anything that reaches an output.
+- The bench's backlog phase assumes the MC request queue depths of Eider-HA plan when it checks that the queues
+  filled.
 - The response channel between a slice and the top keeps four credits on its six-cycle loop, so one slice alone sends
   one-beat responses and line beats at four in six cycles (Eider-HA plan, section Slice boundary).
 - The reference model holds `wb_ready` high for six beats after a quiet spell, where five credits and the input skid
@@ -51,7 +57,7 @@ Weaknesses that pass their checks:
 
 ## Targets
 
-Figures are from run mend-1 (commit 5da2532), setup at SS and hold at FF.
+Figures are from run mend-1 (commit 5da2532), setup at SS and hold at FF, and run base-7 (commit 367388b) recorded the same.
 
 | target (the specification's) | A0 | B0 | B0 at 1 GHz |
 |---|---|---|---|
@@ -111,7 +117,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's lock, design, bench and mutant checks at both levels, the slice's flow through global
 placement, equivalence of its netlist with the RTL, the early sign-off of both levels and the floorplan and scan
-check of the placed slice. It prints `N passed, N failed` (18 minutes in run ci-24, commit 5da2532, beside sign-offs).
+check of the placed slice. It prints `N passed, N failed` (14 minutes in run ci-25, commit b700865).
 
 | target | what it does |
 |---|---|
