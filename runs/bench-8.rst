@@ -87,10 +87,14 @@ Runs
      - 367388b
      - ``make signoff SIGNOFF_THREADS=8 SIGNOFF_RECORD=--record``, 17:27 to 19:55, layouts included
      - SIGN-OFF PASSED at every level and check; ``runs/signoff.csv`` byte for byte that of run mend-1
+   * - ci-26
+     - 28a7df2
+     - ``.ci/run`` in a clean clone, empty home folder, beside run bench-8
+     - 7 passed, 0 failed, 14 minutes
    * - bench-8
      - 28a7df2
      - the six whole sign-offs with the new bench on base-7's layouts, one at a time, ``-j 8 --record``
-     - BENCH8_RESULT
+     - SIGNOFF PASS at all six configurations
 
 Run base-7 built A0, B0 and the grade to GDS from an empty build folder, signed off each level whole, and passed
 every project check, both revision comparisons and the views of all three. Its recorded figures repeated run
@@ -99,15 +103,28 @@ mend-1's exactly, so the README's figures stand for this commit too.
 Run bench-8 changed only the bench and its cases, so it ran the six sign-offs again on base-7's layouts and left
 the project checks and views, which do not use the bench, as base-7 made them::
 
-BENCH8_LINES
+  SIGNOFF PASS ha_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS eider_ha: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS ha_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF PASS eider_ha_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS ha_slice_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF PASS eider_ha_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+With the new bench at 28a7df2, ``make sim-4state`` passed 16 of 16 runs on A0 in the four-state simulator and
+``make b0-sim-1ghz`` 16 of 16 on B0 at a 1000 ps core clock.
+
+Its ``--record`` left ``runs/signoff.csv`` as run base-7 wrote it.
 
 Mutant survivors in run bench-8:
 
-BENCH8_MUTANTS
+- ha_slice: 13, 19, 21, 24, 108
+- eider_ha: 1, 7, 21, 110
+- ha_slice_b0: 13, 20, 22, 25
+- eider_ha_b0: 1, 7, 21, 109
+- ha_slice_1ghz: 13, 20, 22, 25
+- eider_ha_1ghz: 1, 7, 21, 109
 
 Not done
 ========
 
-- ``make sim-4state`` and ``make b0-sim-1ghz`` were not run with the new bench; the sign-off's bench and gate-level
-  runs use Verilator.
 - ``make release`` was not run, and ``make signoff`` was not run from a clean clone of this state.

@@ -131,6 +131,11 @@ is as in CI. Times are on this machine, shared with other builds.
      - 7 passed, 0 failed, 14 minutes
      - Nothing. The realignment bound had been restated in the documents. The mutant survivors were those of run
        mend-1 at both levels (record bench-8).
+   * - ci-26
+     - 28a7df2
+     - 7 passed, 0 failed, 14 minutes
+     - Nothing. The bench's checks for survivors 102 and 94 had been added, with run bench-8's sign-offs running
+       beside it. The top's survivors were 1, 7, 21 and 110.
 
 Figures of the bench, the same in ci-3 and ci-4::
 

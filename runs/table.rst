@@ -1114,11 +1114,21 @@ slice's abstract are estimates.
      - 367388b
    * - bench-8 (the six sign-offs with the new bench checks on base-7's layouts, record bench-8)
      - all six
-     - BENCH8_TABLE
+     - SIGNOFF PASS ha_slice (28), eider_ha (29), ha_slice_b0 (30), eider_ha_b0 (30), ha_slice_1ghz (30), eider_ha_1ghz (30)
      - A0 +71.2 / +60.5, B0 +60.2 / +89.7, grade +43.9 / +40.5 (sign-off, func SS)
      - 0
      - A0 +9.1 / +5.1, B0 +9.6 / +6.7, grade +9.8 / +8.3 (sign-off, func FF)
      - 0
      - pass
      - 9,314.0 / 73,498
+     - 28a7df2
+   * - ci-26 (.ci/run in a clean clone, empty home folder, beside run bench-8)
+     - both
+     - 7 passed, 0 failed, 14 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - 28a7df2

@@ -30,7 +30,7 @@ the grade, the revision comparisons (B0 against A0, the grade against B0) found 
 of all three passed their checks. `make signoff` from a clean clone of commit f49c15b (run clean-6, record mend-1)
 and on a new build folder at commit 367388b (run base-7, record bench-8) passed again at every level and check and
 wrote the same `runs/signoff.csv`. The bench then gained checks for two mutant survivors (record bench-8), and the
-six sign-offs ran again with it on run base-7's layouts at commit 28a7df2 (run bench-8): BENCH8_STATUS. This state
+six sign-offs ran again with it on run base-7's layouts at commit 28a7df2 (run bench-8): **SIGNOFF PASS** at all six configurations. This state
 is not a release: `make release` has not been run on it. Release 1.2 (commit 9ef9e95) is the last release, signed
 off by run release-1-2. Eider-HA integration notes, section Changes between releases, gives what changed after
 release 1.2 and in each release.
@@ -117,7 +117,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's lock, design, bench and mutant checks at both levels, the slice's flow through global
 placement, equivalence of its netlist with the RTL, the early sign-off of both levels and the floorplan and scan
-check of the placed slice. It prints `N passed, N failed` (14 minutes in run ci-25, commit b700865).
+check of the placed slice. It prints `N passed, N failed` (14 minutes in run ci-26, commit 28a7df2).
 
 | target | what it does |
 |---|---|
